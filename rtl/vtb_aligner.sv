@@ -613,13 +613,19 @@ module vtb_aligner (
       st_data <= emit_data;
       st_mask <= emit_mask;
       st_addr <= tail_address[tail_read] + 43'd1;
-      st_last <= 1'b1;
     end else begin
       st_data <= beat_data;
       st_mask <= beat_mask;
       st_addr <= window_tag.beat_address;
-      st_last <= !misaligned && window_tag.last;
     end
+  end
+
+  // The last flag is a control output, known from rst_n on like st_valid
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      st_last <= 1'b0;
+    else if (st_load)
+      st_last <= tail_emit || (!misaligned && window_tag.last);
   end
 
   always_ff @(posedge clk) begin
