@@ -310,19 +310,37 @@ The staging memories hold no operation data when BIST starts, so a run never cha
 Resets
 ------
 
+The block has one reset for each clock.
+Each is asserted asynchronously and acts on the registers at the following edges of its own clock, so each clock must run while its reset is low.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 18 64
 
    * - Reset
+     - Shortest assertion
      - Effect
+   * - ``rst_n`` and ``reg_rst_n`` together, at power-up
+     - both low together for two ``reg_clk`` cycles
+     - Every valid, ready and acknowledge output and ``ld_start`` are low from the assertion on. The two resets can be released in either order.
    * - ``rst_n``
+     - four ``clk`` cycles
      - Everything on ``clk`` returns to its idle state: accepted operations, beats, staged fragments, the BIST run and the BIST select are dropped, and the sticky status bits clear. The ready outputs are low from assertion until the third ``clk`` edge after release, inclusive. The register port keeps working.
    * - ``reg_rst_n``
+     - two ``reg_clk`` cycles
      - Only the register port and its crossing logic return to idle. Operations continue, and a running BIST completes with its result readable.
 
+At power-up you must assert ``rst_n`` and ``reg_rst_n`` together and keep both low until ``reg_clk`` has run two cycles, which also covers the four ``clk`` cycles of ``rst_n``.
+You can then release them in either order.
+After that, either reset can be asserted alone at any time.
+The same rule applies when ``test_mode`` falls, because scan leaves every register in an arbitrary state.
+Both resets must then be low together for two ``reg_clk`` cycles after ``test_mode`` and ``scan_en`` are low.
+The overlap is needed because each side samples the other side's command and status lines as soon as it leaves its reset, and those lines are unknown until their own reset has acted.
+
+If the power-up rule is broken, for example by asserting ``rst_n`` alone, the control outputs may stay unknown, also after a later ``reg_rst_n``.
+They are known again once ``rst_n`` is asserted after ``reg_rst_n`` has been asserted and released.
+
 After ``rst_n`` is released, the cache and the register file must treat every operation that was accepted before the reset as lost.
-``clk`` must run while ``rst_n`` is low, because the tiles' registers are reset synchronously, and ``rst_n`` must stay low for at least four ``clk`` cycles.
 
 Test modes
 ----------

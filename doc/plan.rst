@@ -730,6 +730,33 @@ Resets
 is asserted asynchronously and released through a two-flop synchronizer on
 its own clock.
 
+At power-up both resets must be asserted together, with both clocks running,
+and both must stay low together for at least two ``reg_clk`` cycles. They can
+then be released in either order. After that each can be asserted alone,
+``rst_n`` for at least four ``clk`` cycles and ``reg_rst_n`` for at least two
+``reg_clk`` cycles. The return from test modes follows the power-up rule, with
+the two ``reg_clk`` cycles counted from the fall of ``test_mode`` and
+``scan_en``, because scan leaves every register in an arbitrary state.
+
+The overlap is needed because the two domains read each other through the
+command and status synchronizers. The register port's request lines
+(``start_request`` and ``clear_request``) are reset synchronously, so they are
+unknown until the first ``reg_clk`` edge after ``reg_rst_n`` is asserted. If
+the ``clk`` side left its reset before that edge, ``u_control`` would pass the
+unknown request to the memory test. The test's state, and with it BIST_BUSY,
+the dispatcher's hold and ``op_ready``, would then stay unknown until the next
+``rst_n``, since nothing else resets it. Two ``reg_clk`` cycles (20 ns) hold at
+least one ``reg_clk`` edge at any phase of the clocks, and they cover the four
+``clk`` cycles (3.6 ns) of ``rst_n``. The opposite direction needs no extra
+time, because the acknowledge and status flops on ``clk`` are reset on the
+first ``clk`` edge of the overlap.
+
+A power-up that breaks the rule can leave the control outputs unknown. With
+``rst_n`` alone, ``op_ready`` stays unknown after the release and through a
+later ``reg_rst_n``. With ``reg_rst_n`` alone, the outputs on ``clk`` are
+unknown until ``rst_n``. In both cases the outputs are known again once
+``rst_n`` is asserted after ``reg_rst_n`` has been asserted and released.
+
 .. list-table:: Effect of each reset alone
    :header-rows: 1
 

@@ -19,6 +19,13 @@ report_clock_latency -digits 1
 # Legalize the tree buffers
 detailed_placement
 
+# Balance the branches behind the clock gates with the free registers
+source flow/clock_balance.tcl
+balance_clock [get_nets clk] BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L 30 15 8
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+save_stage tree
+
 # Read the constraints again, so the port budgets count from the built tree
 set ::clock_tree_built 1
 constrain
@@ -30,7 +37,11 @@ report_worst_slack -min -digits 1
 # The flow mode leaves scan_en free, so the shift paths along the chains
 # get hold repair too. The 10 ps margin covers the few ps by which hold in
 # a tile reads worse in flat timing than alone.
-repair_timing -setup -verbose
+# Setup repair is bounded, because past the first few hundred moves it
+# circled on the same endpoints (tile-route-1) without gain.
+repair_timing -setup -max_passes 800 -verbose
+report_worst_slack -max -digits 1
+report_tns -digits 1
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 optimize_mirroring

@@ -2020,7 +2020,7 @@ module vtb_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     m.drop_operations();
-    wait_cycles(10);
+    repeat (3) @(posedge reg_clk);
     reg_rst_n = 1'b1;
     core_reset_release();
     wait_cycles(10);

@@ -63,89 +63,168 @@ module vtb_top_reset_tb;
     forever #0.4444 clk = ~clk;
   end
 
+  localparam real REGISTER_PERIOD_NS = 10.0;
+
   initial begin
     reg_clk = 1'b0;
     #0.13;
-    forever #5 reg_clk = ~reg_clk;
+    forever #(REGISTER_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
-  int failures = 0;
+  // Shortest resets that the specification allows
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int REGISTER_RESET_CYCLES = 2;
 
-  // Count the unknown bits of the outputs behind one reset
-  task automatic check_core(string when);
-    check_bits($sformatf("%s: ld_ready", when), 8'(ld_ready), 8);
-    check_bits($sformatf("%s: ld_start", when), 8'(ld_start), 1);
-    check_bits($sformatf("%s: st_valid", when), 8'(st_valid), 8);
-    check_bits($sformatf("%s: vrf_wr_valid", when), 8'(vrf_wr_valid), 8);
-    check_bits($sformatf("%s: vrf_rd_ready", when), 8'(vrf_rd_ready), 8);
-    check_bits($sformatf("%s: op_ready", when), 8'(op_ready), 1);
-    check_bits($sformatf("%s: scan_clk_out", when), 8'(scan_clk_out), 1);
-  endtask
+  // Checks before the power-up rule is met are reported apart and not counted
+  int    failures = 0;
+  int    outside_failures = 0;
+  bit    outside_rule = 0;
+  bit    outside_seen [8];
+  string output_names [8] = '{"ld_ready", "ld_start", "st_valid", "vrf_wr_valid", "vrf_rd_ready", "op_ready",
+                              "scan_clk_out", "reg_ack"};
 
-  task automatic check_register(string when);
-    check_bits($sformatf("%s: reg_ack", when), 8'(reg_ack), 1);
-  endtask
-
-  task automatic check_bits(string name, logic [7:0] value, int width);
+  task automatic check_bits(string when, int output_index, logic [7:0] value, int width);
+    string name;
     int unknown;
+    name = output_names[output_index];
     for (int index = width; index < 8; index++)
       value[index] = 1'b0;
     unknown = 0;
     for (int index = 0; index < width; index++)
       if (value[index] !== 1'b0 && value[index] !== 1'b1)
         unknown++;
-    if (unknown > 0) begin
-      $display("reset_x: FAIL %s has %0d unknown bits (%b)", name, unknown, value);
-      failures++;
+    if (unknown == 0) begin
+      $display("reset_x: known %s: %s = %b", when, name, value);
+    end else if (outside_rule) begin
+      $display("reset_x: outside rule: %s: %s has %0d unknown bits (%b)", when, name, unknown, value);
+      outside_failures++;
+      outside_seen[output_index] = 1'b1;
     end else begin
-      $display("reset_x: known %s = %b", name, value);
+      $display("reset_x: FAIL %s: %s has %0d unknown bits (%b)", when, name, unknown, value);
+      failures++;
     end
   endtask
 
-  // Assert one reset alone, then check during it and after its release
+  // Check every control output
+  task automatic check_all(string when);
+    check_bits(when, 0, 8'(ld_ready), 8);
+    check_bits(when, 1, 8'(ld_start), 1);
+    check_bits(when, 2, 8'(st_valid), 8);
+    check_bits(when, 3, 8'(vrf_wr_valid), 8);
+    check_bits(when, 4, 8'(vrf_rd_ready), 8);
+    check_bits(when, 5, 8'(op_ready), 1);
+    check_bits(when, 6, 8'(scan_clk_out), 1);
+    check_bits(when, 7, 8'(reg_ack), 1);
+  endtask
+
+  // Assert one reset alone for its shortest time, then check during it and after its release
   task automatic core_reset(string when);
     $display("reset_x: %s: rst_n asserted alone", when);
     @(negedge clk) rst_n = 1'b0;
-    repeat (16) @(negedge clk);
-    check_core({when, ", rst_n asserted"});
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    check_all({when, ", rst_n asserted"});
     rst_n = 1'b1;
     repeat (24) @(negedge clk);
-    check_core({when, ", rst_n released"});
+    check_all({when, ", rst_n released"});
   endtask
 
   task automatic register_reset(string when);
     $display("reset_x: %s: reg_rst_n asserted alone", when);
     @(negedge reg_clk) reg_rst_n = 1'b0;
-    repeat (4) @(negedge reg_clk);
-    check_register({when, ", reg_rst_n asserted"});
+    repeat (REGISTER_RESET_CYCLES) @(negedge reg_clk);
+    check_all({when, ", reg_rst_n asserted"});
     reg_rst_n = 1'b1;
     repeat (4) @(negedge reg_clk);
-    check_register({when, ", reg_rst_n released"});
+    check_all({when, ", reg_rst_n released"});
+  endtask
+
+  // Power-up with both resets asserted together for the shortest overlap
+  task automatic power_up(bit core_first);
+    $display("reset_x: power-up: rst_n and reg_rst_n asserted together");
+    #(REGISTER_RESET_CYCLES * REGISTER_PERIOD_NS);
+    @(negedge clk);
+    check_all("power-up, both asserted");
+    if (core_first) begin
+      rst_n = 1'b1;
+      repeat (24) @(negedge clk);
+      check_all("power-up, rst_n released first");
+      @(negedge reg_clk) reg_rst_n = 1'b1;
+      repeat (4) @(negedge reg_clk);
+    end else begin
+      @(negedge reg_clk) reg_rst_n = 1'b1;
+      repeat (4) @(negedge reg_clk);
+      check_all("power-up, reg_rst_n released first");
+      @(negedge clk) rst_n = 1'b1;
+      repeat (24) @(negedge clk);
+    end
+    check_all("power-up, both released");
   endtask
 
   string order;
 
   initial begin
-    if (!$value$plusargs("order=%s", order)) order = "core";
+    if (!$value$plusargs("order=%s", order))
+      order = "core_first";
     if ($test$plusargs("inject_x")) begin
       $display("reset_x: op_ready is forced unknown");
       force op_ready = 1'bx;
     end
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    #0.2;
 
-    // From power-up, one reset and then the other
-    if (order == "core") begin
+    $display("reset_x: order %s", order);
+
+    // Power-up by the rule, then each reset alone
+    if (order == "core_first") begin
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      power_up(1'b1);
+      core_reset("later");
+      register_reset("later");
+    end else if (order == "register_first") begin
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      power_up(1'b0);
+      register_reset("later");
+      core_reset("later");
+
+    // Power-up against the rule, with one reset alone and then the other. Outputs must be
+    // known again once rst_n has been asserted after reg_rst_n.
+    end else if (order == "core_alone") begin
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      #0.2;
+      outside_rule = 1'b1;
       core_reset("from power-up");
       register_reset("after rst_n");
-      check_core("after both");
-    end else begin
+      check_all("after both");
+      outside_rule = 1'b0;
+      core_reset("rst_n again");
+    end else if (order == "register_alone") begin
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      #0.2;
+      outside_rule = 1'b1;
       register_reset("from power-up");
+      outside_rule = 1'b0;
       core_reset("after reg_rst_n");
-      check_register("after both");
+    end else begin
+      $display("reset_x: FAIL unknown order %s", order);
+      failures++;
     end
 
+    // Name the outputs that were unknown before the power-up rule was met
+    if (outside_failures > 0) begin
+      string names;
+      names = "";
+      for (int index = 0; index < 8; index++)
+        if (outside_seen[index]) begin
+          if (names == "")
+            names = output_names[index];
+          else
+            names = {names, ", ", output_names[index]};
+        end
+      $display("reset_x: OUTSIDE RULE vtb_top order=%s: unknown in %0d checks before the power-up rule was met (%s)",
+               order, outside_failures, names);
+    end
     if (failures == 0)
       $display("reset_x: PASS vtb_top order=%s", order);
     else
