@@ -27,13 +27,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-# Repair hold only. Setup repair here spent its time on the inputs that
-# the RTL has yet to register, which sizing cannot mend (over 1,100 moves
-# on one endpoint without gain), so setup is left to the earlier stages.
-repair_timing -hold -hold_margin 10 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_timing.rpt
+# Hold is left to the routed database's repair stage. Hold repair here,
+# with incremental global routing after each move, stalled for over twenty
+# minutes at the last few endpoints (tile-route-2) after 2,174 buffers.
 check_placement -verbose
 global_connect
 

@@ -51,8 +51,13 @@ $(TILE_BUILD)/route.stamp: FORCE | $(TILE_BUILD)/grt.odb
 $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/detail_route.tcl,route)
 
-$(TILE_BUILD)/final.stamp: FORCE | $(TILE_BUILD)/route.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/finish.tcl $(TILE_BUILD)/route.odb $(TILE_SDC)
+$(TILE_BUILD)/eco.stamp: FORCE | $(TILE_BUILD)/route.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/eco.tcl $(TILE_BUILD)/route.odb $(TILE_SDC)
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
+	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/eco.tcl,eco)
+
+$(TILE_BUILD)/final.stamp: FORCE | $(TILE_BUILD)/eco.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/finish.tcl $(TILE_BUILD)/eco.odb $(TILE_SDC)
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/finish.tcl,final)
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb
@@ -100,7 +105,7 @@ $(TILE_BUILD)/route.png: $(TILE_BUILD)/final.odb flow/picture.tcl
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/picture.tcl,picture,STAGE=final)
 	mv $(TILE_BUILD)/final.png $@
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-resize tile-cts tile-grt tile-route tile-final
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-resize tile-cts tile-grt tile-route tile-eco tile-final
 tile-resize-report: $(TILE_RESIZE_REPORTS)
 
 .PHONY: tile-resize-report tile-report tile-gds tile-abstract tile-picture tile-all
@@ -113,6 +118,7 @@ tile-resize: $(TILE_BUILD)/resize.odb
 tile-cts: $(TILE_BUILD)/cts.odb
 tile-grt: $(TILE_BUILD)/grt.odb
 tile-route: $(TILE_BUILD)/route.odb
+tile-eco: $(TILE_BUILD)/eco.odb
 tile-final: $(TILE_BUILD)/final.odb
 tile-report: $(TILE_FINAL_REPORTS)
 tile-gds: $(TILE_BUILD)/final.gds
