@@ -15,6 +15,8 @@ BUFFER_SETS ?= 2
 # reports in func
 FLOW_MODE ?= flow
 REPORT_MODE ?= func
+# Detailed routing passes of each routing stage
+ROUTE_PASSES ?= 1
 
 TILE_BUILD ?= build/vtb_tile
 TOP_BUILD ?= build/vtb_top

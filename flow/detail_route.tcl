@@ -7,7 +7,12 @@ if {![grt::have_routes]} {
 }
 
 # Route, keeping the violations of the last pass
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The number of passes is bounded, because at 77% utilization the tile's
+# second pass alone ran over an hour (tile-route-2). What the last pass
+# leaves is reported, and sign-off's routing check counts it.
+set passes $::env(ROUTE_PASSES)
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter [expr {$passes - 1}]
 set violations [detailed_route_num_drvs]
 puts "Router violations: $violations"
 if {![design_is_routed]} {

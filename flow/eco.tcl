@@ -70,7 +70,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/eco_con
 global_connect
 
 # Route the changed nets
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]
 puts "Router violations: [detailed_route_num_drvs]"
 if {![design_is_routed]} {
   error "the design has unrouted nets"

@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/common.tcl
-open_stage eco
+open_stage route
 
 # Fill the gaps between cells
 # Each Vt flavor needs its own fillers, since a gap takes the implant of

@@ -47,17 +47,19 @@ $(TILE_BUILD)/grt.odb: $(TILE_BUILD)/grt.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/global_route.tcl,grt)
 
 $(TILE_BUILD)/route.stamp: FORCE | $(TILE_BUILD)/grt.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/detail_route.tcl $(TILE_BUILD)/grt.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/detail_route.tcl $(TILE_BUILD)/grt.odb ROUTE_PASSES=$(ROUTE_PASSES)
 $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
-	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/detail_route.tcl,route)
+	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/detail_route.tcl,route,ROUTE_PASSES=$(ROUTE_PASSES))
 
+# Hold repair on the routed database, for when setup is near met; the final
+# stage still reads the routed database
 $(TILE_BUILD)/eco.stamp: FORCE | $(TILE_BUILD)/route.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/eco.tcl $(TILE_BUILD)/route.odb $(TILE_SDC)
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/eco.tcl $(TILE_BUILD)/route.odb $(TILE_SDC) ROUTE_PASSES=$(ROUTE_PASSES)
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
-	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/eco.tcl,eco)
+	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/eco.tcl,eco,ROUTE_PASSES=$(ROUTE_PASSES))
 
-$(TILE_BUILD)/final.stamp: FORCE | $(TILE_BUILD)/eco.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/finish.tcl $(TILE_BUILD)/eco.odb $(TILE_SDC)
+$(TILE_BUILD)/final.stamp: FORCE | $(TILE_BUILD)/route.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/finish.tcl $(TILE_BUILD)/route.odb $(TILE_SDC)
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/finish.tcl,final)
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb

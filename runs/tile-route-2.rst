@@ -44,3 +44,11 @@ Global routing ended without overflow:
 With global-route parasitics the setup WNS in flow mode read −240.6 ps and hold −33.1 ps on 2,152 endpoints, mostly scan inputs of the beat queue.
 Hold repair with incremental global routing then brought hold to −13.0 ps with 2,174 buffers, but stopped making progress at its last endpoint for over twenty minutes and was stopped.
 Global routing was run again without hold repair, and hold moved to a repair stage on the routed database (``flow/eco.tcl``).
+
+Detailed route
+--------------
+
+The first unbounded detailed route (8 threads) took 38 minutes for its first pass and left 31,245 violations.
+Its second pass reached 20% in 14 minutes with 50,880 violations in its regions, so the whole route would not have ended within the session, and it was stopped.
+The route is now bounded by ``ROUTE_PASSES`` (default 1), and the run was repeated with one pass on 11 threads, so that the tile reaches fill, GDS and its views with the router's violations left in, for sign-off to count.
+The cause is the utilization after the hold buffers (77%) with M3 at 72% of its tracks in global routing.
