@@ -1011,16 +1011,16 @@ the top's M4 and M5 tracks, and sizes the die around them.
      - margin, south band and keep-out below the row
      - y = 6.48 to 194.40 µm
    * - Strip
-     - macro height and two keep-outs plus 4.32 µm (42.24 µm), or twice the
-       top's cell area over the row width (2 × 6,890 / 669.6 = 20.6 µm),
-       whichever is larger, rounded up
-     - 43.20 µm
+     - macro height, two keep-outs, 4.32 µm and the 8.64 µm routing passage
+       under the banks (50.88 µm), or twice the top's cell area over the row
+       width (2 × 6,890 / 669.6 = 20.6 µm), whichever is larger, rounded up
+     - 51.84 µm
    * - Die
      - rounded up to the grid
-     - 689.472 × 239.760 µm (0.1653 mm²)
+     - 689.472 × 248.400 µm (0.1713 mm²)
    * - Core
      - 2.16 µm margin
-     - 685.152 × 235.440 µm
+     - 685.152 × 244.080 µm
 
 Tile t is placed at (9.936 + 84.672·t, 6.48) µm, R0 and fixed, tile 0 at the
 west end. The macros set the strip, since the top's own cells (6,890 µm² in
@@ -1034,7 +1034,19 @@ on its west edge (M4). Every macro is placed R0, so its pins face west, where
 the bank's merge lines are placed. Bank b (1 to 7) is centred over the channel
 between tiles b-1 and b. Bank 0 is placed over the east end of tile 7, one
 keep-out inside the tile's east side, and is fed over the wrap path along the
-strip. The macros stand 4.32 µm above the tile row (y = 198.72 to 232.32 µm).
+strip. The macros stand 12.96 µm above the tile row, which leaves a routing
+passage of 8.64 µm between the tiles' keep-out and the macros' keep-out
+(y = 207.36 to 240.96 µm for the 75.6 × 185.76 µm tile).
+
+The tiles block M1 to M6, so every east-west wire of the top runs in the
+strip, and over a macro only M6 is free. Each tile's fragment bus leaves the
+tile at the west end of its north edge, east of its bank, and must pass the
+macro to reach the pins on its west side. With the macros one keep-out above
+the tiles, global routing overflowed on the footprint of every bank that has
+a tile to its east (run top-cts-1), so the passage under the banks was added.
+Soft placement blockages keep the placer out of the passage under each macro
+and out of a 3 µm band beyond the keep-out at its west pins, while repair and
+hold buffers may still go there.
 
 Every tile and macro has a placement blockage of 2.16 µm on each side (the
 floorplan check asks for at least 2 µm). Rows are also cut within 3.99 µm
@@ -1079,6 +1091,39 @@ Top pins
 
 Each tile's top pins carry the same byte order as the tile's own pins, so the
 connection from a top pin to its tile pin is a short vertical run.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+Every clock sink of ``clk`` should be clocked at the same time: the top's
+registers, the staging macros and the flops inside the tiles. A tile's view
+gives the insertion delay of its own tree (about 315 to 380 ps at SS for the
+tile with its tree), so a tile pin must be clocked that much before the top's
+registers. ``flow/top_cts.tcl`` builds the tree in these steps:
+
+#. Each pair's clock mux (an AO21 after synthesis, behind one AND2 that all
+   pairs share) is sized up and placed over the channel between the pair's
+   two tiles, and the shared gate under the ``clk`` pin.
+#. Every tile clock pin gets a BUFx12f of its own just north of the pin, so
+   that the pin is the only load of its net.
+#. The clock pins of the staging macros are cut from their nets.
+#. The tree builder runs with the tiles as sinks that carry their view's
+   insertion delay, and balances the register trees against them. A view
+   written before the tile has its tree (a clock pin of over 100 fF) carries
+   the delay of one unbuffered net, so the builder then ignores it.
+#. Every leaf driver (a clock buffer or clock gate that drives registers
+   only) whose registers arrive early gets a chain of HB4xp67 and BUFx4
+   cells at its input, and each tile buffer the same, until they meet the
+   98th percentile of the top's registers. The tree builder alone left the
+   top's registers spread over about 150 ps, and hold repair of the port
+   registers then ran out of buffers.
+#. Each macro gets a BUFx8 of its own beside its pins, whose input is hung
+   on the net of its bank's register tree that brings the macro nearest the
+   mean arrival of the top's registers.
+
+The flow prints the arrival of every group (tile flops, top registers,
+macros, lockup latches) after each step, and you should compare the groups'
+means and spreads before you accept a tree.
 
 
 Power grid
@@ -1564,6 +1609,18 @@ The flow writes the tile's timing view with ideal inputs, because ``write_timing
 The divider flops are a Johnson counter, so their outputs and the inverses are four 50% clocks one core period apart.
 Phases 0 and 1 are defined on the inverters ``u_invert_0`` and ``u_invert_1`` and phases 2 and 3 on the flop outputs ``u_phase_0/QN`` and ``u_phase_1/QN``.
 Phases 2 and 3 would otherwise also pass through those inverters into the domains of phases 0 and 1, so their propagation is stopped there.
+
+Tile clock tree
+---------------
+
+The tile's tree is built from the ``clk`` pin with ``BUFx12f`` at the root and ``BUFx4`` to ``BUFx12f`` below, estimated on M5.
+The tree builder treats each clock gate as a sink and balances its input pin with the free registers, then pads the free branch to the gated registers' latency.
+The registers behind the smaller gates still arrive up to 65 ps early, so a balance step follows the tree.
+It walks the tree from the pin, and each branch whose latest register is at least 15 ps ahead of the latest register in the tile gets a chain of ``BUFx2`` cells ahead of its driver, sized at 30 ps a cell and repeated for up to eight rounds.
+The chain feeds only the driver's input, so the tree's own buffer still drives the branch.
+
+The insertion delay is about 400 ps at SS, which costs every path about 40 ps of OCV, because the free and gated trees part at the pin.
+Each clock gate sees its input pin about 190 ps ahead of the registers that launch its enable, so enable logic must be shallow.
 
 Modes
 -----

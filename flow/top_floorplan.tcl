@@ -65,7 +65,13 @@ foreach bterm [$block getBTerms] {
 }
 set row_width [expr {8 * $tile_width + 7 * $channel}]
 set south_band [round_up [expr {max(2.16, $south_ports * $buffer_area / 0.5 / $row_width)}] $grid_y]
-set strip_height [round_up [expr {max($bank_height + 2 * $halo + 4.32, 2.0 * $cell_area / $row_width)}] $grid_y]
+# The tiles block M1 to M6, so every east-west wire of the top runs in the
+# strip, and over a macro only M6 is free. A passage under the banks gives
+# the fragment buses and the broadcast a way past each macro on M2, M4 and
+# M6, since global routing overflowed there when the banks stood one halo
+# above the tiles (run top-cts-1).
+set passage 8.64
+set strip_height [round_up [expr {max($bank_height + 2 * $halo + 4.32 + $passage, 2.0 * $cell_area / $row_width)}] $grid_y]
 set west_end [expr {$margin + $channel}]
 set die_width [round_up [expr {$west_end + $row_width + $channel + $margin}] $grid_x]
 set row_halo_y [expr {2 * $halo}]
@@ -99,7 +105,7 @@ set tile_top [expr {$tile_bottom + $tile_height}]
 # Place the banks
 # Bank b sits over the channel between tiles b-1 and b, bank 0 over the east
 # end of tile 7. Pins face west, where each bank's merge lines are placed.
-set bank_bottom [expr {$tile_top + $halo + 2.16}]
+set bank_bottom [expr {$tile_top + $halo + 2.16 + $passage}]
 for {set index 0} {$index < 8} {incr index} {
   if {$index == 0} {
     set center [expr {[lindex $tile_x 7] + $tile_width - $bank_width / 2 - $halo}]
@@ -119,6 +125,23 @@ foreach inst [concat [dict values $tiles] [dict values $banks]] {
   set blockage [odb::dbBlockage_create $block \
     [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
     [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]]
+}
+
+# Keep the passage under each bank and the strip at its pins clear
+# Soft blockages keep global placement out of the passage under the macro
+# and out of a band beside its west pins, where every bank net turns off the
+# macro's M4 pins, and still let repair and hold buffers in.
+set pin_band 3.0
+foreach inst [dict values $banks] {
+  set box [$inst getBBox]
+  set passage_blockage [odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [dbu $halo]}] [dbu [expr {$tile_top + $halo}]] \
+    [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}]]
+  $passage_blockage setSoft
+  set pin_blockage [odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [dbu [expr {$halo + $pin_band}]]}] [expr {[$box yMin] - [dbu $halo]}] \
+    [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]]
+  $pin_blockage setSoft
 }
 
 # Pin slots, as in the tile

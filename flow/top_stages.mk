@@ -27,9 +27,9 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp
 	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/scan.tcl,scan,SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)")
 
 $(TOP_BUILD)/place.stamp: FORCE | $(TOP_BUILD)/scan.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/place.tcl $(TOP_BUILD)/scan.odb $(TOP_SDC)
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_place.tcl $(TOP_BUILD)/scan.odb $(TOP_SDC)
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
-	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/place.tcl,place)
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_place.tcl,place)
 
 $(TOP_BUILD)/report.stamp: FORCE | $(TOP_BUILD)/place.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/report.tcl $(TOP_BUILD)/place.odb $(TOP_SDC) MODE=$(REPORT_MODE)
@@ -39,7 +39,7 @@ $(TOP_BUILD)/reports/place_$(REPORT_MODE)_summary.txt: $(TOP_BUILD)/report.stamp
 $(TOP_BUILD)/picture.stamp: FORCE | $(TOP_BUILD)/place.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_picture.tcl $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/picture.stamp
-	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_picture.tcl,picture)
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_picture.tcl,picture,STAGE=place)
 	convert $(TOP_BUILD)/place_full.png -resize 1000x $@
 
 $(TOP_BUILD)/cts.stamp: FORCE | $(TOP_BUILD)/place.odb
@@ -51,6 +51,42 @@ $(TOP_BUILD)/groute.stamp: FORCE | $(TOP_BUILD)/cts.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_groute.tcl $(TOP_BUILD)/cts.odb $(TOP_SDC)
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.stamp
 	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_groute.tcl,groute)
+
+$(TOP_BUILD)/route.stamp: FORCE | $(TOP_BUILD)/groute.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_droute.tcl $(TOP_BUILD)/groute.odb $(TOP_SDC) ROUTE_PASSES=$(ROUTE_PASSES)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_droute.tcl,route,ROUTE_PASSES=$(ROUTE_PASSES))
+
+$(TOP_BUILD)/final.stamp: FORCE | $(TOP_BUILD)/route.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_finish.tcl $(TOP_BUILD)/route.odb $(TOP_SDC)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_finish.tcl,final)
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final_power.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+
+# Stream the GDS from the final DEF with the cell layouts and the routed tile
+# The staging macro has no layout in the platform, so its cell is allowed to
+# stay empty. The tile's GDS is a stamp input rather than a prerequisite, so
+# that a missing tile layout stops this rule instead of starting a tile build.
+TOP_GDS_LEFS = $(TILE_GDS_LEFS) $(ASAP7)/lef/fakeregfile_128x64.lef $(TILE_BUILD)/vtb_tile.lef
+$(TOP_BUILD)/gds.stamp: FORCE | $(TOP_BUILD)/final.odb
+	@flow/stamp.sh $@ $(TOP_BUILD)/final.def $(TILE_BUILD)/final.gds $(TOP_GDS_LEFS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
+	@echo "== vtb_top gds"
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=vtb_top -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(TILE_CELL_GDS) $(TILE_BUILD)/final.gds" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING|INFO\] (All|No orphan)" $(TOP_BUILD)/logs/gds.log || true
+
+# Picture of the routed top
+$(TOP_BUILD)/route_picture.stamp: FORCE | $(TOP_BUILD)/final.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_picture.tcl $(TOP_BUILD)/final.odb
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/route_picture.stamp
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_picture.tcl,route_picture,STAGE=final)
+	convert $(TOP_BUILD)/final_full.png -resize 1000x $@
 
 # Early IR estimate of both levels at placement, tile first, since the top
 # draws each tile's own estimate
@@ -66,12 +102,17 @@ ir-estimate: $(TOP_BUILD)/place.odb $(TILE_BUILD)/place.odb
 	done; \
 	exit $${status:-0}
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-picture top-cts top-groute
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-place-picture top-cts top-groute
+.PHONY: top-route top-final top-gds top-picture
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/place_$(REPORT_MODE)_summary.txt
-top-picture: $(TOP_BUILD)/place.png
+top-place-picture: $(TOP_BUILD)/place.png
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
+top-picture: $(TOP_BUILD)/final.png

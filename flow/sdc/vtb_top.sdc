@@ -194,11 +194,65 @@ if {!$test} {
   set_false_path -hold -from [get_clocks clk] -to $register_synchronizers
 }
 
+# Scan data in the functional modes
+# scan_en is held low in func and mbist, so no scan flop takes its SI pin and no
+# tile or lockup latch passes a chain bit on. The chain hops are timed in shift.
+# The scan flops and the segment latches exist only once the flow has inserted
+# the chains. The register port's flops run on reg_clk in these modes, so the
+# hops into and out of its segment cross clocks and keep a bound.
+set scan_data_pins [concat [get_pins -quiet */SI] [get_pins -quiet u_tile_*/scan_in*] \
+  [get_pins -quiet *u_lockup*u_latch/D] [get_pins -quiet scan_lockup_*/D]]
+set register_scan_pins [get_pins -quiet u_register_port*/SI]
+set core_scan_pins {}
+foreach pin $scan_data_pins {
+  if {![string match u_register_port* [get_property $pin full_name]]} {
+    lappend core_scan_pins $pin
+  }
+}
+if {$mode in {func mbist} && [llength $scan_data_pins]} {
+  # Cut the chain hops inside clk into the scan inputs of flops, tiles and lockup latches,
+  # which carry no data while scan_en is held low.
+  set_false_path -from [get_clocks clk] -to $core_scan_pins
+  # Cut the chain inputs, which feed only scan inputs while scan_en is held low.
+  set_false_path -from [get_ports {scan_in[*]}]
+  # Cut the chain outputs, which carry no functional data while scan_en is held low.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+if {$mode in {func mbist} && [llength $register_scan_pins]} {
+  # Cut the chain hops inside the register port's segment, which carry no data while
+  # scan_en is held low.
+  set_false_path -from [get_clocks reg_clk] -to $register_scan_pins
+  # Bound the chain hop from clk into the register port's segment to one core period. It
+  # carries no data while scan_en is held low, and the bound keeps the crossing timed.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $register_scan_pins
+  # Drop the hold check of that hop, which carries no data while scan_en is held low.
+  set_false_path -hold -from [get_clocks clk] -to $register_scan_pins
+  # Bound the chain hop out of the register port's segment into core flops to one core period.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to $core_scan_pins
+  # Drop the hold check of that hop, which carries no data while scan_en is held low.
+  set_false_path -hold -from [get_clocks reg_clk] -to $core_scan_pins
+}
+
+# Scan data between the functional clocks in the flow
+# The flow mode times the chains on the functional clocks, where the hops into
+# and out of the register port's segment look like clk to reg_clk transfers with
+# no usable edge pair. In shift both ends run on scan phases and are timed there.
+if {$mode eq "flow" && [llength $register_scan_pins]} {
+  # Cut the chain hops from the core flops into the register port's segment, timed in shift.
+  set_false_path -from [get_clocks clk] -to $register_scan_pins
+  # Cut the chain hop out of the register port's segment into core flops, timed in shift.
+  set_false_path -from [get_clocks reg_clk] -to $core_scan_pins
+}
+
 # Scan enable in the flow
 if {$mode eq "flow"} {
   # Give scan_en four core periods, because it changes only between shift and capture, which
   # run at a quarter of the core rate. Sign-off times it in shift.
-  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk]
   # Keep its hold check at the launch edge.
-  set_multicycle_path -hold 3 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks clk]
+  # Cut scan_en into the register port on reg_clk, whose flops see it change only in the test
+  # modes, on scan phase 2. A multicycle from the clk budget would put their hold check 27 ns
+  # after the launch, and hold repair then filled the strip with delay buffers.
+  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
