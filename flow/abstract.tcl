@@ -16,7 +16,7 @@ if {$view eq "lef"} {
   read_db $build_dir/$stage.odb
   write_abstract_lef -bloat_occupied_layers $build_dir/vtb_tile.lef
   puts "Wrote $build_dir/vtb_tile.lef"
-  return
+  exit
 }
 
 # Write the timing view of one corner

@@ -16,8 +16,8 @@ set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 puts "Routing on $bottom to $top"
 # The number of passes is bounded as at the tile, and sign-off counts what
 # the last pass leaves.
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+set_routing_layers -signal $bottom-$top
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]
 set violations [detailed_route_num_drvs]
 puts "Router violations: $violations"
