@@ -52,3 +52,42 @@ The first unbounded detailed route (8 threads) took 38 minutes for its first pas
 Its second pass reached 20% in 14 minutes with 50,880 violations in its regions, so the whole route would not have ended within the session, and it was stopped.
 The route is now bounded by ``ROUTE_PASSES`` (default 1), and the run was repeated with one pass on 11 threads, so that the tile reaches fill, GDS and its views with the router's violations left in, for sign-off to count.
 The cause is the utilization after the hold buffers (77%) with M3 at 72% of its tracks in global routing.
+
+The one-pass route took 41 minutes and left 50,880 router violations, with no antenna violation (the kit has no antenna rules).
+Fill placed 116,211 filler cells, and the final stage wrote the database, DEF, netlists and SPEF, then the GDS and the four views (LEF and one Liberty file a corner, each in a session of its own).
+
+Final timing
+------------
+
+From ``make tile-report`` on the final database with the extracted parasitics (``reports/final_*_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS at SS (ps)
+     - Setup TNS (ns)
+     - Failing endpoints
+     - Hold WNS, SS and FF (ps)
+   * - ``func``
+     - −311.6
+     - −1,167.9
+     - 7,681
+     - −17.7 and −32.2
+   * - ``shift``
+     - +2,476.6
+     - 0
+     - 0
+     - +27.7 and +6.4
+   * - ``capture``
+     - +1,830.7
+     - 0
+     - 0
+     - −17.7 and −32.2
+
+The worst func paths all start at ``store_mode`` and end in the transpose buffer (971 endpoints down to −311.6 ps).
+The flop selects between the load data and the network output at the head of the write path, so its fanout tree (105 ps at placement) and the whole write logic lie on one path, and the clock tree adds about 65 ps of skew and OCV against it.
+Next come the store data and register write data (−250 ps), the network input (−240 ps) and the clock gate enables.
+This calls for an RTL change before the next pass: the write path must not start at a mode flop with thousands of loads.
+
+Not run here: the hold repair stage on the routed database (``make tile-eco``), because setup is far from met; detailed routing past its first pass.

@@ -734,8 +734,10 @@ package vtb_tb_model;
 
       // Hold ready outputs low in reset and for three edges after it, because the
       // synchronizer output rises on the second edge and the ready registers behind
-      // it leave their synchronous reset on the third
-      if (in_reset || release_edges <= 3) begin
+      // it leave their synchronous reset on the third. The first edge of the run is
+      // skipped, because a simulator sees no falling rst_n when it starts low, so the
+      // asynchronous reset acts only at that edge.
+      if ((in_reset && cycle > 1) || (!in_reset && release_edges <= 3)) begin
         string when;
         when = in_reset ? "during rst_n" : $sformatf("at edge %0d after rst_n", release_edges);
         if (ld_ready != 0)
