@@ -104,7 +104,35 @@ Runs
      - not checked
      - 51,893 legalized, taps included
 
+   * - tile-route-2
+     - ``vtb_tile``
+     - GDS and views, one detailed-route pass
+     - −311.6 (extracted)
+     - −1,167.9
+     - −17.7 SS, −32.2 FF
+     - 0
+     - 50,880 router, 948 in the GDS
+     - 74,453 placed, 77%
+   * - top-groute-3
+     - ``vtb_top``
+     - balanced clock tree, first global route
+     - −609.3 (flow mode)
+     - not recorded
+     - −104.4
+     - 89
+     - not checked
+     - not recorded
+   * - top-route-1
+     - ``vtb_top``
+     - GDS, one detailed-route pass, on the clock-tree tile views
+     - −869.4 (extracted)
+     - −774.5
+     - −211.7
+     - 91
+     - 21,849 router
+     - 76%
 
+The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.
 Up to top-groute-1 the top's slack rests on the placed tile's view, which has no clock tree. From top-place-3 on, it rests on the view of a placed tile with its tree, without routing or timing repair, and is still an estimate.
 
