@@ -71,9 +71,9 @@ include scripts/checks.mk
 # project's own checks, and write one summary. Every step runs, and the target
 # fails if any of them failed.
 SIGNOFF_BUILD ?= build/signoff
-SIGNOFF_STEPS = tile-all top-groute signoff-tile signoff-top checks
+SIGNOFF_STEPS = tile-all top-gds top-picture signoff-tile signoff-top signoff-tile-shift signoff-top-shift checks-final
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-tile-shift signoff-top-shift checks-final
 signoff:
 	@mkdir -p $(SIGNOFF_BUILD)
 	@status=0; : > $(SIGNOFF_BUILD)/summary.txt; \
@@ -92,6 +92,17 @@ signoff-tile:
 
 signoff-top:
 	signoff run signoff/vtb_top.toml --out $(SIGNOFF_BUILD)/vtb_top
+
+# Power and drop in the second workload, scan shift with random fill
+signoff-tile-shift:
+	signoff run signoff/vtb_tile_shift.toml --only power,ir --out $(SIGNOFF_BUILD)/vtb_tile_shift
+
+signoff-top-shift:
+	signoff run signoff/vtb_top_shift.toml --only power,ir --out $(SIGNOFF_BUILD)/vtb_top_shift
+
+# The project's checks with the extracted parasitics of both levels
+checks-final:
+	$(MAKE) --no-print-directory checks TILE_SPEF=$(TILE_BUILD)/final.spef TOP_SPEF=$(TOP_BUILD)/final.spef
 
 # ---------------------------------------------------------------------------
 # Continuous integration
