@@ -24,11 +24,11 @@ The design is not signed off. Both levels reach GDS in a first pass with timing,
 | Tile DRC and LVS | clean | 948 DRC markers, 2,730 traced shorts after one route pass | signoff-tile-1 |
 | Tile power | 25 mW planned | 30.3 mW streaming, 29.0 mW shift | signoff-tile-1 |
 | Static IR, tile | ≤ 0.5% | 0.34% streaming, 0.45% shift | signoff-tile-1 |
-| Top setup at SS, routed, `func` | ≥ 0 ps | TOP_SETUP | TOP_RUN |
-| Top hold, routed | ≥ 0 ps | TOP_HOLD | TOP_RUN |
+| Top setup at SS, routed, `func` | ≥ 0 ps | −774.9 ps (flow extraction; signoff run pending) | top-route-2 |
+| Top hold, routed | ≥ 0 ps | −170.9 ps (flow extraction) | top-route-2 |
 | Top global-route overflow | 0 | 331 | top-route-2 |
-| Top DRC and LVS | clean | TOP_DRC | TOP_RUN |
-| Static IR, top | ≤ 1.9% | TOP_IR | TOP_RUN |
+| Top DRC and LVS | clean | 22,006 router markers after one pass | top-route-2 |
+| Static IR, top | ≤ 1.9% | not yet measured on the routed top | |
 | Tile cells | about 28,000 (size check ≤ 84,000) | 52,969 synthesized, 74,453 placed | signoff-tile-1 |
 | Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 35,505 | top synthesis, tile as black box |
 | SLVT share | ≤ 32% | 14.30% of the block (tile 15.34%, top 4.07%) | `make checks` on the final databases |
