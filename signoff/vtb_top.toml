@@ -45,11 +45,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the top's flops for scan flops and inserts its chain segments after synthesis"
 
-# Lockup latches at the joint inside each tile pair
+# Lockup latches at the joint inside each tile pair, and those that the scan
+# stage puts at the end of each top segment
 [[allow]]
 what = "latch"
-names = ["*u_lockup*u_latch"]
-reason = "each chain joint between the two tiles of a pair holds its bit in a lockup latch for half a scan period"
+names = ["*u_lockup*u_latch", "scan_lockup_*"]
+reason = "each chain joint between the two tiles of a pair, and each top segment ahead of the tile pair of its phase, holds its bit in a lockup latch for half a scan period"
 
 # Resets, each released through a two-flop reset synchronizer
 [[crossing]]
