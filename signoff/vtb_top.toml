@@ -4,6 +4,9 @@
 include = ["signoff/vtb_top.limits.toml", "signoff/vtb_top.bumps.toml"]
 design = "design.json"
 
+# Eight tiles and eight macros make every tool session several times longer than at the tile
+patience = 3
+
 [files]
 synth = "build/vtb_top/synth.v"
 odb = "build/vtb_top/final.odb"
