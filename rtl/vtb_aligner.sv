@@ -5,6 +5,7 @@ module vtb_aligner (
   input  logic                              rst_n,
   input  logic                              scan_en,
   input  logic                              store_mode,
+  input  logic [31:0]                       lane_store_mode,
   input  logic                              head_valid,
   input  logic [255:0]                      head_data,
   input  logic [31:0]                       head_mask,
@@ -21,6 +22,7 @@ module vtb_aligner (
   input  logic                              set_ok_later,
   output logic                              group_start,
   output logic                              window_valid,
+  output logic                              window_possible,
   output logic                              window_first,
   output logic                              window_last,
   output logic [1:0]                        window_set,
@@ -244,10 +246,13 @@ module vtb_aligner (
   end
 
   assign low_offset = low_bytes({1'b0, offset});
-  assign new_data = store_mode ? store_window_data : fragment_wait ? fragment_in_data : head_data;
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_merge
-    assign merged_data[8*lane +: 8] = !store_mode && offset != 5'd0 && !low_offset[lane] ? carry_data[8*lane +: 8] : new_data[8*lane +: 8];
+    logic [7:0] load_byte;
+
+    assign load_byte = fragment_wait ? fragment_in_data[8*lane +: 8] : head_data[8*lane +: 8];
+    assign new_data[8*lane +: 8] = lane_store_mode[lane] ? store_window_data[8*lane +: 8] : load_byte;
+    assign merged_data[8*lane +: 8] = !lane_store_mode[lane] && offset != 5'd0 && !low_offset[lane] ? carry_data[8*lane +: 8] : new_data[8*lane +: 8];
   end
 
   vtb_byte_rotator #(.LANE_BITS(8)) u_data_rotator (
@@ -264,6 +269,7 @@ module vtb_aligner (
 
   // Load window towards the network
   assign window_valid = !store_mode && load_issue;
+  assign window_possible = !store_mode && (load_state != LOAD_IDLE || head_valid);
   // Number the window from the state alone, so that the fragment handshake does not reach the settings
   assign window_first = load_state == LOAD_IDLE || (load_state == LOAD_CARRY && window_index == 3'd0);
   assign window_last = load_last;
@@ -406,7 +412,8 @@ module vtb_aligner (
   );
 
   always_ff @(posedge carry_clk) begin
-    carry_data <= store_mode ? rotated_data : head_data;
+    for (int lane = 0; lane < 32; lane++)
+      carry_data[8*lane +: 8] <= lane_store_mode[lane] ? rotated_data[8*lane +: 8] : head_data[8*lane +: 8];
     carry_mask <= rotated_mask;
   end
 

@@ -14,7 +14,9 @@ module vtb_network
   input  logic [SIDE_BITS-1:0]    in_side,
   output logic                    out_valid,
   output logic [255:0]            out_data,
-  output logic [SIDE_BITS-1:0]    out_side
+  output logic [SIDE_BITS-1:0]    out_side,
+  output logic                    next_valid,
+  output logic [SIDE_BITS-1:0]    next_side
 );
 
   localparam int NETWORK_PORTS = 32;
@@ -110,5 +112,9 @@ module vtb_network
     out_data <= stage_out[NETWORK_STAGES-1];
     out_side <= middle_side;
   end
+
+  // Show the output's valid and side one cycle early
+  assign next_valid = middle_valid;
+  assign next_side = middle_side;
 
 endmodule

@@ -4,7 +4,8 @@ module vtb_register_side (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
-  input  logic                 store_mode,
+  input  logic [31:0]          lane_store_mode,
+  input  logic                 rotation_store_mode,
   input  logic                 transfer,
   input  logic [1:0]           transfer_set,
   input  vtb_tile_pkg::shape_t transfer_shape,
@@ -15,12 +16,12 @@ module vtb_register_side (
   output logic                 fill_written,
   output logic [1:0]           fill_written_set,
   output logic                 fill_written_last,
-  output logic [2:0]           fill_row,
   output logic [255:0]         fill_data,
   output logic [31:0]          fill_mask,
   input  logic                 drain_valid,
   input  logic [2:0]           drain_row,
   input  vtb_tile_pkg::shape_t drain_shape,
+  input  logic [4:0]           drain_rotation,
   input  logic [255:0]         row_data,
   output logic                 vrf_wr_valid,
   output logic [2:0]           vrf_wr_field,
@@ -36,6 +37,7 @@ module vtb_register_side (
   logic [255:0] input_data;
   logic [31:0]  input_mask;
   shape_t       input_shape;
+  logic [4:0]   fill_amount;
 
   vtb_clock_gate u_input_gate (
     .clk         (clk),
@@ -47,10 +49,10 @@ module vtb_register_side (
   always_ff @(posedge input_clk) begin
     input_data <= vrf_rd_data;
     input_mask <= vrf_rd_mask;
-    fill_row <= vrf_rd_field;
     fill_written_set <= transfer_set;
     fill_written_last <= transfer_last;
     input_shape <= transfer_shape;
+    fill_amount <= 5'd0 - vtb_layout_pkg::row_rotation(transfer_shape.fields_m1, transfer_shape.width_code, vrf_rd_field);
   end
 
   always_ff @(posedge clk) begin
@@ -61,24 +63,25 @@ module vtb_register_side (
   end
 
   // Rotate a field row into buffer columns, or back out of them
-  logic [4:0]   fill_rotation;
-  logic [4:0]   drain_rotation;
+  logic [255:0] rotator_in;
   logic [255:0] rotated_data;
   logic [31:0]  element_mask;
 
-  assign fill_rotation = vtb_layout_pkg::row_rotation(input_shape.fields_m1, input_shape.width_code, fill_row);
-  assign drain_rotation = vtb_layout_pkg::row_rotation(drain_shape.fields_m1, drain_shape.width_code, drain_row);
   assign element_mask = input_mask & low_bytes(input_shape.active_bytes);
 
+  for (genvar lane = 0; lane < 32; lane++) begin : g_rotator_in
+    assign rotator_in[8*lane +: 8] = lane_store_mode[lane] ? input_data[8*lane +: 8] : row_data[8*lane +: 8];
+  end
+
   vtb_byte_rotator #(.LANE_BITS(8)) u_data_rotator (
-    .in_lanes  (store_mode ? input_data : row_data),
-    .amount    (store_mode ? 5'd0 - fill_rotation : drain_rotation),
+    .in_lanes  (rotator_in),
+    .amount    (rotation_store_mode ? fill_amount : drain_rotation),
     .out_lanes (rotated_data)
   );
 
   vtb_byte_rotator #(.LANE_BITS(1)) u_mask_rotator (
     .in_lanes  (element_mask),
-    .amount    (5'd0 - fill_rotation),
+    .amount    (fill_amount),
     .out_lanes (fill_mask)
   );
 

@@ -21,6 +21,7 @@ module vtb_set_control #(
   output logic [1:0]                 drain_set,
   output logic [2:0]                 drain_row,
   output vtb_tile_pkg::shape_t       drain_shape,
+  output logic [4:0]                 drain_rotation,
   input  logic                       head_valid,
   input  logic                       head_store,
   input  vtb_tile_pkg::shape_t       head_shape,
@@ -216,6 +217,14 @@ module vtb_set_control #(
         window_index <= reader_release ? 3'd0 : window_index + 3'd1;
       in_flight <= in_flight + 3'(read_issue) - 3'(window_consumed);
     end
+  end
+
+  // Look up the rotation of the next drain row a cycle ahead; row 0 is never rotated
+  always_ff @(posedge clk) begin
+    if (drain_start)
+      drain_rotation <= 5'd0;
+    else if (drain_valid)
+      drain_rotation <= vtb_layout_pkg::row_rotation(drain_shape.fields_m1, drain_shape.width_code, drain_row + 3'd1);
   end
 
   // Write a store set's context one cycle after its fill starts, from a copy of the queue head.

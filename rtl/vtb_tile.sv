@@ -108,11 +108,70 @@ module vtb_tile #(
 
   assign idle = !ingress_busy && !aligner_busy && !sets_busy && !register_busy && queue_count == 3'd0 && !ld_valid;
 
-  always_ff @(posedge clk) begin
+  logic mode_load;
+
+  assign mode_load = idle && head_valid;
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n)
       store_mode <= 1'b0;
-    else if (idle && head_valid)
+    else if (mode_load)
       store_mode <= head_desc.store;
+  end
+
+  // Copy the mode into every byte lane of the memory side, the buffer ports and the register side
+  // The one mode flop would otherwise drive thousands of datapath loads at the head of the
+  // write path. Synthesis merges equal registers, so each copy is kept.
+  logic [31:0] memory_lane_mode;
+  logic [31:0] buffer_lane_mode;
+  logic [31:0] register_lane_mode;
+  logic        aligner_mode;
+  logic        network_mode;
+  logic        rotation_mode;
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane_mode
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)
+        memory_lane_mode[lane] <= 1'b0;
+      else if (mode_load)
+        memory_lane_mode[lane] <= head_desc.store;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)
+        buffer_lane_mode[lane] <= 1'b0;
+      else if (mode_load)
+        buffer_lane_mode[lane] <= head_desc.store;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)
+        register_lane_mode[lane] <= 1'b0;
+      else if (mode_load)
+        register_lane_mode[lane] <= head_desc.store;
+    end
+  end
+
+  // Copy the mode for the aligner's control, the network input and the register-side rotation
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n)
+      aligner_mode <= 1'b0;
+    else if (mode_load)
+      aligner_mode <= head_desc.store;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n)
+      network_mode <= 1'b0;
+    else if (mode_load)
+      network_mode <= head_desc.store;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n)
+      rotation_mode <= 1'b0;
+    else if (mode_load)
+      rotation_mode <= head_desc.store;
   end
 
   // Load ingress
@@ -173,7 +232,11 @@ module vtb_tile #(
   logic                oldest_sent;
 
   assign queue_write = store_mode ? network_valid && !network_take : queue_write_load;
-  assign queue_write_data = store_mode ? network_data : ld_data;
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_queue_lane
+    assign queue_write_data[8*lane +: 8] = memory_lane_mode[lane] ? network_data[8*lane +: 8] : ld_data[8*lane +: 8];
+  end
+
   assign queue_write_mask = network_mask;
   assign queue_write_tag = store_mode ? network_side[TAG_BITS-1:0] : TAG_BITS'(load_tag);
 
@@ -207,6 +270,7 @@ module vtb_tile #(
   logic         set_ok_later;
   logic         group_start;
   logic         window_valid;
+  logic         window_possible;
   logic         window_first;
   logic         window_last;
   logic [1:0]   window_set;
@@ -219,13 +283,14 @@ module vtb_tile #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .store_mode        (store_mode),
+    .store_mode        (aligner_mode),
+    .lane_store_mode   (memory_lane_mode),
     .head_valid        (queue_head_valid),
     .head_data         (queue_head_data),
     .head_mask         (queue_head_mask),
     .head_tag          (queue_head_tag),
     .head_pop          (queue_pop),
-    .network_valid     (store_mode && network_valid),
+    .network_valid     (aligner_mode && network_valid),
     .network_data      (network_data),
     .network_mask      (network_mask),
     .network_tag       (network_side[TAG_BITS-1:0]),
@@ -236,6 +301,7 @@ module vtb_tile #(
     .set_ok_later      (set_ok_later),
     .group_start       (group_start),
     .window_valid      (window_valid),
+    .window_possible   (window_possible),
     .window_first      (window_first),
     .window_last       (window_last),
     .window_set        (window_set),
@@ -275,13 +341,13 @@ module vtb_tile #(
   logic [1:0]   drain_set;
   logic [2:0]   drain_row;
   shape_t       drain_shape;
+  logic [4:0]   drain_rotation;
   logic [1:0]   transfer_set;
   shape_t       transfer_shape;
   logic         transfer_last;
   logic         fill_written;
   logic [1:0]   fill_written_set;
   logic         fill_written_last;
-  logic [2:0]   fill_row;
   logic [255:0] fill_data;
   logic [31:0]  fill_mask;
   logic         read_issue;
@@ -312,6 +378,7 @@ module vtb_tile #(
     .drain_set           (drain_set),
     .drain_row           (drain_row),
     .drain_shape         (drain_shape),
+    .drain_rotation      (drain_rotation),
     .head_valid          (head_valid),
     .head_store          (head_desc.store),
     .head_shape          (head_shape),
@@ -351,24 +418,42 @@ module vtb_tile #(
   );
 
   // Buffer write and read ports
-  logic [255:0] row_data;
-  logic [31:0]  row_mask;
-  logic         read_stage_valid;
-  logic [1:0]   read_stage_set;
-  store_tag_t   read_stage_tag;
+  // The write address is taken a cycle ahead, from the register read handshake of a store
+  // or from the network's middle register of a load.
+  logic                 network_next_valid;
+  logic [SIDE_BITS-1:0] network_next_side;
+  logic                 next_write_valid;
+  logic [1:0]           next_write_set;
+  logic [95:0]          next_column_row;
+  logic [255:0]         write_data;
+  logic [95:0]          read_column_row;
+  logic [255:0]         row_data;
+  logic [31:0]          row_mask;
+  logic                 read_stage_valid;
+  logic [1:0]           read_stage_set;
+  store_tag_t           read_stage_tag;
+
+  assign next_write_valid = store_mode ? vrf_rd_valid && vrf_rd_ready : network_next_valid;
+  assign next_write_set = store_mode ? transfer_set : network_next_side[2:1];
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_buffer_lane
+    assign next_column_row[3*lane +: 3] = buffer_lane_mode[lane] ? vrf_rd_field : network_next_side[SHAPE_BITS+3+3*lane +: 3];
+    assign write_data[8*lane +: 8] = buffer_lane_mode[lane] ? fill_data[8*lane +: 8] : network_data[8*lane +: 8];
+    assign read_column_row[3*lane +: 3] = buffer_lane_mode[lane] ? column_row[3*lane +: 3] : drain_row;
+  end
 
   vtb_transpose_buffer #(.BUFFER_SETS(BUFFER_SETS)) u_buffer (
-    .clk              (clk),
-    .scan_en          (scan_en),
-    .write_valid      (store_mode ? fill_written : window_written),
-    .write_set        (store_mode ? fill_written_set : network_side[2:1]),
-    .write_column_row (store_mode ? {32{fill_row}} : network_side[SIDE_BITS-1:SHAPE_BITS+3]),
-    .write_data       (store_mode ? fill_data : network_data),
-    .write_mask       (fill_mask),
-    .read_set         (store_mode ? read_stage_set : drain_set),
-    .read_column_row  (store_mode ? column_row : {32{drain_row}}),
-    .read_data        (row_data),
-    .read_mask        (row_mask)
+    .clk                   (clk),
+    .scan_en               (scan_en),
+    .next_write_valid      (next_write_valid),
+    .next_write_set        (next_write_set),
+    .next_write_column_row (next_column_row),
+    .write_data            (write_data),
+    .write_mask            (fill_mask),
+    .read_set              (store_mode ? read_stage_set : drain_set),
+    .read_column_row       (read_column_row),
+    .read_data             (row_data),
+    .read_mask             (row_mask)
   );
 
   // Store window read stage
@@ -393,25 +478,31 @@ module vtb_tile #(
   logic [TAG_BITS-1:0]     network_in_info;
   logic [CONTROL_BITS-1:0] delayed_control;
   logic                    network_in_load;
+  logic                    network_in_enable;
   logic                    network_in_clk;
 
   assign network_in_load = window_valid || read_stage_valid;
 
+  // Gate the input register on registered terms alone, whenever a load window can issue
+  // The exact issue decision comes too late for the gate's early clock, and the register
+  // holds nothing that is read without its valid bit.
+  assign network_in_enable = window_possible || read_stage_valid;
+
   vtb_clock_gate u_network_in_gate (
     .clk         (clk),
-    .enable      (network_in_load),
+    .enable      (network_in_enable),
     .test_enable (scan_en),
     .gated_clk   (network_in_clk)
   );
 
   always_ff @(posedge network_in_clk) begin
-    if (store_mode) begin
-      network_in_data <= row_data;
+    for (int lane = 0; lane < 32; lane++)
+      network_in_data[8*lane +: 8] <= memory_lane_mode[lane] ? row_data[8*lane +: 8] : window_data[8*lane +: 8];
+    if (network_mode) begin
       network_in_mask <= row_mask;
       network_in_info <= TAG_BITS'(read_stage_tag);
       delayed_control <= network_control;
     end else begin
-      network_in_data <= window_data;
       network_in_info <= TAG_BITS'({window_shape, window_set, window_last});
     end
   end
@@ -429,8 +520,10 @@ module vtb_tile #(
   logic [255:0]         mask_lanes_out;
   logic                 mask_valid;
   logic                 mask_side;
+  logic                 mask_next_valid;
+  logic                 mask_next_side;
 
-  assign network_in_side = store_mode ? SIDE_BITS'(network_in_info) : {column_row, network_in_info[SHAPE_BITS+2:0]};
+  assign network_in_side = network_mode ? SIDE_BITS'(network_in_info) : {column_row, network_in_info[SHAPE_BITS+2:0]};
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_mask_lane
     assign mask_lanes_in[8*lane +: 8] = {7'd0, network_in_mask[lane]};
@@ -443,24 +536,28 @@ module vtb_tile #(
     .scan_en    (scan_en),
     .in_valid   (network_in_valid),
     .in_data    (network_in_data),
-    .in_control (store_mode ? delayed_control : network_control),
+    .in_control (network_mode ? delayed_control : network_control),
     .in_side    (network_in_side),
     .out_valid  (network_valid),
     .out_data   (network_data),
-    .out_side   (network_side)
+    .out_side   (network_side),
+    .next_valid (network_next_valid),
+    .next_side  (network_next_side)
   );
 
   vtb_network #(.SIDE_BITS(1)) u_mask_network (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .in_valid   (network_in_valid && store_mode),
+    .in_valid   (network_in_valid && network_mode),
     .in_data    (mask_lanes_in),
     .in_control (delayed_control),
     .in_side    (1'b0),
     .out_valid  (mask_valid),
     .out_data   (mask_lanes_out),
-    .out_side   (mask_side)
+    .out_side   (mask_side),
+    .next_valid (mask_next_valid),
+    .next_side  (mask_next_side)
   );
 
   // Register side
@@ -468,7 +565,8 @@ module vtb_tile #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .store_mode        (store_mode),
+    .lane_store_mode     (register_lane_mode),
+    .rotation_store_mode (rotation_mode),
     .transfer          (vrf_rd_valid && vrf_rd_ready),
     .transfer_set      (transfer_set),
     .transfer_shape    (transfer_shape),
@@ -479,12 +577,12 @@ module vtb_tile #(
     .fill_written      (fill_written),
     .fill_written_set  (fill_written_set),
     .fill_written_last (fill_written_last),
-    .fill_row          (fill_row),
     .fill_data         (fill_data),
     .fill_mask         (fill_mask),
     .drain_valid       (drain_valid),
     .drain_row         (drain_row),
     .drain_shape       (drain_shape),
+    .drain_rotation    (drain_rotation),
     .row_data          (row_data),
     .vrf_wr_valid      (vrf_wr_valid),
     .vrf_wr_field      (vrf_wr_field),

@@ -5,9 +5,9 @@ module vtb_transpose_buffer #(
 ) (
   input  logic         clk,
   input  logic         scan_en,
-  input  logic         write_valid,
-  input  logic [1:0]   write_set,
-  input  logic [95:0]  write_column_row,
+  input  logic         next_write_valid,
+  input  logic [1:0]   next_write_set,
+  input  logic [95:0]  next_write_column_row,
   input  logic [255:0] write_data,
   input  logic [31:0]  write_mask,
   input  logic [1:0]   read_set,
@@ -18,6 +18,32 @@ module vtb_transpose_buffer #(
 
   logic [255:0] row_bytes [BUFFER_SETS][8];
   logic [31:0]  row_bits [BUFFER_SETS][8];
+
+  // Decode the write address one cycle ahead of the data
+  // The byte gates then see only a register and one AND gate, because their
+  // clock arrives early against the registers they gate.
+  logic [7:0]             row_select [32];
+  logic [BUFFER_SETS-1:0] set_select [32];
+  logic                   select_clk;
+
+  vtb_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (next_write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  for (genvar column = 0; column < 32; column++) begin : g_select
+    always_ff @(posedge select_clk)
+      for (int row = 0; row < 8; row++)
+        row_select[column][row] <= next_write_column_row[3*column +: 3] == 3'(row);
+
+    // Keep a set select in every column, which synthesis would otherwise merge
+    for (genvar set = 0; set < BUFFER_SETS; set++) begin : g_set_select
+      (* keep *) always_ff @(posedge clk)
+        set_select[column][set] <= next_write_valid && next_write_set == 2'(set);
+    end
+  end
 
   // Write each byte under its own clock gate, so a column writes only the row it selects
   for (genvar set = 0; set < BUFFER_SETS; set++) begin : g_set
@@ -32,7 +58,7 @@ module vtb_transpose_buffer #(
 
         vtb_clock_gate u_gate (
           .clk         (clk),
-          .enable      (write_valid && write_set == 2'(set) && write_column_row[3*column +: 3] == 3'(row)),
+          .enable      (set_select[column][set] && row_select[column][row]),
           .test_enable (scan_en),
           .gated_clk   (byte_clk)
         );
