@@ -23,7 +23,7 @@ module vtb_transpose_buffer #(
   // The byte gates then see only a register and one AND gate, because their
   // clock arrives early against the registers they gate.
   logic [7:0]             row_select [32];
-  logic [BUFFER_SETS-1:0] set_select [32];
+  logic [31:0][BUFFER_SETS-1:0] set_select;
   logic                   select_clk;
 
   vtb_clock_gate u_select_gate (
