@@ -147,6 +147,8 @@ Port             Direction Width           Description
 ``out_valid``    out       1               ``in_valid`` two cycles later
 ``out_data``     out       256             byte ``i`` of ``in_data`` at position ``pi(i)``
 ``out_side``     out       ``SIDE_BITS``   ``in_side`` two cycles later
+``next_valid``   out       1               ``out_valid`` of the next cycle (the middle register's valid bit)
+``next_side``    out       ``SIDE_BITS``   ``out_side`` of the next cycle
 ================ ========= =============== ==========================================================
 
 For a load, ``pi(i)`` is the column of window position ``i``. For a store, input byte ``c`` is column ``c`` and ``pi(c)`` is that byte's window position. The data registers are clock gated by ``in_valid`` and by the middle register's valid bit. Only the two valid bits are reset.
@@ -166,6 +168,16 @@ of every field register and owns the memory region
 hardened copies. A tile handles one direction at a time: it changes between
 loads and stores only when it is empty, so operations of the two directions
 never overlap inside a tile.
+
+The direction is held in the mode flop ``store_mode``, which drives the control
+of the ingress, the set control and the settings. Every datapath select that
+depends on the direction takes a copy of its own, loaded with the mode flop:
+one a byte lane on the memory side (aligner, beat queue write, network input),
+one a byte column at the buffer ports, and one each for the aligner's control
+and the network input controls. Synthesis merges equal registers, so the
+copies carry the ``keep`` attribute. A single flop drove several thousand loads at the head of
+the write path and set the routed tile's worst setup paths (−311.6 ps in
+signoff-tile-1).
 
 The datapath is built from a small set of units.
 
@@ -414,6 +426,23 @@ Buffer sets
 ``BUFFER_SETS`` (2 by default, 1 to 3 allowed) sets the number of sets. Byte *s*
 of field *f* is held in column (s + φ(f)) mod 32. Each byte has its own clock
 gate (``scan_en`` as test enable), opened when its column selects its row.
+
+The buffer takes its write address (valid, set and the row of each column) one
+cycle ahead of the write data and registers it decoded, as a row select of
+eight bits and a set select of ``BUFFER_SETS`` bits in every column. Each byte
+gate's enable is then one AND of two flops, because the gates see their clock
+about 190 ps ahead of the registers that launch the enables. The tile takes the
+early address of a store from the register read handshake (``transfer_set``
+and ``vrf_rd_field``) and that of a load from the network's middle register
+(``next_valid``, ``next_side``). A write still lands in the same cycle as
+before.
+
+The register side has one rotator for the fill and one for the drain, so no
+path leads from the buffer's read port back into its write port. Both
+rotation amounts come from registers. The fill rotation is looked up from
+``vrf_rd_field`` and negated as the transfer enters the input register, and the
+set control looks up the rotation of the next drain row in the cycle before the
+row is read (row 0 is never rotated).
 
 Reset
 -----

@@ -4,8 +4,6 @@ module vtb_register_side (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
-  input  logic [31:0]          lane_store_mode,
-  input  logic                 rotation_store_mode,
   input  logic                 transfer,
   input  logic [1:0]           transfer_set,
   input  vtb_tile_pkg::shape_t transfer_shape,
@@ -62,21 +60,17 @@ module vtb_register_side (
       fill_written <= transfer;
   end
 
-  // Rotate a field row into buffer columns, or back out of them
-  logic [255:0] rotator_in;
-  logic [255:0] rotated_data;
-  logic [31:0]  element_mask;
+  // Rotate a field row into buffer columns
+  // Fill and drain have rotators of their own, so that no path runs from the
+  // buffer's read port through a shared rotator back into the buffer.
+  logic [31:0] element_mask;
 
   assign element_mask = input_mask & low_bytes(input_shape.active_bytes);
 
-  for (genvar lane = 0; lane < 32; lane++) begin : g_rotator_in
-    assign rotator_in[8*lane +: 8] = lane_store_mode[lane] ? input_data[8*lane +: 8] : row_data[8*lane +: 8];
-  end
-
-  vtb_byte_rotator #(.LANE_BITS(8)) u_data_rotator (
-    .in_lanes  (rotator_in),
-    .amount    (rotation_store_mode ? fill_amount : drain_rotation),
-    .out_lanes (rotated_data)
+  vtb_byte_rotator #(.LANE_BITS(8)) u_fill_rotator (
+    .in_lanes  (input_data),
+    .amount    (fill_amount),
+    .out_lanes (fill_data)
   );
 
   vtb_byte_rotator #(.LANE_BITS(1)) u_mask_rotator (
@@ -85,7 +79,14 @@ module vtb_register_side (
     .out_lanes (fill_mask)
   );
 
-  assign fill_data = rotated_data;
+  // Rotate a drained row back into register order
+  logic [255:0] drain_data;
+
+  vtb_byte_rotator #(.LANE_BITS(8)) u_drain_rotator (
+    .in_lanes  (row_data),
+    .amount    (drain_rotation),
+    .out_lanes (drain_data)
+  );
 
   // Register write port
   logic output_clk;
@@ -100,7 +101,7 @@ module vtb_register_side (
   always_ff @(posedge output_clk) begin
     vrf_wr_field <= drain_row;
     vrf_wr_mask <= low_bytes(drain_shape.active_bytes);
-    vrf_wr_data <= rotated_data;
+    vrf_wr_data <= drain_data;
   end
 
   always_ff @(posedge clk) begin

@@ -119,15 +119,13 @@ module vtb_tile #(
       store_mode <= head_desc.store;
   end
 
-  // Copy the mode into every byte lane of the memory side, the buffer ports and the register side
+  // Copy the mode into every byte lane of the memory side and the buffer ports
   // The one mode flop would otherwise drive thousands of datapath loads at the head of the
   // write path. Synthesis merges equal registers, so each copy is kept.
   logic [31:0] memory_lane_mode;
   logic [31:0] buffer_lane_mode;
-  logic [31:0] register_lane_mode;
   logic        aligner_mode;
   logic        network_mode;
-  logic        rotation_mode;
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane_mode
     (* keep *) always_ff @(posedge clk) begin
@@ -143,16 +141,9 @@ module vtb_tile #(
       else if (mode_load)
         buffer_lane_mode[lane] <= head_desc.store;
     end
-
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n)
-        register_lane_mode[lane] <= 1'b0;
-      else if (mode_load)
-        register_lane_mode[lane] <= head_desc.store;
-    end
   end
 
-  // Copy the mode for the aligner's control, the network input and the register-side rotation
+  // Copy the mode for the aligner's control and the network input
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n)
       aligner_mode <= 1'b0;
@@ -165,13 +156,6 @@ module vtb_tile #(
       network_mode <= 1'b0;
     else if (mode_load)
       network_mode <= head_desc.store;
-  end
-
-  (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n)
-      rotation_mode <= 1'b0;
-    else if (mode_load)
-      rotation_mode <= head_desc.store;
   end
 
   // Load ingress
@@ -565,8 +549,6 @@ module vtb_tile #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .lane_store_mode     (register_lane_mode),
-    .rotation_store_mode (rotation_mode),
     .transfer          (vrf_rd_valid && vrf_rd_ready),
     .transfer_set      (transfer_set),
     .transfer_shape    (transfer_shape),
