@@ -31,6 +31,15 @@ Runs
      - not routed
      - not checked
      - 58,356 placed
+   * - tile-place-4
+     - ``vtb_tile``
+     - placement with setup repair
+     - −23.2
+     - −0.12
+     - +7.7 SS, −0.5 FF (ideal clocks)
+     - not routed
+     - not checked
+     - 57,522 placed
    * - tile-place-2
      - ``vtb_tile``
      - placement with setup repair
