@@ -174,10 +174,9 @@ of the ingress, the set control and the settings. Every datapath select that
 depends on the direction takes a copy of its own, loaded with the mode flop:
 one a byte lane on the memory side (aligner, beat queue write, network input),
 one a byte column at the buffer ports, and one each for the aligner's control
-and the network input controls. Synthesis merges equal registers, so the
-copies carry the ``keep`` attribute. A single flop drove several thousand loads at the head of
-the write path and set the routed tile's worst setup paths (−311.6 ps in
-signoff-tile-1).
+and the network input controls. A single flop would drive several thousand
+loads at the head of the write path. Synthesis merges equal registers, so the
+copies carry the ``keep`` attribute.
 
 The datapath is built from a small set of units.
 
@@ -434,8 +433,9 @@ gate's enable is then one AND of two flops, because the gates see their clock
 about 190 ps ahead of the registers that launch the enables. The tile takes the
 early address of a store from the register read handshake (``transfer_set``
 and ``vrf_rd_field``) and that of a load from the network's middle register
-(``next_valid``, ``next_side``). A write still lands in the same cycle as
-before.
+(``next_valid``, ``next_side``). A store row is still written in the cycle
+after its transfer and a load window in the cycle in which it leaves the
+network, so the cycle table above holds.
 
 The register side has one rotator for the fill and one for the drain, so no
 path leads from the buffer's read port back into its write port. Both
