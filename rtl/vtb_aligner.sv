@@ -603,14 +603,19 @@ module vtb_aligner (
 
   // Store port register
   logic st_load;
+  logic st_possible;
   logic st_clk;
 
   // Drop a beat with an empty mask unless it ends the store
   assign st_load = tail_emit || (store_beat && (beat_mask != 32'd0 || (!misaligned && window_tag.last)));
 
+  // Open the gate from registered terms whenever a beat or tail can leave, and load on st_load
+  // The store sequencing is too deep for the gate's early clock.
+  assign st_possible = store_mode && (tail_valid[tail_read] || store_window_valid);
+
   vtb_clock_gate u_st_gate (
     .clk         (clk),
-    .enable      (st_load),
+    .enable      (st_possible),
     .test_enable (scan_en),
     .gated_clk   (st_clk)
   );
@@ -620,7 +625,7 @@ module vtb_aligner (
       st_data <= emit_data;
       st_mask <= emit_mask;
       st_addr <= tail_address[tail_read] + 43'd1;
-    end else begin
+    end else if (st_load) begin
       st_data <= beat_data;
       st_mask <= beat_mask;
       st_addr <= window_tag.beat_address;

@@ -5,6 +5,7 @@ module vtb_beat_queue (
   input  logic                                rst_n,
   input  logic                                scan_en,
   input  logic                                write,
+  input  logic                                write_enable,
   input  logic [255:0]                        write_data,
   input  logic [31:0]                         write_mask,
   input  logic [vtb_tile_pkg::TAG_BITS-1:0]   write_tag,
@@ -34,6 +35,8 @@ module vtb_beat_queue (
   logic [2:0]                        release_pointer;
 
   // Store entries under their own clock gates
+  // A gate opens on write_enable, which may also hold when no entry is written,
+  // because the entry at the write pointer is always free.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic                              entry_clk;
     logic [255:0]                      stored_data;
@@ -42,7 +45,7 @@ module vtb_beat_queue (
 
     vtb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write && write_pointer[1:0] == 2'(entry)),
+      .enable      (write_enable && write_pointer[1:0] == 2'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

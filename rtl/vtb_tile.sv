@@ -229,6 +229,7 @@ module vtb_tile #(
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (queue_write),
+    .write_enable (store_mode ? network_valid : queue_write_load),
     .write_data (queue_write_data),
     .write_mask (queue_write_mask),
     .write_tag      (queue_write_tag),
@@ -407,6 +408,7 @@ module vtb_tile #(
   logic                 network_next_valid;
   logic [SIDE_BITS-1:0] network_next_side;
   logic                 next_write_valid;
+  logic                 next_write_enable;
   logic [1:0]           next_write_set;
   logic [95:0]          next_column_row;
   logic [255:0]         write_data;
@@ -418,6 +420,7 @@ module vtb_tile #(
   store_tag_t           read_stage_tag;
 
   assign next_write_valid = store_mode ? vrf_rd_valid && vrf_rd_ready : network_next_valid;
+  assign next_write_enable = store_mode ? vrf_rd_ready : network_next_valid;
   assign next_write_set = store_mode ? transfer_set : network_next_side[2:1];
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_buffer_lane
@@ -429,6 +432,7 @@ module vtb_tile #(
   vtb_transpose_buffer #(.BUFFER_SETS(BUFFER_SETS)) u_buffer (
     .clk                   (clk),
     .scan_en               (scan_en),
+    .next_write_enable     (next_write_enable),
     .next_write_valid      (next_write_valid),
     .next_write_set        (next_write_set),
     .next_write_column_row (next_column_row),

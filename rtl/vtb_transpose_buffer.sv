@@ -5,6 +5,7 @@ module vtb_transpose_buffer #(
 ) (
   input  logic         clk,
   input  logic         scan_en,
+  input  logic         next_write_enable,
   input  logic         next_write_valid,
   input  logic [1:0]   next_write_set,
   input  logic [95:0]  next_write_column_row,
@@ -21,14 +22,15 @@ module vtb_transpose_buffer #(
 
   // Decode the write address one cycle ahead of the data
   // The byte gates then see only a register and one AND gate, because their
-  // clock arrives early against the registers they gate.
+  // clock arrives early against the registers they gate. The row selects
+  // load whenever a write can follow, and only the set selects must be exact.
   logic [7:0]             row_select [32];
   logic [31:0][BUFFER_SETS-1:0] set_select;
   logic                   select_clk;
 
   vtb_clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (next_write_valid),
+    .enable      (next_write_enable),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
   );
