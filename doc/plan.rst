@@ -1650,6 +1650,9 @@ The chain feeds only the driver's input, so the tree's own buffer still drives t
 
 The insertion delay is about 400 ps at SS, which costs every path about 40 ps of OCV, because the free and gated trees part at the pin.
 Each clock gate sees its input pin about 190 ps ahead of the registers that launch its enable, so enable logic must be shallow.
+Where the exact load condition is deeper, the gate opens on a wider condition made from flops alone.
+This holds for the network input register, the beat queue entries, the store port register and the buffer's row selects.
+The store port register then loads on its exact condition behind the gate, and the others hold nothing that is read without its valid bit.
 
 Modes
 -----
