@@ -34,12 +34,12 @@ Runs
    * - tile-place-4
      - ``vtb_tile``
      - placement with setup repair
-     - −23.2
-     - −0.12
-     - +7.7 SS, −0.5 FF (ideal clocks)
+     - −8.0
+     - −0.01
+     - +7.9 SS, −0.5 FF (ideal clocks)
      - not routed
      - not checked
-     - 57,522 placed
+     - 59,398 placed
    * - tile-place-2
      - ``vtb_tile``
      - placement with setup repair
