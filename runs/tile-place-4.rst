@@ -104,6 +104,15 @@ Results
    * - Worst clock-gate enable on the tree (ps)
      - −205.9 (store port)
      - −80.9 (tail queue)
+   * - Setup WNS after the tree's setup repair (ps)
+     - −77.5
+     - −55.7
+   * - Setup TNS after the tree's setup repair (ns)
+     - −263.4
+     - −1.14
+   * - Failing endpoints after the tree's setup repair
+     - 6,360
+     - 63
    * - Longest scan chain
      - 687
      - 709
@@ -134,7 +143,15 @@ The register write port's gated branch takes its clock 57 ps ahead of the launch
                          326.9 1215.7   clock network delay (propagated)
                                  -93.2   slack (VIOLATED)
 
-The next changes are a copy of the mode for the read set select and an earlier enable for the tail queue gates.
+The figures after the tree's setup repair are the repair's own lines in ``logs/cts.log`` (flow mode, ``scan_en`` free).
+There the previous RTL still ends in the buffer's data flops, and this RTL ends at the register read handshake path above.
+
+.. code-block:: text
+
+   previous RTL  final |  0 | 2396 |  95 | 24 | 113 | +0.2% | -77.466 | -14993.5 | -263402.2 | 6360 | u_buffer...stored_byte[6]$_DFF_P_/D
+   tile-place-4  final | 37 | 2114 | 120 |  4 | 185 | +0.2% | -55.708 |   -990.0 |   -1143.8 |   63 | _94063_/D
+
+The next changes are a copy of the mode for the read set select, an earlier enable for the tail queue gates, and a shorter register read handshake into the set control.
 
 Not run
 -------
