@@ -40,8 +40,10 @@ Change
 * The gates of the network input, the beat queue entries, the store port register and the buffer's row selects open on a wider condition made from flops alone.
   The store port register loads on its exact condition behind its gate.
 
-The first three changes were placed and given a tree first.
-Their tree read −203.3 ps at the store port gate, −153.3 ps at the beat queue gates and −95.1 ps at the new row-select gate, which led to the fourth change.
+The RTL without the store port, beat queue and row-select gate changes was placed and given a tree first.
+It read −111.1 ps and −19.0 ns before repair and −23.2 ps and −0.12 ns after it at placement.
+Its tree read −203.3 ps at the store port gate, −153.3 ps at the beat queue gates and −95.1 ps at the new row-select gate, which led to the last change.
+That change puts the store port register's exact load condition onto its data inputs, so TNS before repair at placement rises to −56.3 ns, while the repaired and tree figures improve.
 Writes land in the same cycle as before, so the latency and the plan's cycle table are unchanged.
 
 Results
