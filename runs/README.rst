@@ -33,7 +33,7 @@ Runs
      - 58,356 placed
    * - tile-place-4
      - ``vtb_tile``
-     - placement with setup repair (clock tree with setup repair: −55.7 ps, −1.14 ns)
+     - placement with setup repair (clock tree with setup and hold repair: −53.8 ps, −2.80 ns, hold −0.8 ps)
      - −8.0
      - −0.01
      - +7.9 SS, −0.5 FF (ideal clocks)

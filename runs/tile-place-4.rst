@@ -115,6 +115,15 @@ Results
    * - Failing endpoints after the tree's setup repair
      - 6,360
      - 63
+   * - Setup WNS and TNS after hold repair (ps, ns)
+     - −90.8 and −298.2
+     - −53.8 and −2.80
+   * - Hold WNS after hold repair (ps)
+     - +3.4
+     - −0.8
+   * - Hold buffers, utilization after the clock-tree stage
+     - 11,128, 77%
+     - 10,899, 75%
    * - Longest scan chain
      - 687
      - 709
@@ -145,7 +154,7 @@ The register write port's gated branch takes its clock 57 ps ahead of the launch
                          326.9 1215.7   clock network delay (propagated)
                                  -93.2   slack (VIOLATED)
 
-The figures after the tree's setup repair are the repair's own lines in ``logs/cts.log`` (flow mode, ``scan_en`` free).
+The figures after the tree's setup and hold repair are the stage's own lines in ``logs/cts.log`` (flow mode, ``scan_en`` free).
 There the previous RTL still ends in the buffer's data flops, and this RTL ends at the register read handshake path above.
 
 .. code-block:: text
@@ -159,3 +168,4 @@ Not run
 -------
 
 Routing and sign-off timing of this RTL were not run, so the routed figure of signoff-tile-1 still stands in ``signoff/pending``.
+The clock-tree database was not reported with ``flow/report.tcl`` in ``func`` after its repair, and the ``shift`` and ``capture`` modes were not reported at any stage of this run.
