@@ -24,7 +24,8 @@ module vtb_transpose_buffer #(
   // The byte gates then see only a register and one AND gate, because their
   // clock arrives early against the registers they gate. The row selects
   // load whenever a write can follow, and only the set selects must be exact.
-  logic [7:0]             row_select [32];
+  // Both selects are packed, so that each bit keeps one flat name through synthesis
+  logic [31:0][7:0]       row_select;
   logic [31:0][BUFFER_SETS-1:0] set_select;
   logic                   select_clk;
 
