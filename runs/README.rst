@@ -31,6 +31,15 @@ Runs
      - not routed
      - not checked
      - 58,356 placed
+   * - tile-place-4
+     - ``vtb_tile``
+     - placement with setup repair (clock tree with setup and hold repair: −53.8 ps, −2.80 ns, hold −0.8 ps)
+     - −8.0
+     - −0.01
+     - +7.9 SS, −0.5 FF (ideal clocks)
+     - not routed
+     - not checked
+     - 59,398 placed
    * - tile-place-2
      - ``vtb_tile``
      - placement with setup repair
