@@ -41,7 +41,6 @@ module vtb_staging_bank (
   logic [1:0]   line_used;
   logic         head;
   logic [1:0]   head_select;
-  logic [1:0]   line_select;
   logic         tail;
 
   // Macro part
@@ -142,7 +141,6 @@ module vtb_staging_bank (
       line_full <= 2'b00;
       head <= 1'b0;
       head_select <= 2'b01;
-      line_select <= 2'b01;
       tail <= 1'b0;
       slots_used <= 5'd0;
       write_base <= 7'd0;
@@ -180,7 +178,6 @@ module vtb_staging_bank (
       commit_ready <= macro_write & (write_word == 3'd3);
 
       empty <= empty_next;
-      line_select <= (pop ? {head_select[0], head_select[1]} : head_select) & {2{!empty_next}};
     end
   end
 
@@ -235,16 +232,33 @@ module vtb_staging_bank (
     assign line_mask[line] = ~mask_data_n;
   end
 
-  // Output select, one-hot over the two lines and the input. The line selects are registered
-  // with empty already applied, so that each output bit is a single AND-OR gate.
-  logic [2:0] out_select;
+  // Output select, one-hot over the two lines and the input
+  // The select is registered with empty already applied, so that each output bit is a single
+  // AND-OR gate. Each byte has its own copy, so that no select drives more than nine gates, and
+  // the keep attribute stops synthesis from merging the copies back into one register.
+  logic [2:0] select_next;
 
-  assign out_select = {empty, line_select};
+  assign select_next = {empty_next, (pop ? {head_select[0], head_select[1]} : head_select) & {2{!empty_next}}};
   assign out_valid = |(line_full & head_select) | bypass;
-  assign out_data = ({256{out_select[0]}} & line_data[0]) | ({256{out_select[1]}} & line_data[1])
-                  | ({256{out_select[2]}} & in_data);
-  assign out_mask = ({32{out_select[0]}} & line_mask[0]) | ({32{out_select[1]}} & line_mask[1])
-                  | ({32{out_select[2]}} & in_mask);
+
+  for (genvar byte_index = 0; byte_index < 32; byte_index++) begin : g_out_byte
+    logic [2:0] out_select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        out_select <= 3'b001;
+      else
+        out_select <= select_next;
+    end
+
+    assign out_data[8*byte_index +: 8] = ({8{out_select[0]}} & line_data[0][8*byte_index +: 8])
+                                       | ({8{out_select[1]}} & line_data[1][8*byte_index +: 8])
+                                       | ({8{out_select[2]}} & in_data[8*byte_index +: 8]);
+    assign out_mask[byte_index] = (out_select[0] & line_mask[0][byte_index])
+                                | (out_select[1] & line_mask[1][byte_index])
+                                | (out_select[2] & in_mask[byte_index]);
+  end
 
   // Macro ports
   logic [4:0]  word_select;

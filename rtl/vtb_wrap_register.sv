@@ -16,40 +16,85 @@ module vtb_wrap_register (
   output logic [31:0]  out_mask
 );
 
+  // The two ends of this path are 640 um apart. The ready beside tile 0 is therefore made from a
+  // credit count of its own, and the entries beside bank 0 decide from their own state alone
+  // when to load, so that no signal crosses the strip between two gates.
   logic take;
-  logic fragment_clock;
+  logic pop;
 
-  // Ready is a register in the bank, so this path is one gate deep
-  assign in_ready = !out_valid | out_ready;
   assign take = in_valid & in_ready;
+  assign pop = out_valid & out_ready;
+
+  // Credits beside tile 0, one for each free entry
+  logic [1:0] credits;
+  logic [1:0] credits_next;
+
+  assign credits_next = credits - 2'(take) + 2'(pop);
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      out_valid <= 1'b0;
-    else if (take)
-      out_valid <= 1'b1;
-    else if (out_ready)
-      out_valid <= 1'b0;
+    if (!reset_n) begin
+      credits <= 2'd2;
+      in_ready <= 1'b0;
+    end else begin
+      credits <= credits_next;
+      in_ready <= credits_next != 2'd0;
+    end
   end
 
-  vtb_clock_gate u_fragment_gate (
+  // Entry state beside bank 0
+  logic head_valid;
+  logic spare_valid;
+
+  assign out_valid = head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      head_valid <= (head_valid & !pop) | spare_valid | take;
+      spare_valid <= (spare_valid | (take & head_valid)) & !pop;
+    end
+  end
+
+  // Load a free entry in every cycle, whether or not a fragment arrives, so that the clock gates
+  // see only local state. A fragment taken in the cycle is then already in its entry.
+  logic head_clock;
+  logic spare_clock;
+
+  vtb_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (!head_valid | pop),
     .test_enable (scan_en),
-    .gated_clk   (fragment_clock)
+    .gated_clk   (head_clock)
   );
 
-  // Hold the fragment inverted, as the staging lines do, because the kit's flops have only an
-  // inverted output and bank 0 then takes the true value without an inverter on each bit
-  logic [255:0] data_n;
-  logic [31:0]  mask_n;
+  vtb_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (!spare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clock)
+  );
 
-  always_ff @(posedge fragment_clock) begin
-    data_n <= ~in_data;
-    mask_n <= ~in_mask;
+  // Hold both entries inverted, as the staging lines do, because the kit's flops have only an
+  // inverted output and bank 0 then takes the true value without an inverter on each bit
+  logic [255:0] spare_data_n;
+  logic [31:0]  spare_mask_n;
+  logic [255:0] head_data_n;
+  logic [31:0]  head_mask_n;
+
+  always_ff @(posedge spare_clock) begin
+    spare_data_n <= ~in_data;
+    spare_mask_n <= ~in_mask;
   end
 
-  assign out_data = ~data_n;
-  assign out_mask = ~mask_n;
+  // Move the spare entry forward, else take the input
+  always_ff @(posedge head_clock) begin
+    head_data_n <= spare_valid ? spare_data_n : ~in_data;
+    head_mask_n <= spare_valid ? spare_mask_n : ~in_mask;
+  end
+
+  assign out_data = ~head_data_n;
+  assign out_mask = ~head_mask_n;
 
 endmodule
