@@ -19,13 +19,14 @@ module vtb_wrap_register (
   // The two ends of this path are 640 um apart. The ready beside tile 0 is therefore made from a
   // credit count of its own, and the entries beside bank 0 decide from their own state alone
   // when to load, so that no signal crosses the strip between two gates.
+  logic ready;
   logic take;
   logic pop;
 
-  assign take = in_valid & in_ready;
+  assign take = in_valid & ready;
   assign pop = out_valid & out_ready;
 
-  // Credits beside tile 0, one for each free entry
+  // Credits, one for each free entry
   logic [1:0] credits;
   logic [1:0] credits_next;
 
@@ -34,11 +35,22 @@ module vtb_wrap_register (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credits <= 2'd2;
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       credits <= credits_next;
-      in_ready <= credits_next != 2'd0;
+      ready <= credits_next != 2'd0;
     end
+  end
+
+  // Drive tile 0's ready from a copy that has no other load. The shared register also fed the
+  // entry state beside bank 0 and was placed there, 590 um from the pin. The keep attribute stops
+  // synthesis from merging the copy back.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      in_ready <= 1'b0;
+    else
+      in_ready <= credits_next != 2'd0;
   end
 
   // Entry state beside bank 0
