@@ -605,7 +605,49 @@ scan flops have only an inverted output, so a line that held true data would
 need an inverter on every bit before the output select. The select of the
 lines is a register that already includes ``empty``, so each bit of
 ``frag_in_data`` is one AND-OR gate over the two lines and the bypassed
-input.
+input. Each byte of the output has its own copy of the select (three flops),
+which drives the nine gates of that byte. A single select register drove all
+288 gates through a buffer tree of five levels, and its path into the tile's
+``frag_in_data`` pins missed setup by up to 441 ps (run top-groute-3). The
+copies carry the ``keep`` attribute, because synthesis otherwise merges
+registers with the same input into one.
+
+Wrap path
+~~~~~~~~~
+
+Tile 0's fragment pins and bank 0 are 640 µm apart, the length of the
+strip. The wrap register therefore has two ends, and no signal crosses the
+strip between two gates. A credit count of the two entries makes
+``frag_out_ready``, which is a register placed beside tile 0. The entry
+logic uses a second copy of that register, since a single register is drawn
+to bank 0 by its loads there (run top-place-5). Beside bank 0, the two
+entries (head and spare, 288 bits each) load by their own state: a free
+entry is clocked in every cycle and keeps what it took only when tile 0's
+fragment was taken in that cycle. The head drives bank 0. The spare holds a
+fragment that arrives while bank 0 refuses the head, and moves into the head
+when the head leaves.
+
+.. list-table:: Signals across the strip
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+   * - ``frag_out_data``, ``frag_out_mask``, transfer
+     - tile 0 and the credit register
+     - the head and spare entries and their valid bits
+   * - head taken by bank 0
+     - the head valid bit and bank 0's ready register
+     - the credit count and ``frag_out_ready``
+
+A credit spent in cycle c comes back in cycle c+1 at the earliest, when bank 0
+takes the fragment, and ``frag_out_ready`` is high again in cycle c+2, so two
+entries carry one fragment a cycle. The fragment still reaches tile 7 one
+cycle after tile 0 offers it, as with the single register before. A second
+register stage at the west end would have made that two cycles, and tile 7's
+chained loads would then write 9 cycles after tile 0's beat (see Load
+pipeline), above the limit of 8. The wrap register holds one fragment more
+than before, which changes no port's behaviour.
 
 Register port
 -------------
@@ -1426,7 +1468,7 @@ placed yet.
 
 The total is 100,772 scan flops and the limit is 30% a phase. Phase 1 is the
 largest because it also clocks the dispatcher (681 flops), and phase 2 clocks
-the wrap register (288 flops) and the register port.
+the wrap register (576 flops) and the register port.
 
 
 Sizes and margins

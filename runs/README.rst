@@ -131,6 +131,15 @@ Runs
      - 91
      - 21,849 router
      - 76%
+   * - top-place-5
+     - ``vtb_top``
+     - placement, wrap register with a register at each end, per-byte bank selects
+     - −329.4
+     - −40.4
+     - −52.5 FF (ideal clocks)
+     - not routed
+     - not checked
+     - 52,018 placed
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.
