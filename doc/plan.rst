@@ -618,9 +618,9 @@ Wrap path
 Tile 0's fragment pins and bank 0 are 640 µm apart, the length of the
 strip. The wrap register therefore has two ends, and no signal crosses the
 strip between two gates. A credit count of the two entries makes
-``frag_out_ready``, which is a register placed beside tile 0. The entry
-logic uses a second copy of that register, since a single register is drawn
-to bank 0 by its loads there (run top-place-5). Beside bank 0, the two
+``frag_out_ready``, which is a register. The register should stand beside
+tile 0, but it also feeds the entry logic and is drawn towards bank 0 (run
+top-place-5). Beside bank 0, the two
 entries (head and spare, 288 bits each) load by their own state: a free
 entry is clocked in every cycle and keeps what it took only when tile 0's
 fragment was taken in that cycle. The head drives bank 0. The spare holds a
