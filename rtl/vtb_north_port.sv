@@ -41,7 +41,9 @@ module vtb_north_port (
   localparam int BEAT_WIDTH = 256 + 32 + 43;
 
   // Tile reset, one cycle behind the top
-  always_ff @(posedge clk) begin
+  // Both tiles of a pair share a clock, so synthesis would merge their reset
+  // registers into one, away from one of the tiles. Each tile keeps its own.
+  (* keep *) always_ff @(posedge clk) begin
     tile_reset_n <= reset_n;
   end
 

@@ -149,6 +149,33 @@ Runs
      - not routed
      - not checked
      - 52,018 placed
+   * - tile-route-3
+     - ``vtb_tile``
+     - GDS and views, one detailed-route pass, eight threads
+     - −367.0 (extracted)
+     - −1,200.7
+     - −11.3 SS, −26.7 FF
+     - 0
+     - 51,176 router
+     - 77%
+   * - top-route-3
+     - ``vtb_top``
+     - GDS on the views of tile-route-3
+     - −868.5 (flow extraction)
+     - −589.5
+     - −208.2
+     - 384
+     - 22,311 router
+     - 76%
+   * - tile-route-4
+     - ``vtb_tile``
+     - GDS and views on the RTL of tile-place-4 (signoff-tile-2)
+     - −134.4 (signoff)
+     - −100.6
+     - −21.1 SS, −50.6 FF
+     - 0
+     - 26,909 router, 554 in the GDS
+     - 74,780 placed, 74.7%
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.

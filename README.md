@@ -6,6 +6,8 @@ The ports and registers are specified in the Interface document (`doc/interface.
 
 ![Routed top with its eight routed tiles (top-route-2)](doc/images/vtb_top.png)
 
+![Routed tile (tile-route-4)](doc/images/vtb_tile.png)
+
 The design is not signed off. Both levels reach GDS in a first pass with timing, DRC and LVS still open, and every open item stands in `signoff/pending`.
 
 ## Targets
@@ -16,30 +18,30 @@ The design is not signed off. Both levels reach GDS in a first pass with timing,
 | Store throughput | 256 B/cycle | 256.0 | bench `test=workload` on RTL |
 | Every shape, both directions | ≥ 250 B/cycle (bench bar) | 252.4 | bench `test=shapes` on RTL |
 | Load latency | ≤ 8 cycles | 8 | bench `test=workload` on RTL |
-| Bench runs | 12 of 12 pass | 12 of 12, RTL and both netlists of the tile | signoff-tile-1 (gatesim) |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | signoff-tile-1, CI |
-| Coverage, RTL | signoff's bar | reached at both levels | signoff-tile-1, `--only coverage` at the top |
-| Tile setup at SS, routed, `func` | ≥ 0 ps | −311.6 ps (`store_mode` into the transpose buffer) | signoff-tile-1 |
-| Tile hold, routed | ≥ 0 ps | −17.7 ps SS, −32.2 ps FF | signoff-tile-1 |
-| Tile DRC and LVS | clean | 948 DRC markers, 2,730 traced shorts after one route pass | signoff-tile-1 |
-| Tile power | 25 mW planned | 30.3 mW streaming, 29.0 mW shift | signoff-tile-1 |
-| Static IR, tile | ≤ 0.5% | 0.34% streaming, 0.45% shift | signoff-tile-1 |
-| Top setup at SS, routed, `func` | ≥ 0 ps | −774.9 ps (flow extraction; signoff run pending) | top-route-2 |
-| Top hold, routed | ≥ 0 ps | −170.9 ps (flow extraction) | top-route-2 |
-| Top global-route overflow | 0 | 331 | top-route-2 |
-| Top DRC and LVS | clean | 22,006 router markers after one pass | top-route-2 |
+| Bench runs | 12 of 12 pass | 12 of 12, RTL and both netlists of each level | signoff-tile-2, signoff-top-2 (gatesim) |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | signoff-tile-2, signoff-top-2 |
+| Coverage, RTL | signoff's bar | reached at both levels | signoff-tile-2, signoff-top-2 |
+| Tile setup at SS, routed, `func` | ≥ 0 ps | −134.4 ps (fill rotation register into the transpose buffer) | signoff-tile-2 |
+| Tile hold, routed | ≥ 0 ps | −21.1 ps SS, −50.6 ps FF | signoff-tile-2 |
+| Tile DRC and LVS | clean | 554 DRC markers, 2,441 traced shorts after one route pass | signoff-tile-2 |
+| Tile power | 25 mW planned | 30.4 mW streaming (signoff-tile-2), 29.0 mW shift (signoff-tile-1) | signoff-tile-2 |
+| Static IR, tile | ≤ 0.5% | 0.32% streaming (signoff-tile-2), 0.45% shift (signoff-tile-1) | signoff-tile-2 |
+| Top setup at SS, routed, `func` | ≥ 0 ps | −868.5 ps (flow extraction; signoff timing not finished) | top-route-3 |
+| Top hold, routed | ≥ 0 ps | −208.2 ps (flow extraction) | top-route-3 |
+| Top global-route overflow | 0 | 384 | top-route-3 |
+| Top DRC and LVS | clean | 22,311 router markers after one pass; DRC and LVS not judged yet | top-route-3 |
 | Static IR, top | ≤ 1.9% | not yet measured on the routed top | |
-| Tile cells | about 28,000 (size check ≤ 84,000) | 52,969 synthesized, 74,453 placed | signoff-tile-1 |
+| Tile cells | about 28,000 (size check ≤ 84,000) | 55,098 synthesized, 74,780 placed | signoff-tile-2 |
 | Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 35,505 | top synthesis, tile as black box |
-| SLVT share | ≤ 32% | 14.30% of the block (tile 15.34%, top 4.07%) | `make checks` on the final databases |
+| SLVT share | ≤ 32% | 14.30% of the block (tile 15.34%, top 4.07%) | `make checks` on tile-route-2 and top-route-2 |
 | Scan chains | ≤ 800 flops | 16 a tile, longest 687; top segments up to 251 | `make checks` (floorplan figures) |
-| Shift-phase share | ≤ 30% | 25.58% | `make checks` on the final databases |
+| Shift-phase share | ≤ 30% | 25.58% | `make checks` on tile-route-2 and top-route-2 |
 
 ## Closed and open
 
-Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size; the top-level testbench (twelve runs), which passes on the RTL and on the tile's synthesized and final netlists; constraints by level and mode; the tile through placement, a balanced clock tree, global and one-pass detailed routing, fill, GDS and per-corner views (tile-route-2); the top rebuilt on those views through its balanced tree, routing and GDS (top-route-2); a whole signoff run of the tile (signoff-tile-1) with power and IR met in both workloads; the project's own checks on the final databases (`make checks`). The power-up reset rule is specified (both resets overlap), and the four-state run passes on every sequence that follows it.
+Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size; the top-level testbench (twelve runs), which passes on the RTL and on the synthesized and final netlists of both levels; constraints by level and mode; the tile to GDS and per-corner views on the RTL with mode copies and early write addresses (tile-route-4), with a whole signoff run (signoff-tile-2) in which power and IR are met; the top to GDS on the views of the previous tile (top-route-3), with its logic checks signed off in part (signoff-top-2); the project's own checks on the final databases of tile-route-2 and top-route-2 (`make checks`). The power-up reset rule is specified (both resets overlap), and the four-state run passes on every sequence that follows it.
 
-Open, each in `signoff/pending`: setup at both levels (the tile's write path starts at the `store_mode` flop and needs an RTL change; the top's insertion delay of about 1 ns costs its cross-strip paths OCV, and the wrap path needs register stages); hold after routing; DRC and LVS after a single route pass at 77% tile utilization; top overflow in the strip; the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts. The RTL is not frozen, because the timing above calls for RTL changes.
+Open, each in `signoff/pending`: setup at both levels (the tile's fill rotation register drives the fill rotator through a buffer tree, and small gates drive routed wires unrepaired; the top's wrap path and bank selects are changed in the RTL (top-place-5) but not yet routed, and tile 0's fragment ready and the reset paths to the south pins still miss at placement); hold after routing; DRC and LVS after a single route pass; top overflow in the strip; the top's timing and layout checks, whose signoff run did not finish within the session; the rtl check at both levels (the buffer's row selects and the pair reset registers are fixed in the RTL and not yet rebuilt, the dispatcher's registers are not analysed); the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts. The RTL is not frozen: the routed tile is one RTL change behind the sources (packed row selects), and the routed top two (top-place-5 and the kept pair reset registers).
 
 ## Use
 
