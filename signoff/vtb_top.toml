@@ -55,6 +55,24 @@ what = "latch"
 names = ["*u_lockup*u_latch", "scan_lockup_*"]
 reason = "each chain joint between the two tiles of a pair, and each top segment ahead of the tile pair of its phase, holds its bit in a lockup latch for half a scan period"
 
+# Register port bits that the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[8]", "reg_rdata[10]", "reg_rdata[11]", "reg_rdata[12]", "reg_rdata[13]",
+  "reg_rdata[15]", "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[19]", "reg_rdata[21]",
+  "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[27]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "read data bits above bit 7 carry only the ID register, whose value has a 0 in each of these bits, and the other registers read as 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]",
+  "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
+  "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]",
+  "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+  "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+  "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "CONTROL is the only writable register and uses write data bits 0 and 1; the other bits are ignored as the register map specifies"
+
 # Resets, each released through a two-flop reset synchronizer
 [[crossing]]
 scheme = "reset"
