@@ -176,6 +176,15 @@ Runs
      - 0
      - 26,909 router, 554 in the GDS
      - 74,780 placed, 74.7%
+   * - tile-route-5
+     - ``vtb_tile``
+     - GDS and views on the RTL with packed row selects (signoff-tile-3)
+     - −155.2 (signoff)
+     - −227.4
+     - +16.7 SS, −0.3 FF
+     - 0
+     - 26,796 router, 578 in the GDS
+     - 73,921 placed, 74.0%
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.
