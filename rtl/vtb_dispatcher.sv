@@ -96,14 +96,17 @@ module vtb_dispatcher
   logic [COUNT_BITS-1:0]        slot_count;
   logic [SLOT_BITS-1:0]         last_slot;
   logic [15:0]                  last_start;
-  logic [DONE_BITS-1:0]         done_count [8];
 
-  // Tile queue credits
-  logic [2:0] credit [8];
-  logic       credits_ok;
-  logic       credits_full;
-  logic       last_store;
-  logic       turn_hold;
+  // Completed stores of each port and credits of each tile queue
+  // Both are packed, because synthesis regrouped the bits of the unpacked arrays
+  // into words of its own, and their names then matched nothing in the RTL.
+  logic [7:0][DONE_BITS-1:0] done_count;
+  logic [7:0][2:0]           credit;
+
+  logic credits_ok;
+  logic credits_full;
+  logic last_store;
+  logic turn_hold;
 
   // Chain state
   logic        owed;
