@@ -646,15 +646,19 @@ Wrap path
 
 Tile 0's fragment pins and bank 0 are 640 µm apart, the length of the
 strip. The wrap register therefore has two ends, and no signal crosses the
-strip between two gates. A credit count of the two entries makes
-``frag_out_ready``, which is a register. The register should stand beside
-tile 0, but it also feeds the entry logic and is drawn towards bank 0 (run
-top-place-5). Beside bank 0, the two
-entries (head and spare, 288 bits each) load by their own state: a free
-entry is clocked in every cycle and keeps what it took only when tile 0's
-fragment was taken in that cycle. The head drives bank 0. The spare holds a
-fragment that arrives while bank 0 refuses the head, and moves into the head
-when the head leaves.
+strip between two gates. Beside tile 0, a credit count of the two entries
+makes ``frag_out_ready``, which is a register that drives only the pin and the
+count. Beside bank 0, the two entries (head and spare, 288 bits each) load by
+their own state: a free entry is clocked in every cycle and keeps what it took
+only when tile 0 offered a fragment while the spare entry was free. A credit
+is left exactly while the spare entry is free, so this is the transfer at tile
+0's pins. The two differ only in the first cycle after reset, when
+``frag_out_ready`` is still low and tile 0, which leaves its reset a cycle
+after the top, offers nothing. The entries take no copy of
+``frag_out_ready``, because synthesis merges registers whose next states are
+the same, and the merged register is then drawn away from tile 0 (run
+top-place-5). The head drives bank 0. The spare holds a fragment that arrives
+while bank 0 refuses the head, and moves into the head when the head leaves.
 
 .. list-table:: Signals across the strip
    :header-rows: 1
@@ -662,8 +666,8 @@ when the head leaves.
    * - Signal
      - From
      - To
-   * - ``frag_out_data``, ``frag_out_mask``, transfer
-     - tile 0 and the credit register
+   * - ``frag_out_valid``, ``frag_out_data``, ``frag_out_mask``
+     - tile 0
      - the head and spare entries and their valid bits
    * - head taken by bank 0
      - the head valid bit and bank 0's ready register

@@ -16,48 +16,41 @@ module vtb_wrap_register (
   output logic [31:0]  out_mask
 );
 
-  // The two ends of this path are 640 um apart. The ready beside tile 0 is therefore made from a
-  // credit count of its own, and the entries beside bank 0 decide from their own state alone
-  // when to load, so that no signal crosses the strip between two gates.
-  logic ready;
+  // The two ends of this path are 640 um apart, so no signal crosses it between two gates.
+  // Beside tile 0 a credit count makes the ready, and beside bank 0 the entries decide from
+  // their own state alone.
   logic take;
   logic pop;
 
-  assign take = in_valid & ready;
   assign pop = out_valid & out_ready;
 
-  // Credits, one for each free entry
+  // Credits beside tile 0, one for each free entry
+  logic       pin_take;
   logic [1:0] credits;
   logic [1:0] credits_next;
 
-  assign credits_next = credits - 2'(take) + 2'(pop);
+  assign pin_take = in_valid & in_ready;
+  assign credits_next = credits - 2'(pin_take) + 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credits <= 2'd2;
-      ready <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
       credits <= credits_next;
-      ready <= credits_next != 2'd0;
+      in_ready <= credits_next != 2'd0;
     end
   end
 
-  // Drive tile 0's ready from a copy that has no other load. The shared register also fed the
-  // entry state beside bank 0 and was placed there, 590 um from the pin. The keep attribute stops
-  // synthesis from merging the copy back.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      in_ready <= 1'b0;
-    else
-      in_ready <= credits_next != 2'd0;
-  end
-
   // Entry state beside bank 0
+  // A credit is left exactly while the spare entry is free, so the entries take a fragment on
+  // their own spare state instead of the ready register, which is placed beside tile 0. The two
+  // differ only in the first cycle after reset, when tile 0 is still in its own reset.
   logic head_valid;
   logic spare_valid;
 
   assign out_valid = head_valid;
+  assign take = in_valid & !spare_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
