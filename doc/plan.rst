@@ -258,11 +258,12 @@ from the pin handshake (cycle 0), for m ≠ 0 and a free drain.
      - ``vrf_wr_valid`` for field 0
 
 The first register write of a group therefore comes 8 cycles after its last
-own beat when m ≠ 0 (7 cycles when m = 0). A fragment that reaches ``frag_in``
-in cycle 2 of the neighbour's handshake is used straight from the port in that
-cycle, so the write comes 7 cycles after the neighbour's beat on tiles 0 to 6
-and 8 cycles on tile 7, whose fragment passes the wrap register. A fragment that
-arrives before its window is needed waits in the fragment input register. The
+own beat when m ≠ 0 (7 cycles when m = 0). A fragment reaches ``frag_in`` in
+cycle 3 of the neighbour's handshake, through a merge line of its staging bank
+on tiles 0 to 6 and through the wrap register on tile 7. It is used straight
+from the port in that cycle, so the write comes 8 cycles after the neighbour's
+beat on every tile. A fragment that arrives before its window is needed waits
+in the fragment input register. The
 drain writes fields 0 to F-1 in consecutive cycles, one field a cycle, for every
 field of every load. ``vrf_wr_mask`` marks the bytes of elements below N (so it
 is all zero in a tile beyond N). Bytes with a zero mask bit carry no defined
@@ -590,19 +591,18 @@ Staging banks
 Bank t (1 to 7) takes the fragments of tile t on ``frag_out`` and gives them to
 tile t-1 on ``frag_in``. Bank 0 takes the fragments of tile 0 and gives them to
 tile 7. Tile 0 is at the west end and bank 0 at the east end, so tile 0's
-fragments pass through one register on the way (the wrap register), which
-adds one cycle. A fragment therefore reaches tile t-1 in the cycle in which
-tile t offers it, or one cycle later for tile 7, when nothing waits ahead of
-it.
+fragments pass through a register on the way (the wrap register). A fragment
+reaches its west tile one cycle after the east tile offers it, when nothing
+waits ahead of it, on every tile.
 
 A bank is a first-in, first-out queue of fragments, each a 256-bit beat image
-with its 32-bit byte mask. While a bank is empty it offers a fragment to the
-west tile in the same cycle in which the east tile presents it, and a
-fragment that the west tile takes in that cycle is not stored. Otherwise two
-flop merge lines carry the normal case. A fragment taken while the lines have
-room and the macro part is empty is written into a line and is offered to the
-west tile from the next cycle on. A
-fragment that arrives while both lines are full, or while older fragments wait
+with its 32-bit byte mask. Two flop merge lines carry the normal case. A
+fragment taken while the lines have room and the macro part is empty is
+written into a line and is offered to the west tile from the next cycle on.
+Bank 0 alone has a bypass, since its fragment already comes from the wrap
+register: while the bank is empty it offers the fragment to tile 7 in the
+cycle in which the wrap register presents it, and a fragment that tile 7
+takes in that cycle is not stored. A fragment that arrives while both lines are full, or while older fragments wait
 in the macro, is written into the bank's macro as five 64-bit words in five
 cycles, and is taken from the tile (``frag_out_ready`` high) in the cycle of
 its last word. The macro holds 25 fragments. When a line is free and the macro
@@ -613,6 +613,29 @@ Each bank also drives ``frag_in_direct`` to its west tile, a flop that is high
 while a fragment arriving now would go straight to a merge line. The tile uses
 it to hold a load group whose fragment would come back through the macro (see
 Load admission).
+
+Banks 1 to 7 have no bypass, because it would join the east tile's
+``frag_out`` register to the west tile's ``frag_in`` logic within one cycle.
+Each tile spends its own share of the cycle on that path (the tile budgets in
+Port budgets of the tile assume a register in the bank), and at placement the
+path missed setup by 165 ps into ``frag_in_valid`` and 129 ps into
+``frag_in_data`` (run top-place-5). The extra cycle costs no throughput:
+
+* A tile sends at most one fragment for each operation, and an operation
+  takes at least one beat on every port, so a bank receives at most one
+  fragment a cycle.
+* A line written in cycle c is offered from cycle c+1 and is freed by the
+  west tile's ``frag_in_ready`` in that cycle, so only one line is in use while
+  the west tile keeps up. ``frag_out_ready`` is computed from the lines' next
+  state, so it stays high and the bank takes one fragment a cycle.
+* A load group that takes a fragment is timed by its neighbour's beat (see
+  Load admission). Its fragment now arrives one cycle later for every group
+  alike, so the groups' windows keep their spacing of F cycles and the drain
+  runs without a gap. The latency of such a group becomes 8 cycles, as it
+  always was on tile 7.
+* A store's last beat waits one cycle longer for its neighbour's head
+  fragment, which the three-entry tail queue (see Store path) covers, as it
+  always did on tile 7.
 
 .. list-table:: Macro words of a fragment
    :header-rows: 1
@@ -632,11 +655,11 @@ lines but writes none into the macro.
 The merge lines and the wrap register hold their contents inverted. The kit's
 scan flops have only an inverted output, so a line that held true data would
 need an inverter on every bit before the output select. The select of the
-lines is a register that already includes ``empty``, so each bit of
-``frag_in_data`` is one AND-OR gate over the two lines and the bypassed
-input. Each byte of the output has its own copy of the select (three flops),
-which drives the nine gates of that byte. A single select register drove all
-288 gates through a buffer tree of five levels, and its path into the tile's
+lines is a register, so each bit of ``frag_in_data`` is one AND-OR gate over
+the two lines (and in bank 0 the bypassed input, with ``empty`` already
+applied to the select). Each byte of the output has its own copy of the select
+(two flops, three in bank 0), which drives the nine gates of that byte. A
+single select register drove all 288 gates through a buffer tree of five levels, and its path into the tile's
 ``frag_in_data`` pins missed setup by up to 441 ps (run top-groute-3). The
 copies carry the ``keep`` attribute, because synthesis otherwise merges
 registers with the same input into one.
@@ -675,12 +698,11 @@ while bank 0 refuses the head, and moves into the head when the head leaves.
 
 A credit spent in cycle c comes back in cycle c+1 at the earliest, when bank 0
 takes the fragment, and ``frag_out_ready`` is high again in cycle c+2, so two
-entries carry one fragment a cycle. The fragment still reaches tile 7 one
-cycle after tile 0 offers it, as with the single register before. A second
-register stage at the west end would have made that two cycles, and tile 7's
+entries carry one fragment a cycle. The fragment reaches tile 7 one cycle
+after tile 0 offers it, as every fragment reaches its west tile. A second
+register stage at the west end would make that two cycles, and tile 7's
 chained loads would then write 9 cycles after tile 0's beat (see Load
-pipeline), above the limit of 8. The wrap register holds one fragment more
-than before, which changes no port's behaviour.
+pipeline), above the limit of 8.
 
 Register port
 -------------

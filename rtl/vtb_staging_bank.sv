@@ -1,6 +1,8 @@
 // Staging bank
 
-module vtb_staging_bank (
+module vtb_staging_bank #(
+  parameter bit BYPASS = 1'b0
+) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
@@ -74,8 +76,10 @@ module vtb_staging_bank (
   logic read_done;
   logic pop;
 
-  // An empty bank passes a fragment straight through when the west tile takes it at once
-  assign bypass = empty & in_valid;
+  // An empty bank with the bypass passes a fragment straight through when the west tile takes
+  // it at once. Between two tiles the bypass would join the east tile's output to the west
+  // tile's input in one cycle, so there every fragment goes into a merge line first.
+  assign bypass = BYPASS & empty & in_valid;
   assign pass_through = bypass & out_ready;
   assign take_direct = in_valid & direct_ready;
   assign store_direct = take_direct & !pass_through;
@@ -232,32 +236,56 @@ module vtb_staging_bank (
     assign line_mask[line] = ~mask_data_n;
   end
 
-  // Output select, one-hot over the two lines and the input
+  // Output select, one-hot over the two lines and, with the bypass, the input
   // The select is registered with empty already applied, so that each output bit is a single
   // AND-OR gate. Each byte has its own copy, so that no select drives more than nine gates, and
   // the keep attribute stops synthesis from merging the copies back into one register.
-  logic [2:0] select_next;
+  logic [1:0] line_select_next;
 
-  assign select_next = {empty_next, (pop ? {head_select[0], head_select[1]} : head_select) & {2{!empty_next}}};
+  assign line_select_next = pop ? {head_select[0], head_select[1]} : head_select;
   assign out_valid = |(line_full & head_select) | bypass;
 
-  for (genvar byte_index = 0; byte_index < 32; byte_index++) begin : g_out_byte
-    logic [2:0] out_select;
+  if (BYPASS) begin : g_bypass
+    logic [2:0] select_next;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!reset_n)
-        out_select <= 3'b001;
-      else
-        out_select <= select_next;
+    assign select_next = {empty_next, line_select_next & {2{!empty_next}}};
+
+    for (genvar byte_index = 0; byte_index < 32; byte_index++) begin : g_out_byte
+      logic [2:0] out_select;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!reset_n)
+          out_select <= 3'b001;
+        else
+          out_select <= select_next;
+      end
+
+      assign out_data[8*byte_index +: 8] = ({8{out_select[0]}} & line_data[0][8*byte_index +: 8])
+                                         | ({8{out_select[1]}} & line_data[1][8*byte_index +: 8])
+                                         | ({8{out_select[2]}} & in_data[8*byte_index +: 8]);
+      assign out_mask[byte_index] = (out_select[0] & line_mask[0][byte_index])
+                                  | (out_select[1] & line_mask[1][byte_index])
+                                  | (out_select[2] & in_mask[byte_index]);
     end
+  end else begin : g_lines
+    // Follow the head line alone, since the output is read only while a line is full
+    for (genvar byte_index = 0; byte_index < 32; byte_index++) begin : g_out_byte
+      logic [1:0] out_select;
 
-    assign out_data[8*byte_index +: 8] = ({8{out_select[0]}} & line_data[0][8*byte_index +: 8])
-                                       | ({8{out_select[1]}} & line_data[1][8*byte_index +: 8])
-                                       | ({8{out_select[2]}} & in_data[8*byte_index +: 8]);
-    assign out_mask[byte_index] = (out_select[0] & line_mask[0][byte_index])
-                                | (out_select[1] & line_mask[1][byte_index])
-                                | (out_select[2] & in_mask[byte_index]);
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!reset_n)
+          out_select <= 2'b01;
+        else
+          out_select <= line_select_next;
+      end
+
+      assign out_data[8*byte_index +: 8] = ({8{out_select[0]}} & line_data[0][8*byte_index +: 8])
+                                         | ({8{out_select[1]}} & line_data[1][8*byte_index +: 8]);
+      assign out_mask[byte_index] = (out_select[0] & line_mask[0][byte_index])
+                                  | (out_select[1] & line_mask[1][byte_index]);
+    end
   end
 
   // Macro ports

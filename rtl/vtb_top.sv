@@ -243,7 +243,9 @@ module vtb_top (
       assign frag_out_ready[EAST] = in_ready;
     end
 
-    vtb_staging_bank u_staging_bank (
+    vtb_staging_bank #(
+      .BYPASS        (bank == 0)
+    ) u_staging_bank (
       .clk           (pair_clock[PAIR]),
       .reset_n       (reset_n),
       .scan_en       (scan_en),
