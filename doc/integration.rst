@@ -169,8 +169,8 @@ Clocks and resets
      - in
      - 888.8
      - Core clock (1.125 GHz) in every mode. In ``shift`` and ``capture`` it
-       drives only the scan clock divider and the core reset synchronizer, so
-       it must run at full rate there too.
+       drives only the scan clock divider and the reset synchronizers of
+       ``rst_n``, so it must run at full rate there too.
    * - ``reg_clk``
      - in
      - 10,000
@@ -193,8 +193,8 @@ two-flop synchronizer on their own clock (``clk`` for ``rst_n``, and
 ``reg_clk`` or scan phase 2 for ``reg_rst_n``). The effect of each reset alone
 is given in the Resets section of the Interface document. Note that the
 tiles reset synchronously from a register in each north port column, so
-``clk`` must run while ``rst_n`` is low. The SDC bounds the path from
-``rst_n`` to its synchronizer to one core period and has no hold check on it.
+``clk`` must run while ``rst_n`` is low. The SDC bounds the paths from
+``rst_n`` to its synchronizers to one core period and has no hold check on them.
 ``reg_rst_n`` is timed with the other register port inputs.
 
 The test pins are ``test_mode``, ``scan_en``, ``scan_in[15:0]``,

@@ -878,7 +878,7 @@ not restarted. After ``reg_rst_n`` is released the register port waits two
 ``reg_clk`` cycles before it acknowledges an access, so that the first read
 already shows the synchronized state of the ``clk`` side.
 
-The two synchronizers and the scan clock divider are the only flops of the
+The reset synchronizers and the scan clock divider are the only flops of the
 top with an asynchronous reset. Every other register is reset synchronously
 by the output of its domain's synchronizer, so that it can be a scan flop,
 since the kit has no scan flop with an asynchronous reset. Registers that hold
@@ -889,26 +889,50 @@ test's counters and command word, and ``reg_rdata``.
 
 A synchronous reset acts on the first clock edge after the synchronizer
 output falls, so the ready and acknowledge outputs do not wait for their
-registers. Each is ANDed with the synchronizer output, which falls as soon as
-the reset pin is asserted, and is low from that moment on.
+registers. Each is ANDed with the output of a reset synchronizer, which falls
+as soon as the reset pin is asserted, and is low from that moment on. The
+outputs on ``clk`` take their gate from a synchronizer of their own group,
+which the placer puts beside the pins. The core synchronizer reaches every
+register of the top through a buffer tree across the die, and a gate taken
+from it missed setup by 329 ps at ``vrf_rd_ready[7]`` (run top-place-5).
 
-.. list-table:: Outputs held low by a reset
+.. list-table:: Reset synchronizers and the outputs they hold low
    :header-rows: 1
 
-   * - Reset
+   * - Synchronizer
+     - Clock
      - Outputs
-   * - ``rst_n``
-     - ``op_ready``, ``ld_ready``, ``vrf_rd_ready``, ``ld_start``,
-       ``st_valid``, ``vrf_wr_valid``
-   * - ``reg_rst_n``
-     - ``reg_ack``
+   * - ``u_reset_sync`` (core)
+     - ``clk``
+     - none (its output resets every register on ``clk``)
+   * - ``u_west_reset_sync``
+     - ``clk``
+     - ``op_ready``, ``ld_start``
+   * - ``g_column[t].u_north_reset_sync``
+     - ``clk``
+     - ``ld_ready[t]``, ``st_valid[t]``
+   * - ``g_column[t].u_south_reset_sync``
+     - ``clk``
+     - ``vrf_wr_valid[t]``, ``vrf_rd_ready[t]``
+   * - ``u_register_reset_sync``
+     - ``reg_clk``
+     - ``reg_ack`` (its output also resets the register port)
+
+Each synchronizer sees the release of ``rst_n`` on its own, so a gate can open
+one edge before or after the core leaves its reset. Before any output of a
+column can rise, its tile must hold an operation, which comes several cycles
+after the release, so the columns' gates need nothing more. ``op_ready`` rises
+on the first edge after the core's release, and the dispatcher therefore takes
+``op_valid`` through the west gate too, so that it never accepts an operation
+that the pins did not transfer. The synchronizers carry the ``keep``
+attribute, because synthesis would otherwise merge them into one.
 
 The tiles receive a synchronous reset from a register in each column, which
 samples the top's synchronized reset. A tile therefore enters its reset one
 ``clk`` cycle after the top and leaves it one cycle after the top. The column
-also holds the tile's ``ld_ready``, ``vrf_rd_ready`` and ``vrf_wr_valid`` low
-until the tile has left its reset. In the cycle in which the top is already in
-reset and the tile is not, the tile may still offer a beat, a fragment or a
+also holds the tile's ``ld_ready`` low until the tile has left its reset, and
+the tile holds its own ``vrf_rd_ready`` and ``vrf_wr_valid`` low while it is in
+reset. In the cycle in which the top is already in reset and the tile is not, the tile may still offer a beat, a fragment or a
 credit. The top drops it, because the synchronizer holds the top in reset for
 at least two edges.
 
@@ -1366,13 +1390,15 @@ run yet, and the early IR estimate at placement is not built.
 Scan architecture
 =================
 
-The block has full scan. Every flop is a scan flop except six flops in the
-top: the two flops of the scan clock divider and the two flops of each reset
-synchronizer (``rst_n`` and ``reg_rst_n``). The divider must keep running to
-make the shift clocks. The reset synchronizers drive the reset of every
-register and of the divider, so a bit shifted through them would reset the
-block in the middle of a shift. The flow names these flops in its exclusion
-list, and the floorplan check allows no other flop without scan.
+The block has full scan. Every flop is a scan flop except 40 flops in the
+top: the two flops of the scan clock divider and the two flops of each of the
+19 reset synchronizers (the core, the register port, the west pins and the
+north and south pins of each column). The divider must keep running to make
+the shift clocks. The core and register port synchronizers drive the reset of
+every register and of the divider, so a bit shifted through them would reset
+the block in the middle of a shift. The pin synchronizers only gate outputs
+that ``test_mode`` holds low in the test modes. The flow names these flops in
+its exclusion list, and the floorplan check allows no other flop without scan.
 
 The chains are inserted by ``flow/scan.tcl`` after the power grid. It swaps
 each ``DFFHQNx`` flop for the ``SDFHx`` flop of the same drive and threshold
@@ -1918,7 +1944,7 @@ Exceptions
      - those inverters make phases 0 and 1 from the same flop outputs
    * - ``set_max_delay -ignore_clock_latency 888.8`` and ``set_false_path -hold`` from ``rst_n``
      - all
-     - asserted asynchronously, released through the reset synchronizer
+     - asserted asynchronously, released through the reset synchronizers
    * - ``set_max_delay -ignore_clock_latency 888.8`` and ``set_false_path -hold`` from ``reg_clk`` to the first stages of the synchronizers in ``u_control``
      - ``func``, ``mbist``
      - the BIST start and clear requests are levels, each held until acknowledged

@@ -3,8 +3,8 @@
 # Top, with the tiles as abstracts of a tile with its clock tree
 TOP_VIEWS = $(TILE_BUILD)/vtb_tile.lef $(TILE_BUILD)/vtb_tile.lib $(TILE_BUILD)/vtb_tile_fast.lib
 
-# Flops left out of the chains: the scan clock divider and the reset synchronizers
-TOP_SCAN_EXCLUDE = u_scan_clock.* u_reset_sync.* u_register_reset_sync.*
+# Flops left out of the chains: the scan clock divider and every reset synchronizer
+TOP_SCAN_EXCLUDE = u_scan_clock.* *reset_sync.*
 
 $(TOP_BUILD)/synth.stamp: FORCE
 	@flow/stamp.sh $@ flow/vtb_top.mk flow/vtb_top_canonicalize.tcl $(TOP_RTL) "DONT_USE=$(DONT_USE_CELLS)"

@@ -10,6 +10,9 @@ module vtb_reset_sync (
   logic stage_2;
 
   // Assert at once, release on the second edge
+  // The top places a copy beside each group of handshake pins. The keep attribute stops
+  // synthesis from merging the copies, whose inputs are all the same.
+  (* keep *)
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       stage_1 <= 1'b0;

@@ -141,11 +141,10 @@ module vtb_top (
   logic [63:0] op_broadcast_desc;
   logic        op_broadcast_joined;
 
-  // Handshake outputs stay quiet in test modes, so shift and capture never start a transfer.
-  // They also fall as soon as rst_n is asserted, because the registers behind them reset only on the next edge.
-  logic handshake_enable;
+  // Handshake outputs stay quiet in test modes, so that shift and capture never start a transfer
+  logic functional;
 
-  assign handshake_enable = !test_mode & reset_n;
+  assign functional = !test_mode;
 
   // North port columns
   logic [7:0] store_done;
@@ -180,12 +179,32 @@ module vtb_top (
       .idle          (column_idle[tile])
     );
 
-    assign ld_ready[tile] = column_ld_ready[tile] & handshake_enable;
-    assign st_valid[tile] = column_st_valid[tile] & handshake_enable;
+    // Gate the handshake pins from reset synchronizers of their own beside them
+    // The gates must fall as soon as rst_n is asserted, because the registers behind the pins
+    // reset only on the next edge. The core synchronizer reaches the pins only through its
+    // buffer tree across the die. A gate may open one edge before or after the core leaves its
+    // reset, which no pin here can see, since each waits for an operation in its tile.
+    logic north_reset_n;
+    logic south_reset_n;
 
-    // Register ports pass straight through, held inactive until the tile has left its reset
-    assign vrf_wr_valid[tile] = tile_vrf_wr_valid[tile] & tile_reset_n[tile] & handshake_enable;
-    assign vrf_rd_ready[tile] = tile_vrf_rd_ready[tile] & tile_reset_n[tile] & handshake_enable;
+    vtb_reset_sync u_north_reset_sync (
+      .clk         (clk),
+      .reset_in_n  (rst_n),
+      .reset_out_n (north_reset_n)
+    );
+
+    vtb_reset_sync u_south_reset_sync (
+      .clk         (clk),
+      .reset_in_n  (rst_n),
+      .reset_out_n (south_reset_n)
+    );
+
+    assign ld_ready[tile] = column_ld_ready[tile] & north_reset_n & functional;
+    assign st_valid[tile] = column_st_valid[tile] & north_reset_n & functional;
+
+    // Register ports pass straight through
+    assign vrf_wr_valid[tile] = tile_vrf_wr_valid[tile] & south_reset_n & functional;
+    assign vrf_rd_ready[tile] = tile_vrf_rd_ready[tile] & south_reset_n & functional;
   end
 
   // Wrap path from tile 0 to bank 0 at the east end
@@ -269,6 +288,21 @@ module vtb_top (
     );
   end
 
+  // Gate the west handshake pins from a reset synchronizer beside them
+  // Its release can differ from the core synchronizer's by one edge, and op_ready rises on the
+  // first edge after the core's. The dispatcher therefore sees op_valid through the same gate,
+  // so that it never takes an operation that the pins did not transfer.
+  logic west_reset_n;
+  logic op_offered;
+
+  vtb_reset_sync u_west_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (west_reset_n)
+  );
+
+  assign op_offered = op_valid & west_reset_n;
+
   // Dispatcher
   logic [7:0] op_credit;
   logic       bist_hold;
@@ -286,7 +320,7 @@ module vtb_top (
     .clk            (pair_clock[WEST_PHASE]),
     .reset_n        (reset_n),
     .scan_en        (scan_en),
-    .op_valid       (op_valid),
+    .op_valid       (op_offered),
     .op_ready       (dispatcher_op_ready),
     .op_desc        (op_desc),
     .tile_op_valid  (op_broadcast_valid),
@@ -301,8 +335,8 @@ module vtb_top (
     .empty          (dispatcher_empty)
   );
 
-  assign op_ready = dispatcher_op_ready & handshake_enable;
-  assign ld_start = dispatcher_ld_start & handshake_enable;
+  assign op_ready = dispatcher_op_ready & west_reset_n & functional;
+  assign ld_start = dispatcher_ld_start & west_reset_n & functional;
 
   // Memory test and control
   logic       start_request;
