@@ -669,19 +669,30 @@ Wrap path
 
 Tile 0's fragment pins and bank 0 are 640 µm apart, the length of the
 strip. The wrap register therefore has two ends, and no signal crosses the
-strip between two gates. Beside tile 0, a credit count of the two entries
-makes ``frag_out_ready``, which is a register that drives only the pin and the
-count. Beside bank 0, the two entries (head and spare, 288 bits each) load by
-their own state: a free entry is clocked in every cycle and keeps what it took
-only when tile 0 offered a fragment while the spare entry was free. A credit
-is left exactly while the spare entry is free, so this is the transfer at tile
-0's pins. The two differ only in the first cycle after reset, when
-``frag_out_ready`` is still low and tile 0, which leaves its reset a cycle
-after the top, offers nothing. The entries take no copy of
-``frag_out_ready``, because synthesis merges registers whose next states are
-the same, and the merged register is then drawn away from tile 0 (run
-top-place-5). The head drives bank 0. The spare holds a fragment that arrives
-while bank 0 refuses the head, and moves into the head when the head leaves.
+strip between two gates. Beside bank 0, the two entries (head and spare, 288
+bits each) load by their own state: a free entry is clocked in every cycle and
+keeps what it took only when tile 0's fragment was taken in that cycle. The
+head drives bank 0. The spare holds a fragment that arrives while bank 0
+refuses the head, and moves into the head when the head leaves.
+
+``frag_out_ready`` is a register that is high in the cycle after the head
+leaves or after both entries were free, so an entry is free then even if a
+fragment was taken in the same cycle. The entries take fragments by a copy of
+it beside them, and the pin has its own copy beside tile 0. Both copies take
+the same next state, which is made beside bank 0 from the entries' valid bits
+and bank 0's ready register, so it is the only signal that crosses back. The
+copies carry the ``keep`` attribute, because synthesis merges registers with
+the same input. The pin's copy runs on tile 0's clock, so that in the test
+modes it belongs to tile 0's phase and its scan segment joins the chains
+beside tile pair 0.
+
+Earlier forms of the wrap register placed the pin's ready away from tile 0 in
+three ways. A ready that also fed the entries was drawn towards bank 0, and a
+copy kept for the pin alone was merged into it by synthesis (run top-place-5).
+A ready that selected between two next states with ``frag_out_valid`` was
+restructured by synthesis so that the valid crossed the strip and came back.
+On the entries' phase, the ready's scan segment drew it to tile 6 (run
+top-place-6).
 
 .. list-table:: Signals across the strip
    :header-rows: 1
@@ -692,13 +703,15 @@ while bank 0 refuses the head, and moves into the head when the head leaves.
    * - ``frag_out_valid``, ``frag_out_data``, ``frag_out_mask``
      - tile 0
      - the head and spare entries and their valid bits
-   * - head taken by bank 0
-     - the head valid bit and bank 0's ready register
-     - the credit count and ``frag_out_ready``
+   * - next state of ``frag_out_ready``
+     - the head and spare valid bits and bank 0's ready register
+     - the pin's copy of ``frag_out_ready``
 
-A credit spent in cycle c comes back in cycle c+1 at the earliest, when bank 0
-takes the fragment, and ``frag_out_ready`` is high again in cycle c+2, so two
-entries carry one fragment a cycle. The fragment reaches tile 7 one cycle
+A fragment taken in cycle c can leave for bank 0 in cycle c+1 at the
+earliest. While bank 0 takes the head in every cycle, ``frag_out_ready`` stays
+high and the head takes a fragment in every cycle. When bank 0 refuses the
+head, the fragment taken in that cycle goes into the spare entry and
+``frag_out_ready`` falls, so two entries carry one fragment a cycle. The fragment reaches tile 7 one cycle
 after tile 0 offers it, as every fragment reaches its west tile. A second
 register stage at the west end would make that two cycles, and tile 7's
 chained loads would then write 9 cycles after tile 0's beat (see Load
@@ -979,15 +992,16 @@ runs on ``clk`` and the register port on ``reg_clk``.
      - Logic
    * - 0
      - ``g_pair[0].u_clock_mux``
-     - tiles 0 and 1, columns 0 and 1, banks 1 and 2
+     - tiles 0 and 1, columns 0 and 1, banks 1 and 2, the wrap register's
+       ``frag_out_ready``
    * - 1
      - ``g_pair[1].u_clock_mux``
      - tiles 2 and 3, columns 2 and 3, banks 3 and 4, dispatcher, memory test,
        control registers
    * - 2
      - ``g_pair[2].u_clock_mux``, ``u_register_clock_mux``
-     - tiles 4 and 5, columns 4 and 5, banks 5 and 6, wrap register, register
-       port
+     - tiles 4 and 5, columns 4 and 5, banks 5 and 6, wrap register entries,
+       register port
    * - 3
      - ``g_pair[3].u_clock_mux``
      - tiles 6 and 7, columns 6 and 7, banks 7 and 0

@@ -216,6 +216,7 @@ module vtb_top (
 
   vtb_wrap_register u_wrap_register (
     .clk       (pair_clock[WRAP_PHASE]),
+    .ready_clk (pair_clock[0]),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
     .in_valid  (frag_out_valid[0]),

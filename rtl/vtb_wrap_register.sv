@@ -2,6 +2,7 @@
 
 module vtb_wrap_register (
   input  logic         clk,
+  input  logic         ready_clk,
   input  logic         reset_n,
   input  logic         scan_en,
 
@@ -17,40 +18,21 @@ module vtb_wrap_register (
 );
 
   // The two ends of this path are 640 um apart, so no signal crosses it between two gates.
-  // Beside tile 0 a credit count makes the ready, and beside bank 0 the entries decide from
-  // their own state alone.
+  // The entries beside bank 0 decide from their own state alone, and the ready register for
+  // the pin beside tile 0 takes its next state from them.
   logic take;
   logic pop;
+  logic take_ready;
 
+  assign take = in_valid & take_ready;
   assign pop = out_valid & out_ready;
 
-  // Credits beside tile 0, one for each free entry
-  logic       pin_take;
-  logic [1:0] credits;
-  logic [1:0] credits_next;
-
-  assign pin_take = in_valid & in_ready;
-  assign credits_next = credits - 2'(pin_take) + 2'(pop);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      credits <= 2'd2;
-      in_ready <= 1'b0;
-    end else begin
-      credits <= credits_next;
-      in_ready <= credits_next != 2'd0;
-    end
-  end
-
   // Entry state beside bank 0
-  // A credit is left exactly while the spare entry is free, so the entries take a fragment on
-  // their own spare state instead of the ready register, which is placed beside tile 0. The two
-  // differ only in the first cycle after reset, when tile 0 is still in its own reset.
   logic head_valid;
   logic spare_valid;
+  logic room;
 
   assign out_valid = head_valid;
-  assign take = in_valid & !spare_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -60,6 +42,30 @@ module vtb_wrap_register (
       head_valid <= (head_valid & !pop) | spare_valid | take;
       spare_valid <= (spare_valid | (take & head_valid)) & !pop;
     end
+  end
+
+  // Offer room for the next cycle when the head leaves or both entries are free, so that an
+  // entry is free then even if a fragment is taken now
+  assign room = pop | (!spare_valid & !head_valid);
+
+  // Ready for the entries, and a copy for the pin beside tile 0
+  // The copy runs on tile 0's clock, so that in the test modes it takes tile 0's phase and its
+  // scan segment joins the chains beside tile 0. The keep attribute stops synthesis from merging
+  // the two. A ready that also fed the entries was placed beside bank 0, 560 um from the pin.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      take_ready <= 1'b0;
+    else
+      take_ready <= room;
+  end
+
+  (* keep *)
+  always_ff @(posedge ready_clk) begin
+    if (!reset_n)
+      in_ready <= 1'b0;
+    else
+      in_ready <= room;
   end
 
   // Load a free entry in every cycle, whether or not a fragment arrives, so that the clock gates
