@@ -612,7 +612,9 @@ from the line two cycles later.
 Each bank also drives ``frag_in_direct`` to its west tile, a flop that is high
 while a fragment arriving now would go straight to a merge line. The tile uses
 it to hold a load group whose fragment would come back through the macro (see
-Load admission).
+Load admission). The bank's ``empty`` flag is decoded from its state
+registers beside the bank, and the top registers the eight flags once beside
+the memory test and the status logic at the west end (see Memory test).
 
 Banks 1 to 7 have no bypass, because it would join the east tile's
 ``frag_out`` register to the west tile's ``frag_in`` logic within one cycle.
@@ -629,13 +631,13 @@ path missed setup by 165 ps into ``frag_in_valid`` and 129 ps into
   the west tile keeps up. ``frag_out_ready`` is computed from the lines' next
   state, so it stays high and the bank takes one fragment a cycle.
 * A load group that takes a fragment is timed by its neighbour's beat (see
-  Load admission). Its fragment now arrives one cycle later for every group
-  alike, so the groups' windows keep their spacing of F cycles and the drain
-  runs without a gap. The latency of such a group becomes 8 cycles, as it
-  always was on tile 7.
-* A store's last beat waits one cycle longer for its neighbour's head
-  fragment, which the three-entry tail queue (see Store path) covers, as it
-  always did on tile 7.
+  Load admission). The merge line delays every group's fragment alike, so
+  the groups' windows keep their spacing of F cycles and the drain runs
+  without a gap. The latency of such a group is 8 cycles (see Load
+  pipeline), the same on every tile.
+* A store's last beat waits a cycle more for its neighbour's head fragment,
+  which the three-entry tail queue (see Store path) covers, as on tile 7,
+  whose fragments have always passed the wrap register.
 
 .. list-table:: Macro words of a fragment
    :header-rows: 1
@@ -794,8 +796,11 @@ Memory test
 BIST_START asks the dispatcher to stop taking operations. A descriptor that
 the last accepted operation promised with ``chain`` set is still taken, so
 that the chain can finish. The test begins when the dispatcher holds no
-operation, no store is in flight and every bank is empty. Loads still in the
-tiles may go on during the test.
+operation, no store is in flight and every bank is empty. The banks' empty
+flags reach the test through a register, a cycle late. A bank that was empty
+a cycle earlier holds at most a load fragment in a merge line, because an
+empty bank takes a new fragment into a free line, and the test does not touch
+the lines. Loads still in the tiles may go on during the test.
 
 The test then sets the BIST select, which gives the eight macros to the test
 engine, and runs March C- over all 128 words of all eight macros at once, one

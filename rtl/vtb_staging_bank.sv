@@ -79,7 +79,7 @@ module vtb_staging_bank #(
   // An empty bank with the bypass passes a fragment straight through when the west tile takes
   // it at once. Between two tiles the bypass would join the east tile's output to the west
   // tile's input in one cycle, so there every fragment goes into a merge line first.
-  assign bypass = BYPASS & empty & in_valid;
+  assign bypass = BYPASS & held_empty & in_valid;
   assign pass_through = bypass & out_ready;
   assign take_direct = in_valid & direct_ready;
   assign store_direct = take_direct & !pass_through;
@@ -96,6 +96,7 @@ module vtb_staging_bank #(
   logic       reading_next;
   logic [2:0] write_word_next;
   logic       empty_next;
+  logic       held_empty;
 
   always_comb begin
     line_used_next = line_used;
@@ -116,6 +117,10 @@ module vtb_staging_bank #(
 
   assign slots_used_next = slots_used + 5'(commit) - 5'(read_done);
   assign empty_next = (line_used_next == 2'b00) & (slots_used_next == 5'd0) & !reading_next & (write_word_next == 3'd0);
+
+  // Decode empty from the state for the memory test and the status, which sit at the west end.
+  // A register of it, with no load in the bank, was drawn away from the bank's inputs.
+  assign empty = (line_used == 2'b00) & (slots_used == 5'd0) & !reading & (write_word == 3'd0);
   assign reading_next = start_read | (reading & !read_done);
 
   always_comb begin
@@ -154,7 +159,7 @@ module vtb_staging_bank #(
       return_valid <= 1'b0;
       direct_ready <= 1'b0;
       commit_ready <= 1'b0;
-      empty <= 1'b0;
+      held_empty <= 1'b0;
     end else begin
       line_used <= line_used_next;
       line_full <= line_full_next;
@@ -181,7 +186,7 @@ module vtb_staging_bank #(
       direct_ready <= (line_used_next != 2'b11) & (slots_used_next == 5'd0) & !reading_next & !reading;
       commit_ready <= macro_write & (write_word == 3'd3);
 
-      empty <= empty_next;
+      held_empty <= empty_next;
     end
   end
 

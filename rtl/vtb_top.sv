@@ -353,7 +353,15 @@ module vtb_top (
   logic       block_idle;
   logic       banks_empty;
 
-  assign banks_empty = &bank_empty;
+  // Register the banks' empty flags beside the memory test and the status logic, a cycle late
+  // Each flag is decoded beside its bank, up to 640 um away. A bank that was empty in the cycle
+  // before the test starts holds at most a load fragment in a merge line, never in its macro.
+  always_ff @(posedge pair_clock[WEST_PHASE]) begin
+    if (!reset_n)
+      banks_empty <= 1'b0;
+    else
+      banks_empty <= &bank_empty;
+  end
 
   vtb_bist u_bist (
     .clk             (pair_clock[WEST_PHASE]),
