@@ -563,8 +563,8 @@ ports.
 Loads
 ~~~~~
 
-Pin ``ld_ready[t]`` is the tile's ``ld_ready`` output, forced low while the
-tile is in reset. A beat accepted at the pins is registered and handed to the
+Pin ``ld_ready[t]`` is the tile's ``ld_ready`` output, gated by the column's
+reset synchronizer and ``test_mode`` (see Resets). A beat accepted at the pins is registered and handed to the
 tile with ``ld_valid`` one cycle later. The tile cannot refuse it.
 
 Stores
@@ -947,11 +947,11 @@ attribute, because synthesis would otherwise merge them into one.
 
 The tiles receive a synchronous reset from a register in each column, which
 samples the top's synchronized reset. A tile therefore enters its reset one
-``clk`` cycle after the top and leaves it one cycle after the top. The column
-also holds the tile's ``ld_ready`` low until the tile has left its reset, and
-the tile holds its own ``vrf_rd_ready`` and ``vrf_wr_valid`` low while it is in
-reset. In the cycle in which the top is already in reset and the tile is not, the tile may still offer a beat, a fragment or a
-credit. The top drops it, because the synchronizer holds the top in reset for
+``clk`` cycle after the top and leaves it one cycle after the top. The tile
+holds its own ready and valid outputs low while it is in reset, and the pin
+gates hold them low from the assertion of ``rst_n`` until the tile's reset has
+acted. In the cycle in which the top is already in reset and the tile is not,
+the tile may still offer a beat, a fragment or a credit. The top drops it, because the synchronizer holds the top in reset for
 at least two edges.
 
 While ``test_mode`` is high, ``op_ready``, ``ld_start``, ``ld_ready``,

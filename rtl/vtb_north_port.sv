@@ -51,8 +51,8 @@ module vtb_north_port (
   logic load_take;
   logic load_clock;
 
-  // Hold the pin ready low until the tile has left its reset
-  assign pin_ld_ready = tile_ld_ready & tile_reset_n;
+  // The tile holds its ready low while it is in reset, and the top gates the pin
+  assign pin_ld_ready = tile_ld_ready;
   assign load_take = pin_ld_valid & pin_ld_ready;
 
   always_ff @(posedge clk) begin

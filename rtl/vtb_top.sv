@@ -199,12 +199,18 @@ module vtb_top (
       .reset_out_n (south_reset_n)
     );
 
-    assign ld_ready[tile] = column_ld_ready[tile] & north_reset_n & functional;
-    assign st_valid[tile] = column_st_valid[tile] & north_reset_n & functional;
+    logic north_enable;
+    logic south_enable;
+
+    assign north_enable = north_reset_n & functional;
+    assign south_enable = south_reset_n & functional;
+
+    assign ld_ready[tile] = column_ld_ready[tile] & north_enable;
+    assign st_valid[tile] = column_st_valid[tile] & north_enable;
 
     // Register ports pass straight through
-    assign vrf_wr_valid[tile] = tile_vrf_wr_valid[tile] & south_reset_n & functional;
-    assign vrf_rd_ready[tile] = tile_vrf_rd_ready[tile] & south_reset_n & functional;
+    assign vrf_wr_valid[tile] = tile_vrf_wr_valid[tile] & south_enable;
+    assign vrf_rd_ready[tile] = tile_vrf_rd_ready[tile] & south_enable;
   end
 
   // Wrap path from tile 0 to bank 0 at the east end
@@ -294,6 +300,7 @@ module vtb_top (
   // first edge after the core's. The dispatcher therefore sees op_valid through the same gate,
   // so that it never takes an operation that the pins did not transfer.
   logic west_reset_n;
+  logic west_enable;
   logic op_offered;
 
   vtb_reset_sync u_west_reset_sync (
@@ -302,6 +309,7 @@ module vtb_top (
     .reset_out_n (west_reset_n)
   );
 
+  assign west_enable = west_reset_n & functional;
   assign op_offered = op_valid & west_reset_n;
 
   // Dispatcher
@@ -336,8 +344,8 @@ module vtb_top (
     .empty          (dispatcher_empty)
   );
 
-  assign op_ready = dispatcher_op_ready & west_reset_n & functional;
-  assign ld_start = dispatcher_ld_start & west_reset_n & functional;
+  assign op_ready = dispatcher_op_ready & west_enable;
+  assign ld_start = dispatcher_ld_start & west_enable;
 
   // Memory test and control
   logic       start_request;
