@@ -176,6 +176,15 @@ Runs
      - 0
      - 26,909 router, 554 in the GDS
      - 74,780 placed, 74.7%
+   * - top-place-6
+     - ``vtb_top``
+     - placement on the views of tile-route-5, pin reset synchronizers, no bank bypass between tiles, ready copy beside tile 0
+     - −49.9
+     - −0.11
+     - −68.3 FF (ideal clocks)
+     - not routed
+     - not checked
+     - 49,773 placed
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.

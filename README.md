@@ -41,7 +41,7 @@ The design is not signed off. Both levels reach GDS in a first pass with timing,
 
 Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size; the top-level testbench (twelve runs), which passes on the RTL and on the synthesized and final netlists of both levels; constraints by level and mode; the tile to GDS and per-corner views on the RTL with mode copies and early write addresses (tile-route-4), with a whole signoff run (signoff-tile-2) in which power and IR are met; the top to GDS on the views of the previous tile (top-route-3), with its logic checks signed off in part (signoff-top-2); the project's own checks on the final databases of tile-route-2 and top-route-2 (`make checks`). The power-up reset rule is specified (both resets overlap), and the four-state run passes on every sequence that follows it.
 
-Open, each in `signoff/pending`: setup at both levels (the tile's fill rotation register drives the fill rotator through a buffer tree, and small gates drive routed wires unrepaired; the top's wrap path and bank selects are changed in the RTL (top-place-5) but not yet routed, and tile 0's fragment ready and the reset paths to the south pins still miss at placement); hold after routing; DRC and LVS after a single route pass; top overflow in the strip; the top's timing and layout checks, whose signoff run did not finish within the session; the rtl check at both levels (the buffer's row selects and the pair reset registers are fixed in the RTL and not yet rebuilt, the dispatcher's registers are not analysed); the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts. The RTL is not frozen: the routed tile is one RTL change behind the sources (packed row selects), and the routed top two (top-place-5 and the kept pair reset registers).
+Open, each in `signoff/pending`: setup at both levels (the tile's fill rotation register drives the fill rotator through a buffer tree, and small gates drive routed wires unrepaired; the top's wrap path, bank selects and pin reset gates are changed in the RTL and placed (top-place-6, −49.9 ps at placement against −438.0 ps for the RTL before) but not yet routed); hold after routing; DRC and LVS after a single route pass; top overflow in the strip; the top's timing and layout checks, whose signoff run did not finish within the session; the rtl check at both levels (the buffer's row selects and the pair reset registers are fixed in the RTL and not yet rebuilt, and so are the dispatcher's packed counters, none of them checked yet); the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts. The RTL is not frozen: the routed tile is one RTL change behind the sources (packed row selects), and the routed top several (top-place-5, top-place-6 and the kept pair reset registers).
 
 ## Use
 
