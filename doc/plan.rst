@@ -258,11 +258,12 @@ from the pin handshake (cycle 0), for m ≠ 0 and a free drain.
      - ``vrf_wr_valid`` for field 0
 
 The first register write of a group therefore comes 8 cycles after its last
-own beat when m ≠ 0 (7 cycles when m = 0). A fragment that reaches ``frag_in``
-in cycle 2 of the neighbour's handshake is used straight from the port in that
-cycle, so the write comes 7 cycles after the neighbour's beat on tiles 0 to 6
-and 8 cycles on tile 7, whose fragment passes the wrap register. A fragment that
-arrives before its window is needed waits in the fragment input register. The
+own beat when m ≠ 0 (7 cycles when m = 0). A fragment reaches ``frag_in`` in
+cycle 3 of the neighbour's handshake, through a merge line of its staging bank
+on tiles 0 to 6 and through the wrap register on tile 7. It is used straight
+from the port in that cycle, so the write comes 8 cycles after the neighbour's
+beat on every tile. A fragment that arrives before its window is needed waits
+in the fragment input register. The
 drain writes fields 0 to F-1 in consecutive cycles, one field a cycle, for every
 field of every load. ``vrf_wr_mask`` marks the bytes of elements below N (so it
 is all zero in a tile beyond N). Bytes with a zero mask bit carry no defined
@@ -562,8 +563,8 @@ ports.
 Loads
 ~~~~~
 
-Pin ``ld_ready[t]`` is the tile's ``ld_ready`` output, forced low while the
-tile is in reset. A beat accepted at the pins is registered and handed to the
+Pin ``ld_ready[t]`` is the tile's ``ld_ready`` output, gated by the column's
+reset synchronizer and ``test_mode`` (see Resets). A beat accepted at the pins is registered and handed to the
 tile with ``ld_valid`` one cycle later. The tile cannot refuse it.
 
 Stores
@@ -590,19 +591,18 @@ Staging banks
 Bank t (1 to 7) takes the fragments of tile t on ``frag_out`` and gives them to
 tile t-1 on ``frag_in``. Bank 0 takes the fragments of tile 0 and gives them to
 tile 7. Tile 0 is at the west end and bank 0 at the east end, so tile 0's
-fragments pass through one register on the way (the wrap register), which
-adds one cycle. A fragment therefore reaches tile t-1 in the cycle in which
-tile t offers it, or one cycle later for tile 7, when nothing waits ahead of
-it.
+fragments pass through a register on the way (the wrap register). A fragment
+reaches its west tile one cycle after the east tile offers it, when nothing
+waits ahead of it, on every tile.
 
 A bank is a first-in, first-out queue of fragments, each a 256-bit beat image
-with its 32-bit byte mask. While a bank is empty it offers a fragment to the
-west tile in the same cycle in which the east tile presents it, and a
-fragment that the west tile takes in that cycle is not stored. Otherwise two
-flop merge lines carry the normal case. A fragment taken while the lines have
-room and the macro part is empty is written into a line and is offered to the
-west tile from the next cycle on. A
-fragment that arrives while both lines are full, or while older fragments wait
+with its 32-bit byte mask. Two flop merge lines carry the normal case. A
+fragment taken while the lines have room and the macro part is empty is
+written into a line and is offered to the west tile from the next cycle on.
+Bank 0 alone has a bypass, since its fragment already comes from the wrap
+register: while the bank is empty it offers the fragment to tile 7 in the
+cycle in which the wrap register presents it, and a fragment that tile 7
+takes in that cycle is not stored. A fragment that arrives while both lines are full, or while older fragments wait
 in the macro, is written into the bank's macro as five 64-bit words in five
 cycles, and is taken from the tile (``frag_out_ready`` high) in the cycle of
 its last word. The macro holds 25 fragments. When a line is free and the macro
@@ -612,7 +612,32 @@ from the line two cycles later.
 Each bank also drives ``frag_in_direct`` to its west tile, a flop that is high
 while a fragment arriving now would go straight to a merge line. The tile uses
 it to hold a load group whose fragment would come back through the macro (see
-Load admission).
+Load admission). The bank's ``empty`` flag is decoded from its state
+registers beside the bank, and the top registers the eight flags once beside
+the memory test and the status logic at the west end (see Memory test).
+
+Banks 1 to 7 have no bypass, because it would join the east tile's
+``frag_out`` register to the west tile's ``frag_in`` logic within one cycle.
+Each tile spends its own share of the cycle on that path (the tile budgets in
+Port budgets of the tile assume a register in the bank), and at placement the
+path missed setup by 165 ps into ``frag_in_valid`` and 129 ps into
+``frag_in_data`` (run top-place-5). The extra cycle costs no throughput:
+
+* A tile sends at most one fragment for each operation, and an operation
+  takes at least one beat on every port, so a bank receives at most one
+  fragment a cycle.
+* A line written in cycle c is offered from cycle c+1 and is freed by the
+  west tile's ``frag_in_ready`` in that cycle, so only one line is in use while
+  the west tile keeps up. ``frag_out_ready`` is computed from the lines' next
+  state, so it stays high and the bank takes one fragment a cycle.
+* A load group that takes a fragment is timed by its neighbour's beat (see
+  Load admission). The merge line delays every group's fragment alike, so
+  the groups' windows keep their spacing of F cycles and the drain runs
+  without a gap. The latency of such a group is 8 cycles (see Load
+  pipeline), the same on every tile.
+* A store's last beat waits a cycle more for its neighbour's head fragment,
+  which the three-entry tail queue (see Store path) covers, as on tile 7,
+  whose fragments have always passed the wrap register.
 
 .. list-table:: Macro words of a fragment
    :header-rows: 1
@@ -632,11 +657,11 @@ lines but writes none into the macro.
 The merge lines and the wrap register hold their contents inverted. The kit's
 scan flops have only an inverted output, so a line that held true data would
 need an inverter on every bit before the output select. The select of the
-lines is a register that already includes ``empty``, so each bit of
-``frag_in_data`` is one AND-OR gate over the two lines and the bypassed
-input. Each byte of the output has its own copy of the select (three flops),
-which drives the nine gates of that byte. A single select register drove all
-288 gates through a buffer tree of five levels, and its path into the tile's
+lines is a register, so each bit of ``frag_in_data`` is one AND-OR gate over
+the two lines (and in bank 0 the bypassed input, with ``empty`` already
+applied to the select). Each byte of the output has its own copy of the select
+(two flops, three in bank 0), which drives the nine gates of that byte. A
+single select register drove all 288 gates through a buffer tree of five levels, and its path into the tile's
 ``frag_in_data`` pins missed setup by up to 441 ps (run top-groute-3). The
 copies carry the ``keep`` attribute, because synthesis otherwise merges
 registers with the same input into one.
@@ -646,15 +671,30 @@ Wrap path
 
 Tile 0's fragment pins and bank 0 are 640 µm apart, the length of the
 strip. The wrap register therefore has two ends, and no signal crosses the
-strip between two gates. A credit count of the two entries makes
-``frag_out_ready``, which is a register. The register should stand beside
-tile 0, but it also feeds the entry logic and is drawn towards bank 0 (run
-top-place-5). Beside bank 0, the two
-entries (head and spare, 288 bits each) load by their own state: a free
-entry is clocked in every cycle and keeps what it took only when tile 0's
-fragment was taken in that cycle. The head drives bank 0. The spare holds a
-fragment that arrives while bank 0 refuses the head, and moves into the head
-when the head leaves.
+strip between two gates. Beside bank 0, the two entries (head and spare, 288
+bits each) load by their own state: a free entry is clocked in every cycle and
+keeps what it took only when tile 0's fragment was taken in that cycle. The
+head drives bank 0. The spare holds a fragment that arrives while bank 0
+refuses the head, and moves into the head when the head leaves.
+
+``frag_out_ready`` is a register that is high in the cycle after the head
+leaves or after both entries were free, so an entry is free then even if a
+fragment was taken in the same cycle. The entries take fragments by a copy of
+it beside them, and the pin has its own copy beside tile 0. Both copies take
+the same next state, which is made beside bank 0 from the entries' valid bits
+and bank 0's ready register, so it is the only signal that crosses back. The
+copies carry the ``keep`` attribute, because synthesis merges registers with
+the same input. The pin's copy runs on tile 0's clock, so that in the test
+modes it belongs to tile 0's phase and its scan segment joins the chains
+beside tile pair 0.
+
+Earlier forms of the wrap register placed the pin's ready away from tile 0 in
+three ways. A ready that also fed the entries was drawn towards bank 0, and a
+copy kept for the pin alone was merged into it by synthesis (run top-place-5).
+A ready that selected between two next states with ``frag_out_valid`` was
+restructured by synthesis so that the valid crossed the strip and came back.
+On the entries' phase, the ready's scan segment drew it to tile 6 (run
+top-place-6).
 
 .. list-table:: Signals across the strip
    :header-rows: 1
@@ -662,21 +702,22 @@ when the head leaves.
    * - Signal
      - From
      - To
-   * - ``frag_out_data``, ``frag_out_mask``, transfer
-     - tile 0 and the credit register
+   * - ``frag_out_valid``, ``frag_out_data``, ``frag_out_mask``
+     - tile 0
      - the head and spare entries and their valid bits
-   * - head taken by bank 0
-     - the head valid bit and bank 0's ready register
-     - the credit count and ``frag_out_ready``
+   * - next state of ``frag_out_ready``
+     - the head and spare valid bits and bank 0's ready register
+     - the pin's copy of ``frag_out_ready``
 
-A credit spent in cycle c comes back in cycle c+1 at the earliest, when bank 0
-takes the fragment, and ``frag_out_ready`` is high again in cycle c+2, so two
-entries carry one fragment a cycle. The fragment still reaches tile 7 one
-cycle after tile 0 offers it, as with the single register before. A second
-register stage at the west end would have made that two cycles, and tile 7's
+A fragment taken in cycle c can leave for bank 0 in cycle c+1 at the
+earliest. While bank 0 takes the head in every cycle, ``frag_out_ready`` stays
+high and the head takes a fragment in every cycle. When bank 0 refuses the
+head, the fragment taken in that cycle goes into the spare entry and
+``frag_out_ready`` falls, so two entries carry one fragment a cycle. The fragment reaches tile 7 one cycle
+after tile 0 offers it, as every fragment reaches its west tile. A second
+register stage at the west end would make that two cycles, and tile 7's
 chained loads would then write 9 cycles after tile 0's beat (see Load
-pipeline), above the limit of 8. The wrap register holds one fragment more
-than before, which changes no port's behaviour.
+pipeline), above the limit of 8.
 
 Register port
 -------------
@@ -755,8 +796,11 @@ Memory test
 BIST_START asks the dispatcher to stop taking operations. A descriptor that
 the last accepted operation promised with ``chain`` set is still taken, so
 that the chain can finish. The test begins when the dispatcher holds no
-operation, no store is in flight and every bank is empty. Loads still in the
-tiles may go on during the test.
+operation, no store is in flight and every bank is empty. The banks' empty
+flags reach the test through a register, a cycle late. A bank that was empty
+a cycle earlier holds at most a load fragment in a merge line, because an
+empty bank takes a new fragment into a free line, and the test does not touch
+the lines. Loads still in the tiles may go on during the test.
 
 The test then sets the BIST select, which gives the eight macros to the test
 engine, and runs March C- over all 128 words of all eight macros at once, one
@@ -852,7 +896,7 @@ not restarted. After ``reg_rst_n`` is released the register port waits two
 ``reg_clk`` cycles before it acknowledges an access, so that the first read
 already shows the synchronized state of the ``clk`` side.
 
-The two synchronizers and the scan clock divider are the only flops of the
+The reset synchronizers and the scan clock divider are the only flops of the
 top with an asynchronous reset. Every other register is reset synchronously
 by the output of its domain's synchronizer, so that it can be a scan flop,
 since the kit has no scan flop with an asynchronous reset. Registers that hold
@@ -863,27 +907,51 @@ test's counters and command word, and ``reg_rdata``.
 
 A synchronous reset acts on the first clock edge after the synchronizer
 output falls, so the ready and acknowledge outputs do not wait for their
-registers. Each is ANDed with the synchronizer output, which falls as soon as
-the reset pin is asserted, and is low from that moment on.
+registers. Each is ANDed with the output of a reset synchronizer, which falls
+as soon as the reset pin is asserted, and is low from that moment on. The
+outputs on ``clk`` take their gate from a synchronizer of their own group,
+which the placer puts beside the pins. The core synchronizer reaches every
+register of the top through a buffer tree across the die, and a gate taken
+from it missed setup by 329 ps at ``vrf_rd_ready[7]`` (run top-place-5).
 
-.. list-table:: Outputs held low by a reset
+.. list-table:: Reset synchronizers and the outputs they hold low
    :header-rows: 1
 
-   * - Reset
+   * - Synchronizer
+     - Clock
      - Outputs
-   * - ``rst_n``
-     - ``op_ready``, ``ld_ready``, ``vrf_rd_ready``, ``ld_start``,
-       ``st_valid``, ``vrf_wr_valid``
-   * - ``reg_rst_n``
-     - ``reg_ack``
+   * - ``u_reset_sync`` (core)
+     - ``clk``
+     - none (its output resets every register on ``clk``)
+   * - ``u_west_reset_sync``
+     - ``clk``
+     - ``op_ready``, ``ld_start``
+   * - ``g_column[t].u_north_reset_sync``
+     - ``clk``
+     - ``ld_ready[t]``, ``st_valid[t]``
+   * - ``g_column[t].u_south_reset_sync``
+     - ``clk``
+     - ``vrf_wr_valid[t]``, ``vrf_rd_ready[t]``
+   * - ``u_register_reset_sync``
+     - ``reg_clk``
+     - ``reg_ack`` (its output also resets the register port)
+
+Each synchronizer sees the release of ``rst_n`` on its own, so a gate can open
+one edge before or after the core leaves its reset. Before any output of a
+column can rise, its tile must hold an operation, which comes several cycles
+after the release, so the columns' gates need nothing more. ``op_ready`` rises
+on the first edge after the core's release, and the dispatcher therefore takes
+``op_valid`` through the west gate too, so that it never accepts an operation
+that the pins did not transfer. The synchronizers carry the ``keep``
+attribute, because synthesis would otherwise merge them into one.
 
 The tiles receive a synchronous reset from a register in each column, which
 samples the top's synchronized reset. A tile therefore enters its reset one
-``clk`` cycle after the top and leaves it one cycle after the top. The column
-also holds the tile's ``ld_ready``, ``vrf_rd_ready`` and ``vrf_wr_valid`` low
-until the tile has left its reset. In the cycle in which the top is already in
-reset and the tile is not, the tile may still offer a beat, a fragment or a
-credit. The top drops it, because the synchronizer holds the top in reset for
+``clk`` cycle after the top and leaves it one cycle after the top. The tile
+holds its own ready and valid outputs low while it is in reset, and the pin
+gates hold them low from the assertion of ``rst_n`` until the tile's reset has
+acted. In the cycle in which the top is already in reset and the tile is not,
+the tile may still offer a beat, a fragment or a credit. The top drops it, because the synchronizer holds the top in reset for
 at least two edges.
 
 While ``test_mode`` is high, ``op_ready``, ``ld_start``, ``ld_ready``,
@@ -929,15 +997,16 @@ runs on ``clk`` and the register port on ``reg_clk``.
      - Logic
    * - 0
      - ``g_pair[0].u_clock_mux``
-     - tiles 0 and 1, columns 0 and 1, banks 1 and 2
+     - tiles 0 and 1, columns 0 and 1, banks 1 and 2, the wrap register's
+       ``frag_out_ready``
    * - 1
      - ``g_pair[1].u_clock_mux``
      - tiles 2 and 3, columns 2 and 3, banks 3 and 4, dispatcher, memory test,
        control registers
    * - 2
      - ``g_pair[2].u_clock_mux``, ``u_register_clock_mux``
-     - tiles 4 and 5, columns 4 and 5, banks 5 and 6, wrap register, register
-       port
+     - tiles 4 and 5, columns 4 and 5, banks 5 and 6, wrap register entries,
+       register port
    * - 3
      - ``g_pair[3].u_clock_mux``
      - tiles 6 and 7, columns 6 and 7, banks 7 and 0
@@ -1340,13 +1409,15 @@ run yet, and the early IR estimate at placement is not built.
 Scan architecture
 =================
 
-The block has full scan. Every flop is a scan flop except six flops in the
-top: the two flops of the scan clock divider and the two flops of each reset
-synchronizer (``rst_n`` and ``reg_rst_n``). The divider must keep running to
-make the shift clocks. The reset synchronizers drive the reset of every
-register and of the divider, so a bit shifted through them would reset the
-block in the middle of a shift. The flow names these flops in its exclusion
-list, and the floorplan check allows no other flop without scan.
+The block has full scan. Every flop is a scan flop except 40 flops in the
+top: the two flops of the scan clock divider and the two flops of each of the
+19 reset synchronizers (the core, the register port, the west pins and the
+north and south pins of each column). The divider must keep running to make
+the shift clocks. The core and register port synchronizers drive the reset of
+every register and of the divider, so a bit shifted through them would reset
+the block in the middle of a shift. The pin synchronizers only gate outputs
+that ``test_mode`` holds low in the test modes. The flow names these flops in
+its exclusion list, and the floorplan check allows no other flop without scan.
 
 The chains are inserted by ``flow/scan.tcl`` after the power grid. It swaps
 each ``DFFHQNx`` flop for the ``SDFHx`` flop of the same drive and threshold
@@ -1892,7 +1963,7 @@ Exceptions
      - those inverters make phases 0 and 1 from the same flop outputs
    * - ``set_max_delay -ignore_clock_latency 888.8`` and ``set_false_path -hold`` from ``rst_n``
      - all
-     - asserted asynchronously, released through the reset synchronizer
+     - asserted asynchronously, released through the reset synchronizers
    * - ``set_max_delay -ignore_clock_latency 888.8`` and ``set_false_path -hold`` from ``reg_clk`` to the first stages of the synchronizers in ``u_control``
      - ``func``, ``mbist``
      - the BIST start and clear requests are levels, each held until acknowledged

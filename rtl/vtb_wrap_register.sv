@@ -2,6 +2,7 @@
 
 module vtb_wrap_register (
   input  logic         clk,
+  input  logic         ready_clk,
   input  logic         reset_n,
   input  logic         scan_en,
 
@@ -16,46 +17,20 @@ module vtb_wrap_register (
   output logic [31:0]  out_mask
 );
 
-  // The two ends of this path are 640 um apart. The ready beside tile 0 is therefore made from a
-  // credit count of its own, and the entries beside bank 0 decide from their own state alone
-  // when to load, so that no signal crosses the strip between two gates.
-  logic ready;
+  // The two ends of this path are 640 um apart, so no signal crosses it between two gates.
+  // The entries beside bank 0 decide from their own state alone, and the ready register for
+  // the pin beside tile 0 takes its next state from them.
   logic take;
   logic pop;
+  logic take_ready;
 
-  assign take = in_valid & ready;
+  assign take = in_valid & take_ready;
   assign pop = out_valid & out_ready;
-
-  // Credits, one for each free entry
-  logic [1:0] credits;
-  logic [1:0] credits_next;
-
-  assign credits_next = credits - 2'(take) + 2'(pop);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      credits <= 2'd2;
-      ready <= 1'b0;
-    end else begin
-      credits <= credits_next;
-      ready <= credits_next != 2'd0;
-    end
-  end
-
-  // Drive tile 0's ready from a copy that has no other load. The shared register also fed the
-  // entry state beside bank 0 and was placed there, 590 um from the pin. The keep attribute stops
-  // synthesis from merging the copy back.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      in_ready <= 1'b0;
-    else
-      in_ready <= credits_next != 2'd0;
-  end
 
   // Entry state beside bank 0
   logic head_valid;
   logic spare_valid;
+  logic room;
 
   assign out_valid = head_valid;
 
@@ -67,6 +42,30 @@ module vtb_wrap_register (
       head_valid <= (head_valid & !pop) | spare_valid | take;
       spare_valid <= (spare_valid | (take & head_valid)) & !pop;
     end
+  end
+
+  // Offer room for the next cycle when the head leaves or both entries are free, so that an
+  // entry is free then even if a fragment is taken now
+  assign room = pop | (!spare_valid & !head_valid);
+
+  // Ready for the entries, and a copy for the pin beside tile 0
+  // The copy runs on tile 0's clock, so that in the test modes it takes tile 0's phase and its
+  // scan segment joins the chains beside tile 0. The keep attribute stops synthesis from merging
+  // the two. A ready that also fed the entries was placed beside bank 0, 560 um from the pin.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      take_ready <= 1'b0;
+    else
+      take_ready <= room;
+  end
+
+  (* keep *)
+  always_ff @(posedge ready_clk) begin
+    if (!reset_n)
+      in_ready <= 1'b0;
+    else
+      in_ready <= room;
   end
 
   // Load a free entry in every cycle, whether or not a fragment arrives, so that the clock gates
