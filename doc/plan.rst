@@ -330,6 +330,14 @@ keeps the rotation amount in a register. An aligned group that follows a
 misaligned one clears it in the cycle of the previous group's last window, or
 waits one cycle when its beat arrives later.
 
+The aligner's selects that reach every data lane come from registers loaded a
+cycle ahead: the rotation amount (a copy in every lane), the choice of the
+carry register for the lanes at and above m (a flop in every lane) and the
+choice of the fragment for the last window of a group (a copy in every lane,
+loaded from the next load state). Each lane's rotator multiplexers take the
+amount from their own lane's copy. Like the mode copies, the amount and
+fragment copies carry ``keep``.
+
 Fragments
 ---------
 
@@ -440,9 +448,9 @@ network, so the cycle table above holds.
 The register side has one rotator for the fill and one for the drain, so no
 path leads from the buffer's read port back into its write port. Both
 rotation amounts come from registers. The fill rotation is looked up from
-``vrf_rd_field`` and negated as the transfer enters the input register, and the
-set control looks up the rotation of the next drain row in the cycle before the
-row is read (row 0 is never rotated).
+``vrf_rd_field`` and negated as the transfer enters the input register, into
+a copy in every byte column, and the set control looks up the rotation of the
+next drain row in the cycle before the row is read (row 0 is never rotated).
 
 Reset
 -----

@@ -83,7 +83,6 @@ module vtb_aligner (
   load_tag_t  head_load;
   store_tag_t window_tag;
   logic [4:0] offset;
-  logic [4:0] amount;
 
   assign head_load = load_tag_t'(head_tag[LOAD_TAG_BITS-1:0]);
   assign fragment_free = !frag_out_valid || frag_out_ready;
@@ -120,10 +119,10 @@ module vtb_aligner (
   assign last_index = window_index == context_shape.fields_m1;
 
   // The last window of a group takes its fragment from the input register, or straight from frag_in
-  logic fragment_wait;
-  logic fragment_ready;
+  logic        fragment_wait;
+  logic [31:0] lane_fragment_wait;
+  logic        fragment_ready;
 
-  assign fragment_wait = load_state == LOAD_CARRY && last_index && context_shape.tail == TAIL_FRAGMENT;
   assign fragment_ready = fir_valid || (frag_in_valid && frag_in_ready);
 
   always_comb begin
@@ -203,6 +202,31 @@ module vtb_aligner (
     endcase
   end
 
+  // Register the wait for the fragment window from the next load state
+  // The window index compare is too deep for a select of every data lane, so each
+  // lane keeps a copy of its own.
+  shape_t shape_next;
+  logic   fragment_wait_next;
+
+  assign shape_next = load_start ? head_load.shape : context_shape;
+  assign fragment_wait_next = !store_mode && load_state_next == LOAD_CARRY && window_index_next == shape_next.fields_m1 && shape_next.tail == TAIL_FRAGMENT;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fragment_wait <= 1'b0;
+    else
+      fragment_wait <= fragment_wait_next;
+  end
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_fragment_wait
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)
+        lane_fragment_wait[lane] <= 1'b0;
+      else
+        lane_fragment_wait[lane] <= fragment_wait_next;
+    end
+  end
+
   // Stalls that the admission model did not count on
   // Keep frag_in_valid to the last gate, since the stall freezes the admission model
   logic stall_idle;
@@ -219,8 +243,12 @@ module vtb_aligner (
   logic [255:0] rotated_data;
   logic [31:0]  rotated_mask;
 
-  logic [4:0]   offset_next;
-  logic         offset_match;
+  logic [4:0]       offset_next;
+  logic [4:0]       amount_next;
+  logic [31:0][4:0] amount;
+  logic [31:0]      low_offset_next;
+  logic [31:0]      carry_select;
+  logic             offset_match;
 
   // Hold the offset and rotation in registers; a window with another offset waits one cycle for them
   always_comb begin
@@ -236,23 +264,42 @@ module vtb_aligner (
   assign offset_match = window_tag.offset == offset;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       offset <= '0;
-      amount <= '0;
-    end else begin
+    else
       offset <= offset_next;
-      amount <= store_mode ? 5'd0 - offset_next : offset_next;
-    end
   end
 
   assign low_offset = low_bytes({1'b0, offset});
 
+  // Copy the rotation into every lane, and decode each lane's carry select ahead
+  // One register would drive the 288 lanes of both rotators through a buffer tree.
+  // The rotation copies are kept apart, because synthesis merges equal registers.
+  assign amount_next = store_mode ? 5'd0 - offset_next : offset_next;
+  assign low_offset_next = low_bytes({1'b0, offset_next});
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane_select
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)
+        amount[lane] <= '0;
+      else
+        amount[lane] <= amount_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        carry_select[lane] <= 1'b0;
+      else
+        carry_select[lane] <= offset_next != 5'd0 && !low_offset_next[lane];
+    end
+  end
+
   for (genvar lane = 0; lane < 32; lane++) begin : g_merge
     logic [7:0] load_byte;
 
-    assign load_byte = fragment_wait ? fragment_in_data[8*lane +: 8] : head_data[8*lane +: 8];
+    assign load_byte = lane_fragment_wait[lane] ? fragment_in_data[8*lane +: 8] : head_data[8*lane +: 8];
     assign new_data[8*lane +: 8] = lane_store_mode[lane] ? store_window_data[8*lane +: 8] : load_byte;
-    assign merged_data[8*lane +: 8] = !lane_store_mode[lane] && offset != 5'd0 && !low_offset[lane] ? carry_data[8*lane +: 8] : new_data[8*lane +: 8];
+    assign merged_data[8*lane +: 8] = !lane_store_mode[lane] && carry_select[lane] ? carry_data[8*lane +: 8] : new_data[8*lane +: 8];
   end
 
   vtb_byte_rotator #(.LANE_BITS(8)) u_data_rotator (
@@ -529,12 +576,7 @@ module vtb_aligner (
   logic load_wants_fragment;
   logic store_wants_fragment;
 
-  always_comb begin
-    shape_t next_shape;
-    next_shape = load_start ? head_load.shape : context_shape;
-    load_wants_fragment = !fir_valid_next
-                          || (load_state_next == LOAD_CARRY && window_index_next == next_shape.fields_m1 && next_shape.tail == TAIL_FRAGMENT);
-  end
+  assign load_wants_fragment = !fir_valid_next || fragment_wait_next;
 
   always_comb begin
     logic waiting;

@@ -35,7 +35,6 @@ module vtb_register_side (
   logic [255:0] input_data;
   logic [31:0]  input_mask;
   shape_t       input_shape;
-  logic [4:0]   fill_amount;
 
   vtb_clock_gate u_input_gate (
     .clk         (clk),
@@ -50,7 +49,20 @@ module vtb_register_side (
     fill_written_set <= transfer_set;
     fill_written_last <= transfer_last;
     input_shape <= transfer_shape;
-    fill_amount <= 5'd0 - vtb_layout_pkg::row_rotation(transfer_shape.fields_m1, transfer_shape.width_code, vrf_rd_field);
+  end
+
+  // Copy the fill rotation into every column
+  // One register would drive the 288 lanes of both fill rotators through a buffer
+  // tree. Synthesis merges equal registers, so each copy is kept, and the copies are
+  // packed so that each keeps one flat name.
+  logic [4:0]       next_fill_amount;
+  logic [31:0][4:0] fill_amount;
+
+  assign next_fill_amount = 5'd0 - vtb_layout_pkg::row_rotation(transfer_shape.fields_m1, transfer_shape.width_code, vrf_rd_field);
+
+  for (genvar column = 0; column < 32; column++) begin : g_fill_amount
+    (* keep *) always_ff @(posedge input_clk)
+      fill_amount[column] <= next_fill_amount;
   end
 
   always_ff @(posedge clk) begin
@@ -84,7 +96,7 @@ module vtb_register_side (
 
   vtb_byte_rotator #(.LANE_BITS(8)) u_drain_rotator (
     .in_lanes  (row_data),
-    .amount    (drain_rotation),
+    .amount    ({32{drain_rotation}}),
     .out_lanes (drain_data)
   );
 
