@@ -211,7 +211,7 @@ module vtb_aligner (
   assign shape_next = load_start ? head_load.shape : context_shape;
   assign fragment_wait_next = !store_mode && load_state_next == LOAD_CARRY && window_index_next == shape_next.fields_m1 && shape_next.tail == TAIL_FRAGMENT;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n)
       fragment_wait <= 1'b0;
     else
