@@ -176,6 +176,15 @@ Runs
      - 0
      - 26,909 router, 554 in the GDS
      - 74,780 placed, 74.7%
+   * - tile-place-5
+     - ``vtb_tile``
+     - placement with setup repair, lane copies of the fill and aligner selects (clock tree with setup and hold repair: −46.3 ps, −21.78 ns, hold −4.8 ps)
+     - −0.1
+     - −0.0001
+     - +7.8 SS, −0.5 FF (ideal clocks)
+     - not routed
+     - not checked
+     - 60,217 placed
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.
