@@ -185,6 +185,15 @@ Runs
      - 0
      - 26,796 router, 578 in the GDS
      - 73,921 placed, 74.0%
+   * - top-route-4
+     - ``vtb_top``
+     - GDS on the views of tile-route-5 (signoff-top-3)
+     - −464.9 (flow extraction)
+     - −395.2
+     - −146.7
+     - 18
+     - 20,298 router
+     - 62,219 placed, 76.2%
    * - top-place-6
      - ``vtb_top``
      - placement on the views of tile-route-5, pin reset synchronizers, no bank bypass between tiles, ready copy beside tile 0
