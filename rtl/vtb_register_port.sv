@@ -141,7 +141,10 @@ module vtb_register_port (
   assign reg_ack = acknowledge & reset_n;
 
   // Capture the read data
-  always_ff @(posedge clk) begin
+  // The ID bits that are 1 have one next state, so synthesis would merge their
+  // registers into one. Each bit keeps its own, so that every output has a
+  // partner in the netlist.
+  (* keep *) always_ff @(posedge clk) begin
     if (access)
       reg_rdata <= reg_write ? 32'd0 : read_value;
   end
