@@ -75,6 +75,7 @@ module vtb_staging_bank #(
   logic start_read;
   logic read_done;
   logic pop;
+  logic held_empty;
 
   // An empty bank with the bypass passes a fragment straight through when the west tile takes
   // it at once. Between two tiles the bypass would join the east tile's output to the west
@@ -96,7 +97,6 @@ module vtb_staging_bank #(
   logic       reading_next;
   logic [2:0] write_word_next;
   logic       empty_next;
-  logic       held_empty;
 
   always_comb begin
     line_used_next = line_used;
