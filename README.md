@@ -4,11 +4,11 @@
 Eight identical `vtb_tile` partitions each route one 32-byte beat a cycle through a byte-wide Benes network into a ping-pong transpose buffer, and `vtb_top` holds the operation dispatcher, the register port, eight staging macros with March C- BIST, and the scan clock generator.
 The ports and registers are specified in the Interface document (`doc/interface.rst`), the design in the plan (`doc/plan.rst`), the chip-level hand-off in the integration notes (`doc/integration.rst`), the tests in the verification plan (`doc/verification.rst`) and the review findings in `doc/design_review.rst`.
 
-![Routed top with its eight routed tiles (top-route-2)](doc/images/vtb_top.png)
+![Routed top with its eight routed tiles (top-route-4)](doc/images/vtb_top.png)
 
-![Routed tile (tile-route-4)](doc/images/vtb_tile.png)
+![Routed tile (tile-route-5)](doc/images/vtb_tile.png)
 
-The design is not signed off. Both levels reach GDS in a first pass with timing, DRC and LVS still open, and every open item stands in `signoff/pending`.
+The design is not signed off. Both levels reach GDS with timing, DRC, LVS and the top's static drop still open, and every open item stands in `signoff/pending`.
 
 ## Targets
 
@@ -18,30 +18,34 @@ The design is not signed off. Both levels reach GDS in a first pass with timing,
 | Store throughput | 256 B/cycle | 256.0 | bench `test=workload` on RTL |
 | Every shape, both directions | ≥ 250 B/cycle (bench bar) | 252.4 | bench `test=shapes` on RTL |
 | Load latency | ≤ 8 cycles | 8 | bench `test=workload` on RTL |
-| Bench runs | 12 of 12 pass | 12 of 12, RTL and both netlists of each level | signoff-tile-2, signoff-top-2 (gatesim) |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | signoff-tile-2, signoff-top-2 |
-| Coverage, RTL | signoff's bar | reached at both levels | signoff-tile-2, signoff-top-2 |
-| Tile setup at SS, routed, `func` | ≥ 0 ps | −134.4 ps (fill rotation register into the transpose buffer) | signoff-tile-2 |
-| Tile hold, routed | ≥ 0 ps | −21.1 ps SS, −50.6 ps FF | signoff-tile-2 |
-| Tile DRC and LVS | clean | 554 DRC markers, 2,441 traced shorts after one route pass | signoff-tile-2 |
-| Tile power | 25 mW planned | 30.4 mW streaming (signoff-tile-2), 29.0 mW shift (signoff-tile-1) | signoff-tile-2 |
-| Static IR, tile | ≤ 0.5% | 0.32% streaming (signoff-tile-2), 0.45% shift (signoff-tile-1) | signoff-tile-2 |
-| Top setup at SS, routed, `func` | ≥ 0 ps | −868.5 ps (flow extraction; signoff timing not finished) | top-route-3 |
-| Top hold, routed | ≥ 0 ps | −208.2 ps (flow extraction) | top-route-3 |
-| Top global-route overflow | 0 | 384 | top-route-3 |
-| Top DRC and LVS | clean | 22,311 router markers after one pass; DRC and LVS not judged yet | top-route-3 |
-| Static IR, top | ≤ 1.9% | not yet measured on the routed top | |
-| Tile cells | about 28,000 (size check ≤ 84,000) | 55,098 synthesized, 74,780 placed | signoff-tile-2 |
-| Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 35,505 | top synthesis, tile as black box |
-| SLVT share | ≤ 32% | 14.30% of the block (tile 15.34%, top 4.07%) | `make checks` on tile-route-2 and top-route-2 |
-| Scan chains | ≤ 800 flops | 16 a tile, longest 687; top segments up to 251 | `make checks` (floorplan figures) |
-| Shift-phase share | ≤ 30% | 25.58% | `make checks` on tile-route-2 and top-route-2 |
+| Bench runs | 12 of 12 pass | 12 of 12, RTL and both netlists of each level | signoff-tile-3, signoff-top-3 (gatesim) |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels (tile 93%, 95% in control) | signoff-tile-3, signoff-top-3 |
+| Coverage, RTL | signoff's bar | reached at both levels (tile 99.9% of lines) | signoff-tile-3, signoff-top-3 |
+| Tile setup at SS, routed, `func` | ≥ 0 ps | −155.2 ps (fill rotation register into the transpose buffer) | signoff-tile-3 |
+| Tile hold, routed | ≥ 0 ps | +16.7 ps SS, −0.3 ps FF (one endpoint) | signoff-tile-3 |
+| Tile DRC and LVS | clean | 578 DRC markers, 2,331 traced shorts after one route pass | signoff-tile-3 |
+| Tile power | 25 mW planned | 30.5 mW streaming, 28.7 mW shift | signoff-tile-3 and its shift workload |
+| Static IR, tile | ≤ 0.5% | 0.572% streaming (VSS, right edge), 0.445% shift | signoff-tile-3 and its shift workload |
+| Top setup at SS, routed, `func` | ≥ 0 ps | −455.7 ps (reset gates of the south pins), TNS −395.1 ns | signoff-top-3 (sessions' reports) |
+| Top hold, routed | ≥ 0 ps | −154.6 ps `func`, −1,065 ps `shift` at SS | signoff-top-3 (sessions' reports) |
+| Top global-route overflow | 0 | 18 | top-route-4 |
+| Top DRC and LVS | clean | 13,134 router markers and 2,278 traced shorts after one pass; the decks had not ended | signoff-top-3 |
+| Top power | | 345 mW streaming, the tiles at their own 30.46 mW, the macros estimated | signoff-top-3 |
+| Static IR, top | ≤ 1.9% | 3.48% VDD, 4.96% VSS | signoff-top-3 |
+| Tile cells | about 28,000 (size check ≤ 84,000) | 55,404 synthesized, 73,921 placed | signoff-tile-3 |
+| Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 37,679 | signoff-top-3 |
+| SLVT share | ≤ 32% | 13.30% of the block (tile 14.29%, top 3.72%) | `make vt_share` on tile-route-5 and top-route-4 |
+| Scan chains | ≤ 800 flops | 16 a tile, longest 709; top segments up to 262 | `make floorplan_figures` on tile-route-5 and top-route-4 |
+| Shift-phase share | ≤ 30% | 25.49% | `make scan_share` on tile-route-5 and top-route-4 |
+| Scan flush, final netlists | every chain | 16 tile chains and 16 top chains (about 6,590 flops each) pass | `make scan_shift` on tile-route-5 and top-route-4 |
 
 ## Closed and open
 
-Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size; the top-level testbench (twelve runs), which passes on the RTL and on the synthesized and final netlists of both levels; constraints by level and mode; the tile to GDS and per-corner views on the RTL with mode copies and early write addresses (tile-route-4), with a whole signoff run (signoff-tile-2) in which power and IR are met; the top to GDS on the views of the previous tile (top-route-3), with its logic checks signed off in part (signoff-top-2); the project's own checks on the final databases of tile-route-2 and top-route-2 (`make checks`). The power-up reset rule is specified (both resets overlap), and the four-state run passes on every sequence that follows it.
+Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size; the top-level testbench (twelve runs), which passes on the RTL and on the synthesized and final netlists of both levels; constraints by level and mode; the tile to GDS and per-corner views (tile-route-5) with a whole signoff run (signoff-tile-3) in which rtl, clocks and power pass; the top to GDS on those views (top-route-4) with its signoff run by groups (signoff-top-3), in which function, structure, crossings, placement, macros, grid and power pass; the scan flush, shift-phase share, SLVT share and floorplan checks on the final databases of both levels. The power-up reset rule is specified (both resets overlap), and the four-state run passes on every sequence that follows it.
 
-Open, each in `signoff/pending`: setup at both levels (the tile's fill rotation register drives the fill rotator through a buffer tree, and small gates drive routed wires unrepaired; the top's wrap path, bank selects and pin reset gates are changed in the RTL and placed (top-place-6, −49.9 ps at placement against −438.0 ps for the RTL before) but not yet routed); hold after routing; DRC and LVS after a single route pass; top overflow in the strip; the top's timing and layout checks, whose signoff run did not finish within the session; the rtl check at both levels (the buffer's row selects and the pair reset registers are fixed in the RTL and not yet rebuilt, and so are the dispatcher's packed counters, none of them checked yet); the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts. The RTL is not frozen: the routed tile is one RTL change behind the sources (packed row selects), and the routed top several (top-place-5, top-place-6 and the kept pair reset registers).
+Open, each in `signoff/pending`: setup at both levels; the top's hold in every mode, and in shift above all, because the flow repairs hold with `clk` alone and never with the phase clocks; DRC and LVS after a single route pass; the static drop at both levels (the tile's M5 straps are now centred, not yet rebuilt; the top's M8 and M9 mesh is too weak for 345 mW); the top's timing checks of `func` and `mbist` and its decks, which had not ended within the pass; equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top; the retiming of `scan_en` into each phase; flat timing on the final databases; both levels are about twice their planned cell counts.
+
+The RTL is not frozen. The sources are ahead of the routed databases by the changes of tile-place-5 (copies of the rotation amounts and a registered fragment select, measured to the clock tree) and top-place-6 (reset synchronizers beside the pins, no bypass between tiles, a ready copy beside tile 0, packed dispatcher counters, measured at placement), and by kept read data registers of the register port. They pass bench and mutants at both levels, and none of them is routed yet.
 
 ## Use
 
