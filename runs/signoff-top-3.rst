@@ -27,8 +27,8 @@ The copies are not part of the repository and signed off nothing.
      - open
      - shift and capture: corners and parasitics pass, slack and electrical fail; ``func`` and ``mbist``: the checks had not ended when this record was written
    * - decks
-     - not ended
-     - drc and lvs were still running on the 364 windows of the top's GDS
+     - killed
+     - the kernel stopped the run for want of memory after 45 of the GDS's 364 windows, when its trace of the GDS held 22 GB beside six timing sessions
    * - project
      - open
      - lock passes; levels open (the tile has no passing whole run); record open
@@ -92,6 +92,7 @@ It is as high as the early estimate (ir-estimate-1, 5.1% streaming), so the mesh
 Not run or not ended
 --------------------
 
-- The timing checks of ``func`` and ``mbist`` (clocks, sdc, constrained and exceptions among them) and the decks had not ended when this record was written.
+- The timing checks of ``func`` and ``mbist`` (clocks, sdc, constrained and exceptions among them) had not ended when this record was written.
+- drc and lvs: the decks run was killed, as above.
 - The shift workload at the top (``signoff/vtb_top_shift.toml``).
 - ``flat_timing`` on the final databases.
