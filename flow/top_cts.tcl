@@ -286,12 +286,70 @@ proc balance_leaves {round target use_coarse} {
   estimate_parasitics -placement
 }
 
+# Move the clock gates that drive a subtree later
+# A clock gate whose output feeds tree buffers is no leaf driver, so the
+# rounds below delay only the leaves under it, and the gate itself stays
+# clocked far ahead of its registers. Its enable, launched by registers at
+# the target, then loses that gap: the dispatcher's slot gates missed setup
+# by 382 ps in signoff-top-3. Each such gate gets a chain at its clock
+# input that brings its latest leaf to the target, before the leaves are
+# balanced.
+proc gate_above {inst} {
+  while 1 {
+    set input [clock_input_of $inst]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [driver_of [$input getNet]]
+    if {$driver eq ""} {
+      return ""
+    }
+    set name [[$driver getMaster] getName]
+    if {[string match ICG* $name]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $name]} {
+      return ""
+    }
+    set inst $driver
+  }
+}
+
+proc delay_gates {target} {
+  global block
+  lassign [leaf_means] means impure
+  set latest [dict create]
+  dict for {name arrivals} $means {
+    set gate [gate_above [$block findInst $name]]
+    if {$gate eq ""} continue
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set gate_name [$gate getName]
+    if {![dict exists $latest $gate_name] || $mean > [dict get $latest $gate_name]} {
+      dict set latest $gate_name $mean
+    }
+  }
+  set cells 0
+  set gates 0
+  dict for {gate_name mean} $latest {
+    lassign [delay_for [expr {$target - $mean}] 1] coarse fine
+    if {$coarse + $fine < 1} continue
+    delay_input [[$block findInst $gate_name] findITerm CLK] $coarse $fine
+    incr cells [expr {$coarse + $fine}]
+    incr gates
+  }
+  puts [format "Gate balance: target %.1f ps, %d delay cells before %d of %d clock gates with a subtree" \
+    $target $cells $gates [dict size $latest]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set all {}
 foreach entry [dict get [clock_arrivals] "top registers"] {
   lappend all [lindex $entry 0]
 }
 set all [lsort -real $all]
 set leaf_target [lindex $all [expr {int(0.98 * ([llength $all] - 1))}]]
+delay_gates $leaf_target
 balance_leaves 1 $leaf_target 1
 balance_leaves 2 $leaf_target 0
 report_clock_arrivals "with the leaves balanced"

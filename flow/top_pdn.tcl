@@ -12,7 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Place the bump array
 # Bumps stand on a 50 um grid centred on the die, VDD where the row and
-# column indices add up to an even number and VSS elsewhere.
+# column indices add up to an even number and VSS elsewhere. The array holds
+# every row and column whose 16 um pad fits on the die: with whole pitches
+# only (13 columns), the end columns stood 46 um in from the short edges,
+# and the east end's cells drew their ground from bumps 70 um away
+# (signoff-top-3, worst VSS drop at bank 0's macro).
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
@@ -20,8 +24,9 @@ set core [$block getCoreArea]
 set core_x [microns [$core xMin]]
 set core_y [microns [$core yMin]]
 set bump_pitch 50.0
-set columns [expr {int(floor($die_width / $bump_pitch))}]
-set rows [expr {int(floor($die_height / $bump_pitch))}]
+set bump_pad 16.0
+set columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
 set bump_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set bump_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 set bumps [open $build_dir/reports/bumps.csv w]
@@ -38,8 +43,11 @@ puts "Bumps: $columns columns by $rows rows, first at ($bump_x, $bump_y)"
 # Build the core grid
 # Every bump row and column has a VDD and a VSS strap side by side under it,
 # with a second pair halfway between bumps. The M7 straps cross the tiles
-# and meet their M6 supply pins.
-set mesh_width 2.0
+# and meet their M6 supply pins. M8 and M9 carry nothing else, so each
+# strap is 4 um wide and a pair fills 9 of every 12.5 um: at 2 um the mesh
+# dropped 3.48% on VDD and 4.96% on VSS against the top's 1.9%
+# (signoff-top-3).
+set mesh_width 4.0
 set mesh_spacing 1.0
 set mesh_pitch [expr {$bump_pitch / 4}]
 set pair_offset [expr {$mesh_width + $mesh_spacing / 2}]
