@@ -42,12 +42,10 @@ report_worst_slack -min -digits 1
 repair_timing -setup -max_passes 800 -verbose
 report_worst_slack -max -digits 1
 report_tns -digits 1
-# The delay cells HB1 to HB4 (RVT) are freed for hold repair alone: each
-# gives several times a BUFx2's delay for its area, so the chain links need
-# fewer cells than the 10,869 buffers of tile-route-5 (74% utilization)
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+# Hold repair with buffers alone. The delay cells HB1 to HB4 were tried in
+# tile-route-6: as much area as buffers, and 60 ps of setup lost on paths
+# that share their fan-in with the fragment input register's data
 repair_timing -hold -hold_margin 10 -verbose
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -42,14 +42,14 @@ puts "Bumps: $columns columns by $rows rows, first at ($bump_x, $bump_y)"
 
 # Build the core grid
 # Every bump row and column has a VDD and a VSS strap side by side under it,
-# with a second pair halfway between bumps. The M7 straps cross the tiles
-# and meet their M6 supply pins. M8 and M9 carry nothing else, so each
-# strap is 4 um wide and a pair fills 9 of every 12.5 um: at 2 um the mesh
-# dropped 3.48% on VDD and 4.96% on VSS against the top's 1.9%
-# (signoff-top-3).
-set mesh_width 4.0
+# and further pairs stand between bumps. The M7 straps cross the tiles
+# and meet their M6 supply pins. M8 and M9 carry nothing else, so pairs of
+# the widest strap the layers allow (2 um) stand every 6.25 um, eight to a
+# bump pitch: with four, the mesh dropped 3.48% on VDD and 4.96% on VSS
+# against the top's 1.9% (signoff-top-3).
+set mesh_width 2.0
 set mesh_spacing 1.0
-set mesh_pitch [expr {$bump_pitch / 4}]
+set mesh_pitch [expr {$bump_pitch / 8}]
 set pair_offset [expr {$mesh_width + $mesh_spacing / 2}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

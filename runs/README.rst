@@ -212,6 +212,15 @@ Runs
      - not routed
      - not checked
      - 60,217 placed
+   * - tile-route-6
+     - ``vtb_tile``
+     - GDS and views on the RTL of tile-place-5, hold repair with delay cells
+     - −170.2 (flow extraction)
+     - −157.5
+     - +12.7 SS, +2.2 FF; ``shift`` −4.2 SS
+     - not recorded
+     - 38,315 router
+     - 60,217 placed before the tree, 76% after hold repair
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.
