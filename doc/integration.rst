@@ -215,14 +215,15 @@ Power
 
 The block has two supply nets, ``VDD`` and ``VSS``. Its supply pins are the
 M9 straps of its grid, which run in pairs of 2 µm straps 1 µm apart, one pair
-every 12.5 µm, on M8 across and M9 up. The grid expects a full bump array at
+every 6.25 µm, on M8 across and M9 up. The grid expects a bump array at
 50 µm pitch centred on the block, with ``VDD`` where the sum of the row and
-column numbers is even and ``VSS`` where it is odd. Each bump row and column
-has an M8 or M9 pair centred under it.
+column numbers is even and ``VSS`` where it is odd. The array holds every row
+and column whose 16 µm pad fits on the die, and each bump row and column has
+an M8 or M9 pair centred under it.
 
-For the tile-place-1 outline the array is 13 columns by 4 rows, 26 bumps of
-each net, with the first ``VDD`` bump at (44.736, 44.880) µm from the lower
-left corner. ``make top-pdn`` writes the positions of the current outline to
+For the current outline (692.928 × 252.720 µm) the array is 14 columns by 5
+rows, 35 bumps of each net, with the first ``VDD`` bump at (21.464, 26.360) µm
+from the lower left corner. ``make top-pdn`` writes the positions of the current outline to
 ``build/vtb_top/reports/bumps.csv``. You must place the block so that these
 positions fall on the chip's bump array with the same net at each. If the
 chip's array is offset from the block's, the grid must be rebuilt with the

@@ -1340,17 +1340,19 @@ bands, and adds three layers over the whole die.
      - horizontal
      - 2.0
      - 1.0
-     - 12.5
+     - 6.25
      - mesh, a pair centred under every bump row
    * - M9
      - vertical
      - 2.0
      - 1.0
-     - 12.5
+     - 6.25
      - mesh, a pair centred under every bump column
 
-The M8 and M9 pitch is a quarter of the bump pitch, so four pairs cross every
-50 µm and the straps take 32% of each layer. Over each macro the top adds M5
+The M8 and M9 pitch is an eighth of the bump pitch, so eight pairs cross every
+50 µm and the straps take 64% of each layer. Both layers carry nothing else,
+and 2 µm is the widest strap their rules allow. With a pair every 12.5 µm the
+top dropped 3.48% on VDD and 4.96% on VSS (signoff-top-3). Over each macro the top adds M5
 straps every 2.7 µm that reach the macro's M4 supply pins. The vias from M6 to
 M7 and from M8 to M9 are given explicit cut pitches (0.078 and 0.114 µm),
 because the default via arrays of ``pdngen`` break the cut spacing of those
@@ -1360,9 +1362,11 @@ Bumps
 -----
 
 The bumps stand on a 50 µm grid centred on the die, VDD where the sum of the
-row and column numbers is even and VSS where it is odd. For the tile-place-1
-outline that is 13 columns by 4 rows (26 bumps of each net), the first at
-(44.736, 44.880) µm. The grid script writes the bump list, and
+row and column numbers is even and VSS where it is odd. The array holds every
+row and column whose 16 µm pad fits on the die, so that the end columns stand
+as close to the short edges as the pads allow. For the current outline
+(692.928 × 252.720 µm) that is 14 columns by 5 rows (35 bumps of each net),
+the first at (21.464, 26.360) µm. The grid script writes the bump list, and
 ``scripts/bump_sources.tcl`` turns it into the feed points of sign-off. Each
 bump is taken as a 16 µm pad that feeds the M9 strap of its net below it at
 three points 6 µm apart, because one point on a 2 µm strap would overstate the
@@ -1371,7 +1375,8 @@ changes.
 
 Bumps of one net are 70.7 µm apart on the diagonal, so no point inside the
 array is more than 50 µm from a bump of each net. The corners of the die are
-up to about 105 µm from the nearest bump of one net.
+34 µm from the nearest bump and up to about 76 µm from the nearest bump of the
+other net.
 
 IR budget
 ---------
