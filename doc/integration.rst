@@ -199,7 +199,9 @@ tiles reset synchronously from a register in each north port column, so
 
 The test pins are ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
 ``scan_out[15:0]`` and ``scan_clk_out``. In functional use you must tie
-``test_mode`` and ``scan_en`` low. While ``test_mode`` is high the block holds
+``test_mode`` and ``scan_en`` low. While ``test_mode`` is high you must hold
+``rst_n`` high, because the constraints of shift and capture take the outputs
+of its synchronizers as constant. While ``test_mode`` is high the block holds
 ``op_ready``, ``ld_start``, ``ld_ready``, ``st_valid``, ``vrf_wr_valid`` and
 ``vrf_rd_ready`` low, so scan never starts a transfer with the cache or the
 register file. Chain j runs from ``scan_in[j]`` to ``scan_out[j]`` through

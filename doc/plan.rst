@@ -1986,8 +1986,18 @@ Exceptions
    * - ``set_multicycle_path -setup 4 -hold 3`` from ``scan_en``
      - ``flow``
      - the scan enable changes only between shift and capture, at a quarter of the core rate
+   * - ``set_false_path`` to the scan inputs of flops, tiles and lockup latches, from ``scan_in`` and to ``scan_out``
+     - ``func``, ``mbist``, ``capture``
+     - with ``scan_en`` held low every scan flop takes its D pin, so the chain hops carry no data that is captured
+   * - ``set_false_path`` to the D pins of the top's scan flops, the tiles' functional inputs, the staging macros' inputs, the clock gate enables and the functional outputs
+     - ``shift``
+     - with ``scan_en`` held high every scan flop takes its SI pin and every clock gate passes its clock, no chain passes through a macro, and the chip ignores the functional outputs in test mode
+   * - ``set_false_path`` between ``clk`` and the four scan phases
+     - ``shift``, ``capture``
+     - ``clk`` then clocks only the divider and the ``rst_n`` synchronizers; ``rst_n`` must stay high in test mode, and the phases launch no data into the divider
 
-No clock groups or full false paths are used.
+Each cut inside one phase rests on the scan flop's function: its next state is SI while SE is high and D while SE is low (the cell's Liberty function). The scan stage drives every SE pin and every clock gate's test enable from ``scan_en``, and the scan shift simulation of the final netlists flushes every chain through them.
+No clock groups are used.
 In the test modes the register port and the core logic run on scan phases of one clock, so the paths between them are timed as ordinary paths.
 
 

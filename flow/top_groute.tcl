@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/top_clocks.tcl
 set ::clock_tree_built 1
-open_stage cts
+open_stage hold
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -57,7 +57,8 @@ close $image
 exec convert $build_dir/reports/groute_overflow.pgm -scale 200% $build_dir/reports/groute_overflow.png
 puts "Overflow in the report: $overflow_total"
 
-# Hold was repaired at both corners in the clock tree stage.
+# Hold was repaired at both corners in the clock tree stage (flow mode) and
+# in the hold stages (shift and capture).
 check_placement -verbose
 global_connect
 save_stage groute

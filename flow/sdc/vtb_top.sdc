@@ -218,6 +218,15 @@ if {$mode in {func mbist} && [llength $scan_data_pins]} {
   # Cut the chain outputs, which carry no functional data while scan_en is held low.
   set_false_path -to [get_ports {scan_out[*]}]
 }
+if {$mode eq "capture" && [llength $scan_data_pins]} {
+  # Cut the chain hops into the scan inputs of flops, tiles and lockup latches, which carry no
+  # data while scan_en is held low.
+  set_false_path -to $scan_data_pins
+  # Cut the chain inputs and outputs, which the tester uses only in shift.
+  set_false_path -from [get_ports {scan_in[*]}]
+  # Cut the chain outputs likewise.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 if {$mode in {func mbist} && [llength $register_scan_pins]} {
   # Cut the chain hops inside the register port's segment, which carry no data while
   # scan_en is held low.
@@ -231,6 +240,55 @@ if {$mode in {func mbist} && [llength $register_scan_pins]} {
   set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to $core_scan_pins
   # Drop the hold check of that hop, which carries no data while scan_en is held low.
   set_false_path -hold -from [get_clocks reg_clk] -to $core_scan_pins
+}
+
+# Functional data in shift
+# scan_en is held high in shift, so every scan flop of the top takes its SI pin
+# and every tile shifts its own chains. The functional paths into flops carry
+# nothing that is captured. These cuts mirror those of the scan inputs in func,
+# mbist and capture.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+  set functional_data_pins [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == D"]
+
+  set tile_functional_pins {}
+  foreach pin [get_pins -quiet u_tile_*/* -filter "direction == input"] {
+    if {![regexp {/(clk|scan_in\[\d+\]|scan_en)$} [get_property $pin full_name]]} {
+      lappend tile_functional_pins $pin
+    }
+  }
+  # Cut the functional inputs of the top's scan flops, which take SI while scan_en is high.
+  if {[llength $functional_data_pins]} {
+    set_false_path -to $functional_data_pins
+  }
+  # Cut the tiles' functional inputs, whose flops inside take their chains while scan_en is high.
+  set_false_path -to $tile_functional_pins
+  # Cut the enables of the clock gates, which pass the clock while their test enable, scan_en,
+  # is high.
+  set clock_gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $clock_gates]} {
+    set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]
+  }
+  # Cut the functional outputs, which the chip ignores in test mode, where the block holds
+  # every handshake output low.
+  set functional_outputs {}
+  foreach port [all_outputs] {
+    if {![regexp {^(scan_out\[\d+\]|scan_clk_out)$} [get_property $port full_name]]} {
+      lappend functional_outputs $port
+    }
+  }
+  set_false_path -to $functional_outputs
+}
+
+# Core clock against the scan phases
+# In shift and capture clk clocks only the scan clock divider and the synchronizers of rst_n.
+if {$test} {
+  # Cut the rst_n synchronizers' outputs into the phase-clocked registers, because rst_n must
+  # stay high through shift and capture, so these outputs never change.
+  set_false_path -from [get_clocks clk] -to [get_clocks {scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3}]
+  # Cut the phases into the divider's flops, which take data only from each other on clk. The
+  # phases are defined on the divider's outputs and launch no data of their own.
+  set_false_path -from [get_clocks {scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3}] -to [get_clocks clk]
 }
 
 # Scan data between the functional clocks in the flow
