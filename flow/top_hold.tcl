@@ -1,14 +1,5 @@
 # Top hold repair in a test mode
 
-# The clock tree stage repairs hold in the flow mode, where every clock mux
-# selects clk and reg_clk, so it never times the scan phases. In shift and
-# capture the muxes select the phases, and flops of one phase sit behind
-# trees that were balanced for different functional clocks (the register
-# port's tree for reg_clk, the pair trees for clk). signoff-top-3 found hold
-# misses of up to 1,065 ps at SS in shift from such hops. This stage opens
-# the database in one test mode (HOLD_MODE: shift or capture), reports hold,
-# repairs it at both corners and reports it again.
-
 source flow/common.tcl
 source flow/top_clocks.tcl
 set mode $::env(HOLD_MODE)
@@ -34,7 +25,9 @@ report_checks -path_delay min -group_path_count 20 -digits 1 \
   > $build_dir/reports/hold_${mode}_before.rpt
 
 # Repair hold at both corners
-# The cap of 3% of the instances bounds the repair if the misses turn out to
+# The clock tree stage repairs hold in the flow mode, where every clock mux
+# selects clk and reg_clk, so it never times the scan phases, nor the chain
+# hops into and out of the register port's segment. The cap of 3% of the instances bounds the repair if the misses turn out to
 # be on paths that buffers cannot mend; what remains is reported.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
   puts "Hold repair stopped: $message"

@@ -47,11 +47,17 @@ $(TOP_BUILD)/cts.stamp: FORCE | $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_cts.tcl,cts)
 
-# Hold repair in shift, then in capture, where the clock muxes select the scan phases
-$(TOP_BUILD)/hold_shift.stamp: FORCE | $(TOP_BUILD)/cts.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_hold.tcl $(TOP_BUILD)/cts.odb $(TOP_SDC)
+# Scan phase balance, then hold repair in shift and in capture, where the
+# clock muxes select the scan phases
+$(TOP_BUILD)/phases.stamp: FORCE | $(TOP_BUILD)/cts.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_phases.tcl $(TOP_BUILD)/cts.odb $(TOP_SDC)
+$(TOP_BUILD)/phases.odb: $(TOP_BUILD)/phases.stamp
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_phases.tcl,phases)
+
+$(TOP_BUILD)/hold_shift.stamp: FORCE | $(TOP_BUILD)/phases.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_hold.tcl $(TOP_BUILD)/phases.odb $(TOP_SDC)
 $(TOP_BUILD)/hold_shift.odb: $(TOP_BUILD)/hold_shift.stamp
-	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_hold.tcl,hold_shift,HOLD_MODE=shift IN_STAGE=cts OUT_STAGE=hold_shift)
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_hold.tcl,hold_shift,HOLD_MODE=shift IN_STAGE=phases OUT_STAGE=hold_shift)
 
 $(TOP_BUILD)/hold.stamp: FORCE | $(TOP_BUILD)/hold_shift.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_hold.tcl $(TOP_BUILD)/hold_shift.odb $(TOP_SDC)
@@ -113,7 +119,7 @@ ir-estimate: $(TOP_BUILD)/place.odb $(TILE_BUILD)/place.odb
 	done; \
 	exit $${status:-0}
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-place-picture top-cts top-hold top-groute
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-place-picture top-cts top-phases top-hold top-groute
 .PHONY: top-route top-final top-gds top-picture
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -122,6 +128,7 @@ top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/place_$(REPORT_MODE)_summary.txt
 top-place-picture: $(TOP_BUILD)/place.png
 top-cts: $(TOP_BUILD)/cts.odb
+top-phases: $(TOP_BUILD)/phases.odb
 top-hold: $(TOP_BUILD)/hold.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
