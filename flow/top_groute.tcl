@@ -58,7 +58,7 @@ exec convert $build_dir/reports/groute_overflow.pgm -scale 200% $build_dir/repor
 puts "Overflow in the report: $overflow_total"
 
 # Hold was repaired at both corners in the clock tree stage (flow mode) and
-# in the hold stages (shift and capture).
+# in the hold stage (shift).
 check_placement -verbose
 global_connect
 save_stage groute

@@ -47,22 +47,19 @@ $(TOP_BUILD)/cts.stamp: FORCE | $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_cts.tcl,cts)
 
-# Scan phase balance, then hold repair in shift and in capture, where the
-# clock muxes select the scan phases
+# Scan phase balance, then hold repair in shift, where the clock muxes select
+# the scan phases. Capture is left to the flow mode's repair, because its
+# misses are those of func at the load and register inputs, and a capture
+# pass spent its 1,995 buffers there for 68 ps.
 $(TOP_BUILD)/phases.stamp: FORCE | $(TOP_BUILD)/cts.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_phases.tcl $(TOP_BUILD)/cts.odb $(TOP_SDC)
 $(TOP_BUILD)/phases.odb: $(TOP_BUILD)/phases.stamp
 	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_phases.tcl,phases)
 
-$(TOP_BUILD)/hold_shift.stamp: FORCE | $(TOP_BUILD)/phases.odb
+$(TOP_BUILD)/hold.stamp: FORCE | $(TOP_BUILD)/phases.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_hold.tcl $(TOP_BUILD)/phases.odb $(TOP_SDC)
-$(TOP_BUILD)/hold_shift.odb: $(TOP_BUILD)/hold_shift.stamp
-	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_hold.tcl,hold_shift,HOLD_MODE=shift IN_STAGE=phases OUT_STAGE=hold_shift)
-
-$(TOP_BUILD)/hold.stamp: FORCE | $(TOP_BUILD)/hold_shift.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_hold.tcl $(TOP_BUILD)/hold_shift.odb $(TOP_SDC)
 $(TOP_BUILD)/hold.odb: $(TOP_BUILD)/hold.stamp
-	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_hold.tcl,hold_capture,HOLD_MODE=capture IN_STAGE=hold_shift OUT_STAGE=hold)
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_hold.tcl,hold,HOLD_MODE=shift IN_STAGE=phases OUT_STAGE=hold)
 
 $(TOP_BUILD)/groute.stamp: FORCE | $(TOP_BUILD)/hold.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_groute.tcl $(TOP_BUILD)/hold.odb $(TOP_SDC)
