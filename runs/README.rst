@@ -221,6 +221,15 @@ Runs
      - not recorded
      - 38,315 router
      - 60,217 placed before the tree, 76% after hold repair
+   * - top-cts-3
+     - ``vtb_top``
+     - clock tree on the tree-stage views of tile-route-7, then the new phase balance and shift hold stages
+     - −761.5 ``capture``, −682.0 ``shift`` (placement estimates)
+     - not recorded
+     - +10.0 ``shift``, −465.9 ``capture``
+     - not routed
+     - not checked
+     - not recorded
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.
