@@ -7,6 +7,7 @@ module vtb_aligner (
   input  logic                              store_mode,
   input  logic [31:0]                       lane_store_mode,
   input  logic                              head_valid,
+  input  logic [31:0]                       lane_head_valid,
   input  logic [255:0]                      head_data,
   input  logic [31:0]                       head_mask,
   input  logic [vtb_tile_pkg::TAG_BITS-1:0] head_tag,
@@ -61,10 +62,11 @@ module vtb_aligner (
 
   localparam int LOAD_TAG_BITS = $bits(load_tag_t);
   localparam int STORE_TAG_BITS = $bits(store_tag_t);
-  localparam int TAIL_POINTER_BITS = $clog2(TAIL_DEPTH);
+  localparam int TAIL_ENTRIES = TAIL_DEPTH + 1;
+  localparam int TAIL_POINTER_BITS = $clog2(TAIL_ENTRIES);
 
   function automatic logic [TAIL_POINTER_BITS-1:0] tail_step(input logic [TAIL_POINTER_BITS-1:0] entry, input int step);
-    return TAIL_POINTER_BITS'((int'(entry) + step) % TAIL_DEPTH);
+    return TAIL_POINTER_BITS'((int'(entry) + step) % TAIL_ENTRIES);
   endfunction
 
   typedef enum logic [1:0] {
@@ -88,14 +90,18 @@ module vtb_aligner (
   assign fragment_free = !frag_out_valid || frag_out_ready;
 
   // Pick the store window from the queue, or straight from the network when the queue is empty
+  // Each data lane takes the choice from its own copy of the head's valid bit.
   logic         store_window_valid;
   logic [255:0] store_window_data;
   logic [31:0]  store_window_mask;
 
   assign store_window_valid = head_valid || network_valid;
-  assign store_window_data = head_valid ? head_data : network_data;
-  assign store_window_mask = head_valid ? head_mask : network_mask;
   assign window_tag = store_tag_t'(head_valid ? head_tag[STORE_TAG_BITS-1:0] : network_tag[STORE_TAG_BITS-1:0]);
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_store_window
+    assign store_window_data[8*lane +: 8] = lane_head_valid[lane] ? head_data[8*lane +: 8] : network_data[8*lane +: 8];
+    assign store_window_mask[lane] = lane_head_valid[lane] ? head_mask[lane] : network_mask[lane];
+  end
 
   // Load sequencing
   logic        load_pop;
@@ -111,6 +117,7 @@ module vtb_aligner (
 
   // Fragment input register
   logic         fir_valid;
+  logic [31:0]  lane_fir_valid;
   logic [255:0] fir_data;
   logic [31:0]  fir_mask;
   logic [255:0] fragment_in_data;
@@ -328,12 +335,12 @@ module vtb_aligner (
   assign group_start = !store_mode && load_start;
 
   // Tail queue state
-  logic [255:0] tail_data [TAIL_DEPTH];
-  logic [31:0]  tail_mask [TAIL_DEPTH];
-  logic [42:0]  tail_address [TAIL_DEPTH];
-  logic [4:0]   tail_offset [TAIL_DEPTH];
-  logic         tail_valid [TAIL_DEPTH];
-  logic         tail_needs [TAIL_DEPTH];
+  logic [255:0] tail_data [TAIL_ENTRIES];
+  logic [31:0]  tail_mask [TAIL_ENTRIES];
+  logic [42:0]  tail_address [TAIL_ENTRIES];
+  logic [4:0]   tail_offset [TAIL_ENTRIES];
+  logic         tail_valid [TAIL_ENTRIES];
+  logic         tail_needs [TAIL_ENTRIES];
   logic [TAIL_POINTER_BITS-1:0] tail_read;
   logic [TAIL_POINTER_BITS-1:0] tail_write;
   logic [TAIL_POINTER_BITS:0]   tail_count;
@@ -363,11 +370,12 @@ module vtb_aligner (
   assign tail_ready = tail_head_valid && (!tail_head_needs || fir_valid);
   assign tail_direct = tail_head_valid && tail_head_needs && !fir_valid;
   assign emit_low = low_bytes({1'b0, tail_offset[tail_read]});
-  assign fragment_in_data = fir_valid ? fir_data : frag_in_data;
-  assign fragment_in_mask = fir_valid ? fir_mask : frag_in_mask;
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_emit
     logic from_fragment;
+
+    assign fragment_in_data[8*lane +: 8] = lane_fir_valid[lane] ? fir_data[8*lane +: 8] : frag_in_data[8*lane +: 8];
+    assign fragment_in_mask[lane] = lane_fir_valid[lane] ? fir_mask[lane] : frag_in_mask[lane];
 
     assign from_fragment = tail_head_needs && !emit_low[lane];
     assign emit_data[8*lane +: 8] = from_fragment ? fragment_in_data[8*lane +: 8] : tail_data[tail_read][8*lane +: 8];
@@ -483,10 +491,18 @@ module vtb_aligner (
   end
 
   // Tail queue entries
+  // The queue holds at most TAIL_DEPTH tails in one entry more, so the entry at the write
+  // pointer is always free and may load without a push. Its gate opens from registered terms
+  // whenever a misaligned store's last window is offered, because the push decision comes
+  // too late for the gate's early clock.
   logic [TAIL_POINTER_BITS:0] tail_count_next;
+  logic                       tail_possible;
 
-  for (genvar entry = 0; entry < TAIL_DEPTH; entry++) begin : g_tail
+  assign tail_possible = store_mode && store_window_valid && misaligned && window_tag.last;
+
+  for (genvar entry = 0; entry < TAIL_ENTRIES; entry++) begin : g_tail
     logic         entry_clk;
+    logic         entry_open;
     logic         entry_push;
     logic [255:0] stored_data;
     logic [31:0]  stored_mask;
@@ -494,11 +510,12 @@ module vtb_aligner (
     logic [4:0]   stored_offset;
     logic         stored_needs;
 
+    assign entry_open = tail_possible && tail_write == TAIL_POINTER_BITS'(entry);
     assign entry_push = store_push && store_consume && tail_write == TAIL_POINTER_BITS'(entry);
 
     vtb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_push),
+      .enable      (entry_open),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -565,11 +582,22 @@ module vtb_aligner (
     fir_mask <= frag_in_mask;
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n)
       fir_valid <= 1'b0;
     else
       fir_valid <= fir_valid_next;
+  end
+
+  // Copy the valid bit into every lane of the fragment select
+  // The copies and the control flop are kept apart, because synthesis merges equal registers.
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane_fir_valid
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)
+        lane_fir_valid[lane] <= 1'b0;
+      else
+        lane_fir_valid[lane] <= fir_valid_next;
+    end
   end
 
   // Take a fragment next cycle only where the input register will have room for it
@@ -581,7 +609,7 @@ module vtb_aligner (
   always_comb begin
     logic waiting;
     waiting = 1'b0;
-    for (int entry = 0; entry < TAIL_DEPTH; entry++)
+    for (int entry = 0; entry < TAIL_ENTRIES; entry++)
       if (tail_valid[entry] && tail_needs[entry] && !(tail_emit && tail_read == TAIL_POINTER_BITS'(entry)))
         waiting = 1'b1;
     if (window_base && store_push && window_tag.tail == TAIL_FRAGMENT)

@@ -12,6 +12,7 @@ module vtb_beat_queue (
   input  logic                                write_waiting,
   input  logic                                pop,
   output logic                                head_valid,
+  output logic [31:0]                         lane_head_valid,
   output logic [255:0]                        head_data,
   output logic [31:0]                         head_mask,
   output logic [vtb_tile_pkg::TAG_BITS-1:0]   head_tag,
@@ -109,6 +110,24 @@ module vtb_beat_queue (
   assign head_mask = mask_entry[read_pointer[1:0]];
   assign head_tag = tag_entry[read_pointer[1:0]];
   assign head_valid = read_pointer != write_pointer;
+
+  // Copy the head's valid bit into every byte lane
+  // The aligner selects each data lane with it, and one compare would drive 288 lanes
+  // through a buffer tree. Synthesis merges equal registers, so each copy is kept.
+  logic [2:0] write_pointer_next;
+  logic [2:0] read_pointer_next;
+
+  assign write_pointer_next = write ? write_pointer + 3'd1 : write_pointer;
+  assign read_pointer_next = pop ? read_pointer + 3'd1 : read_pointer;
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane_head_valid
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)
+        lane_head_valid[lane] <= 1'b0;
+      else
+        lane_head_valid[lane] <= read_pointer_next != write_pointer_next;
+    end
+  end
 
   // Oldest waiting entry, whose fragment leaves before any later one
   vtb_tile_pkg::load_tag_t oldest_tag;

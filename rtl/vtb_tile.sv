@@ -207,6 +207,7 @@ module vtb_tile #(
   logic [31:0]         queue_write_mask;
   logic [TAG_BITS-1:0] queue_write_tag;
   logic                queue_head_valid;
+  logic [31:0]         queue_lane_head_valid;
   logic [255:0]        queue_head_data;
   logic [31:0]         queue_head_mask;
   logic [TAG_BITS-1:0] queue_head_tag;
@@ -236,6 +237,7 @@ module vtb_tile #(
     .write_waiting  (!store_mode && queue_waiting),
     .pop            (queue_pop),
     .head_valid     (queue_head_valid),
+    .lane_head_valid (queue_lane_head_valid),
     .head_data      (queue_head_data),
     .head_mask      (queue_head_mask),
     .head_tag       (queue_head_tag),
@@ -271,6 +273,7 @@ module vtb_tile #(
     .store_mode        (aligner_mode),
     .lane_store_mode   (memory_lane_mode),
     .head_valid        (queue_head_valid),
+    .lane_head_valid   (queue_lane_head_valid),
     .head_data         (queue_head_data),
     .head_mask         (queue_head_mask),
     .head_tag          (queue_head_tag),
