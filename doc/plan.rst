@@ -336,8 +336,11 @@ cycle ahead: the rotation amount (a copy in every lane), the choice of the
 carry register for the lanes at and above m (a flop in every lane) and the
 choice of the fragment for the last window of a group (a copy in every lane,
 loaded from the next load state). Each lane's rotator multiplexers take the
-amount from their own lane's copy. Like the mode copies, the amount and
-fragment copies carry ``keep``.
+amount from their own lane's copy. The store window select and the fragment
+select also take the beat queue's head valid bit and the fragment input
+register's valid bit from a copy in every lane, loaded from the next pointers
+and the next valid bit. Like the mode copies, all of these copies carry
+``keep``.
 
 Fragments
 ---------
@@ -420,6 +423,13 @@ The three tail entries let each tile run up to three stores ahead of its
 neighbour's head fragment. Tile 7 needs tile 0's head of the next store, so the
 eight tiles form a ring, and with two entries one-field misaligned streams lose
 one cycle in eleven.
+
+The queue has four entries but holds at most three tails, so the entry at the
+write pointer is always free. Each entry's clock gate opens whenever a misaligned
+store's last window is offered at the write pointer, a condition made from
+registers alone, because the gate sees its clock about 190 ps ahead of the
+registers that launch the exact push decision. An entry loaded without a push
+is not marked valid.
 
 ``st_addr`` is the beat address bits 47:5. A beat whose mask is empty is not
 sent, except the store's last beat. Beats of a store may pass the last beat of

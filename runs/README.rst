@@ -221,6 +221,15 @@ Runs
      - not recorded
      - 38,315 router
      - 60,217 placed before the tree, 76% after hold repair
+   * - tile-place-6
+     - ``vtb_tile``
+     - placement with setup repair, lane copies of the queue head and fragment valid bits, tail queue gates opened from registered terms (clock tree with setup and hold repair: −58.6 ps, −1.49 ns, hold +1.3 ps)
+     - −25.6
+     - −0.13
+     - +7.7 SS, −0.5 FF (ideal clocks)
+     - not routed
+     - not checked
+     - 60,114 placed
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.
