@@ -221,6 +221,15 @@ Runs
      - not recorded
      - 38,315 router
      - 60,217 placed before the tree, 76% after hold repair
+   * - tile-route-7
+     - ``vtb_tile``
+     - GDS and views on the RTL of tile-place-5, hold repair with buffers (signoff-tile-4)
+     - −92.8 (signoff)
+     - −103.2
+     - +10.2 SS, −7.5 FF
+     - 0
+     - 27,656 router, 677 in the GDS
+     - 76,683 placed, 76.3%
    * - top-cts-3
      - ``vtb_top``
      - clock tree on the tree-stage views of tile-route-7, then the new phase balance and shift hold stages
