@@ -57,10 +57,10 @@ ci:
 
 # Sources and bench
 ci-signoff-tile:
-	signoff run signoff/vtb_tile.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff/vtb_tile
+	signoff run signoff/vtb_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff/vtb_tile
 
 ci-signoff-top:
-	signoff run signoff/vtb_top.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff/vtb_top
+	signoff run signoff/vtb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff/vtb_top
 
 # Unit benches, each ending on a line 'N passed, M failed'
 ci-unit:

@@ -51,7 +51,7 @@ The RTL is not frozen. The sources are ahead of the routed databases by the chan
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: signoff of sources, bench and mutants at both levels, unit benches, tile flow through placement, early constraint checks, floorplan and scan check |
+| `make ci` | the test command: signoff of sources, bench, coverage and mutants at both levels, unit benches, tile flow through placement, early constraint checks, floorplan and scan check |
 | `make tile-resize` | tile synthesis, floorplan, power grid, scan insertion, placement and setup repair into `build/vtb_tile/` |
 | `make tile-all` | the tile through clock tree, routing, fill, GDS, views and reports (`ROUTE_PASSES` sets the detailed-route passes, default 1) |
 | `make tile-eco` | hold repair on the routed tile, for when setup is near met |
