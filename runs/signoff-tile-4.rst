@@ -53,3 +53,18 @@ The worst setup path starts at the input ``frag_in_data[161]`` and ends at ``u_a
 The DRC deck ran on 36 of the GDS's 160 windows.
 
 The RTL has changed since tile-route-7 (tile-place-6), so the top's views of this tile are one RTL change behind the sources.
+
+Shift workload
+--------------
+
+The second power workload, scan shift with random fill (``make signoff-tile-shift``), passes power and ir on the same database:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 738 s
+   PASS  ir           2 of 2 items passed, 854 s
+   figures: power_mw=29.641
+   VDD  Worstcase IR drop: 1.79e-03 V  Percentage drop  : 0.26 %
+   VSS  Worstcase IR drop: 1.94e-03 V  Percentage drop  : 0.28 %
+
+The functional workload gives the greater drop (0.317% at 32.2 mW), which the ir check holds to 0.5%.
