@@ -412,6 +412,7 @@ proc is_repeater {master} {
 
 # The next elements of a chain after a net: {kind instance-or-port index}. Buffers and inverters
 # that repair_design puts on a scan net are passed through, and functional loads are left out.
+# The top's shift hold repair puts up to about 30 buffers on a hop, so the depth allows 64.
 proc next_on_chain {net {depth 0}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -425,7 +426,7 @@ proc next_on_chain {net {depth 0}} {
       lappend found [list latch $inst]
     } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
       lappend found [list block $inst $index]
-    } elseif {[is_repeater $master] && $depth < 8} {
+    } elseif {[is_repeater $master] && $depth < 64} {
       set out [output_net $inst]
       if {$out ne "NULL"} {
         set found [concat $found [next_on_chain $out [expr {$depth + 1}]]]

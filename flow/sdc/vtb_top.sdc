@@ -282,13 +282,14 @@ if {$mode eq "shift"} {
 
 # Core clock against the scan phases
 # In shift and capture clk clocks only the scan clock divider and the synchronizers of rst_n.
+# The cuts name those cells rather than the clocks, so that clk and the phases stay related.
 if {$test} {
   # Cut the rst_n synchronizers' outputs into the phase-clocked registers, because rst_n must
   # stay high through shift and capture, so these outputs never change.
-  set_false_path -from [get_clocks clk] -to [get_clocks {scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3}]
+  set_false_path -from [get_cells {u_reset_sync* u_west_reset_sync* g_column*reset_sync*}] -to [get_clocks {scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3}]
   # Cut the phases into the divider's flops, which take data only from each other on clk. The
   # phases are defined on the divider's outputs and launch no data of their own.
-  set_false_path -from [get_clocks {scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3}] -to [get_clocks clk]
+  set_false_path -from [get_clocks {scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3}] -to [get_cells u_scan_clock*]
 }
 
 # Scan data between the functional clocks in the flow
