@@ -239,6 +239,15 @@ Runs
      - not routed
      - not checked
      - not recorded
+   * - top-route-5
+     - ``vtb_top``
+     - GDS on the views of tile-route-7, phase balance and shift hold stages (signoff-top-4)
+     - −375.2 (flow extraction)
+     - −189.1
+     - −165.0 ``func``, −147.2 ``shift`` (signoff)
+     - 10
+     - 19,536 router, 11,554 in sign-off
+     - 50,055 placed before the tree, 76%
    * - tile-place-6
      - ``vtb_tile``
      - placement with setup repair, lane copies of the queue head and fragment valid bits, tail queue gates opened from registered terms (clock tree with setup and hold repair: −58.6 ps, −1.49 ns, hold +1.3 ps)
