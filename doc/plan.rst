@@ -1283,6 +1283,14 @@ The flow prints the arrival of every group (tile flops, top registers,
 macros, lockup latches) after each step, and you should compare the groups'
 means and spreads before you accept a tree.
 
+The tree is built for ``clk`` alone, and two stages after it set up the
+scan phases. ``flow/top_phases.tcl`` times the top in ``capture`` and puts a
+delay chain at the phase input of each pair mux but the latest, so that every
+pair's tiles see their phase at the same latency, and one at the register
+port's mux, whose tree was built for ``reg_clk``, so that its registers meet
+the pair registers of phase 2. ``flow/top_hold.tcl`` then repairs hold in
+``shift``, where the chain hops between those trees are timed.
+
 
 Power grid
 ==========
