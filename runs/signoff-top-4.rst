@@ -29,8 +29,8 @@ The sign-off timing of ``func`` and ``mbist`` and the decks were not run: they t
      - pass
      - gatesim 24 of 24 on the final netlists; the bench, coverage and mutants ran on the current RTL in CI and ``--only coverage``
    * - shift workload
-     - see below
-     - ``signoff/vtb_top_shift.toml``, power passes
+     - pass
+     - ``signoff/vtb_top_shift.toml``: power (323.3 mW) and ir (1.25% VDD, 1.24% VSS) pass
 
 The crossings check first failed with 7,801 capture crossings between ``clk`` and the phases, because the test-mode cuts then named the two clocks, so that the check took them as unrelated.
 The cuts now name the ``rst_n`` synchronizers and the divider instead, and the check passes.
@@ -62,6 +62,7 @@ Drop
 
 The wider mesh and the bump array that fills the die took the drop from 3.48% and 4.96% (signoff-top-3), and it still sits at the staging macros.
 The power rests on each tile's own run and on an estimate for the macros.
+The shift workload (scan shift with random fill) draws 323.3 mW and drops 1.25%, so streaming is the case that sets the grid.
 
 Not run
 -------

@@ -31,8 +31,8 @@ The design is not signed off. Both levels reach GDS with timing, DRC, LVS and th
 | Top timing in `shift` and `capture` at SS | ≥ 0 ps | setup −312.9 ps (BIST select into a staging macro); hold −147.2 ps `shift` (2,499 chain hops), −174.6 ps `capture` | signoff-top-4 |
 | Top global-route overflow | 0 | 10 | top-route-5 |
 | Top DRC and LVS | clean | 11,554 router markers after one pass; the decks were not run | signoff-top-4 |
-| Top power | | 360.8 mW streaming, the tiles at their own run's power, the macros estimated | signoff-top-4 |
-| Static IR, top | ≤ 1.9% | 2.07% VDD, 1.95% VSS | signoff-top-4 |
+| Top power | | 360.8 mW streaming, 323.3 mW shift, the tiles at their own run's power, the macros estimated | signoff-top-4 and its shift workload |
+| Static IR, top | ≤ 1.9% | 2.07% VDD, 1.95% VSS streaming; 1.25% shift | signoff-top-4 and its shift workload |
 | Tile cells | about 28,000 (size check ≤ 84,000) | 55,173 synthesized, 76,683 placed | signoff-tile-4 |
 | Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 37,340 | signoff-top-4 |
 | SLVT share | ≤ 32% | 14.34% of the block (tile 15.00%, top 7.35%) | `make vt_share` on tile-route-7 and top-route-5 |
