@@ -239,6 +239,15 @@ Runs
      - not routed
      - not checked
      - not recorded
+   * - tile-route-8
+     - ``vtb_tile``
+     - routed on the RTL of tile-place-6, no views (flow extraction)
+     - −133.2
+     - −85.6
+     - +4.6 SS, −20.4 FF
+     - not recorded
+     - 39,669 router
+     - 76,798 placed
    * - top-route-5
      - ``vtb_top``
      - GDS on the views of tile-route-7, phase balance and shift hold stages (signoff-top-4)

@@ -48,7 +48,7 @@ Done: the reference model (`model/`), which proves the buffer layout collision f
 
 Open, each in `signoff/pending`: setup at both levels; the top's hold in every mode; DRC and LVS after a single route pass; the top's static drop (2.07% against 1.9%); the top's `func` and `mbist` sign-off timing and its decks, which were not run; equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs (tried again in signoff-top-4); rtl at the top; the retiming of `scan_en` into each phase; flat timing on the final databases; both levels are about twice their planned cell counts.
 
-The RTL is not frozen. top-route-5 calls for two more RTL changes: registered copies of the core reset near their loads, and a register for tile 0's fragment outputs beside the tile. The sources are one change ahead of the routed tile (tile-place-6: lane copies of the queue head and fragment valid bits, and tail queue gates opened from registered terms), which passes bench, coverage and mutants at both levels and is measured to the clock tree.
+The RTL is not frozen. top-route-5 calls for two more RTL changes at the top: registered copies of the core reset near their loads, and a register for tile 0's fragment outputs beside the tile. The sources are one change ahead of the tile under the top (tile-place-6: lane copies of the queue head and fragment valid bits, and tail queue gates opened from registered terms), which passes bench, coverage and mutants at both levels. Routed alone (tile-route-8) it takes the tile's TNS from −133.1 to −85.6 ns, and its worst paths (−133.2 ps) start at the beat queue's read pointer, whose lane copies are the next RTL change.
 
 ## Use
 
