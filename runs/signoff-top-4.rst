@@ -24,7 +24,7 @@ The sign-off timing of ``func`` and ``mbist`` and the decks were not run: they t
      - the copy with ``u_tile_*/scan_in*`` among the ports stops with "matches no port of the final netlist", so the row stays a tool row
    * - timing, ``shift`` and ``capture``
      - open
-     - corners and parasitics pass; slack and electrical fail
+     - corners and parasitics pass; slack and electrical fail; clocks had not ended after 75 minutes when this record was written
    * - function
      - pass
      - gatesim 24 of 24 on the final netlists; the bench, coverage and mutants ran on the current RTL in CI and ``--only coverage``
