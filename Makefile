@@ -71,9 +71,9 @@ include scripts/checks.mk
 # project's own checks, and write one summary. Every step runs, and the target
 # fails if any of them failed.
 SIGNOFF_BUILD ?= build/signoff
-SIGNOFF_STEPS = tile-all top-gds top-picture signoff-tile signoff-top signoff-tile-shift signoff-top-shift checks-final
+SIGNOFF_STEPS = tile-all top-gds top-picture signoff-tile signoff-top signoff-tile-shift signoff-top-shift checks-final worst-paths
 
-.PHONY: signoff signoff-tile signoff-top signoff-tile-shift signoff-top-shift checks-final
+.PHONY: signoff signoff-tile signoff-top signoff-tile-shift signoff-top-shift checks-final worst-paths
 signoff:
 	@mkdir -p $(SIGNOFF_BUILD)
 	@status=0; : > $(SIGNOFF_BUILD)/summary.txt; \
@@ -90,15 +90,25 @@ signoff:
 signoff-tile:
 	signoff run signoff/vtb_tile.toml --out $(SIGNOFF_BUILD)/vtb_tile
 
-signoff-top:
+signoff-top: signoff/vtb_top.bumps.toml
 	signoff run signoff/vtb_top.toml --out $(SIGNOFF_BUILD)/vtb_top
 
 # Power and drop in the second workload, scan shift with random fill
 signoff-tile-shift:
 	signoff run signoff/vtb_tile_shift.toml --only power,ir --out $(SIGNOFF_BUILD)/vtb_tile_shift
 
-signoff-top-shift:
+signoff-top-shift: signoff/vtb_top.bumps.toml
 	signoff run signoff/vtb_top_shift.toml --only power,ir --out $(SIGNOFF_BUILD)/vtb_top_shift
+
+# Worst setup and hold path of each mode from the sign-off runs' timing reports.
+# TOP_TIMING may name several folders, for a top timed one mode a run.
+TILE_TIMING ?= $(SIGNOFF_BUILD)/vtb_tile/timing
+TOP_TIMING ?= $(SIGNOFF_BUILD)/vtb_top/timing
+TILE_RUN ?= make signoff-tile
+TOP_RUN ?= make signoff-top
+worst-paths:
+	python3 scripts/worst_paths.py --run "$(TILE_RUN)" --modes func,mbist,shift,capture --output runs/paths/vtb_tile.txt $(TILE_TIMING)
+	python3 scripts/worst_paths.py --run "$(TOP_RUN)" --modes func,mbist,shift,capture --output runs/paths/vtb_top.txt $(TOP_TIMING)
 
 # The project's checks with the extracted parasitics of both levels
 checks-final:

@@ -223,8 +223,8 @@ column numbers is even and ``VSS`` where it is odd. The array holds every row
 and column whose 16 µm pad fits on the die, and each bump row and column has
 an M8 or M9 pair centred under it.
 
-For the current outline (692.928 × 252.720 µm) the array is 14 columns by 5
-rows, 35 bumps of each net, with the first ``VDD`` bump at (21.464, 26.360) µm
+For the current outline (703.296 × 254.880 µm) the array is 14 columns by 5
+rows, 35 bumps of each net, with the first ``VDD`` bump at (26.648, 27.440) µm
 from the lower left corner. ``make top-pdn`` writes the positions of the current outline to
 ``build/vtb_top/reports/bumps.csv``. You must place the block so that these
 positions fall on the chip's bump array with the same net at each. If the

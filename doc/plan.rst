@@ -1422,13 +1422,14 @@ The bumps stand on a 50 µm grid centred on the die, VDD where the sum of the
 row and column numbers is even and VSS where it is odd. The array holds every
 row and column whose 16 µm pad fits on the die, so that the end columns stand
 as close to the short edges as the pads allow. For the current outline
-(692.928 × 252.720 µm) that is 14 columns by 5 rows (35 bumps of each net),
-the first at (21.464, 26.360) µm. The grid script writes the bump list, and
+(703.296 × 254.880 µm) that is 14 columns by 5 rows (35 bumps of each net),
+the first at (26.648, 27.440) µm. The grid script writes the bump list, and
 ``scripts/bump_sources.tcl`` turns it into the feed points of sign-off. Each
 bump is taken as a 16 µm pad that feeds the M9 strap of its net below it at
 three points 6 µm apart, because one point on a 2 µm strap would overstate the
-drop. You must run the script again whenever the floorplan or the grid
-changes.
+drop. ``make top-gds`` and the top's sign-off targets write the feed points
+again from the grid whenever it is rebuilt, since points that miss every strap
+stop the drop analysis.
 
 Bumps of one net are 70.7 µm apart on the diagonal, so no point inside the
 array is more than 50 µm from a bump of each net. The corners of the die are

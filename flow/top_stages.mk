@@ -21,6 +21,12 @@ $(TOP_BUILD)/pdn.stamp: FORCE | $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.stamp
 	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_pdn.tcl,pdn)
 
+# Bump feed points for sign-off's drop analysis, written from the grid and
+# committed, since signoff/vtb_top.toml includes them. A grid or floorplan
+# change moves the straps, and points off every strap stop the ir check.
+signoff/vtb_top.bumps.toml: $(TOP_BUILD)/pdn.odb scripts/bump_sources.tcl
+	TOP_BUILD=$(TOP_BUILD) openroad -exit -no_init scripts/bump_sources.tcl
+
 $(TOP_BUILD)/scan.stamp: FORCE | $(TOP_BUILD)/pdn.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/scan.tcl $(TOP_BUILD)/pdn.odb "EXCLUDE=$(TOP_SCAN_EXCLUDE)"
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp
@@ -137,5 +143,5 @@ top-hold: $(TOP_BUILD)/hold.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb
-top-gds: $(TOP_BUILD)/final.gds
+top-gds: $(TOP_BUILD)/final.gds signoff/vtb_top.bumps.toml
 top-picture: $(TOP_BUILD)/final.png

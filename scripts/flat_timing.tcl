@@ -59,6 +59,9 @@ if {[llength $tiles] != 8} {
 }
 
 # Parasitics, each tile's by instance
+# The networks are kept whole (no -reduce), since a net that crosses a tile's
+# edge is joined from the top's and the tile's networks; reduced as read, its
+# loads inside the tile lost their parasitics. A session takes about 22 GB.
 puts "flat_timing: $tag: reading $::env(TOP_SPEF)"
 if {![read_spef $::env(TOP_SPEF)]} {
   puts "flat_timing: FAIL  $tag: read_spef $::env(TOP_SPEF)"
@@ -99,20 +102,29 @@ foreach line [split $annotation \n] {
   }
 }
 
-# Drivers without load, such as unread input ports, carry no wire and need no parasitics
+# Drivers without load carry no wire and need no parasitics: unread input
+# ports, and outputs left open, such as those of the clock tree's dummy loads.
+# Every other driver without parasitics fails the session.
 set unannotated $partial
 set unloaded 0
-# Past a thousand missing drivers the parasitics are plainly incomplete, and the loads are not looked up.
-if {$count > 1000} {
-  puts "flat_timing: FAIL  $tag: $count drivers without parasitics"
-  set unannotated $count
+if {[llength $names] != $count} {
+  puts "flat_timing: FAIL  $tag: $count unannotated drivers counted, [llength $names] listed"
+  incr unannotated $count
   set names {}
 }
 foreach name $names {
   set pin [get_pins -quiet $name]
-  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
-  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-  if {[llength $net] && $loads == 0} {
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "flat_timing: FAIL  $tag: unannotated driver $name is neither a pin nor a port"
+    incr unannotated
+    continue
+  }
+  set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+  if {$loads == 0} {
     incr unloaded
   } else {
     incr unannotated

@@ -4,636 +4,636 @@
 # strap under each 16 um bump; run it again whenever the floorplan or the grid changes.
 [power]
 sources.VDD = [
-  ["M9", 28.214, 20.360],
-  ["M9", 28.214, 26.360],
-  ["M9", 28.214, 32.360],
-  ["M9", 21.964, 20.360],
-  ["M9", 21.964, 26.360],
-  ["M9", 21.964, 32.360],
-  ["M9", 15.714, 20.360],
-  ["M9", 15.714, 26.360],
-  ["M9", 15.714, 32.360],
-  ["M9", 128.214, 20.360],
-  ["M9", 128.214, 26.360],
-  ["M9", 128.214, 32.360],
-  ["M9", 121.964, 20.360],
-  ["M9", 121.964, 26.360],
-  ["M9", 121.964, 32.360],
-  ["M9", 115.714, 20.360],
-  ["M9", 115.714, 26.360],
-  ["M9", 115.714, 32.360],
-  ["M9", 228.214, 20.360],
-  ["M9", 228.214, 26.360],
-  ["M9", 228.214, 32.360],
-  ["M9", 221.964, 20.360],
-  ["M9", 221.964, 26.360],
-  ["M9", 221.964, 32.360],
-  ["M9", 215.714, 20.360],
-  ["M9", 215.714, 26.360],
-  ["M9", 215.714, 32.360],
-  ["M9", 328.214, 20.360],
-  ["M9", 328.214, 26.360],
-  ["M9", 328.214, 32.360],
-  ["M9", 321.964, 20.360],
-  ["M9", 321.964, 26.360],
-  ["M9", 321.964, 32.360],
-  ["M9", 315.714, 20.360],
-  ["M9", 315.714, 26.360],
-  ["M9", 315.714, 32.360],
-  ["M9", 428.214, 20.360],
-  ["M9", 428.214, 26.360],
-  ["M9", 428.214, 32.360],
-  ["M9", 421.964, 20.360],
-  ["M9", 421.964, 26.360],
-  ["M9", 421.964, 32.360],
-  ["M9", 415.714, 20.360],
-  ["M9", 415.714, 26.360],
-  ["M9", 415.714, 32.360],
-  ["M9", 528.214, 20.360],
-  ["M9", 528.214, 26.360],
-  ["M9", 528.214, 32.360],
-  ["M9", 521.964, 20.360],
-  ["M9", 521.964, 26.360],
-  ["M9", 521.964, 32.360],
-  ["M9", 515.714, 20.360],
-  ["M9", 515.714, 26.360],
-  ["M9", 515.714, 32.360],
-  ["M9", 628.214, 20.360],
-  ["M9", 628.214, 26.360],
-  ["M9", 628.214, 32.360],
-  ["M9", 621.964, 20.360],
-  ["M9", 621.964, 26.360],
-  ["M9", 621.964, 32.360],
-  ["M9", 615.714, 20.360],
-  ["M9", 615.714, 26.360],
-  ["M9", 615.714, 32.360],
-  ["M9", 78.214, 70.360],
-  ["M9", 78.214, 76.360],
-  ["M9", 78.214, 82.360],
-  ["M9", 71.964, 70.360],
-  ["M9", 71.964, 76.360],
-  ["M9", 71.964, 82.360],
-  ["M9", 65.714, 70.360],
-  ["M9", 65.714, 76.360],
-  ["M9", 65.714, 82.360],
-  ["M9", 178.214, 70.360],
-  ["M9", 178.214, 76.360],
-  ["M9", 178.214, 82.360],
-  ["M9", 171.964, 70.360],
-  ["M9", 171.964, 76.360],
-  ["M9", 171.964, 82.360],
-  ["M9", 165.714, 70.360],
-  ["M9", 165.714, 76.360],
-  ["M9", 165.714, 82.360],
-  ["M9", 278.214, 70.360],
-  ["M9", 278.214, 76.360],
-  ["M9", 278.214, 82.360],
-  ["M9", 271.964, 70.360],
-  ["M9", 271.964, 76.360],
-  ["M9", 271.964, 82.360],
-  ["M9", 265.714, 70.360],
-  ["M9", 265.714, 76.360],
-  ["M9", 265.714, 82.360],
-  ["M9", 378.214, 70.360],
-  ["M9", 378.214, 76.360],
-  ["M9", 378.214, 82.360],
-  ["M9", 371.964, 70.360],
-  ["M9", 371.964, 76.360],
-  ["M9", 371.964, 82.360],
-  ["M9", 365.714, 70.360],
-  ["M9", 365.714, 76.360],
-  ["M9", 365.714, 82.360],
-  ["M9", 478.214, 70.360],
-  ["M9", 478.214, 76.360],
-  ["M9", 478.214, 82.360],
-  ["M9", 471.964, 70.360],
-  ["M9", 471.964, 76.360],
-  ["M9", 471.964, 82.360],
-  ["M9", 465.714, 70.360],
-  ["M9", 465.714, 76.360],
-  ["M9", 465.714, 82.360],
-  ["M9", 578.214, 70.360],
-  ["M9", 578.214, 76.360],
-  ["M9", 578.214, 82.360],
-  ["M9", 571.964, 70.360],
-  ["M9", 571.964, 76.360],
-  ["M9", 571.964, 82.360],
-  ["M9", 565.714, 70.360],
-  ["M9", 565.714, 76.360],
-  ["M9", 565.714, 82.360],
-  ["M9", 678.214, 70.360],
-  ["M9", 678.214, 76.360],
-  ["M9", 678.214, 82.360],
-  ["M9", 671.964, 70.360],
-  ["M9", 671.964, 76.360],
-  ["M9", 671.964, 82.360],
-  ["M9", 665.714, 70.360],
-  ["M9", 665.714, 76.360],
-  ["M9", 665.714, 82.360],
-  ["M9", 28.214, 120.360],
-  ["M9", 28.214, 126.360],
-  ["M9", 28.214, 132.360],
-  ["M9", 21.964, 120.360],
-  ["M9", 21.964, 126.360],
-  ["M9", 21.964, 132.360],
-  ["M9", 15.714, 120.360],
-  ["M9", 15.714, 126.360],
-  ["M9", 15.714, 132.360],
-  ["M9", 128.214, 120.360],
-  ["M9", 128.214, 126.360],
-  ["M9", 128.214, 132.360],
-  ["M9", 121.964, 120.360],
-  ["M9", 121.964, 126.360],
-  ["M9", 121.964, 132.360],
-  ["M9", 115.714, 120.360],
-  ["M9", 115.714, 126.360],
-  ["M9", 115.714, 132.360],
-  ["M9", 228.214, 120.360],
-  ["M9", 228.214, 126.360],
-  ["M9", 228.214, 132.360],
-  ["M9", 221.964, 120.360],
-  ["M9", 221.964, 126.360],
-  ["M9", 221.964, 132.360],
-  ["M9", 215.714, 120.360],
-  ["M9", 215.714, 126.360],
-  ["M9", 215.714, 132.360],
-  ["M9", 328.214, 120.360],
-  ["M9", 328.214, 126.360],
-  ["M9", 328.214, 132.360],
-  ["M9", 321.964, 120.360],
-  ["M9", 321.964, 126.360],
-  ["M9", 321.964, 132.360],
-  ["M9", 315.714, 120.360],
-  ["M9", 315.714, 126.360],
-  ["M9", 315.714, 132.360],
-  ["M9", 428.214, 120.360],
-  ["M9", 428.214, 126.360],
-  ["M9", 428.214, 132.360],
-  ["M9", 421.964, 120.360],
-  ["M9", 421.964, 126.360],
-  ["M9", 421.964, 132.360],
-  ["M9", 415.714, 120.360],
-  ["M9", 415.714, 126.360],
-  ["M9", 415.714, 132.360],
-  ["M9", 528.214, 120.360],
-  ["M9", 528.214, 126.360],
-  ["M9", 528.214, 132.360],
-  ["M9", 521.964, 120.360],
-  ["M9", 521.964, 126.360],
-  ["M9", 521.964, 132.360],
-  ["M9", 515.714, 120.360],
-  ["M9", 515.714, 126.360],
-  ["M9", 515.714, 132.360],
-  ["M9", 628.214, 120.360],
-  ["M9", 628.214, 126.360],
-  ["M9", 628.214, 132.360],
-  ["M9", 621.964, 120.360],
-  ["M9", 621.964, 126.360],
-  ["M9", 621.964, 132.360],
-  ["M9", 615.714, 120.360],
-  ["M9", 615.714, 126.360],
-  ["M9", 615.714, 132.360],
-  ["M9", 78.214, 170.360],
-  ["M9", 78.214, 176.360],
-  ["M9", 78.214, 182.360],
-  ["M9", 71.964, 170.360],
-  ["M9", 71.964, 176.360],
-  ["M9", 71.964, 182.360],
-  ["M9", 65.714, 170.360],
-  ["M9", 65.714, 176.360],
-  ["M9", 65.714, 182.360],
-  ["M9", 178.214, 170.360],
-  ["M9", 178.214, 176.360],
-  ["M9", 178.214, 182.360],
-  ["M9", 171.964, 170.360],
-  ["M9", 171.964, 176.360],
-  ["M9", 171.964, 182.360],
-  ["M9", 165.714, 170.360],
-  ["M9", 165.714, 176.360],
-  ["M9", 165.714, 182.360],
-  ["M9", 278.214, 170.360],
-  ["M9", 278.214, 176.360],
-  ["M9", 278.214, 182.360],
-  ["M9", 271.964, 170.360],
-  ["M9", 271.964, 176.360],
-  ["M9", 271.964, 182.360],
-  ["M9", 265.714, 170.360],
-  ["M9", 265.714, 176.360],
-  ["M9", 265.714, 182.360],
-  ["M9", 378.214, 170.360],
-  ["M9", 378.214, 176.360],
-  ["M9", 378.214, 182.360],
-  ["M9", 371.964, 170.360],
-  ["M9", 371.964, 176.360],
-  ["M9", 371.964, 182.360],
-  ["M9", 365.714, 170.360],
-  ["M9", 365.714, 176.360],
-  ["M9", 365.714, 182.360],
-  ["M9", 478.214, 170.360],
-  ["M9", 478.214, 176.360],
-  ["M9", 478.214, 182.360],
-  ["M9", 471.964, 170.360],
-  ["M9", 471.964, 176.360],
-  ["M9", 471.964, 182.360],
-  ["M9", 465.714, 170.360],
-  ["M9", 465.714, 176.360],
-  ["M9", 465.714, 182.360],
-  ["M9", 578.214, 170.360],
-  ["M9", 578.214, 176.360],
-  ["M9", 578.214, 182.360],
-  ["M9", 571.964, 170.360],
-  ["M9", 571.964, 176.360],
-  ["M9", 571.964, 182.360],
-  ["M9", 565.714, 170.360],
-  ["M9", 565.714, 176.360],
-  ["M9", 565.714, 182.360],
-  ["M9", 678.214, 170.360],
-  ["M9", 678.214, 176.360],
-  ["M9", 678.214, 182.360],
-  ["M9", 671.964, 170.360],
-  ["M9", 671.964, 176.360],
-  ["M9", 671.964, 182.360],
-  ["M9", 665.714, 170.360],
-  ["M9", 665.714, 176.360],
-  ["M9", 665.714, 182.360],
-  ["M9", 28.214, 220.360],
-  ["M9", 28.214, 226.360],
-  ["M9", 28.214, 232.360],
-  ["M9", 21.964, 220.360],
-  ["M9", 21.964, 226.360],
-  ["M9", 21.964, 232.360],
-  ["M9", 15.714, 220.360],
-  ["M9", 15.714, 226.360],
-  ["M9", 15.714, 232.360],
-  ["M9", 128.214, 220.360],
-  ["M9", 128.214, 226.360],
-  ["M9", 128.214, 232.360],
-  ["M9", 121.964, 220.360],
-  ["M9", 121.964, 226.360],
-  ["M9", 121.964, 232.360],
-  ["M9", 115.714, 220.360],
-  ["M9", 115.714, 226.360],
-  ["M9", 115.714, 232.360],
-  ["M9", 228.214, 220.360],
-  ["M9", 228.214, 226.360],
-  ["M9", 228.214, 232.360],
-  ["M9", 221.964, 220.360],
-  ["M9", 221.964, 226.360],
-  ["M9", 221.964, 232.360],
-  ["M9", 215.714, 220.360],
-  ["M9", 215.714, 226.360],
-  ["M9", 215.714, 232.360],
-  ["M9", 328.214, 220.360],
-  ["M9", 328.214, 226.360],
-  ["M9", 328.214, 232.360],
-  ["M9", 321.964, 220.360],
-  ["M9", 321.964, 226.360],
-  ["M9", 321.964, 232.360],
-  ["M9", 315.714, 220.360],
-  ["M9", 315.714, 226.360],
-  ["M9", 315.714, 232.360],
-  ["M9", 428.214, 220.360],
-  ["M9", 428.214, 226.360],
-  ["M9", 428.214, 232.360],
-  ["M9", 421.964, 220.360],
-  ["M9", 421.964, 226.360],
-  ["M9", 421.964, 232.360],
-  ["M9", 415.714, 220.360],
-  ["M9", 415.714, 226.360],
-  ["M9", 415.714, 232.360],
-  ["M9", 528.214, 220.360],
-  ["M9", 528.214, 226.360],
-  ["M9", 528.214, 232.360],
-  ["M9", 521.964, 220.360],
-  ["M9", 521.964, 226.360],
-  ["M9", 521.964, 232.360],
-  ["M9", 515.714, 220.360],
-  ["M9", 515.714, 226.360],
-  ["M9", 515.714, 232.360],
-  ["M9", 628.214, 220.360],
-  ["M9", 628.214, 226.360],
-  ["M9", 628.214, 232.360],
-  ["M9", 621.964, 220.360],
-  ["M9", 621.964, 226.360],
-  ["M9", 621.964, 232.360],
-  ["M9", 615.714, 220.360],
-  ["M9", 615.714, 226.360],
-  ["M9", 615.714, 232.360]
+  ["M9", 33.398, 21.440],
+  ["M9", 33.398, 27.440],
+  ["M9", 33.398, 33.440],
+  ["M9", 27.148, 21.440],
+  ["M9", 27.148, 27.440],
+  ["M9", 27.148, 33.440],
+  ["M9", 20.898, 21.440],
+  ["M9", 20.898, 27.440],
+  ["M9", 20.898, 33.440],
+  ["M9", 133.398, 21.440],
+  ["M9", 133.398, 27.440],
+  ["M9", 133.398, 33.440],
+  ["M9", 127.148, 21.440],
+  ["M9", 127.148, 27.440],
+  ["M9", 127.148, 33.440],
+  ["M9", 120.898, 21.440],
+  ["M9", 120.898, 27.440],
+  ["M9", 120.898, 33.440],
+  ["M9", 233.398, 21.440],
+  ["M9", 233.398, 27.440],
+  ["M9", 233.398, 33.440],
+  ["M9", 227.148, 21.440],
+  ["M9", 227.148, 27.440],
+  ["M9", 227.148, 33.440],
+  ["M9", 220.898, 21.440],
+  ["M9", 220.898, 27.440],
+  ["M9", 220.898, 33.440],
+  ["M9", 333.398, 21.440],
+  ["M9", 333.398, 27.440],
+  ["M9", 333.398, 33.440],
+  ["M9", 327.148, 21.440],
+  ["M9", 327.148, 27.440],
+  ["M9", 327.148, 33.440],
+  ["M9", 320.898, 21.440],
+  ["M9", 320.898, 27.440],
+  ["M9", 320.898, 33.440],
+  ["M9", 433.398, 21.440],
+  ["M9", 433.398, 27.440],
+  ["M9", 433.398, 33.440],
+  ["M9", 427.148, 21.440],
+  ["M9", 427.148, 27.440],
+  ["M9", 427.148, 33.440],
+  ["M9", 420.898, 21.440],
+  ["M9", 420.898, 27.440],
+  ["M9", 420.898, 33.440],
+  ["M9", 533.398, 21.440],
+  ["M9", 533.398, 27.440],
+  ["M9", 533.398, 33.440],
+  ["M9", 527.148, 21.440],
+  ["M9", 527.148, 27.440],
+  ["M9", 527.148, 33.440],
+  ["M9", 520.898, 21.440],
+  ["M9", 520.898, 27.440],
+  ["M9", 520.898, 33.440],
+  ["M9", 633.398, 21.440],
+  ["M9", 633.398, 27.440],
+  ["M9", 633.398, 33.440],
+  ["M9", 627.148, 21.440],
+  ["M9", 627.148, 27.440],
+  ["M9", 627.148, 33.440],
+  ["M9", 620.898, 21.440],
+  ["M9", 620.898, 27.440],
+  ["M9", 620.898, 33.440],
+  ["M9", 83.398, 71.440],
+  ["M9", 83.398, 77.440],
+  ["M9", 83.398, 83.440],
+  ["M9", 77.148, 71.440],
+  ["M9", 77.148, 77.440],
+  ["M9", 77.148, 83.440],
+  ["M9", 70.898, 71.440],
+  ["M9", 70.898, 77.440],
+  ["M9", 70.898, 83.440],
+  ["M9", 183.398, 71.440],
+  ["M9", 183.398, 77.440],
+  ["M9", 183.398, 83.440],
+  ["M9", 177.148, 71.440],
+  ["M9", 177.148, 77.440],
+  ["M9", 177.148, 83.440],
+  ["M9", 170.898, 71.440],
+  ["M9", 170.898, 77.440],
+  ["M9", 170.898, 83.440],
+  ["M9", 283.398, 71.440],
+  ["M9", 283.398, 77.440],
+  ["M9", 283.398, 83.440],
+  ["M9", 277.148, 71.440],
+  ["M9", 277.148, 77.440],
+  ["M9", 277.148, 83.440],
+  ["M9", 270.898, 71.440],
+  ["M9", 270.898, 77.440],
+  ["M9", 270.898, 83.440],
+  ["M9", 383.398, 71.440],
+  ["M9", 383.398, 77.440],
+  ["M9", 383.398, 83.440],
+  ["M9", 377.148, 71.440],
+  ["M9", 377.148, 77.440],
+  ["M9", 377.148, 83.440],
+  ["M9", 370.898, 71.440],
+  ["M9", 370.898, 77.440],
+  ["M9", 370.898, 83.440],
+  ["M9", 483.398, 71.440],
+  ["M9", 483.398, 77.440],
+  ["M9", 483.398, 83.440],
+  ["M9", 477.148, 71.440],
+  ["M9", 477.148, 77.440],
+  ["M9", 477.148, 83.440],
+  ["M9", 470.898, 71.440],
+  ["M9", 470.898, 77.440],
+  ["M9", 470.898, 83.440],
+  ["M9", 583.398, 71.440],
+  ["M9", 583.398, 77.440],
+  ["M9", 583.398, 83.440],
+  ["M9", 577.148, 71.440],
+  ["M9", 577.148, 77.440],
+  ["M9", 577.148, 83.440],
+  ["M9", 570.898, 71.440],
+  ["M9", 570.898, 77.440],
+  ["M9", 570.898, 83.440],
+  ["M9", 683.398, 71.440],
+  ["M9", 683.398, 77.440],
+  ["M9", 683.398, 83.440],
+  ["M9", 677.148, 71.440],
+  ["M9", 677.148, 77.440],
+  ["M9", 677.148, 83.440],
+  ["M9", 670.898, 71.440],
+  ["M9", 670.898, 77.440],
+  ["M9", 670.898, 83.440],
+  ["M9", 33.398, 121.440],
+  ["M9", 33.398, 127.440],
+  ["M9", 33.398, 133.440],
+  ["M9", 27.148, 121.440],
+  ["M9", 27.148, 127.440],
+  ["M9", 27.148, 133.440],
+  ["M9", 20.898, 121.440],
+  ["M9", 20.898, 127.440],
+  ["M9", 20.898, 133.440],
+  ["M9", 133.398, 121.440],
+  ["M9", 133.398, 127.440],
+  ["M9", 133.398, 133.440],
+  ["M9", 127.148, 121.440],
+  ["M9", 127.148, 127.440],
+  ["M9", 127.148, 133.440],
+  ["M9", 120.898, 121.440],
+  ["M9", 120.898, 127.440],
+  ["M9", 120.898, 133.440],
+  ["M9", 233.398, 121.440],
+  ["M9", 233.398, 127.440],
+  ["M9", 233.398, 133.440],
+  ["M9", 227.148, 121.440],
+  ["M9", 227.148, 127.440],
+  ["M9", 227.148, 133.440],
+  ["M9", 220.898, 121.440],
+  ["M9", 220.898, 127.440],
+  ["M9", 220.898, 133.440],
+  ["M9", 333.398, 121.440],
+  ["M9", 333.398, 127.440],
+  ["M9", 333.398, 133.440],
+  ["M9", 327.148, 121.440],
+  ["M9", 327.148, 127.440],
+  ["M9", 327.148, 133.440],
+  ["M9", 320.898, 121.440],
+  ["M9", 320.898, 127.440],
+  ["M9", 320.898, 133.440],
+  ["M9", 433.398, 121.440],
+  ["M9", 433.398, 127.440],
+  ["M9", 433.398, 133.440],
+  ["M9", 427.148, 121.440],
+  ["M9", 427.148, 127.440],
+  ["M9", 427.148, 133.440],
+  ["M9", 420.898, 121.440],
+  ["M9", 420.898, 127.440],
+  ["M9", 420.898, 133.440],
+  ["M9", 533.398, 121.440],
+  ["M9", 533.398, 127.440],
+  ["M9", 533.398, 133.440],
+  ["M9", 527.148, 121.440],
+  ["M9", 527.148, 127.440],
+  ["M9", 527.148, 133.440],
+  ["M9", 520.898, 121.440],
+  ["M9", 520.898, 127.440],
+  ["M9", 520.898, 133.440],
+  ["M9", 633.398, 121.440],
+  ["M9", 633.398, 127.440],
+  ["M9", 633.398, 133.440],
+  ["M9", 627.148, 121.440],
+  ["M9", 627.148, 127.440],
+  ["M9", 627.148, 133.440],
+  ["M9", 620.898, 121.440],
+  ["M9", 620.898, 127.440],
+  ["M9", 620.898, 133.440],
+  ["M9", 83.398, 171.440],
+  ["M9", 83.398, 177.440],
+  ["M9", 83.398, 183.440],
+  ["M9", 77.148, 171.440],
+  ["M9", 77.148, 177.440],
+  ["M9", 77.148, 183.440],
+  ["M9", 70.898, 171.440],
+  ["M9", 70.898, 177.440],
+  ["M9", 70.898, 183.440],
+  ["M9", 183.398, 171.440],
+  ["M9", 183.398, 177.440],
+  ["M9", 183.398, 183.440],
+  ["M9", 177.148, 171.440],
+  ["M9", 177.148, 177.440],
+  ["M9", 177.148, 183.440],
+  ["M9", 170.898, 171.440],
+  ["M9", 170.898, 177.440],
+  ["M9", 170.898, 183.440],
+  ["M9", 283.398, 171.440],
+  ["M9", 283.398, 177.440],
+  ["M9", 283.398, 183.440],
+  ["M9", 277.148, 171.440],
+  ["M9", 277.148, 177.440],
+  ["M9", 277.148, 183.440],
+  ["M9", 270.898, 171.440],
+  ["M9", 270.898, 177.440],
+  ["M9", 270.898, 183.440],
+  ["M9", 383.398, 171.440],
+  ["M9", 383.398, 177.440],
+  ["M9", 383.398, 183.440],
+  ["M9", 377.148, 171.440],
+  ["M9", 377.148, 177.440],
+  ["M9", 377.148, 183.440],
+  ["M9", 370.898, 171.440],
+  ["M9", 370.898, 177.440],
+  ["M9", 370.898, 183.440],
+  ["M9", 483.398, 171.440],
+  ["M9", 483.398, 177.440],
+  ["M9", 483.398, 183.440],
+  ["M9", 477.148, 171.440],
+  ["M9", 477.148, 177.440],
+  ["M9", 477.148, 183.440],
+  ["M9", 470.898, 171.440],
+  ["M9", 470.898, 177.440],
+  ["M9", 470.898, 183.440],
+  ["M9", 583.398, 171.440],
+  ["M9", 583.398, 177.440],
+  ["M9", 583.398, 183.440],
+  ["M9", 577.148, 171.440],
+  ["M9", 577.148, 177.440],
+  ["M9", 577.148, 183.440],
+  ["M9", 570.898, 171.440],
+  ["M9", 570.898, 177.440],
+  ["M9", 570.898, 183.440],
+  ["M9", 683.398, 171.440],
+  ["M9", 683.398, 177.440],
+  ["M9", 683.398, 183.440],
+  ["M9", 677.148, 171.440],
+  ["M9", 677.148, 177.440],
+  ["M9", 677.148, 183.440],
+  ["M9", 670.898, 171.440],
+  ["M9", 670.898, 177.440],
+  ["M9", 670.898, 183.440],
+  ["M9", 33.398, 221.440],
+  ["M9", 33.398, 227.440],
+  ["M9", 33.398, 233.440],
+  ["M9", 27.148, 221.440],
+  ["M9", 27.148, 227.440],
+  ["M9", 27.148, 233.440],
+  ["M9", 20.898, 221.440],
+  ["M9", 20.898, 227.440],
+  ["M9", 20.898, 233.440],
+  ["M9", 133.398, 221.440],
+  ["M9", 133.398, 227.440],
+  ["M9", 133.398, 233.440],
+  ["M9", 127.148, 221.440],
+  ["M9", 127.148, 227.440],
+  ["M9", 127.148, 233.440],
+  ["M9", 120.898, 221.440],
+  ["M9", 120.898, 227.440],
+  ["M9", 120.898, 233.440],
+  ["M9", 233.398, 221.440],
+  ["M9", 233.398, 227.440],
+  ["M9", 233.398, 233.440],
+  ["M9", 227.148, 221.440],
+  ["M9", 227.148, 227.440],
+  ["M9", 227.148, 233.440],
+  ["M9", 220.898, 221.440],
+  ["M9", 220.898, 227.440],
+  ["M9", 220.898, 233.440],
+  ["M9", 333.398, 221.440],
+  ["M9", 333.398, 227.440],
+  ["M9", 333.398, 233.440],
+  ["M9", 327.148, 221.440],
+  ["M9", 327.148, 227.440],
+  ["M9", 327.148, 233.440],
+  ["M9", 320.898, 221.440],
+  ["M9", 320.898, 227.440],
+  ["M9", 320.898, 233.440],
+  ["M9", 433.398, 221.440],
+  ["M9", 433.398, 227.440],
+  ["M9", 433.398, 233.440],
+  ["M9", 427.148, 221.440],
+  ["M9", 427.148, 227.440],
+  ["M9", 427.148, 233.440],
+  ["M9", 420.898, 221.440],
+  ["M9", 420.898, 227.440],
+  ["M9", 420.898, 233.440],
+  ["M9", 533.398, 221.440],
+  ["M9", 533.398, 227.440],
+  ["M9", 533.398, 233.440],
+  ["M9", 527.148, 221.440],
+  ["M9", 527.148, 227.440],
+  ["M9", 527.148, 233.440],
+  ["M9", 520.898, 221.440],
+  ["M9", 520.898, 227.440],
+  ["M9", 520.898, 233.440],
+  ["M9", 633.398, 221.440],
+  ["M9", 633.398, 227.440],
+  ["M9", 633.398, 233.440],
+  ["M9", 627.148, 221.440],
+  ["M9", 627.148, 227.440],
+  ["M9", 627.148, 233.440],
+  ["M9", 620.898, 221.440],
+  ["M9", 620.898, 227.440],
+  ["M9", 620.898, 233.440]
 ]
 sources.VSS = [
-  ["M9", 75.214, 20.360],
-  ["M9", 75.214, 26.360],
-  ["M9", 75.214, 32.360],
-  ["M9", 68.964, 20.360],
-  ["M9", 68.964, 26.360],
-  ["M9", 68.964, 32.360],
-  ["M9", 62.714, 20.360],
-  ["M9", 62.714, 26.360],
-  ["M9", 62.714, 32.360],
-  ["M9", 175.214, 20.360],
-  ["M9", 175.214, 26.360],
-  ["M9", 175.214, 32.360],
-  ["M9", 168.964, 20.360],
-  ["M9", 168.964, 26.360],
-  ["M9", 168.964, 32.360],
-  ["M9", 162.714, 20.360],
-  ["M9", 162.714, 26.360],
-  ["M9", 162.714, 32.360],
-  ["M9", 275.214, 20.360],
-  ["M9", 275.214, 26.360],
-  ["M9", 275.214, 32.360],
-  ["M9", 268.964, 20.360],
-  ["M9", 268.964, 26.360],
-  ["M9", 268.964, 32.360],
-  ["M9", 262.714, 20.360],
-  ["M9", 262.714, 26.360],
-  ["M9", 262.714, 32.360],
-  ["M9", 375.214, 20.360],
-  ["M9", 375.214, 26.360],
-  ["M9", 375.214, 32.360],
-  ["M9", 368.964, 20.360],
-  ["M9", 368.964, 26.360],
-  ["M9", 368.964, 32.360],
-  ["M9", 362.714, 20.360],
-  ["M9", 362.714, 26.360],
-  ["M9", 362.714, 32.360],
-  ["M9", 475.214, 20.360],
-  ["M9", 475.214, 26.360],
-  ["M9", 475.214, 32.360],
-  ["M9", 468.964, 20.360],
-  ["M9", 468.964, 26.360],
-  ["M9", 468.964, 32.360],
-  ["M9", 462.714, 20.360],
-  ["M9", 462.714, 26.360],
-  ["M9", 462.714, 32.360],
-  ["M9", 575.214, 20.360],
-  ["M9", 575.214, 26.360],
-  ["M9", 575.214, 32.360],
-  ["M9", 568.964, 20.360],
-  ["M9", 568.964, 26.360],
-  ["M9", 568.964, 32.360],
-  ["M9", 562.714, 20.360],
-  ["M9", 562.714, 26.360],
-  ["M9", 562.714, 32.360],
-  ["M9", 675.214, 20.360],
-  ["M9", 675.214, 26.360],
-  ["M9", 675.214, 32.360],
-  ["M9", 668.964, 20.360],
-  ["M9", 668.964, 26.360],
-  ["M9", 668.964, 32.360],
-  ["M9", 662.714, 20.360],
-  ["M9", 662.714, 26.360],
-  ["M9", 662.714, 32.360],
-  ["M9", 25.214, 70.360],
-  ["M9", 25.214, 76.360],
-  ["M9", 25.214, 82.360],
-  ["M9", 18.964, 70.360],
-  ["M9", 18.964, 76.360],
-  ["M9", 18.964, 82.360],
-  ["M9", 12.714, 70.360],
-  ["M9", 12.714, 76.360],
-  ["M9", 12.714, 82.360],
-  ["M9", 125.214, 70.360],
-  ["M9", 125.214, 76.360],
-  ["M9", 125.214, 82.360],
-  ["M9", 118.964, 70.360],
-  ["M9", 118.964, 76.360],
-  ["M9", 118.964, 82.360],
-  ["M9", 112.714, 70.360],
-  ["M9", 112.714, 76.360],
-  ["M9", 112.714, 82.360],
-  ["M9", 225.214, 70.360],
-  ["M9", 225.214, 76.360],
-  ["M9", 225.214, 82.360],
-  ["M9", 218.964, 70.360],
-  ["M9", 218.964, 76.360],
-  ["M9", 218.964, 82.360],
-  ["M9", 212.714, 70.360],
-  ["M9", 212.714, 76.360],
-  ["M9", 212.714, 82.360],
-  ["M9", 325.214, 70.360],
-  ["M9", 325.214, 76.360],
-  ["M9", 325.214, 82.360],
-  ["M9", 318.964, 70.360],
-  ["M9", 318.964, 76.360],
-  ["M9", 318.964, 82.360],
-  ["M9", 312.714, 70.360],
-  ["M9", 312.714, 76.360],
-  ["M9", 312.714, 82.360],
-  ["M9", 425.214, 70.360],
-  ["M9", 425.214, 76.360],
-  ["M9", 425.214, 82.360],
-  ["M9", 418.964, 70.360],
-  ["M9", 418.964, 76.360],
-  ["M9", 418.964, 82.360],
-  ["M9", 412.714, 70.360],
-  ["M9", 412.714, 76.360],
-  ["M9", 412.714, 82.360],
-  ["M9", 525.214, 70.360],
-  ["M9", 525.214, 76.360],
-  ["M9", 525.214, 82.360],
-  ["M9", 518.964, 70.360],
-  ["M9", 518.964, 76.360],
-  ["M9", 518.964, 82.360],
-  ["M9", 512.714, 70.360],
-  ["M9", 512.714, 76.360],
-  ["M9", 512.714, 82.360],
-  ["M9", 625.214, 70.360],
-  ["M9", 625.214, 76.360],
-  ["M9", 625.214, 82.360],
-  ["M9", 618.964, 70.360],
-  ["M9", 618.964, 76.360],
-  ["M9", 618.964, 82.360],
-  ["M9", 612.714, 70.360],
-  ["M9", 612.714, 76.360],
-  ["M9", 612.714, 82.360],
-  ["M9", 75.214, 120.360],
-  ["M9", 75.214, 126.360],
-  ["M9", 75.214, 132.360],
-  ["M9", 68.964, 120.360],
-  ["M9", 68.964, 126.360],
-  ["M9", 68.964, 132.360],
-  ["M9", 62.714, 120.360],
-  ["M9", 62.714, 126.360],
-  ["M9", 62.714, 132.360],
-  ["M9", 175.214, 120.360],
-  ["M9", 175.214, 126.360],
-  ["M9", 175.214, 132.360],
-  ["M9", 168.964, 120.360],
-  ["M9", 168.964, 126.360],
-  ["M9", 168.964, 132.360],
-  ["M9", 162.714, 120.360],
-  ["M9", 162.714, 126.360],
-  ["M9", 162.714, 132.360],
-  ["M9", 275.214, 120.360],
-  ["M9", 275.214, 126.360],
-  ["M9", 275.214, 132.360],
-  ["M9", 268.964, 120.360],
-  ["M9", 268.964, 126.360],
-  ["M9", 268.964, 132.360],
-  ["M9", 262.714, 120.360],
-  ["M9", 262.714, 126.360],
-  ["M9", 262.714, 132.360],
-  ["M9", 375.214, 120.360],
-  ["M9", 375.214, 126.360],
-  ["M9", 375.214, 132.360],
-  ["M9", 368.964, 120.360],
-  ["M9", 368.964, 126.360],
-  ["M9", 368.964, 132.360],
-  ["M9", 362.714, 120.360],
-  ["M9", 362.714, 126.360],
-  ["M9", 362.714, 132.360],
-  ["M9", 475.214, 120.360],
-  ["M9", 475.214, 126.360],
-  ["M9", 475.214, 132.360],
-  ["M9", 468.964, 120.360],
-  ["M9", 468.964, 126.360],
-  ["M9", 468.964, 132.360],
-  ["M9", 462.714, 120.360],
-  ["M9", 462.714, 126.360],
-  ["M9", 462.714, 132.360],
-  ["M9", 575.214, 120.360],
-  ["M9", 575.214, 126.360],
-  ["M9", 575.214, 132.360],
-  ["M9", 568.964, 120.360],
-  ["M9", 568.964, 126.360],
-  ["M9", 568.964, 132.360],
-  ["M9", 562.714, 120.360],
-  ["M9", 562.714, 126.360],
-  ["M9", 562.714, 132.360],
-  ["M9", 675.214, 120.360],
-  ["M9", 675.214, 126.360],
-  ["M9", 675.214, 132.360],
-  ["M9", 668.964, 120.360],
-  ["M9", 668.964, 126.360],
-  ["M9", 668.964, 132.360],
-  ["M9", 662.714, 120.360],
-  ["M9", 662.714, 126.360],
-  ["M9", 662.714, 132.360],
-  ["M9", 25.214, 170.360],
-  ["M9", 25.214, 176.360],
-  ["M9", 25.214, 182.360],
-  ["M9", 18.964, 170.360],
-  ["M9", 18.964, 176.360],
-  ["M9", 18.964, 182.360],
-  ["M9", 12.714, 170.360],
-  ["M9", 12.714, 176.360],
-  ["M9", 12.714, 182.360],
-  ["M9", 125.214, 170.360],
-  ["M9", 125.214, 176.360],
-  ["M9", 125.214, 182.360],
-  ["M9", 118.964, 170.360],
-  ["M9", 118.964, 176.360],
-  ["M9", 118.964, 182.360],
-  ["M9", 112.714, 170.360],
-  ["M9", 112.714, 176.360],
-  ["M9", 112.714, 182.360],
-  ["M9", 225.214, 170.360],
-  ["M9", 225.214, 176.360],
-  ["M9", 225.214, 182.360],
-  ["M9", 218.964, 170.360],
-  ["M9", 218.964, 176.360],
-  ["M9", 218.964, 182.360],
-  ["M9", 212.714, 170.360],
-  ["M9", 212.714, 176.360],
-  ["M9", 212.714, 182.360],
-  ["M9", 325.214, 170.360],
-  ["M9", 325.214, 176.360],
-  ["M9", 325.214, 182.360],
-  ["M9", 318.964, 170.360],
-  ["M9", 318.964, 176.360],
-  ["M9", 318.964, 182.360],
-  ["M9", 312.714, 170.360],
-  ["M9", 312.714, 176.360],
-  ["M9", 312.714, 182.360],
-  ["M9", 425.214, 170.360],
-  ["M9", 425.214, 176.360],
-  ["M9", 425.214, 182.360],
-  ["M9", 418.964, 170.360],
-  ["M9", 418.964, 176.360],
-  ["M9", 418.964, 182.360],
-  ["M9", 412.714, 170.360],
-  ["M9", 412.714, 176.360],
-  ["M9", 412.714, 182.360],
-  ["M9", 525.214, 170.360],
-  ["M9", 525.214, 176.360],
-  ["M9", 525.214, 182.360],
-  ["M9", 518.964, 170.360],
-  ["M9", 518.964, 176.360],
-  ["M9", 518.964, 182.360],
-  ["M9", 512.714, 170.360],
-  ["M9", 512.714, 176.360],
-  ["M9", 512.714, 182.360],
-  ["M9", 625.214, 170.360],
-  ["M9", 625.214, 176.360],
-  ["M9", 625.214, 182.360],
-  ["M9", 618.964, 170.360],
-  ["M9", 618.964, 176.360],
-  ["M9", 618.964, 182.360],
-  ["M9", 612.714, 170.360],
-  ["M9", 612.714, 176.360],
-  ["M9", 612.714, 182.360],
-  ["M9", 75.214, 220.360],
-  ["M9", 75.214, 226.360],
-  ["M9", 75.214, 232.360],
-  ["M9", 68.964, 220.360],
-  ["M9", 68.964, 226.360],
-  ["M9", 68.964, 232.360],
-  ["M9", 62.714, 220.360],
-  ["M9", 62.714, 226.360],
-  ["M9", 62.714, 232.360],
-  ["M9", 175.214, 220.360],
-  ["M9", 175.214, 226.360],
-  ["M9", 175.214, 232.360],
-  ["M9", 168.964, 220.360],
-  ["M9", 168.964, 226.360],
-  ["M9", 168.964, 232.360],
-  ["M9", 162.714, 220.360],
-  ["M9", 162.714, 226.360],
-  ["M9", 162.714, 232.360],
-  ["M9", 275.214, 220.360],
-  ["M9", 275.214, 226.360],
-  ["M9", 275.214, 232.360],
-  ["M9", 268.964, 220.360],
-  ["M9", 268.964, 226.360],
-  ["M9", 268.964, 232.360],
-  ["M9", 262.714, 220.360],
-  ["M9", 262.714, 226.360],
-  ["M9", 262.714, 232.360],
-  ["M9", 375.214, 220.360],
-  ["M9", 375.214, 226.360],
-  ["M9", 375.214, 232.360],
-  ["M9", 368.964, 220.360],
-  ["M9", 368.964, 226.360],
-  ["M9", 368.964, 232.360],
-  ["M9", 362.714, 220.360],
-  ["M9", 362.714, 226.360],
-  ["M9", 362.714, 232.360],
-  ["M9", 475.214, 220.360],
-  ["M9", 475.214, 226.360],
-  ["M9", 475.214, 232.360],
-  ["M9", 468.964, 220.360],
-  ["M9", 468.964, 226.360],
-  ["M9", 468.964, 232.360],
-  ["M9", 462.714, 220.360],
-  ["M9", 462.714, 226.360],
-  ["M9", 462.714, 232.360],
-  ["M9", 575.214, 220.360],
-  ["M9", 575.214, 226.360],
-  ["M9", 575.214, 232.360],
-  ["M9", 568.964, 220.360],
-  ["M9", 568.964, 226.360],
-  ["M9", 568.964, 232.360],
-  ["M9", 562.714, 220.360],
-  ["M9", 562.714, 226.360],
-  ["M9", 562.714, 232.360],
-  ["M9", 675.214, 220.360],
-  ["M9", 675.214, 226.360],
-  ["M9", 675.214, 232.360],
-  ["M9", 668.964, 220.360],
-  ["M9", 668.964, 226.360],
-  ["M9", 668.964, 232.360],
-  ["M9", 662.714, 220.360],
-  ["M9", 662.714, 226.360],
-  ["M9", 662.714, 232.360]
+  ["M9", 80.398, 21.440],
+  ["M9", 80.398, 27.440],
+  ["M9", 80.398, 33.440],
+  ["M9", 74.148, 21.440],
+  ["M9", 74.148, 27.440],
+  ["M9", 74.148, 33.440],
+  ["M9", 67.898, 21.440],
+  ["M9", 67.898, 27.440],
+  ["M9", 67.898, 33.440],
+  ["M9", 180.398, 21.440],
+  ["M9", 180.398, 27.440],
+  ["M9", 180.398, 33.440],
+  ["M9", 174.148, 21.440],
+  ["M9", 174.148, 27.440],
+  ["M9", 174.148, 33.440],
+  ["M9", 167.898, 21.440],
+  ["M9", 167.898, 27.440],
+  ["M9", 167.898, 33.440],
+  ["M9", 280.398, 21.440],
+  ["M9", 280.398, 27.440],
+  ["M9", 280.398, 33.440],
+  ["M9", 274.148, 21.440],
+  ["M9", 274.148, 27.440],
+  ["M9", 274.148, 33.440],
+  ["M9", 267.898, 21.440],
+  ["M9", 267.898, 27.440],
+  ["M9", 267.898, 33.440],
+  ["M9", 380.398, 21.440],
+  ["M9", 380.398, 27.440],
+  ["M9", 380.398, 33.440],
+  ["M9", 374.148, 21.440],
+  ["M9", 374.148, 27.440],
+  ["M9", 374.148, 33.440],
+  ["M9", 367.898, 21.440],
+  ["M9", 367.898, 27.440],
+  ["M9", 367.898, 33.440],
+  ["M9", 480.398, 21.440],
+  ["M9", 480.398, 27.440],
+  ["M9", 480.398, 33.440],
+  ["M9", 474.148, 21.440],
+  ["M9", 474.148, 27.440],
+  ["M9", 474.148, 33.440],
+  ["M9", 467.898, 21.440],
+  ["M9", 467.898, 27.440],
+  ["M9", 467.898, 33.440],
+  ["M9", 580.398, 21.440],
+  ["M9", 580.398, 27.440],
+  ["M9", 580.398, 33.440],
+  ["M9", 574.148, 21.440],
+  ["M9", 574.148, 27.440],
+  ["M9", 574.148, 33.440],
+  ["M9", 567.898, 21.440],
+  ["M9", 567.898, 27.440],
+  ["M9", 567.898, 33.440],
+  ["M9", 680.398, 21.440],
+  ["M9", 680.398, 27.440],
+  ["M9", 680.398, 33.440],
+  ["M9", 674.148, 21.440],
+  ["M9", 674.148, 27.440],
+  ["M9", 674.148, 33.440],
+  ["M9", 667.898, 21.440],
+  ["M9", 667.898, 27.440],
+  ["M9", 667.898, 33.440],
+  ["M9", 30.398, 71.440],
+  ["M9", 30.398, 77.440],
+  ["M9", 30.398, 83.440],
+  ["M9", 24.148, 71.440],
+  ["M9", 24.148, 77.440],
+  ["M9", 24.148, 83.440],
+  ["M9", 17.898, 71.440],
+  ["M9", 17.898, 77.440],
+  ["M9", 17.898, 83.440],
+  ["M9", 130.398, 71.440],
+  ["M9", 130.398, 77.440],
+  ["M9", 130.398, 83.440],
+  ["M9", 124.148, 71.440],
+  ["M9", 124.148, 77.440],
+  ["M9", 124.148, 83.440],
+  ["M9", 117.898, 71.440],
+  ["M9", 117.898, 77.440],
+  ["M9", 117.898, 83.440],
+  ["M9", 230.398, 71.440],
+  ["M9", 230.398, 77.440],
+  ["M9", 230.398, 83.440],
+  ["M9", 224.148, 71.440],
+  ["M9", 224.148, 77.440],
+  ["M9", 224.148, 83.440],
+  ["M9", 217.898, 71.440],
+  ["M9", 217.898, 77.440],
+  ["M9", 217.898, 83.440],
+  ["M9", 330.398, 71.440],
+  ["M9", 330.398, 77.440],
+  ["M9", 330.398, 83.440],
+  ["M9", 324.148, 71.440],
+  ["M9", 324.148, 77.440],
+  ["M9", 324.148, 83.440],
+  ["M9", 317.898, 71.440],
+  ["M9", 317.898, 77.440],
+  ["M9", 317.898, 83.440],
+  ["M9", 430.398, 71.440],
+  ["M9", 430.398, 77.440],
+  ["M9", 430.398, 83.440],
+  ["M9", 424.148, 71.440],
+  ["M9", 424.148, 77.440],
+  ["M9", 424.148, 83.440],
+  ["M9", 417.898, 71.440],
+  ["M9", 417.898, 77.440],
+  ["M9", 417.898, 83.440],
+  ["M9", 530.398, 71.440],
+  ["M9", 530.398, 77.440],
+  ["M9", 530.398, 83.440],
+  ["M9", 524.148, 71.440],
+  ["M9", 524.148, 77.440],
+  ["M9", 524.148, 83.440],
+  ["M9", 517.898, 71.440],
+  ["M9", 517.898, 77.440],
+  ["M9", 517.898, 83.440],
+  ["M9", 630.398, 71.440],
+  ["M9", 630.398, 77.440],
+  ["M9", 630.398, 83.440],
+  ["M9", 624.148, 71.440],
+  ["M9", 624.148, 77.440],
+  ["M9", 624.148, 83.440],
+  ["M9", 617.898, 71.440],
+  ["M9", 617.898, 77.440],
+  ["M9", 617.898, 83.440],
+  ["M9", 80.398, 121.440],
+  ["M9", 80.398, 127.440],
+  ["M9", 80.398, 133.440],
+  ["M9", 74.148, 121.440],
+  ["M9", 74.148, 127.440],
+  ["M9", 74.148, 133.440],
+  ["M9", 67.898, 121.440],
+  ["M9", 67.898, 127.440],
+  ["M9", 67.898, 133.440],
+  ["M9", 180.398, 121.440],
+  ["M9", 180.398, 127.440],
+  ["M9", 180.398, 133.440],
+  ["M9", 174.148, 121.440],
+  ["M9", 174.148, 127.440],
+  ["M9", 174.148, 133.440],
+  ["M9", 167.898, 121.440],
+  ["M9", 167.898, 127.440],
+  ["M9", 167.898, 133.440],
+  ["M9", 280.398, 121.440],
+  ["M9", 280.398, 127.440],
+  ["M9", 280.398, 133.440],
+  ["M9", 274.148, 121.440],
+  ["M9", 274.148, 127.440],
+  ["M9", 274.148, 133.440],
+  ["M9", 267.898, 121.440],
+  ["M9", 267.898, 127.440],
+  ["M9", 267.898, 133.440],
+  ["M9", 380.398, 121.440],
+  ["M9", 380.398, 127.440],
+  ["M9", 380.398, 133.440],
+  ["M9", 374.148, 121.440],
+  ["M9", 374.148, 127.440],
+  ["M9", 374.148, 133.440],
+  ["M9", 367.898, 121.440],
+  ["M9", 367.898, 127.440],
+  ["M9", 367.898, 133.440],
+  ["M9", 480.398, 121.440],
+  ["M9", 480.398, 127.440],
+  ["M9", 480.398, 133.440],
+  ["M9", 474.148, 121.440],
+  ["M9", 474.148, 127.440],
+  ["M9", 474.148, 133.440],
+  ["M9", 467.898, 121.440],
+  ["M9", 467.898, 127.440],
+  ["M9", 467.898, 133.440],
+  ["M9", 580.398, 121.440],
+  ["M9", 580.398, 127.440],
+  ["M9", 580.398, 133.440],
+  ["M9", 574.148, 121.440],
+  ["M9", 574.148, 127.440],
+  ["M9", 574.148, 133.440],
+  ["M9", 567.898, 121.440],
+  ["M9", 567.898, 127.440],
+  ["M9", 567.898, 133.440],
+  ["M9", 680.398, 121.440],
+  ["M9", 680.398, 127.440],
+  ["M9", 680.398, 133.440],
+  ["M9", 674.148, 121.440],
+  ["M9", 674.148, 127.440],
+  ["M9", 674.148, 133.440],
+  ["M9", 667.898, 121.440],
+  ["M9", 667.898, 127.440],
+  ["M9", 667.898, 133.440],
+  ["M9", 30.398, 171.440],
+  ["M9", 30.398, 177.440],
+  ["M9", 30.398, 183.440],
+  ["M9", 24.148, 171.440],
+  ["M9", 24.148, 177.440],
+  ["M9", 24.148, 183.440],
+  ["M9", 17.898, 171.440],
+  ["M9", 17.898, 177.440],
+  ["M9", 17.898, 183.440],
+  ["M9", 130.398, 171.440],
+  ["M9", 130.398, 177.440],
+  ["M9", 130.398, 183.440],
+  ["M9", 124.148, 171.440],
+  ["M9", 124.148, 177.440],
+  ["M9", 124.148, 183.440],
+  ["M9", 117.898, 171.440],
+  ["M9", 117.898, 177.440],
+  ["M9", 117.898, 183.440],
+  ["M9", 230.398, 171.440],
+  ["M9", 230.398, 177.440],
+  ["M9", 230.398, 183.440],
+  ["M9", 224.148, 171.440],
+  ["M9", 224.148, 177.440],
+  ["M9", 224.148, 183.440],
+  ["M9", 217.898, 171.440],
+  ["M9", 217.898, 177.440],
+  ["M9", 217.898, 183.440],
+  ["M9", 330.398, 171.440],
+  ["M9", 330.398, 177.440],
+  ["M9", 330.398, 183.440],
+  ["M9", 324.148, 171.440],
+  ["M9", 324.148, 177.440],
+  ["M9", 324.148, 183.440],
+  ["M9", 317.898, 171.440],
+  ["M9", 317.898, 177.440],
+  ["M9", 317.898, 183.440],
+  ["M9", 430.398, 171.440],
+  ["M9", 430.398, 177.440],
+  ["M9", 430.398, 183.440],
+  ["M9", 424.148, 171.440],
+  ["M9", 424.148, 177.440],
+  ["M9", 424.148, 183.440],
+  ["M9", 417.898, 171.440],
+  ["M9", 417.898, 177.440],
+  ["M9", 417.898, 183.440],
+  ["M9", 530.398, 171.440],
+  ["M9", 530.398, 177.440],
+  ["M9", 530.398, 183.440],
+  ["M9", 524.148, 171.440],
+  ["M9", 524.148, 177.440],
+  ["M9", 524.148, 183.440],
+  ["M9", 517.898, 171.440],
+  ["M9", 517.898, 177.440],
+  ["M9", 517.898, 183.440],
+  ["M9", 630.398, 171.440],
+  ["M9", 630.398, 177.440],
+  ["M9", 630.398, 183.440],
+  ["M9", 624.148, 171.440],
+  ["M9", 624.148, 177.440],
+  ["M9", 624.148, 183.440],
+  ["M9", 617.898, 171.440],
+  ["M9", 617.898, 177.440],
+  ["M9", 617.898, 183.440],
+  ["M9", 80.398, 221.440],
+  ["M9", 80.398, 227.440],
+  ["M9", 80.398, 233.440],
+  ["M9", 74.148, 221.440],
+  ["M9", 74.148, 227.440],
+  ["M9", 74.148, 233.440],
+  ["M9", 67.898, 221.440],
+  ["M9", 67.898, 227.440],
+  ["M9", 67.898, 233.440],
+  ["M9", 180.398, 221.440],
+  ["M9", 180.398, 227.440],
+  ["M9", 180.398, 233.440],
+  ["M9", 174.148, 221.440],
+  ["M9", 174.148, 227.440],
+  ["M9", 174.148, 233.440],
+  ["M9", 167.898, 221.440],
+  ["M9", 167.898, 227.440],
+  ["M9", 167.898, 233.440],
+  ["M9", 280.398, 221.440],
+  ["M9", 280.398, 227.440],
+  ["M9", 280.398, 233.440],
+  ["M9", 274.148, 221.440],
+  ["M9", 274.148, 227.440],
+  ["M9", 274.148, 233.440],
+  ["M9", 267.898, 221.440],
+  ["M9", 267.898, 227.440],
+  ["M9", 267.898, 233.440],
+  ["M9", 380.398, 221.440],
+  ["M9", 380.398, 227.440],
+  ["M9", 380.398, 233.440],
+  ["M9", 374.148, 221.440],
+  ["M9", 374.148, 227.440],
+  ["M9", 374.148, 233.440],
+  ["M9", 367.898, 221.440],
+  ["M9", 367.898, 227.440],
+  ["M9", 367.898, 233.440],
+  ["M9", 480.398, 221.440],
+  ["M9", 480.398, 227.440],
+  ["M9", 480.398, 233.440],
+  ["M9", 474.148, 221.440],
+  ["M9", 474.148, 227.440],
+  ["M9", 474.148, 233.440],
+  ["M9", 467.898, 221.440],
+  ["M9", 467.898, 227.440],
+  ["M9", 467.898, 233.440],
+  ["M9", 580.398, 221.440],
+  ["M9", 580.398, 227.440],
+  ["M9", 580.398, 233.440],
+  ["M9", 574.148, 221.440],
+  ["M9", 574.148, 227.440],
+  ["M9", 574.148, 233.440],
+  ["M9", 567.898, 221.440],
+  ["M9", 567.898, 227.440],
+  ["M9", 567.898, 233.440],
+  ["M9", 680.398, 221.440],
+  ["M9", 680.398, 227.440],
+  ["M9", 680.398, 233.440],
+  ["M9", 674.148, 221.440],
+  ["M9", 674.148, 227.440],
+  ["M9", 674.148, 233.440],
+  ["M9", 667.898, 221.440],
+  ["M9", 667.898, 227.440],
+  ["M9", 667.898, 233.440]
 ]
