@@ -277,13 +277,13 @@ Runs
      - 78,385 placed, 75.6%
    * - top-route-6
      - ``vtb_top``
-     - GDS on the views of tile-route-9, frozen RTL, no sign-off run
-     - −296.0 (flow extraction)
-     - −144.7
-     - −71.9 ``func`` (flow extraction)
+     - GDS on the views of tile-route-9, frozen RTL (signoff-top-6)
+     - −296.0
+     - −144 (signoff-top-6), −144.7 (flow extraction)
+     - −67.9 SS, −65.7 FF ``func``; −267.5 ``shift``
      - 4
-     - 18,398 router
-     - 76%
+     - 11,430 router (signoff-top-6); decks not judged
+     - 61,781 placed, 76.3%
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.

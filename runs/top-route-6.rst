@@ -3,7 +3,7 @@ top-route-6
 
 This is the top on the frozen RTL (512be9a) and the views of tile-route-9, taken to GDS with ``make top-gds top-picture NUM_CORES=8``.
 It is the first top with the registered copies of the core reset, the tree steps that aim each staging macro at its own bank and clock the BIST select early, the clock nets kept on M4 to M7 in global routing, and the shift hold stage on the global-route parasitics.
-No sign-off run was made on it in time, so every figure here is the flow's own.
+Every figure here is the flow's own; its sign-off run, made in a later session, is signoff-top-6.
 
 .. list-table::
    :header-rows: 1
@@ -41,4 +41,4 @@ The worst setup path now runs inside the wrap register, from its head's valid bi
 
 The fragment path from tile 0 into the wrap register stays open, because a register beside tile 0 breaks the load latency limit (see the RTL freeze in the README).
 
-Not run on this top: the sign-off run, the project's checks on the final databases, and timing in ``shift``, ``capture`` and ``mbist`` (the flow reports only ``func`` here).
+The flow reports only ``func`` here; signoff-top-6 has the sign-off of all four modes and the project's checks on this top.

@@ -14,40 +14,42 @@ The design is not signed off. Both levels reach GDS with timing, DRC, LVS and th
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Load throughput | 256 B/cycle | 256.0 | bench `test=workload` on RTL (signoff-tile-4) |
-| Store throughput | 256 B/cycle | 256.0 | bench `test=workload` on RTL (signoff-tile-4) |
+| Load throughput | 256 B/cycle | 256.0 | bench `test=workload` on RTL (signoff-top-6 goals) |
+| Store throughput | 256 B/cycle | 256.0 | bench `test=workload` on RTL (signoff-top-6 goals) |
 | Every shape, both directions | ≥ 250 B/cycle (bench bar) | 252.4 | bench `test=shapes` on RTL |
-| Load latency | ≤ 8 cycles | 8 | bench `test=workload` on RTL (signoff-tile-4) |
-| Bench runs on the final netlists | every run passes | tile 24 of 24 (gatesim) | signoff-tile-4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control) | signoff-tile-4 |
-| Coverage, RTL | signoff's bar | reached at both levels (tile 99.86% of lines, 99.18% of branches) | signoff-tile-4, `--only coverage` at both levels on the current RTL |
-| Tile setup at SS, routed, `func` | ≥ 0 ps | −73.9 ps (the operation queue's read pointer into the transfer shape); flow extraction −70.4 ps, 1,565 endpoints, TNS −27.9 ns | signoff-tile-5, tile-route-9 |
+| Load latency | ≤ 8 cycles | 8 | bench `test=workload` on RTL (signoff-top-6 goals) |
+| Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-5, signoff-top-6 |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 93.3% (90.0% in control) | signoff-tile-5, signoff-top-6 |
+| Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.20% of branches, top 99.92% and 99.47% | signoff-tile-5, signoff-top-6 |
+| Tile setup at SS, routed, `func` | ≥ 0 ps | −73.9 ps (`frag_in_data[166]` through the fragment logic into `network_in_data[134]`), 2,047 endpoints; flow extraction −70.4 ps, TNS −27.9 ns | signoff-tile-5, tile-route-9 |
 | Tile hold, routed | ≥ 0 ps | +12.6 ps SS, −0.6 ps TT, −12.4 ps FF | signoff-tile-5 |
 | Tile DRC and LVS | clean | 23,931 router markers, 575 DRC markers, 2,415 traced shorts after one route pass | signoff-tile-5 |
 | Tile power | 25 mW planned | 32.1 mW streaming, 30.3 mW shift | signoff-tile-5 and its shift workload |
 | Static IR, tile | ≤ 0.5% | 0.335% streaming, 0.187% shift | signoff-tile-5 and its shift workload |
-| Top setup at SS, routed, `func` | ≥ 0 ps | −296.0 ps (the wrap register's ready across the strip), TNS −144.7 ns, flow extraction | top-route-6 (no sign-off run yet) |
-| Top hold, routed, `func` | ≥ 0 ps | −71.9 ps (`op_desc` into the dispatcher), flow extraction | top-route-6 |
-| Top timing in `shift` and `capture` at SS | ≥ 0 ps | setup −312.9 ps (BIST select into a staging macro); hold −147.2 ps `shift` (2,499 chain hops), −174.6 ps `capture` | signoff-top-4 |
+| Top setup at SS, routed, `func` and `mbist` | ≥ 0 ps | −296.0 ps (the wrap register's ready across the strip), 2,142 endpoints, TNS −144 ns; output setup −49.1 ps on 26 `st_data` outputs | signoff-top-6 |
+| Top hold, routed, `func` and `mbist` | ≥ 0 ps | −67.9 ps SS, −68.3 ps TT, −65.7 ps FF (`op_desc` into the dispatcher, `ld_data` into the north ports) | signoff-top-6 |
+| Top timing in `shift` and `capture` at SS | ≥ 0 ps | setup −411.8 ps (BIST select into bank 6's staging macro); hold −267.5 ps `shift` (2,235 chain hops between the north ports), −70.4 ps `capture` | signoff-top-6 |
 | Top global-route overflow | 0 | 4 | top-route-6 |
-| Top DRC and LVS | clean | 11,554 router markers after one pass; the decks were not run | signoff-top-4 |
-| Top power | | 360.8 mW streaming, 323.3 mW shift, the tiles at their own run's power, the macros estimated | signoff-top-4 and its shift workload |
-| Static IR, top | ≤ 1.9% | 2.07% VDD, 1.95% VSS streaming; 1.25% shift | signoff-top-4 and its shift workload |
+| Top DRC and LVS | clean | 11,430 router markers after one pass, no open net; the decks were stopped for memory and not judged | signoff-top-6 |
+| Top power | | 359.2 mW streaming, 322.3 mW shift, the tiles at their own run's power, the macros estimated | signoff-top-6 and its shift workload |
+| Static IR, top | ≤ 1.9% | 2.23% VDD, 1.87% VSS streaming; 1.36% VDD, 1.14% VSS shift (estimates: the staging macros' power is estimated) | signoff-top-6 and its shift workload |
 | Tile cells | about 28,000 (size check ≤ 84,000) | 56,994 synthesized, 78,385 placed | signoff-tile-5 |
 | Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 37,339 | top-route-6 synthesis |
-| SLVT share | ≤ 32% | 14.34% of the block (tile 15.00%, top 7.35%) | `make vt_share` on tile-route-7 and top-route-5 |
-| Scan chains | ≤ 800 flops | 16 a tile, longest 733; top segments up to 258 | `make floorplan_figures` on tile-route-7 and top-route-5 |
-| Shift-phase share | ≤ 30% | 25.47% | `make scan_share` on tile-route-7 and top-route-5 |
-| Scan flush, final netlists | every chain | 16 tile chains and 16 top chains pass | `make scan_shift` on tile-route-7 and top-route-5 |
+| SLVT share | ≤ 32% | 14.67% of the block (tile 15.35%, top 7.66%) | `make checks-final` on tile-route-9 and top-route-6 |
+| Scan chains | ≤ 800 flops | 16 a tile, longest 762; top segments up to 259 | `make checks-final` on tile-route-9 and top-route-6 |
+| Shift-phase share | ≤ 30% | 25.45% | `make checks-final` on tile-route-9 and top-route-6 |
+| Scan flush, final netlists | every chain | 16 tile chains and 16 top chains (6,993 to 7,005 flops) pass | `make checks-final` on tile-route-9 and top-route-6 |
+| Outputs known after each reset, final netlists | every control output | pass in both reset orders of the power-up rule; one reset alone leaves some unknown (listed) | `make checks-final` on tile-route-9 and top-route-6 |
+| Flat timing, final netlists and SPEF | ≥ 0 ps | setup −309.4 ps `func` SS (`st_ready[7]` into column 7's `store_done`), −411.8 ps `shift` and `capture` SS; hold −61.7 ps `func` SS, −60.6 ps FF, −78.0 ps `shift` SS; every driver with a load has parasitics | `make checks-final` on tile-route-9 and top-route-6 |
 
 Figures that touch the staging macros rest on their typical-only timing view and are estimates.
-Rows for the top's timing in the test modes, its DRC, IR and power, and the project's checks still come from top-route-5 and signoff-top-4, because top-route-6 on the frozen RTL has no sign-off run yet.
+The top's figures come from signoff-top-6, run by groups with each mode's timing in a configuration copy of its own (see `runs/signoff-top-6.rst`); the worst setup and hold path of each mode at both levels are in `runs/paths/`.
 
 ## Closed and open
 
-Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size; the top-level testbench (twelve runs), which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS and per-corner views (tile-route-7) with a whole signoff run (signoff-tile-4) in which rtl, equiv, clocks, power and ir pass; the top to GDS on those views (top-route-5), with the scan phases balanced and hold repaired in `shift`, and its signoff run by groups (signoff-top-4), in which structure, crossings, placement, macros, grid and power pass; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks on the final databases of both levels.
+Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-9) and a whole signoff run (signoff-tile-5) in which 21 checks pass; the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup at both levels; the top's hold in every mode; DRC and LVS after a single route pass; the top's static drop (2.07% against 1.9%); the top's `func` and `mbist` sign-off timing and its decks, which were not run; equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs (tried again in signoff-top-4); rtl at the top; the retiming of `scan_en` into each phase; flat timing on the final databases; both levels are about twice their planned cell counts.
+Open, each in `signoff/pending`: setup and hold at both levels; the top's clock skew at the ports and the slew of a shared clock gate's clones; DRC and LVS after a single route pass, and the top's decks, which were stopped for memory; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top; sdc and constrained at the top on the whole configuration; the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts.
 
 ## RTL freeze
 
@@ -76,6 +78,8 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | `make tile-eco` | hold repair on the routed tile, for when setup is near met |
 | `make top-gds` | the top through placement, clock tree, scan phase balance, shift hold repair, routing, fill and GDS on the tile's views (`TILE_VIEW_STAGE=cts` takes them from the tile's clock-tree stage) |
 | `make checks` | the project's own checks on the built databases |
+| `make checks-final` | the same checks with the extracted parasitics of both levels; `flat_timing` takes about 22 GB a session, two at a time (`CHECKS_CORES=2`) |
+| `make worst-paths` | the worst setup and hold path of each mode from the sign-off runs' timing reports into `runs/paths/` (`TOP_TIMING` may name one timing folder a mode) |
 | `make ir-estimate` | the early static IR estimate of both levels |
 | `make signoff` | both levels to GDS, signoff at each level and in the shift workload, the checks, and a summary in `build/signoff/summary.txt` |
 | `python3 model/vtb_model.py --check` | the reference model's exhaustive checks |
