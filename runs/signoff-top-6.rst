@@ -5,7 +5,8 @@ This is the sign-off of top-route-6, the top on the frozen RTL and the views of 
 Timing was run on three copies of ``signoff/vtb_top.toml`` that differ only in their modes (``func``; ``mbist``; ``shift`` and ``capture``), side by side with ``--only timing -j 4``.
 Every other group ran on the committed configuration: layout, logic, gatesim, power and ir, and the function and project checks.
 The copies are not part of the repository and signed off nothing.
-The decks (drc and lvs) were started and stopped by the kernel for memory (see below).
+The decks (drc and lvs) were first stopped by the kernel for memory, and were then run again alone on the machine, in a later session, on the same database and GDS (see Decks).
+The rtl check was run again on the same database with the ``[[retimed]]`` entry that is now in the configuration (see Logic).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ The decks (drc and lvs) were started and stopped by the kernel for memory (see b
      - drop 2.23% on VDD (at most 1.9%), 15.6 mV at bank 0's staging macro; VSS 1.87% passes
    * - logic
      - open
-     - size, structure and crossings pass; equiv open on the 64 tile ``scan_in`` pins (the tool row); rtl open on 565 of 14,401 registers and 71 macro inputs
+     - size, structure and crossings pass; equiv open on the 64 tile ``scan_in`` pins (the tool row); rtl open on the same 64 pins and 2 undecided registers once ``[[retimed]]`` lists the registers that synthesis merges (565 of 14,401 registers and 71 macro inputs without it)
    * - gatesim
      - pass
      - 24 of 24 runs on the synthesized and the final netlists
@@ -39,8 +40,8 @@ The decks (drc and lvs) were started and stopped by the kernel for memory (see b
      - open
      - lock, design, bench (16 of 16), coverage (99.92% of lines, 99.47% of branches), mutants (93.3%, 90.0% in control) and goals (256 B/cycle each way, load latency 8 cycles) pass; levels open on signoff-tile-5; record open (no run with ``--record``)
    * - decks
-     - not judged
-     - the run's own process grew to 39 GB and the kernel stopped it 28 minutes in, beside two 2 GB timing sessions and a power run
+     - open
+     - drc: 2,227 markers in 18 rules that stock blocks do not break, on 370 of the die's 1,846 windows (3,441 s); lvs: 1,317 shorts, no open net of 72,759, ports, wells and devices pass (4,257 s); run alone with ``-j 8``
    * - shift workload
      - pass
      - ``make signoff-top-shift``: power 322.3 mW, drop 1.36% VDD and 1.14% VSS
@@ -105,8 +106,35 @@ The feed points were first those of an earlier outline, and the ir check stopped
 They are now written from the grid by the build (``signoff/vtb_top.bumps.toml``), and the figures above are from the rewritten points.
 The staging macros carry most of the power (326.6 of 359.2 mW, from their Liberty and an estimate) and set the drop, which is an estimate for that reason.
 
+Decks
+-----
+
+The first decks run was stopped by the kernel 28 minutes in, when its own process had grown to 39 GB beside two timing sessions and a power run.
+The second, ``signoff run signoff/vtb_top.toml --only decks -j 8``, ran alone on the machine, with 69 GB of swap added; its own process held at least 44 GB in memory and 47 GB in swap, and the run took 71 minutes.
+
+.. code-block:: text
+
+   OPEN  drc          3 of 21 items passed, 3441 s
+   OPEN  lvs          6 of 7 items passed, 4257 s
+         fail shorts: 1317 shorts: ld_data[1971] to net24358, ld_data[1969] to net5992, VDD to VSS to _00077_ to _00471_, ...
+         note: the deck ran on 370 of the die's 1846 windows; --seed draws others
+         note: 355336 markers lie in 20 rules that stock blocks break too, and are not judged
+         note: traced to their pins, and not checked inside: vtb_tile
+
+The GDS holds every wire, via and cell of the database (gds/wires and gds/cells pass in both checks).
+Of the 2,227 judged markers, 1,166 lie between y = 190 and 220 um, the band above the tiles' north edge where the tiles' pins meet the top's logic, spread over the whole width; the largest rules are M4.S.2 (697), M4.AUX.3 (470), M4.S.1 (454) and V4.S.1-2-3 (324).
+They, and the shorts, are what one detailed-route pass left (11,430 router markers in the routing check).
+One of the shorts joins VDD and VSS through two signal nets.
+
+Logic
+-----
+
+The rtl check failed on 565 of 14,401 registers, all behind registers that synthesis merges or removes: each bank's head select and its byte selects always hold the same value, the eight banks' BIST expect bits load the same input, and some bits of the dispatcher's limits and expected base are constant or equal to another.
+These registers are now listed under ``[[retimed]]`` in ``signoff/vtb_top.toml``, so that what they feed is compared by random runs.
+``signoff run signoff/vtb_top.toml --only rtl`` on the same database then leaves the 64 tile ``scan_in`` pins of the equiv tool row and two undecided registers, ``u_dispatcher.g_slot[0].limit[13]`` and ``g_slot[1].limit[13]``, which the tool does not settle while other points differ.
+The equiv check was tried again with ``u_tile_*/scan_in*`` under ``[[inserted]]`` ports, and stopped as before ("matches no port of the final netlist").
+
 Not run
 -------
 
-- drc and lvs (see above). A decks run alone on the machine was started after these groups; its result is not part of this record.
 - A run of the whole configuration in one folder; the groups above together cover every check but the decks.

@@ -30,7 +30,7 @@ The design is not signed off. Both levels reach GDS with timing, DRC, LVS and th
 | Top hold, routed, `func` and `mbist` | ≥ 0 ps | −67.9 ps SS, −68.3 ps TT, −65.7 ps FF (`op_desc` into the dispatcher, `ld_data` into the north ports) | signoff-top-6 |
 | Top timing in `shift` and `capture` at SS | ≥ 0 ps | setup −411.8 ps (BIST select into bank 6's staging macro); hold −267.5 ps `shift` (2,235 chain hops between the north ports), −70.4 ps `capture` | signoff-top-6 |
 | Top global-route overflow | 0 | 4 | top-route-6 |
-| Top DRC and LVS | clean | 11,430 router markers after one pass, no open net; the decks were stopped for memory and not judged | signoff-top-6 |
+| Top DRC and LVS | clean | 11,430 router markers after one pass; 2,227 DRC markers in 18 rules on a fifth of the die, 1,317 traced shorts, no open net | signoff-top-6 |
 | Top power | | 359.2 mW streaming, 322.3 mW shift, the tiles at their own run's power, the macros estimated | signoff-top-6 and its shift workload |
 | Static IR, top | ≤ 1.9% | 2.23% VDD, 1.87% VSS streaming; 1.36% VDD, 1.14% VSS shift (estimates: the staging macros' power is estimated) | signoff-top-6 and its shift workload |
 | Tile cells | about 28,000 (size check ≤ 84,000) | 56,994 synthesized, 78,385 placed | signoff-tile-5 |
@@ -49,7 +49,7 @@ The top's figures come from signoff-top-6, run by groups with each mode's timing
 
 Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-9) and a whole signoff run (signoff-tile-5) in which 21 checks pass; the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels; the top's clock skew at the ports and the slew of a shared clock gate's clones; DRC and LVS after a single route pass, and the top's decks, which were stopped for memory; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top; sdc and constrained at the top on the whole configuration; the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts.
+Open, each in `signoff/pending`: setup and hold at both levels; the top's clock skew at the ports and the slew of a shared clock gate's clones; DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided registers; sdc and constrained at the top on the whole configuration; the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts.
 
 ## RTL freeze
 
@@ -86,6 +86,7 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | `python3 model/vtb_model.py --write-rtl --write tests/cases` | regenerates the network table and the test vectors |
 
 Make `build/` a link to a cache folder before a long run.
+The top's sign-off is heavy: each timing session of a mode and corner takes about 3.5 GB and two to three and a half hours, and the top's decks held about 90 GB of memory and swap for 71 minutes (signoff-top-6).
 
 ## Tools
 
