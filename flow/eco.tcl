@@ -1,7 +1,16 @@
-# Timing repair on the routed database
+# Slew, setup and hold repair on the routed database
 
 source flow/common.tcl
-open_stage route
+# The repair can be skipped with ECO_START=placed, to route again from the
+# repaired placement that an earlier run saved with its list of changed cells
+set eco_start repair
+if {[info exists ::env(ECO_START)] && $::env(ECO_START) ne ""} {
+  set eco_start $::env(ECO_START)
+}
+if {$eco_start ni {repair placed}} {
+  error "eco: unknown ECO_START '$eco_start'"
+}
+open_stage [dict get {repair route placed eco_placed} $eco_start]
 set block [ord::get_db_block]
 
 # Time with the extracted wires at both corners
@@ -12,64 +21,138 @@ proc extract_and_read {spef} {
     read_spef -corner $corner $spef
   }
 }
-extract_and_read $build_dir/route.spef
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-
-# Note every cell and where it stands
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+if {$eco_start eq "repair"} {
+  extract_and_read $build_dir/route.spef
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
 }
 
-# Repair hold at both corners, keeping setup
-# The margin is that of the clock tree stage.
-global_route -start_incremental
-repair_timing -hold -hold_margin 10 -verbose
+if {$eco_start eq "repair"} {
+  # Note every cell and where it stands
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  }
 
-# Legalize only the new and resized cells
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  # Repair, in this order: slew and capacitance of the gates that drive the
+  # routed wires (the flow repairs them last at global route), setup at the
+  # slow corner, then hold at both corners keeping setup. The hold margin is
+  # that of the clock tree stage, and covers the few picoseconds that a tile
+  # loses inside the top.
+  global_route -start_incremental
+  repair_design -verbose
+  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+
+  # Legalize only the new and resized cells
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
     }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-check_placement -verbose
+  check_placement -verbose
 
-# Unroute every net whose pins were added, resized or moved
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
-    continue
+  # Keep the repaired placement and the cells that were added, resized or
+  # moved, from which the routing below can be redone
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getMaster] [$inst getLocation]]} {
+      lappend changed_cells $name
+    }
   }
+  set list [open $build_dir/eco_changed.txt w]
+  puts $list [join $changed_cells \n]
+  close $list
+  save_stage eco_placed
+} else {
+  set list [open $build_dir/eco_changed.txt]
+  set changed_cells [split [string trim [read $list]] \n]
+  close $list
+  puts "ECO: [llength $changed_cells] changed cells from eco_changed.txt"
+  global_route -start_incremental
+}
+
+# Unroute every net of a changed cell and of the cells that abut it in its
+# row. With only the changed cells' nets unrouted, the router stopped with
+# DRT-1231 (a pin without access point) on the untouched pins of flops beside
+# new cells. Unrouting every net sent global routing into overflow
+# (GRT-0232).
+set halo [dbu 0.5]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set unrouted [dict create]
+proc unroute_inst {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr changed
-    }
+    dict set ::unrouted [$net getName] $net
   }
 }
+proc unroute_around {insts} {
+  set count 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $::halo}]
+    set x1 [expr {[$box xMax] + $::halo}]
+    foreach entry [dict get $::rows [$box yMin]] {
+      lassign $entry a b other
+      if {$b >= $x0 && $a <= $x1} {
+        unroute_inst $other
+        incr count
+      }
+    }
+  }
+  return $count
+}
+set changed_insts {}
+foreach name $changed_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend changed_insts $inst
+  }
+}
+set neighbours [unroute_around $changed_insts]
+# A second ring: the untouched flops whose pins lay on those nets still had
+# no access point between their neighbours' wires, so the neighbours of every
+# cell on an unrouted net are unrouted too.
+set owners [dict create]
+dict for {name net} $unrouted {
+  foreach iterm [$net getITerms] {
+    dict set owners [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+incr neighbours [unroute_around [dict values $owners]]
+set changed 0
+dict for {name net} $unrouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr changed
+  }
+}
+puts "ECO: [llength $changed_cells] changed cells and $neighbours neighbours"
 puts "ECO: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 global_connect
 
-# Route the changed nets
+# Route, keeping the violations of the last pass as in the route stage
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]
 puts "Router violations: [detailed_route_num_drvs]"
 if {![design_is_routed]} {

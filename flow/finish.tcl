@@ -1,7 +1,15 @@
 # Fill and final views
 
 source flow/common.tcl
-open_stage route
+# The routed database, or the one that the ECO stage repaired (FINAL_FROM=eco)
+set from route
+if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
+  set from $::env(FINAL_FROM)
+}
+if {$from ni {route eco}} {
+  error "finish: unknown FINAL_FROM '$from'"
+}
+open_stage $from
 
 # Fill the gaps between cells
 # Each Vt flavor needs its own fillers, since a gap takes the implant of

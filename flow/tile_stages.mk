@@ -51,17 +51,19 @@ $(TILE_BUILD)/route.stamp: FORCE | $(TILE_BUILD)/grt.odb
 $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/detail_route.tcl,route,ROUTE_PASSES=$(ROUTE_PASSES))
 
-# Hold repair on the routed database, for when setup is near met; the final
-# stage still reads the routed database
+# Slew, setup and hold repair on the routed database
 $(TILE_BUILD)/eco.stamp: FORCE | $(TILE_BUILD)/route.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/eco.tcl $(TILE_BUILD)/route.odb $(TILE_SDC) ROUTE_PASSES=$(ROUTE_PASSES)
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/eco.tcl,eco,ROUTE_PASSES=$(ROUTE_PASSES))
 
-$(TILE_BUILD)/final.stamp: FORCE | $(TILE_BUILD)/route.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/finish.tcl $(TILE_BUILD)/route.odb $(TILE_SDC)
+# The final stage reads the routed database, or with TILE_FINAL_FROM=eco the
+# one that the ECO stage repaired
+TILE_FINAL_FROM ?= route
+$(TILE_BUILD)/final.stamp: FORCE | $(TILE_BUILD)/$(TILE_FINAL_FROM).odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/finish.tcl $(TILE_BUILD)/$(TILE_FINAL_FROM).odb $(TILE_SDC) FINAL_FROM=$(TILE_FINAL_FROM)
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp
-	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/finish.tcl,final)
+	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/finish.tcl,final,FINAL_FROM=$(TILE_FINAL_FROM))
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb
 
 # Final timing in every mode, with the extracted parasitics at both corners

@@ -275,6 +275,15 @@ Runs
      - 0
      - 23,931 router, 575 DRC
      - 78,385 placed, 75.6%
+   * - tile-eco-1
+     - ``vtb_tile``
+     - ECO repair on tile-route-9's routed database; routing stopped (DRT-1231, GRT-0232)
+     - −24.0 (flow, before routing)
+     - −0.15 (endpoints)
+     - +10.0 with a 10 ps margin (flow, before routing)
+     - not reached
+     - not reached
+     - 82,523 placed, +1.1% area
    * - top-route-6
      - ``vtb_top``
      - GDS on the views of tile-route-9, frozen RTL (signoff-top-6)

@@ -137,4 +137,6 @@ The equiv check was tried again with ``u_tile_*/scan_in*`` under ``[[inserted]]`
 Not run
 -------
 
-- A run of the whole configuration in one folder; the groups above together cover every check but the decks.
+- A run of the whole configuration in one folder; the groups above together cover every check.
+  The timing group of the whole configuration (``--only timing -j 12``) was started on the same database after the decks, to judge sdc and constrained across all four modes.
+  The tool runs three of its twelve sessions at a time, since it sizes each session's memory from the database, so the run takes about five and a half hours; its result is not part of this record.
