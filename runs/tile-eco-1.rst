@@ -51,8 +51,8 @@ The stage did not reach a routed database. Tries 1 and 2 repaired in the same se
      - 15,491, those of the changed cells and of the cells that abut them in their row (0.5 µm)
      - DRT-1231 again on 5 of the same flops, which lie 0.7 to 7 µm from the nearest changed cell in their row
    * - 4
-     - as try 3, and the nets of the cells beside every cell on an unrouted net
-     - RESULT4
+     - 72,528: as try 3, and the nets of the cells beside every cell on an unrouted net, which reaches nearly every net
+     - global routing passed; detailed routing was still in its first pass when this record was written, and its result is not part of it
 
 Even with a few thousand nets unrouted, the router's first pass takes its track assignment over the whole tile (about 620,000 wires), so an ECO round costs as much as the route stage's own pass (49 minutes in tile-route-9).
 
