@@ -209,10 +209,51 @@ foreach pin $scan_data_pins {
     lappend core_scan_pins $pin
   }
 }
+# The chains are stitched by location, so the register port's flops lie between core
+# flops in one chain. In func and mbist each hop is cut or bounded by the clock of its
+# launching flop. The hops are named by the scan inputs that they reach rather than by
+# -from a clock where they can be: the timer carries an exception from a clock on every
+# path of that clock, and one that listed all the core scan inputs made each query of a
+# clock arrival sort them. A scan input has one chain predecessor, so the scan inputs that
+# the register port's flops reach take only reg_clk hops, and the others only clk hops.
+set register_reach {}
+if {$mode in {func mbist}} {
+  set register_flops {}
+  foreach cell [all_registers -cells] {
+    if {[string match u_register_port* [get_full_name $cell]]} {
+      lappend register_flops $cell
+    }
+  }
+  if {[llength $register_flops]} {
+    set register_outputs [get_pins -of_objects $register_flops -filter "direction == output"]
+    foreach pin [get_fanout -flat -endpoints_only -from $register_outputs] {
+      dict set register_reach [get_full_name $pin] 1
+    }
+  }
+}
+set core_scan_pins_from_core {}
+set core_scan_pins_from_register {}
+foreach pin $core_scan_pins {
+  if {[dict exists $register_reach [get_full_name $pin]]} {
+    lappend core_scan_pins_from_register $pin
+  } else {
+    lappend core_scan_pins_from_core $pin
+  }
+}
+set register_scan_pins_from_core {}
+set register_scan_pins_from_register {}
+foreach pin $register_scan_pins {
+  if {[dict exists $register_reach [get_full_name $pin]]} {
+    lappend register_scan_pins_from_register $pin
+  } else {
+    lappend register_scan_pins_from_core $pin
+  }
+}
 if {$mode in {func mbist} && [llength $scan_data_pins]} {
   # Cut the chain hops inside clk into the scan inputs of flops, tiles and lockup latches,
-  # which carry no data while scan_en is held low.
-  set_false_path -from [get_clocks clk] -to $core_scan_pins
+  # which carry no data while scan_en is held low. Only clk flops, tiles and latches launch
+  # into these pins.
+  set_false_path -to $core_scan_pins_from_core
   # Cut the chain inputs, which feed only scan inputs while scan_en is held low.
   set_false_path -from [get_ports {scan_in[*]}]
   # Cut the chain outputs, which carry no functional data while scan_en is held low.
@@ -227,19 +268,23 @@ if {$mode eq "capture" && [llength $scan_data_pins]} {
   # Cut the chain outputs likewise.
   set_false_path -to [get_ports {scan_out[*]}]
 }
-if {$mode in {func mbist} && [llength $register_scan_pins]} {
+if {$mode in {func mbist} && [llength $register_scan_pins_from_register]} {
   # Cut the chain hops inside the register port's segment, which carry no data while
-  # scan_en is held low.
-  set_false_path -from [get_clocks reg_clk] -to $register_scan_pins
-  # Bound the chain hop from clk into the register port's segment to one core period. It
-  # carries no data while scan_en is held low, and the bound keeps the crossing timed.
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $register_scan_pins
-  # Drop the hold check of that hop, which carries no data while scan_en is held low.
-  set_false_path -hold -from [get_clocks clk] -to $register_scan_pins
-  # Bound the chain hop out of the register port's segment into core flops to one core period.
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to $core_scan_pins
-  # Drop the hold check of that hop, which carries no data while scan_en is held low.
-  set_false_path -hold -from [get_clocks reg_clk] -to $core_scan_pins
+  # scan_en is held low. Only the register port's flops launch into these pins.
+  set_false_path -to $register_scan_pins_from_register
+}
+if {$mode in {func mbist} && [llength $register_scan_pins_from_core]} {
+  # Bound the chain hops from clk into the register port's segment to one core period. They
+  # carry no data while scan_en is held low, and the bound keeps the crossing timed.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $register_scan_pins_from_core
+  # Drop the hold check of those hops, which carry no data while scan_en is held low.
+  set_false_path -hold -from [get_clocks clk] -to $register_scan_pins_from_core
+}
+if {$mode in {func mbist} && [llength $core_scan_pins_from_register]} {
+  # Bound the chain hops out of the register port's segment into core flops to one core period.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to $core_scan_pins_from_register
+  # Drop the hold check of those hops, which carry no data while scan_en is held low.
+  set_false_path -hold -from [get_clocks reg_clk] -to $core_scan_pins_from_register
 }
 
 # Functional data in shift
