@@ -81,76 +81,119 @@ if {$eco_start eq "repair"} {
   set changed_cells [split [string trim [read $list]] \n]
   close $list
   puts "ECO: [llength $changed_cells] changed cells from eco_changed.txt"
-  global_route -start_incremental
 }
 
-# Unroute every net of a changed cell and of the cells that abut it in its
-# row. With only the changed cells' nets unrouted, the router stopped with
-# DRT-1231 (a pin without access point) on the untouched pins of flops beside
-# new cells. Unrouting every net sent global routing into overflow
-# (GRT-0232).
-set halo [dbu 0.5]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+# ECO_ROUTE=full routes every net again from a fresh global route, as the
+# route stages do; the default unroutes only the nets around the changes. The
+# incremental route of nearly every net (try 4 of tile-eco-1) ended in a
+# crash of the detailed router after an hour.
+set eco_route incremental
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} {
+  set eco_route $::env(ECO_ROUTE)
 }
-set unrouted [dict create]
-proc unroute_inst {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+if {$eco_route ni {incremental full}} {
+  error "eco: unknown ECO_ROUTE '$eco_route'"
+}
+if {$eco_route eq "full"} {
+  if {$eco_start eq "repair"} {
+    # Close the incremental route that the repair opened
+    global_route -end_incremental
+  }
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    dict set ::unrouted [$net getName] $net
-  }
-}
-proc unroute_around {insts} {
-  set count 0
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $::halo}]
-    set x1 [expr {[$box xMax] + $::halo}]
-    foreach entry [dict get $::rows [$box yMin]] {
-      lassign $entry a b other
-      if {$b >= $x0 && $a <= $x1} {
-        unroute_inst $other
-        incr count
-      }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
     }
   }
-  return $count
-}
-set changed_insts {}
-foreach name $changed_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    lappend changed_insts $inst
+  puts "ECO: [llength $changed_cells] changed cells, every net routed again ($changed wires removed)"
+  # The layers and adjustment of the global route stage
+  set tech [ord::get_db_tech]
+  set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+  set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+  set clock_bottom [[$tech findRoutingLayer [$block getMinLayerForClock]] getName]
+  set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
+  set_global_routing_layer_adjustment $bottom-$top 0.25
+  pin_access
+  global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
+  global_connect
+} else {
+  if {$eco_start eq "placed"} {
+    global_route -start_incremental
   }
-}
-set neighbours [unroute_around $changed_insts]
-# A second ring: the untouched flops whose pins lay on those nets still had
-# no access point between their neighbours' wires, so the neighbours of every
-# cell on an unrouted net are unrouted too.
-set owners [dict create]
-dict for {name net} $unrouted {
-  foreach iterm [$net getITerms] {
-    dict set owners [[$iterm getInst] getName] [$iterm getInst]
+
+  # Unroute every net of a changed cell and of the cells that abut it in its
+  # row. With only the changed cells' nets unrouted, the router stopped with
+  # DRT-1231 (a pin without access point) on the untouched pins of flops beside
+  # new cells. Unrouting every net sent global routing into overflow
+  # (GRT-0232).
+  set halo [dbu 0.5]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
-}
-incr neighbours [unroute_around [dict values $owners]]
-set changed 0
-dict for {name net} $unrouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr changed
+  set unrouted [dict create]
+  proc unroute_inst {inst} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set ::unrouted [$net getName] $net
+    }
   }
+  proc unroute_around {insts} {
+    set count 0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $::halo}]
+      set x1 [expr {[$box xMax] + $::halo}]
+      foreach entry [dict get $::rows [$box yMin]] {
+        lassign $entry a b other
+        if {$b >= $x0 && $a <= $x1} {
+          unroute_inst $other
+          incr count
+        }
+      }
+    }
+    return $count
+  }
+  set changed_insts {}
+  foreach name $changed_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend changed_insts $inst
+    }
+  }
+  set neighbours [unroute_around $changed_insts]
+  # A second ring: the untouched flops whose pins lay on those nets still had
+  # no access point between their neighbours' wires, so the neighbours of every
+  # cell on an unrouted net are unrouted too.
+  set owners [dict create]
+  dict for {name net} $unrouted {
+    foreach iterm [$net getITerms] {
+      dict set owners [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  incr neighbours [unroute_around [dict values $owners]]
+  set changed 0
+  dict for {name net} $unrouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
+  }
+  puts "ECO: [llength $changed_cells] changed cells and $neighbours neighbours"
+  puts "ECO: $changed nets to route again"
+  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+  global_connect
 }
-puts "ECO: [llength $changed_cells] changed cells and $neighbours neighbours"
-puts "ECO: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-global_connect
 
 # Route, keeping the violations of the last pass as in the route stage
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]

@@ -54,10 +54,12 @@ $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
 # Slew, setup and hold repair on the routed database
 # ECO_START=placed routes again from the repaired placement of an earlier run
 ECO_START ?= repair
+# ECO_ROUTE=full routes every net again from a fresh global route
+ECO_ROUTE ?= incremental
 $(TILE_BUILD)/eco.stamp: FORCE | $(TILE_BUILD)/route.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/eco.tcl $(TILE_BUILD)/route.odb $(TILE_SDC) ROUTE_PASSES=$(ROUTE_PASSES) ECO_START=$(ECO_START)
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/eco.tcl $(TILE_BUILD)/route.odb $(TILE_SDC) ROUTE_PASSES=$(ROUTE_PASSES) ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE)
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
-	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/eco.tcl,eco,ROUTE_PASSES=$(ROUTE_PASSES) ECO_START=$(ECO_START))
+	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/eco.tcl,eco,ROUTE_PASSES=$(ROUTE_PASSES) ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE))
 
 # The final stage reads the routed database, or with TILE_FINAL_FROM=eco the
 # one that the ECO stage repaired
