@@ -75,7 +75,7 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | `make ci` | the test command: signoff of sources, bench, coverage and mutants at both levels, unit benches, tile flow through placement, early constraint checks, floorplan and scan check |
 | `make tile-resize` | tile synthesis, floorplan, power grid, scan insertion, placement and setup repair into `build/vtb_tile/` |
 | `make tile-all` | the tile through clock tree, routing, fill, GDS, views and reports (`ROUTE_PASSES` sets the detailed-route passes, default 1) |
-| `make tile-eco` | slew, setup and hold repair on the routed tile, with the changed nets routed again (`build/vtb_tile/eco.odb`; the final stage still reads the routed database) |
+| `make tile-eco` | slew, setup and hold repair on the routed tile, with the nets around the changes routed again (`build/vtb_tile/eco.odb`; `ECO_START=placed` routes the saved repaired placement again, `ECO_ROUTE=full` routes every net from a fresh global route; the final stage still reads the routed database) |
 | `make top-gds` | the top through placement, clock tree, scan phase balance, shift hold repair, routing, fill and GDS on the tile's views (`TILE_VIEW_STAGE=cts` takes them from the tile's clock-tree stage) |
 | `make checks` | the project's own checks on the built databases |
 | `make checks-final` | the same checks with the extracted parasitics of both levels; `flat_timing` takes about 22 GB a session, two at a time (`CHECKS_CORES=2`) |
