@@ -40,7 +40,31 @@ if {[llength $libraries] != 15} {
   exit 1
 }
 lappend libraries $platform/fakeregfile_128x64.lib
+
+# The clock gates' CLK to GCLK arc carries a condition on ENA and SE in the
+# platform's Liberty, and with SE held at 1 (scan_en in shift) OpenSTA passes
+# no rising edge through it, which leaves every register behind a clock gate
+# untimed. The gates pass the clock whenever ENA or SE is 1, so a run-time copy
+# of each sequential library drops the condition.
+file mkdir $::env(REPORT_DIR)
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
 foreach path $libraries {
+  if {[string match *_SEQ_* [file tail $path]]} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set before [string length $text]
+    set text [string map [list $gate_condition {}] $text]
+    set dropped [expr {($before - [string length $text]) / [string length $gate_condition]}]
+    if {$dropped == 0} {
+      puts "flat_timing: FAIL  $tag: no clock gate condition found in $path"
+      exit 1
+    }
+    set path $::env(REPORT_DIR)/[file tail $path].${mode}_$corner
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+  }
   read_liberty $path
 }
 
