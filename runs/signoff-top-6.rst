@@ -85,11 +85,11 @@ Flat timing
    mode     corner  setup WNS    setup TNS   hold WNS     hold TNS unannotated  clocks    verdict
    func     slow       -309.4    -974150.6      -61.7     -12029.1           0  propagated FAIL
    mbist    slow       -309.4    -999871.1      -61.7     -11811.3           0  propagated FAIL
-   shift    slow       -411.8    -138817.5      -78.0       -299.2           0  propagated FAIL
+   shift    slow       -411.8    -520860.4     -267.5     -49283.9           0  propagated FAIL
    capture  slow       -411.8    -527832.9      -68.1      -4941.9           0  propagated FAIL
    func     fast         -8.2         -8.2      -60.6     -65959.1           0  propagated FAIL
    mbist    fast         -8.2         -8.2      -60.6     -64495.1           0  propagated FAIL
-   shift    fast          6.7          0.0      -35.0       -121.8           0  propagated FAIL
+   shift    fast          6.7          0.0     -136.1     -62854.6           0  propagated FAIL
    capture  fast          6.7          0.0      -56.5     -13074.0           0  propagated FAIL
 
 Slack and TNS in ps. Every driver with a load has parasitics in every session; the 13,215 without are the open outputs of the clock tree's dummy loads and 30 unread ``reg_wdata`` inputs.
@@ -97,7 +97,11 @@ The sessions took 806 to 2,014 s each and up to 22 GB.
 
 Flat timing reads the tiles' own netlists and parasitics in place of their timing views.
 It finds paths that the views hide: ``st_ready[7]`` into column 7's ``store_done`` misses by −309.4 ps at SS (the view-based run gives −89.9 ps at TT for it), and the dispatcher's ``tile_op_desc`` into tile 7's operation queue by −279.8 ps.
-In ``shift`` it gives a hold of −78.0 ps (``vrf_rd_valid`` into tile 1), where sign-off gives −267.5 ps on the chain hops from column 7's ``store_done``; the cause of that difference was not found.
+The ``shift`` rows are from a later run of the two ``shift`` sessions alone (``scripts/flat_timing.tcl``, run by hand with the same netlists and SPEF), after a change to the script.
+The first run gave a hold of −78.0 ps at SS and −35.0 ps at FF in ``shift``, where sign-off gives −267.5 and −136.1 ps on the chain hops from column 7's ``store_done``.
+The cause: the platform's Liberty puts a condition on ENA and SE on the clock gates' CLK to GCLK arc, and with ``scan_en`` held at 1 OpenSTA passes no edge through the gates, so every register behind a clock gate was left untimed in ``shift``.
+The script now reads each sequential library through a run-time copy without that condition, and the ``shift`` figures then equal sign-off's at both corners.
+The other modes hold ``scan_en`` at 0 and were not run again.
 
 Drop
 ----

@@ -40,7 +40,7 @@ The design is not signed off. Both levels reach GDS with timing, DRC, LVS and th
 | Shift-phase share | ≤ 30% | 25.45% | `make checks-final` on tile-route-9 and top-route-6 |
 | Scan flush, final netlists | every chain | 16 tile chains and 16 top chains (6,993 to 7,005 flops) pass | `make checks-final` on tile-route-9 and top-route-6 |
 | Outputs known after each reset, final netlists | every control output | pass in both reset orders of the power-up rule; one reset alone leaves some unknown (listed) | `make checks-final` on tile-route-9 and top-route-6 |
-| Flat timing, final netlists and SPEF | ≥ 0 ps | setup −309.4 ps `func` SS (`st_ready[7]` into column 7's `store_done`), −411.8 ps `shift` and `capture` SS; hold −61.7 ps `func` SS, −60.6 ps FF, −78.0 ps `shift` SS; every driver with a load has parasitics | `make checks-final` on tile-route-9 and top-route-6 |
+| Flat timing, final netlists and SPEF | ≥ 0 ps | setup −309.4 ps `func` SS (`st_ready[7]` into column 7's `store_done`), −411.8 ps `shift` and `capture` SS; hold −61.7 ps `func` SS, −60.6 ps FF, −267.5 ps `shift` SS (registers behind clock gates timed; run again alone, runs/signoff-top-6.rst); every driver with a load has parasitics | `make checks-final` on tile-route-9 and top-route-6 |
 
 Figures that touch the staging macros rest on their typical-only timing view and are estimates.
 The top's figures come from signoff-top-6, run by groups with each mode's timing in a configuration copy of its own (see `runs/signoff-top-6.rst`); the worst setup and hold path of each mode at both levels are in `runs/paths/`.
