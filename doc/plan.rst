@@ -2046,7 +2046,10 @@ Exceptions
      - the scan enable changes only between shift and capture, at a quarter of the core rate
    * - ``set_false_path`` to the scan inputs of flops, tiles and lockup latches, from ``scan_in`` and to ``scan_out``
      - ``func``, ``mbist``, ``capture``
-     - with ``scan_en`` held low every scan flop takes its D pin, so the chain hops carry no data that is captured
+     - with ``scan_en`` held low every scan flop takes its D pin, so the chain hops carry no data that is captured; in ``func`` and ``mbist`` the cuts name the scan inputs that flops of one clock reach, with ``-to`` alone, since an exception from a clock that lists thousands of pins makes every query of that clock's arrival slow
+   * - ``set_max_delay -ignore_clock_latency 888.8`` and ``set_false_path -hold`` on the chain hops between the register port's segment and the core
+     - ``func``, ``mbist``
+     - the register port's flops lie among core flops in the chains and run on ``reg_clk`` in these modes; the hops carry no data, and the bound keeps the crossings timed
    * - ``set_false_path`` to the D pins of the top's scan flops, the tiles' functional inputs, the staging macros' inputs, the clock gate enables and the functional outputs
      - ``shift``
      - with ``scan_en`` held high every scan flop takes its SI pin and every clock gate passes its clock, no chain passes through a macro, and the chip ignores the functional outputs in test mode

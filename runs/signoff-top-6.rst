@@ -7,6 +7,7 @@ Every other group ran on the committed configuration: layout, logic, gatesim, po
 The copies are not part of the repository and signed off nothing.
 The decks (drc and lvs) were first stopped by the kernel for memory, and were then run again alone on the machine, in a later session, on the same database and GDS (see Decks).
 The rtl check was run again on the same database with the ``[[retimed]]`` entry that is now in the configuration (see Logic).
+The timing group of the whole configuration was run last, on the same database, once the top's SDC named its func and mbist scan-hop exceptions by pins (see Whole configuration).
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +16,9 @@ The rtl check was run again on the same database with the ``[[retimed]]`` entry 
    * - Group
      - Result
      - Checks
+   * - timing, whole configuration
+     - open
+     - corners, parasitics, exceptions, sdc and constrained pass; slack, clocks and electrical are open with the figures below; 14,624 s (see Whole configuration)
    * - timing, ``func``
      - fail
      - corners, parasitics and exceptions pass; slack, clocks and electrical fail; sdc and constrained fail only on items that the one-mode copy causes (see below); 12,743 s
@@ -73,7 +77,39 @@ The worst paths of every mode and corner are in ``runs/paths/vtb_top.txt`` (``ma
 
 The ``func`` and ``mbist`` copies fail sdc on "tighter limits bind nothing" (the limits of the modes that each copy leaves out) and constrained on the scan inputs being cut and ``scan_en`` being held in every mode of the copy.
 The copy with ``shift`` and ``capture`` passes constrained and fails sdc only on the unmatched limits of ``func`` and ``mbist``.
-A run of the whole configuration, which would judge sdc and constrained across all four modes, was not made: timing alone took three and a half hours a mode.
+The whole configuration, run later, judges sdc and constrained across all four modes and passes both (see Whole configuration).
+
+Whole configuration
+-------------------
+
+``signoff run signoff/vtb_top.toml --only timing -j 12`` on top-route-6, with the SDC of the commit that names the func and mbist scan-hop exceptions by pins:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   12 of 25 items passed
+   OPEN  slack        74 of 96 items passed
+   PASS  corners      17 of 17 items passed
+   PASS  exceptions   3 of 3 items passed
+   OPEN  clocks       22 of 38 items passed
+   FAIL  constrained  33 of 34 items passed
+         fail pending/*: nothing fails under the pending row vtb_top:constrained: remove the row
+         note: timed by set_max_delay alone, with no port budget: rst_n
+   FAIL  sdc          39 of 40 items passed
+         fail pending/*: nothing fails under the pending row vtb_top:sdc: remove the row
+   figures: period_ns=0.8888 setup_slack_ns=-0.41176 hold_slack_ns=-0.26746 timed_endpoints=98258 exceptions=30 excepted_endpoints=71709 max_delays_ns=0.8888
+
+sdc and constrained failed only on their pending rows, which the run found stale; the rows are removed.
+slack, clocks and electrical give the same figures, mode by mode and corner by corner, as the one-mode copies above.
+The exceptions check notes six false paths inside one clock that it does not prove itself: the cuts to the scan inputs in ``func``, ``mbist`` and ``capture`` and to the functional inputs in ``shift``.
+Each rests on the scan flop's function, as the constraints section of the plan sets out, and the scan shift simulation of the final netlists flushes every chain through them.
+
+In the first attempts, each ``func`` and ``mbist`` session took over two hours, against three minutes for ``shift`` and ``capture``.
+The time went into the timer's text of each clock path (``Tag::to_string``), which sorted by name the 14,682 core scan inputs of ``set_false_path -from [get_clocks clk] -to`` them once for every query of a register's clock arrival.
+The SDC now names those hops by the scan inputs that they reach: the core scan inputs whose chain predecessor runs on ``clk`` are cut with ``-to`` alone, and only the 20 hops out of the register port's segment and the 20 into it keep a ``-from`` clock, with their bound.
+In an OpenROAD session of the project's own on this database at ``func`` SS, the setup and hold slack of all 43,949 endpoints were the same under both SDCs, and 500 clock arrival queries took 0.14 s in place of 27.4 s.
+Every session then took two to three minutes.
+The audits, one a mode at SS, took 91 to 96 minutes for ``func``, ``mbist`` and ``shift``, and 141 for ``capture``, which waited for a free place: the tool runs three sessions at a time, since it sizes each from the database.
 
 Flat timing
 -----------
@@ -141,6 +177,4 @@ The equiv check was tried again with ``u_tile_*/scan_in*`` under ``[[inserted]]`
 Not run
 -------
 
-- A run of the whole configuration in one folder; the groups above together cover every check.
-  The timing group of the whole configuration (``--only timing -j 12``) was started on the same database after the decks, to judge sdc and constrained across all four modes.
-  The tool runs three of its twelve sessions at a time, since it sizes each session's memory from the database, so the run takes about five and a half hours; its result is not part of this record.
+- A run of the whole configuration in one folder; the groups above together cover every check, and the timing group of the whole configuration ran on its own (see Whole configuration).
