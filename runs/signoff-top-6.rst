@@ -109,6 +109,7 @@ The time went into the timer's text of each clock path (``Tag::to_string``), whi
 The SDC now names those hops by the scan inputs that they reach: the core scan inputs whose chain predecessor runs on ``clk`` are cut with ``-to`` alone, and only the 20 hops out of the register port's segment and the 20 into it keep a ``-from`` clock, with their bound.
 In an OpenROAD session of the project's own on this database at ``func`` SS, the setup and hold slack of all 43,949 endpoints were the same under both SDCs, and 500 clock arrival queries took 0.14 s in place of 27.4 s.
 Every session then took two to three minutes.
+The flow reads the SDC in its ``flow`` mode, whose exceptions the change leaves as they were, so top-route-6 stands as built; the stages' stamps follow the file's content, so ``make`` builds the top again from that commit.
 The audits, one a mode at SS, took 91 to 96 minutes for ``func``, ``mbist`` and ``shift``, and 141 for ``capture``, which waited for a free place: the tool runs three sessions at a time, since it sizes each from the database.
 
 Flat timing
