@@ -277,7 +277,7 @@ Runs
      - 78,385 placed, 75.6%
    * - tile-eco-1
      - ``vtb_tile``
-     - ECO repair on tile-route-9's routed database; routing stopped (DRT-1231, GRT-0232)
+     - ECO repair on tile-route-9's routed database; routing stopped (DRT-1231, GRT-0232, a detailed-router crash, 2,965 overflows on a fresh global route)
      - −24.0 (flow, before routing)
      - −0.15 (endpoints)
      - +10.0 with a 10 ps margin (flow, before routing)
@@ -291,7 +291,7 @@ Runs
      - −144 (signoff-top-6), −144.7 (flow extraction)
      - −67.9 SS, −65.7 FF ``func``; −267.5 ``shift``
      - 4
-     - 11,430 router (signoff-top-6); decks not judged
+     - 11,430 router; 2,227 DRC markers and 1,317 shorts in the decks (signoff-top-6)
      - 61,781 placed, 76.3%
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
