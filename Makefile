@@ -62,6 +62,7 @@ endef
 include flow/tile_stages.mk
 include flow/top_stages.mk
 include scripts/checks.mk
+include scripts/scan_cuts.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off from a clean checkout

@@ -30,7 +30,7 @@ PLATFORM_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # Every check, each run to its end
 checks:
 	@status=0; \
-	for check in vt_share scan_share floorplan_figures scan_shift reset_x flat_timing; do \
+	for check in vt_share scan_share floorplan_figures scan_shift scan_cuts reset_x flat_timing; do \
 	  echo "checks: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "checks: $$check FAILED"; }; \
 	done; \

@@ -11,7 +11,7 @@ CI_TILE_BENCH = ci-signoff-tile
 CI_TOP_BENCH = ci-signoff-top
 CI_TILE_FLOW = ci-tile-place ci-early-tile ci-floorplan
 CI_TOP_FLOW = ci-early-top
-CI_UNIT = ci-unit
+CI_UNIT = ci-unit ci-scan-cuts
 CI_STEPS = $(foreach group,$(CI_GROUPS),$($(group)))
 
 # RTL of the top, with the simulation models of kit cells and the staging macro
@@ -63,6 +63,10 @@ ci-signoff-top:
 	signoff run signoff/vtb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff/vtb_top
 
 # Unit benches, each ending on a line 'N passed, M failed'
+# Proof check of the scan cuts, on a case that it must fail
+ci-scan-cuts:
+	$(CI_MAKE) scan_cuts_selftest SCAN_CUTS_BUILD=$(CI_BUILD)/scan_cuts
+
 ci-unit:
 	@test -n "$(UNIT_BENCHES)" || { echo "ci: no unit bench under tests/unit"; exit 1; }
 	@status=0; \

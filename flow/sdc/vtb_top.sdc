@@ -351,7 +351,8 @@ if {$mode eq "flow" && [llength $register_scan_pins]} {
 # Scan enable in the flow
 if {$mode eq "flow"} {
   # Give scan_en four core periods, because it changes only between shift and capture, which
-  # run at a quarter of the core rate. Sign-off times it in shift.
+  # run at a quarter of the core rate. Sign-off holds scan_en by case analysis in every mode, so
+  # only this mode times its paths.
   set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk]
   # Keep its hold check at the launch edge.
   set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks clk]
