@@ -1504,10 +1504,20 @@ no scan twin.
 Tile chains
 -----------
 
-Each tile has 16 chains, from ``scan_in[j]`` to ``scan_out[j]``. The flops are
-sorted from west to east and cut into 16 vertical stripes of equal count.
-Each chain runs down the west half of its stripe and back up the east half, so
-both of its ends are near the scan pins on the north edge.
+Each tile has 16 chains, from ``scan_in[j]`` to ``scan_out[j]``. The scan
+stage stitches them on a rough placement: the flops are sorted from west to
+east and cut into 16 vertical stripes of equal count, and each chain runs down
+the west half of its stripe and back up the east half, so both of its ends are
+near the scan pins on the north edge.
+
+Once the clock tree is built, the chains are ordered again by clock leaf
+(``flow/scan_reorder.tcl``). The flops are grouped by the clock net at their
+``CLK`` pin, the groups are dealt to 16 stripes by their centre, and each chain
+runs down and back up its stripe as before, one group after another. A hop
+inside one group launches and captures on the same leaf, so it sees only that
+leaf's wire skew and needs no hold buffer. The ends of each chain stay on its
+own ports. Chain lengths then differ by up to one group (756 to 767 flops in
+tile-route-10).
 
 .. list-table:: Tile chains of run tile-place-1
    :header-rows: 1
@@ -1828,7 +1838,10 @@ Tile clock tree
 
 The tile's tree is built from the ``clk`` pin with ``BUFx12f`` at the root and ``BUFx4`` to ``BUFx12f`` below, estimated on M5.
 The tree builder treats each clock gate as a sink and balances its input pin with the free registers, then pads the free branch to the gated registers' latency.
-The registers behind the smaller gates still arrive up to 65 ps early, so a balance step follows the tree.
+It also gives every gated net a tree of its own, a ``BUFx12f`` root and two ``BUFx12f`` branch buffers even for the eight registers of a byte column.
+Those trees are taken off again after the build, so each of the 512 byte gates drives its eight registers alone (``collapse_small_gated_trees`` in ``flow/clock_balance.tcl``, for gates with at most 16 registers).
+In tile-route-9 they held 1,536 ``BUFx12f`` and 3.7% of the tile's cell area.
+The registers behind the smaller gates still arrive up to 65 ps early, so a balance step follows.
 It walks the tree from the pin, and each branch whose latest register is at least 15 ps ahead of the latest register in the tile gets a chain of ``BUFx2`` cells ahead of its driver, sized at 30 ps a cell and repeated for up to eight rounds.
 The chain feeds only the driver's input, so the tree's own buffer still drives the branch.
 
@@ -2058,6 +2071,8 @@ Exceptions
      - ``clk`` then clocks only the divider and the ``rst_n`` synchronizers; ``rst_n`` must stay high in test mode, and the phases launch no data into the divider
 
 Each cut inside one phase rests on the scan flop's function: its next state is SI while SE is high and D while SE is low (the cell's Liberty function). The scan stage drives every SE pin and every clock gate's test enable from ``scan_en``, and the scan shift simulation of the final netlists flushes every chain through them.
+The cuts inside ``clk`` are proved on the final netlists by ``make scan_cuts``. For every pin that such a cut names, the check shows from the cell's Liberty function that the flop, clock gate or latch ignores the pin while the mode's case analysis holds ``scan_en``, and it follows tile inputs and lockup latches through the tile netlist to the flops they reach. It fails on any pin it cannot decide, and ``make scan_cuts_selftest`` shows it failing on a netlist with wrong cuts (``tests/cases/scan_cuts_bad.v``).
+On top-route-6 and tile-route-9 it passes in all four modes: 14,682 scan inputs in ``func`` and ``mbist``, 14,754 in ``capture``, and in ``shift`` 14,498 flop D pins, 119 clock gate enables and 7,304 tile inputs, of which 24 are the tiles' supply pins and unloaded ``op_desc[7]`` pins and no timing endpoints.
 No clock groups are used.
 In the test modes the register port and the core logic run on scan phases of one clock, so the paths between them are timed as ordinary paths.
 

@@ -170,3 +170,61 @@ proc balance_clock {root_net delay_cell sink_cell cell_delay step rounds} {
   puts "balance $root_name: $inserted delay cells"
   return $inserted
 }
+
+# Take the tree off each clock gate that drives few registers: the tree
+# builder gives every gated net a root buffer and a level of branch
+# buffers, which for eight registers adds latency, area and power.
+proc collapse_small_gated_trees {max_sinks} {
+  set block [ord::get_db_block]
+  set gates 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    set buffers {}
+    set queue [list $gated]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend buffers $load
+          set out [[$load findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend queue $out
+          }
+        } elseif {[string match INV* $master]} {
+          # The tree builder's dummy loads are inverters that drive nothing
+          set out [[$load findITerm Y] getNet]
+          if {$out ne "NULL" && [llength [$out getITerms]] > 1} {
+            error "collapse: inverter [$load getName] in the tree of [$inst getName] drives a net"
+          }
+          lappend buffers $load
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $buffers] == 0 || [llength $sinks] > $max_sinks} continue
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    foreach buffer $buffers {
+      set out [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+    }
+    incr gates
+  }
+  puts "collapse: $removed tree buffers taken off $gates clock gates with at most $max_sinks registers"
+  return $removed
+}

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 open_stage resize
+source flow/clock_balance.tcl
 
 # Build the tree
 # The tree is estimated on M5 (common.tcl), whose 19 ohm/um is far
@@ -16,14 +17,23 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# Take the trees off the byte clock gates
+# The tree builder gives every gated net a root buffer and a level of branch
+# buffers, three BUFx12f for the eight registers of a byte (tile-route-9),
+# which cost 3.7% of the tile's cell area. The gate drives them alone.
+collapse_small_gated_trees 16
+
 # Legalize the tree buffers
 detailed_placement
 
 # Balance the branches behind the clock gates with the free registers
-source flow/clock_balance.tcl
 balance_clock [get_nets clk] BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L 30 15 8
 report_clock_skew -digits 1
 report_clock_latency -digits 1
+
+# Order the chains by clock leaf
+source flow/scan_reorder.tcl
+reorder_scan_chains 16 $build_dir/reports/scan_chains_reordered.txt
 save_stage tree
 
 # Read the constraints again, so the port budgets count from the built tree

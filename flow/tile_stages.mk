@@ -37,7 +37,7 @@ $(TILE_BUILD)/resize.odb: $(TILE_BUILD)/resize.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/resize.tcl,resize)
 
 $(TILE_BUILD)/cts.stamp: FORCE | $(TILE_BUILD)/resize.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_balance.tcl $(TILE_BUILD)/resize.odb $(TILE_SDC)
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(TILE_BUILD)/resize.odb $(TILE_SDC)
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/cts.tcl,cts)
 
