@@ -78,6 +78,7 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | `make tile-eco` | slew, setup and hold repair on the routed tile, with the nets around the changes routed again (`build/vtb_tile/eco.odb`; `ECO_START=placed` routes the saved repaired placement again, `ECO_ROUTE=full` routes every net from a fresh global route; the final stage still reads the routed database) |
 | `make top-gds` | the top through placement, clock tree, scan phase balance, shift hold repair, routing, fill and GDS on the tile's views (`TILE_VIEW_STAGE=cts` takes them from the tile's clock-tree stage) |
 | `make checks` | the project's own checks on the built databases |
+| `make scan_cuts` | proves the false paths to scan inputs (`func`, `mbist`, `capture`) and to functional inputs (`shift`) inside `clk` on the final netlists, from each cell's Liberty function under the mode's case analysis; `make scan_cuts_selftest` shows it failing on wrong cuts |
 | `make checks-final` | the same checks with the extracted parasitics of both levels; `flat_timing` takes about 22 GB a session, two at a time (`CHECKS_CORES=2`) |
 | `make worst-paths` | the worst setup and hold path of each mode from the sign-off runs' timing reports into `runs/paths/` (`TOP_TIMING` may name one timing folder a mode) |
 | `make ir-estimate` | the early static IR estimate of both levels |
