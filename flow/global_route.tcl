@@ -15,21 +15,27 @@ set_global_routing_layer_adjustment $bottom-$top 0.25
 
 # Route, keeping the congestion map
 set congestion $build_dir/reports/grt_congestion.rpt
+# Route with the congestion left in the report, for the detailed router
+# In tile-route-10 the first route left 11 overflows in one row of cells
+# under the north-east input pins (x 72 to 78 um) and none elsewhere.
 pin_access
-global_route -congestion_report_file $congestion -verbose
+global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair with routed wires, then route the changed nets again
-repair_design -verbose
-global_route -start_incremental
+# Repair with routed wires, then route every net again
+# The repairs run outside incremental routing, because its end stopped
+# with GRT-0228 (an edge's usage wrapped below zero) after 1,028 resizes
+# and 695 buffers (tile-route-10). The slew and capacitance margins cover
+# the extracted wires, which left 70 pins over the slew limit at SS where
+# the estimate had none (tile-route-9).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -max_passes 200 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_design.rpt
+global_route -allow_congestion -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
-# Hold is left to the routed database's repair stage. Hold repair here,
-# with incremental global routing after each move, stalled for over twenty
-# minutes at the last few endpoints (tile-route-2) after 2,174 buffers.
 check_placement -verbose
 global_connect
 
