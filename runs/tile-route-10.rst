@@ -1,0 +1,58 @@
+tile-route-10
+=============
+
+This is the tile on the frozen RTL, built again from tile-route-9's repaired placement (``resize.odb``) with a new clock-tree stage and a new global route stage, with ``NUM_CORES=12`` in a build folder of its own.
+Synthesis, floorplan, power grid, scan insertion and placement are tile-route-9's, unchanged.
+
+Clock tree and chains
+---------------------
+
+In tile-route-9 the tree builder gave each of the 512 byte clock gates a tree of three ``BUFx12f`` for its eight registers (1,536 cells, 3.7% of the cell area), and the chains, stitched on the scan stage's rough placement, hopped between registers on different branches of the tree.
+Each such hop needed a hold buffer in shift, so the clock-tree stage added 11,853.
+The stage now takes the trees off the gates with at most 16 registers once the tree is built (2,048 cells with the dummy loads), and orders the chains again by clock leaf before hold repair: 10,577 of the 12,166 hops now launch and capture on one clock net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow mode, placement estimate)
+     - tile-route-9
+     - tile-route-10
+   * - Hold buffers of the clock-tree stage
+     - 11,853
+     - 4,505
+   * - Setup WNS and TNS after the stage (ps, ns)
+     - −70.8, −5.64
+     - −65.9, −5.40
+   * - Hold WNS after the stage (ps)
+     - −0.5
+     - +8.3
+   * - Cell area and utilization after the stage
+     - 10,983 µm², 76%
+     - 9,939 µm², 68%
+   * - Stage time
+     - 5,547 s
+     - 2,701 s
+
+The registers' clock arrivals after the balance step lie between 388 and 414 ps at SS, as before, so the insertion delay and its derate are unchanged.
+The chains hold 756 to 767 flops.
+
+Global route
+------------
+
+The first global route left 11 overflows, all in one row of cells under the north-east input pins.
+The stage then repaired slew (20% margin), setup and hold on global-route parasitics and routed every net again, because the end of incremental routing had stopped with GRT-0228 (an edge's usage wrapped below zero) after 1,028 resizes and 695 buffers.
+
+.. code-block:: text
+
+   first route    setup -68.6 ps   hold -9.8 ps    overflow 11    wire length 617,964 um
+   after repair   setup -64.1 ps (TNS -1.2 ns at the repair's last estimate)
+   second route   setup -78.1 ps   hold -12.0 ps   overflow 781   wire length 631,825 um
+
+All 781 overflows of the second route lie in the corner above x = 60 µm and y = 180 µm.
+That corner holds 294 of the tile's 1,865 pins on 1.3% of its area, and 733 hold buffers after the repair (695 after the clock-tree stage, 508 in tile-route-9).
+The second route's timing is worse than the repair's last estimate because every net took a new route.
+
+Detailed route
+--------------
+
+The router ran with up to 64 passes. Its first pass took 33 minutes and left 11,408 violations (tile-route-9: 36,782 after 49 minutes on eight threads), 1,865 of them in the north-east corner and the rest spread over the tile.
