@@ -55,4 +55,7 @@ The second route's timing is worse than the repair's last estimate because every
 Detailed route
 --------------
 
-The router ran with up to 64 passes. Its first pass took 33 minutes and left 11,408 violations (tile-route-9: 36,782 after 49 minutes on eight threads), 1,865 of them in the north-east corner and the rest spread over the tile.
+A first run with up to 64 passes left 51,811 violations after its first pass (tile-route-9: 36,782 after 49 minutes on eight threads), 11,408 after its second and 10,154 after its third, each pass taking about half an hour.
+The second and third passes left mostly end-of-line keep-out and spacing on M2 and M3 (3,917 and 3,536 after the third), about a fifth of them in the north-east corner and the rest spread over the tile.
+At that rate the router would not have finished in the time left, and the stage saves nothing before its last pass, so the run was stopped and the stage run again with one pass, as in tile-route-9 (2,039 s).
+That database carries the first pass's 51,811 violations, more than tile-route-9's, so the lower utilization alone does not make the first pass cleaner, while the later passes clear about four fifths of them.
