@@ -41,3 +41,8 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 3.5552
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 78.624 x 192.240 um, the tile at 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15115

@@ -113,3 +113,8 @@ min = 250
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 703.296 x 254.880 um, eight tiles in one row with the strip above
+[[goal]]
+figure = "die_area_um2"
+max = 179257
