@@ -59,3 +59,47 @@ A first run with up to 64 passes left 51,811 violations after its first pass (ti
 The second and third passes left mostly end-of-line keep-out and spacing on M2 and M3 (3,917 and 3,536 after the third), about a fifth of them in the north-east corner and the rest spread over the tile.
 At that rate the router would not have finished in the time left, and the stage saves nothing before its last pass, so the run was stopped and the stage run again with one pass, as in tile-route-9 (2,039 s).
 That database carries the first pass's 51,811 violations, more than tile-route-9's, so the lower utilization alone does not make the first pass cleaner, while the later passes clear about four fifths of them.
+
+Routed database
+---------------
+
+The final stage, the GDS, the three timing views, the reports and the picture were made with ``make tile-all``.
+The flow's extracted figures (``reports/final_*_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-route-9
+     - tile-route-10
+   * - Setup at SS, ``func``: WNS, TNS, failing endpoints
+     - −70.4 ps, −27.9 ns, 1,565
+     - −103.4 ps, −34.3 ns, 1,605
+   * - Hold WNS at SS and FF, ``func``
+     - +12.5, −12.4 ps
+     - +15.3, −1.9 ps (TNS −4.8 ps)
+   * - ``shift``: hold at SS and FF
+     - +27.7, +8.0 ps
+     - +13.7, +7.3 ps
+   * - Hold buffers in the netlist
+     - 11,853
+     - 5,095
+   * - Utilization after routing
+     - 76% (10,983 µm²)
+     - 69% (10,002 µm²)
+   * - Pins over the 0.32 ns slew limit at SS
+     - 70
+     - 19 (worst 381 ps)
+
+The worst setup path now runs from ``frag_in_data[126]`` into the aligner's fragment output register, through a hold buffer that the port path needs (33.9 ps) and 16 levels of logic:
+
+.. code-block:: text
+
+   400.6  400.6   clock network delay (propagated)
+   250.0  650.6 v input external delay
+    33.9  756.3 v hold21720/Y (BUFx2_ASAP7_75t_R)
+   345.4 1234.2   clock network delay (propagated), capture
+  -103.4          slack (VIOLATED)
+
+Launch and capture differ by 55 ps of derate on the 400 ps insertion delay, so a tree with less insertion below the clock gates is the next lever for setup, ahead of repair.
+The second global route and the single router pass both lengthened the worst paths against the repair's last estimate (−64.1 ps).
