@@ -284,6 +284,15 @@ Runs
      - not reached
      - not reached
      - 82,523 placed, +1.1% area
+   * - tile-route-10
+     - ``vtb_tile``
+     - GDS and views on the frozen RTL, byte gate trees taken off and chains ordered by clock leaf (signoff-tile-6)
+     - −99.9
+     - −34.3 (flow extraction)
+     - +15.3 SS, −1.9 FF
+     - 781 (second route, north-east corner)
+     - 29,817 router
+     - 69%
    * - top-route-6
      - ``vtb_top``
      - GDS on the views of tile-route-9, frozen RTL (signoff-top-6)

@@ -6,7 +6,7 @@ The ports and registers are specified in the Interface document (`doc/interface.
 
 ![Routed top with its eight routed tiles (top-route-6)](doc/images/vtb_top.png)
 
-![Routed tile (tile-route-9)](doc/images/vtb_tile.png)
+![Routed tile (tile-route-10)](doc/images/vtb_tile.png)
 
 The design is not signed off. Both levels reach GDS with timing, DRC, LVS and the top's static drop still open, and every open item stands in `signoff/pending`.
 
@@ -21,9 +21,9 @@ The design is not signed off. Both levels reach GDS with timing, DRC, LVS and th
 | Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-5, signoff-top-6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 93.3% (90.0% in control) | signoff-tile-5, signoff-top-6 |
 | Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.20% of branches, top 99.92% and 99.47% | signoff-tile-5, signoff-top-6 |
-| Tile setup at SS, routed, `func` | ≥ 0 ps | −73.9 ps (`frag_in_data[166]` through the fragment logic into `network_in_data[134]`), 2,047 endpoints; flow extraction −70.4 ps, TNS −27.9 ns | signoff-tile-5, tile-route-9 |
-| Tile hold, routed | ≥ 0 ps | +12.6 ps SS, −0.6 ps TT, −12.4 ps FF | signoff-tile-5 |
-| Tile DRC and LVS | clean | 23,931 router markers, 575 DRC markers, 2,415 traced shorts after one route pass | signoff-tile-5 |
+| Tile setup at SS, routed, `func` | ≥ 0 ps | −99.9 ps (`frag_in_data[126]` through a port hold buffer and the fragment logic into `u_aligner.frag_out_data[118]`), 1,482 endpoints; flow extraction −103.4 ps, TNS −34.3 ns | signoff-tile-6, tile-route-10 |
+| Tile hold, routed | ≥ 0 ps | −1.9 ps FF on 4 endpoints in every mode (5,095 hold buffers, 11,853 in tile-route-9) | signoff-tile-6 |
+| Tile DRC and LVS | clean | 29,817 router markers, 1,872 traced shorts after one route pass (the second and third passes of a longer run left 11,408 and 10,154) | signoff-tile-6, tile-route-10 |
 | Tile power | 25 mW planned | 32.1 mW streaming, 30.3 mW shift | signoff-tile-5 and its shift workload |
 | Static IR, tile | ≤ 0.5% | 0.335% streaming, 0.187% shift | signoff-tile-5 and its shift workload |
 | Top setup at SS, routed, `func` and `mbist` | ≥ 0 ps | −296.0 ps (the wrap register's ready across the strip), 2,142 endpoints, TNS −144 ns; output setup −49.1 ps on 26 `st_data` outputs | signoff-top-6 |
