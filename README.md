@@ -47,9 +47,9 @@ The top's figures come from signoff-top-6, run by groups with each mode's timing
 
 ## Closed and open
 
-Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-9) and a whole signoff run (signoff-tile-5) in which 21 checks pass; the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
+Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-10, with the byte gates' trees taken off and the chains ordered by clock leaf) and a whole signoff run (signoff-tile-6); the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels (the tile's ECO stage repairs them in the flow's figures but has not yet reached a routed database, see `runs/tile-eco-1.rst`); the top's clock skew at the ports and the slew of a shared clock gate's clones; DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided registers; the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts.
+Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's detailed route, which clears about four fifths of its markers in two more passes of half an hour each; the top has not been built on tile-route-10's views; the top's clock skew at the ports and the slew of a shared clock gate's clones; DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided registers; the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts.
 
 ## RTL freeze
 
