@@ -256,8 +256,19 @@ The budget starts at the bumps, so any drop in the package and the bumps
 themselves is the chip's. The plan estimates 25 mW a tile and 60 mW for the
 top, with 2.5 mW for each staging macro, which is 260 mW in all and about
 14 mA a ``VDD`` bump. Both levels synthesized at about twice their planned
-cell counts, so this is an estimate, and no power or IR figure has been
-measured.
+cell counts, so this is an estimate. Sign-off of top-route-6 (signoff-top-6)
+measured 359.2 mW streaming: 257.1 mW in the eight tiles (32.14 mW each,
+from the tile's own run signoff-tile-5), an estimated 69.4 mW in the eight
+staging macros and 32.6 mW in the top's own cells.
+
+Each staging macro counts 8.68 mW in that analysis, not the specification's
+2.5 mW at full rate. Sign-off adds the 2.5 mW (``power.macro_mw`` in the
+top's limits) to the power that the kit's ``fakeregfile_128x64`` Liberty
+gives, and that Liberty charges 1.345 pJ on every edge of both macro clocks,
+which is 6.05 mW at 1.125 GHz whether or not the macro is accessed, plus
+0.13 mW of leakage. The block's IR figures therefore carry 49.4 mW more at
+the staging macros than the specification gives, so they are pessimistic.
+They are also estimates, because the macro's Liberty is a typical-only model.
 
 Port timing at the boundary
 ===========================

@@ -1469,12 +1469,24 @@ alone, the tile fed at its M6 pins and the top at the bump points.
 The top takes most of the budget because it carries the current of the whole
 die up to 50 µm (105 µm at the corners) to a bump. The tile's current travels
 at most 5.4 µm along M6 to an M7 strap of the top, and 2.7 µm along the rails
-to an M5 strap. Each staging macro counts 2.5 mW. The plan's estimate of
-25 mW a tile and 60 mW for the top (the macros included) gives 260 mW, which
-is 1.6 W/mm² over the die and 14 mA a bump at 0.7 V. Both levels synthesized
-at about twice their planned cell counts, so the IR runs use the power
-measured on the final databases, not this estimate. Neither IR case has been
-run yet, and the early IR estimate at placement is not built.
+to an M5 strap. The plan's estimate of 25 mW a tile and 60 mW for the top
+(2.5 mW for each staging macro included) gives 260 mW, which is 1.6 W/mm²
+over the die and 14 mA a bump at 0.7 V. Both levels synthesized at about
+twice their planned cell counts, so the IR runs use the power measured on the
+final databases, not this estimate. Both IR cases have been run on
+top-route-6 (signoff-top-6 and its shift workload), and the early estimate at
+placement is ir-estimate-1.
+
+The specification's 2.5 mW for each staging macro at full rate is set as
+``power.macro_mw`` in the top's limits, and sign-off adds it to the power
+that the macro's Liberty gives rather than replacing it. The kit's
+``fakeregfile_128x64`` Liberty charges 1.345 pJ on every edge of ``rclk``
+and ``wclk``, which both run on ``clk``, so each macro draws 6.05 mW at the
+core clock whether it is accessed or not, and 0.13 mW of leakage. Each macro
+therefore counts 8.68 mW in the IR analysis of top-route-6 (signoff-top-6),
+and the eight count 49.4 mW more than the specification gives. The drop is
+pessimistic for that reason. It is also an estimate, because the macro's Liberty is
+a typical-only model.
 
 
 Scan architecture

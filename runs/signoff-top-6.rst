@@ -33,7 +33,7 @@ The timing group of the whole configuration was run last, on the same database, 
      - placement, macros, grid and power (359.2 mW) pass; routing open (37 rule items, 11,430 router markers in the run's figures, no open net of 72,757)
    * - power and ir
      - open
-     - drop 2.23% on VDD (at most 1.9%), 15.6 mV at bank 0's staging macro; VSS 1.87% passes
+     - drop 2.23% on VDD (at most 1.9%), 15.6 mV at bank 0's staging macro; VSS 1.87% passes; 359.2 mW, of which 257.1 in the tiles and an estimated 69.4 in the staging macros (see Drop)
    * - logic
      - open
      - size, structure and crossings pass; equiv open on the 64 tile ``scan_in`` pins (the tool row); rtl open on the same 64 pins and 2 undecided registers once ``[[retimed]]`` lists the registers that synthesis merges (565 of 14,401 registers and 71 macro inputs without it)
@@ -145,7 +145,55 @@ Drop
 
 The feed points were first those of an earlier outline, and the ir check stopped with "lies on no wire".
 They are now written from the grid by the build (``signoff/vtb_top.bumps.toml``), and the figures above are from the rewritten points.
-The staging macros carry most of the power (326.6 of 359.2 mW, from their Liberty and an estimate) and set the drop, which is an estimate for that reason.
+The power check counts every macro instance as macro power, the eight tiles included, so its 326.6 mW (``macro_power_mw`` in the run's report) is the tiles and the staging macros together.
+Each tile counts with the 32.14 mW of its own whole run, signoff-tile-5 on tile-route-9, and each staging macro with the 6.18 mW that its Liberty gives in the run's instance table plus the 2.5 mW of ``power.macro_mw``.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 408 s
+           note: each vtb_tile counts with the 32.14 mW of its own run
+           note: the power of fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   figures: power_mw=359.2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Streaming
+     - Streaming, each
+     - Shift workload
+   * - Eight tiles (signoff-tile-5's power)
+     - 257.1 mW
+     - 32.14 mW
+     - 257.1 mW
+   * - Eight staging macros (estimate)
+     - 69.4 mW
+     - 8.68 mW
+     - 38.5 mW
+   * - The top's own cells
+     - 32.6 mW
+     -
+     - 26.7 mW
+   * - Total
+     - 359.2 mW
+     -
+     - 322.3 mW
+
+The shift workload also counts each tile at 32.14 mW, because the check takes the tile's whole run and not the tile's shift workload (30.3 mW).
+The staging macros' figures rest on the kit's typical-only model and the specification's 2.5 mW, so the drop, whose worst point on VDD is at bank 0's macro, is an estimate.
+
+The power check alone was run again later on top-route-6, with ``signoff run signoff/vtb_top.toml --only power -j 4`` (330 s).
+It could not be pointed at tile-route-9's views, because the configuration names the tile's files directly and ``-D`` sets only entries of ``[vars]``, of which it has none.
+It read tile-route-10's views, so its total is lower:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 330 s
+           note: each vtb_tile counts with the 30.92 mW of its own run
+   figures: power_mw=349.51 internal_power_mw=67.406 switching_power_mw=13.563 leakage_power_mw=1.1448 clock_power_mw=14.041 sequential_power_mw=7.8845 combinational_power_mw=10.744 macro_power_mw=316.84 pad_power_mw=0 workload_ns=2080.7 workload_energy_nj=727.23
+
+Its instance table gives each staging macro the same 6.18 mW and the top's own cells 32.7 mW, and the tiles take 247.4 mW at signoff-tile-6's 30.92 mW each.
 
 Decks
 -----

@@ -31,7 +31,7 @@ The design is not signed off. Both levels reach GDS with timing, DRC, LVS and th
 | Top timing in `shift` and `capture` at SS | ≥ 0 ps | setup −411.8 ps (BIST select into bank 6's staging macro); hold −267.5 ps `shift` (2,235 chain hops between the north ports), −70.4 ps `capture` | signoff-top-6 |
 | Top global-route overflow | 0 | 4 | top-route-6 |
 | Top DRC and LVS | clean | 11,430 router markers after one pass; 2,227 DRC markers in 18 rules on a fifth of the die, 1,317 traced shorts, no open net | signoff-top-6 |
-| Top power | | 359.2 mW streaming, 322.3 mW shift, the tiles at their own run's power, the macros estimated | signoff-top-6 and its shift workload |
+| Top power | | 359.2 mW streaming (tiles 257.1 mW at signoff-tile-5's 32.14 mW each, staging macros an estimated 69.4 mW, own cells 32.6 mW), 322.3 mW shift (tiles the same 257.1 mW) | signoff-top-6 and its shift workload |
 | Static IR, top | ≤ 1.9% | 2.23% VDD, 1.87% VSS streaming; 1.36% VDD, 1.14% VSS shift (estimates: the staging macros' power is estimated) | signoff-top-6 and its shift workload |
 | Tile cells | about 28,000 (size check ≤ 84,000) | 56,994 synthesized, 78,385 placed | signoff-tile-5 |
 | Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 37,339 | top-route-6 synthesis |
