@@ -1858,6 +1858,9 @@ It walks the tree from the pin, and each branch whose latest register is at leas
 The chain feeds only the driver's input, so the tree's own buffer still drives the branch.
 
 The insertion delay is about 400 ps at SS, which costs every path about 40 ps of OCV, because the free and gated trees part at the pin.
+Hold is repaired once, at the global route stage, on the routed wires' delay.
+Repaired after the tree on placement estimates, it left a third of tile-route-10's hold buffers with 10 ps or more to spare, many of them on input trunks that the long paths share.
+Moving whole gated branches later for setup was tried in tile-route-11 and taken out, because the registers behind them already missed hold from the same inputs.
 Each clock gate sees its input pin about 190 ps ahead of the registers that launch its enable, so enable logic must be shallow.
 Where the exact load condition is deeper, the gate opens on a wider condition made from flops alone.
 This holds for the network input register, the beat queue entries, the store port register and the buffer's row selects.

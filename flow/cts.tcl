@@ -43,19 +43,17 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup at the slow corner, then hold at both corners
-# The flow mode leaves scan_en free, so the shift paths along the chains
-# get hold repair too. The 10 ps margin covers the few ps by which hold in
-# a tile reads worse in flat timing than alone.
+# Repair setup at the slow corner
 # Setup repair is bounded, because past the first few hundred moves it
 # circled on the same endpoints (tile-route-1) without gain.
+# Hold waits for the global route stage. Repaired here on placement
+# estimates, it over-padded: of tile-route-10's 5,095 hold buffers, 1,729
+# could each go alone with 10 ps of hold slack left on global-route
+# parasitics, and 2,934 on extracted ones. The flow mode leaves scan_en
+# free, so the shift paths along the chains get hold repair there too.
 repair_timing -setup -max_passes 800 -verbose
 report_worst_slack -max -digits 1
 report_tns -digits 1
-# Hold repair with buffers alone. The delay cells HB1 to HB4 were tried in
-# tile-route-6: as much area as buffers, and 60 ps of setup lost on paths
-# that share their fan-in with the fragment input register's data
-repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -43,6 +43,11 @@ if {$eco_start eq "repair"} {
   # loses inside the top.
   global_route -start_incremental
   repair_design -verbose
+
+  # Take hold buffers off the failing setup paths where the extracted wires
+  # leave hold slack for it (flow/hold_prune.tcl)
+  source flow/hold_prune.tcl
+  prune_hold_buffers hold* 0.0 10.0
   repair_timing -setup -verbose
   repair_timing -hold -hold_margin 10 -verbose
 

@@ -11,6 +11,10 @@ set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set clock_bottom [[$tech findRoutingLayer [$block getMinLayerForClock]] getName]
 puts "Signal layers $bottom-$top, clock layers $clock_bottom-$top"
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
+# Keep the adjustment even on every layer. On tile-route-10's tree, 0.4 on
+# M2 and 0.3 on M3 gave 87 congested cells under the north-east input pins
+# (overflow 176), and 0.5 and 0.35 gave 132 (overflow 869), against 8 (9)
+# at 0.25 on every layer, all of them horizontal.
 set_global_routing_layer_adjustment $bottom-$top 0.25
 
 # Route, keeping the congestion map
@@ -29,9 +33,13 @@ report_worst_slack -min -digits 1
 # with GRT-0228 (an edge's usage wrapped below zero) after 1,028 resizes
 # and 695 buffers (tile-route-10). The slew and capacitance margins cover
 # the extracted wires, which left 70 pins over the slew limit at SS where
-# the estimate had none (tile-route-9).
+# the estimate had none (tile-route-9). This is the tile's only hold
+# repair, because the routed wires' delay is known here.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -max_passes 200 -verbose
+# Hold repair with buffers alone. The delay cells HB1 to HB4 were tried in
+# tile-route-6: as much area as buffers, and 60 ps of setup lost on paths
+# that share their fan-in with the fragment input register's data.
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 global_route -allow_congestion -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt -verbose

@@ -25,18 +25,18 @@ foreach inst [$block getInsts] {
 puts [format "Synthesized cells: %d, area %.1f um2, scan twins add %.1f um2" \
   [llength [$block getInsts]] $cell_area $twin_area]
 
-# Size a tall core at 60% utilization
-set utilization 0.60
-set aspect 2.5
-set core_area [expr {($cell_area + $twin_area) / $utilization}]
+# Fixed outline
+# The outline is the one the RTL freeze gave at 60% utilization of the
+# synthesized cells with their scan twins (78.624 x 192.240 um). It is fixed
+# here so that a change of RTL or synthesis cannot move it: the top's
+# floorplan and the tile's pin slots stand on it. Width and height are whole
+# multiples of the placement grid (0.432 um) and of two rows (2.16 um).
 set margin 1.08
-set width_step 0.432
-set height_step 2.16
-set core_width [expr {sqrt($core_area / $aspect)}]
-set die_width [expr {ceil(($core_width + 2 * $margin) / $width_step) * $width_step}]
-set core_height [expr {$core_area / ($die_width - 2 * $margin)}]
-set die_height [expr {ceil(($core_height + 2 * $margin) / $height_step) * $height_step}]
-puts [format "Tile outline %.3f x %.3f um (core %.1f um2)" $die_width $die_height $core_area]
+set die_width 78.624
+set die_height 192.240
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "Tile outline %.3f x %.3f um, core %.1f um2, starting utilization %.1f%%" \
+  $die_width $die_height $core_area [expr {100.0 * ($cell_area + $twin_area) / $core_area}]]
 
 # Create rows and tracks
 initialize_floorplan -site asap7sc7p5t \

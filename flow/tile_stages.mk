@@ -57,7 +57,7 @@ ECO_START ?= repair
 # ECO_ROUTE=full routes every net again from a fresh global route
 ECO_ROUTE ?= incremental
 $(TILE_BUILD)/eco.stamp: FORCE | $(TILE_BUILD)/route.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/eco.tcl $(TILE_BUILD)/route.odb $(TILE_SDC) ROUTE_PASSES=$(ROUTE_PASSES) ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE)
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/eco.tcl flow/hold_prune.tcl $(TILE_BUILD)/route.odb $(TILE_SDC) ROUTE_PASSES=$(ROUTE_PASSES) ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE)
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/eco.tcl,eco,ROUTE_PASSES=$(ROUTE_PASSES) ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE))
 
