@@ -79,3 +79,67 @@ proc report_clock_arrivals {title {channel stdout}} {
   puts $channel [format "  %-16s %6d  min %7.1f  max %7.1f  spread %.1f" "all sinks" [llength $all] \
     [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
 }
+
+# Find every cell and net of the clock network
+# The walk starts at the clock ports and the scan clock divider's outputs and
+# passes through every cell up to the registers, latches, tiles and macros.
+# A clock gate passes the clock from its CLK pin alone. The phase nets count
+# too, although the flow mode holds test_mode low and times them as data.
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port {clk reg_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match u_scan_clock* [$inst getName]]} continue
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  set nets [dict create]
+  set cells [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL)} [$master getName]]} continue
+      if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      dict set cells [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $cells $nets]
+}
+
+# Keep repair off the clock network
+# Every clock net is set dont_touch, so that no later repair buffers it or
+# resizes its driver. The cells themselves stay free, because odb refuses to
+# reconnect a pin of a dont_touch cell (ODB-0369), and the resizer reconnects
+# the clock muxes' test_mode pins whenever it buffers that net.
+proc protect_clock_network {} {
+  lassign [clock_network] cells nets
+  dict for {name net} $nets {
+    $net setDoNotTouch 1
+  }
+  puts "Set [dict size $nets] clock nets dont_touch ([dict size $cells] cells in the clock network)"
+}
+
+proc release_clock_network {} {
+  lassign [clock_network] cells nets
+  dict for {name net} $nets {
+    $net setDoNotTouch 0
+  }
+  puts "Released [dict size $nets] clock nets for editing"
+}

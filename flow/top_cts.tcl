@@ -87,10 +87,23 @@ detailed_placement
 
 # Repair the nets of the moved muxes
 # test_mode and the scan phases now run to muxes up to 250 um from where the
-# placement's repair left them, at up to 2 ns of slew.
+# placement's repair left them, at up to 2 ns of slew. test_mode is freed
+# from its case analysis for the repair, as in placement, so that the repair
+# takes its nets and the phase gating nets too.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
+
+# Fix the clock muxes and their common gate in place
+# The tree builder clones a clock gating cell whose sinks lie far apart,
+# unless the cell is fixed. In top-route-6 it cloned pair 3's mux and the
+# AND2 ahead of the muxes, and the clones' inputs ran at up to 3.7 ns of
+# slew.
+foreach cell [concat [dict values $muxes] [list $gate]] {
+  $cell setPlacementStatus FIRM
+}
 
 # Give each tile clock pin a buffer of its own
 # The tree builder clustered each tile pin with the clock gates of the strip
@@ -205,6 +218,7 @@ proc is_register {inst} {
 proc leaf_means {} {
   set arrivals [dict create]
   set impure [dict create]
+  set members [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_register $inst]} continue
     set clock_pin [$inst findITerm CLK]
@@ -226,8 +240,43 @@ proc leaf_means {} {
       }
     }
     dict lappend arrivals $name [get_property $pin arrival_max_rise]
+    dict lappend members $name [$inst getName]
   }
-  return [list $arrivals $impure]
+  return [list $arrivals $impure $members]
+}
+
+proc port_leaf_drivers {port_registers setup_floor} {
+  lassign [leaf_means] means impure members
+  set drivers [dict create]
+  dict for {name registers} $members {
+    set count 0
+    set worst 1e9
+    foreach register $registers {
+      if {[dict exists $port_registers $register]} {
+        incr count
+        set worst [expr {min($worst, [dict get $port_registers $register])}]
+      }
+    }
+    if {2 * $count > [llength $registers] && $worst >= $setup_floor} {
+      dict set drivers $name 1
+    }
+  }
+  return $drivers
+}
+
+proc report_port_arrivals {} {
+  global port_registers
+  set sum 0.0
+  set count 0
+  foreach name [dict keys $port_registers] {
+    set pin [sta::find_pin "$name/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count} {
+    puts [format "Port registers: %d, mean clock arrival %.1f ps" $count [expr {$sum / $count}]]
+  }
 }
 
 proc delay_input {iterm coarse fine} {
@@ -256,14 +305,15 @@ proc delay_for {gap use_coarse} {
 }
 
 proc balance_leaves {round target use_coarse} {
-  global block tiles
+  global block tiles port_drivers port_target
   lassign [leaf_means] means impure
   set cells 0
   set drivers 0
   dict for {name arrivals} $means {
     if {[dict exists $impure $name]} continue
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lassign [delay_for [expr {$target - $mean}] $use_coarse] coarse fine
+    set aim [expr {[dict exists $port_drivers $name] ? $port_target : $target}]
+    lassign [delay_for [expr {$aim - $mean}] $use_coarse] coarse fine
     if {$coarse + $fine < 1} continue
     delay_input [clock_input_of [$block findInst $name]] $coarse $fine
     incr cells [expr {$coarse + $fine}]
@@ -293,7 +343,7 @@ proc balance_leaves {round target use_coarse} {
 # the target, then loses that gap: the dispatcher's slot gates missed setup
 # by 382 ps in signoff-top-3. Each such gate gets a chain at its clock
 # input that brings its latest leaf to the target, before the leaves are
-# balanced.
+# balanced. A leaf of port registers counts against the port target.
 proc gate_above {inst} {
   while 1 {
     set input [clock_input_of $inst]
@@ -316,22 +366,23 @@ proc gate_above {inst} {
 }
 
 proc delay_gates {target} {
-  global block
+  global block port_drivers port_target
   lassign [leaf_means] means impure
   set latest [dict create]
   dict for {name arrivals} $means {
     set gate [gate_above [$block findInst $name]]
     if {$gate eq ""} continue
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set gap [expr {([dict exists $port_drivers $name] ? $port_target : $target) - $mean}]
     set gate_name [$gate getName]
-    if {![dict exists $latest $gate_name] || $mean > [dict get $latest $gate_name]} {
-      dict set latest $gate_name $mean
+    if {![dict exists $latest $gate_name] || $gap < [dict get $latest $gate_name]} {
+      dict set latest $gate_name $gap
     }
   }
   set cells 0
   set gates 0
-  dict for {gate_name mean} $latest {
-    lassign [delay_for [expr {$target - $mean}] 1] coarse fine
+  dict for {gate_name gap} $latest {
+    lassign [delay_for $gap 1] coarse fine
     if {$coarse + $fine < 1} continue
     delay_input [[$block findInst $gate_name] findITerm CLK] $coarse $fine
     incr cells [expr {$coarse + $fine}]
@@ -349,9 +400,73 @@ foreach entry [dict get [clock_arrivals] "top registers"] {
 }
 set all [lsort -real $all]
 set leaf_target [lindex $all [expr {int(0.98 * ([llength $all] - 1))}]]
+set port_target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+
+# Aim the port registers at the mean
+# An input's hold check counts from the early arrival at the register nearest
+# the mean and ends at the late arrival at its own register, with no common
+# path credited, so a port register raised to the 98th percentile loses that
+# gap in hold at every corner. The leaf drivers whose registers mostly take
+# a data input port are therefore aimed at the mean of the tree builder's
+# arrivals. A driver keeps the 98th percentile where one of its port
+# registers has under 100 ps of setup slack, because the earlier clock comes
+# off its input setup.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[regexp {^(clk|reg_clk|rst_n|reg_rst_n|test_mode|scan_en|scan_in\[\d+\]|reg_.*)$} [get_name $port]]} continue
+  lappend data_inputs $port
+}
+set port_registers [dict create]
+foreach pin [get_fanout -flat -endpoints_only -from $data_inputs] {
+  if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} continue
+  if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+  if {[catch {expr {double([get_property $pin slack_max])}} slack]} continue
+  set name [[sta::sta_to_db_inst [lindex $cell 0]] getName]
+  if {![dict exists $port_registers $name] || $slack < [dict get $port_registers $name]} {
+    dict set port_registers $name $slack
+  }
+}
+set port_drivers [port_leaf_drivers $port_registers 100.0]
+puts [format "Port registers: %d, aimed at the mean %.1f ps through %d leaf drivers, the rest at %.1f ps" \
+  [dict size $port_registers] $port_target [dict size $port_drivers] $leaf_target]
+
 delay_gates $leaf_target
 balance_leaves 1 $leaf_target 1
 balance_leaves 2 $leaf_target 0
+report_port_arrivals
+
+# Clock each north port's read selects together
+# The two one-hot read selects of a north port choose the entry that drives
+# st_data. In top-route-6 column 4's first select was clocked 65.5 ps after
+# its twin, and that gap came off the output setup. A select that arrives
+# over 20 ps after its twin moves to the twin's leaf net, if the twin's
+# clock pin lies within 30 um.
+set selects [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_column\\?\[(\d)\\?\]\.u_north_port\.read_select\\?\[([01])\\?\]} [$inst getName] -> column bit]} {
+    dict set selects $column $bit $inst
+  }
+}
+dict for {column pair} $selects {
+  if {[dict size $pair] != 2} continue
+  set arrivals {}
+  foreach bit {0 1} {
+    lappend arrivals [get_property [sta::find_pin "[[dict get $pair $bit] getName]/CLK"] arrival_max_rise]
+  }
+  set late [expr {[lindex $arrivals 0] > [lindex $arrivals 1] ? 0 : 1}]
+  set gap [expr {abs([lindex $arrivals 0] - [lindex $arrivals 1])}]
+  set moved_pin [[dict get $pair $late] findITerm CLK]
+  set twin_pin [[dict get $pair [expr {1 - $late}]] findITerm CLK]
+  lassign [pin_center $moved_pin] x y
+  lassign [pin_center $twin_pin] twin_x twin_y
+  set span [microns [expr {abs($x - $twin_x) + abs($y - $twin_y)}]]
+  if {$gap <= 20.0 || $span > 30.0} continue
+  $moved_pin disconnect
+  $moved_pin connect [$twin_pin getNet]
+  puts [format "Moved the clock pin of column %d's read select %d to its twin's leaf (%.1f ps later, %.1f um away)" \
+    $column $late $gap $span]
+}
+estimate_parasitics -placement
 report_clock_arrivals "with the leaves balanced"
 
 # Hang each macro on a buffer of its own
@@ -524,6 +639,7 @@ if {$moved != 1} {
 report_clock_latency -include_internal_latency -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
+protect_clock_network
 
 # Repair hold at both corners
 # Setup is not repaired here. After the first tree a quarter of the failing

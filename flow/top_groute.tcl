@@ -25,9 +25,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Repair slew and capacitance before routing
 # Repair after the route, with incremental routing of the changes, did not
-# end within 30 minutes (top-groute-3), so it runs on placement estimates.
+# end within 30 minutes (top-groute-3), so it runs on placement estimates,
+# with test_mode free and the margin of placement. The clock nets are
+# dont_touch since the tree stage, so the repair stays off them.
 estimate_parasitics -placement
-repair_design -verbose
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 
@@ -66,8 +70,8 @@ exec convert $build_dir/reports/groute_overflow.pgm -scale 200% $build_dir/repor
 puts "Overflow in the report: $overflow_total"
 
 # Hold was repaired at both corners in the clock tree stage (flow mode) and
-# in the hold stage (shift). The next stage repairs shift again on this
-# route.
+# in the hold stage (shift). The next stages repair func and then shift
+# again on this route.
 check_placement -verbose
 global_connect
 save_stage grt

@@ -1,6 +1,7 @@
 # Top scan phase balance
 
 source flow/common.tcl
+source flow/top_clocks.tcl
 set ::env(SIGNOFF_MODE) capture
 set ::clock_tree_built 1
 open_stage cts
@@ -9,6 +10,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core_period 888.8
+
+# Open the clock nets to the phase chains
+release_clock_network
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -53,7 +57,8 @@ proc from_divider {net} {
 # past tree buffers, clock gates and any delay chain of the tree stage.
 # Synthesis maps it to an AO21 whose phase comes through an AND2 with
 # test_mode, which the muxes can share, so the chain goes at the mux's own
-# input behind that gate.
+# input behind that gate. Repair buffers between the gate and the mux are
+# stepped over.
 proc mux_phase_input {net} {
   for {set depth 0} {$depth < 60} {incr depth} {
     set driver [driver_of $net]
@@ -74,6 +79,9 @@ proc mux_phase_input {net} {
         return $input
       }
       set gate [driver_of [$input getNet]]
+      while {$gate ne "" && [llength [signal_inputs $gate]] == 1} {
+        set gate [driver_of [[lindex [signal_inputs $gate] 0] getNet]]
+      }
       if {$gate eq ""} continue
       foreach gate_input [signal_inputs $gate] {
         if {[from_divider [$gate_input getNet]]} {
@@ -221,5 +229,6 @@ puts [format "Register port after balance: phase 2 latency %.1f ps at the regist
 
 check_placement -verbose
 global_connect
+protect_clock_network
 save_stage phases
 report_design_area

@@ -59,7 +59,14 @@ global_connect
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and tie fanout
-repair_design -verbose
+# test_mode is freed from its case analysis for the repair, because the
+# repair passes over nets that the case analysis holds constant, and the
+# test_mode and phase gating nets then reached sign-off unrepaired. The
+# margin of 30% covers routed wires of 0.247 fF/um against the estimate's
+# 0.173 fF/um.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
 

@@ -58,26 +58,40 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 # misses are those of func at the load and register inputs, and a capture
 # pass spent its 1,995 buffers there for 68 ps.
 $(TOP_BUILD)/phases.stamp: FORCE | $(TOP_BUILD)/cts.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_phases.tcl $(TOP_BUILD)/cts.odb $(TOP_SDC)
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_clocks.tcl flow/top_phases.tcl $(TOP_BUILD)/cts.odb $(TOP_SDC)
 $(TOP_BUILD)/phases.odb: $(TOP_BUILD)/phases.stamp
 	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_phases.tcl,phases)
 
+# The shift repair may take 6% of the instances in buffers, because the
+# registers behind clock gates, timed in shift since the gates' Liberty
+# condition is dropped, needed about 2,960 at SS (top-causes-1).
+SHIFT_HOLD_PERCENT = 6
 $(TOP_BUILD)/hold.stamp: FORCE | $(TOP_BUILD)/phases.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_clocks.tcl flow/top_hold.tcl $(TOP_BUILD)/phases.odb $(TOP_SDC)
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_clocks.tcl flow/top_hold.tcl $(TOP_BUILD)/phases.odb $(TOP_SDC) \
+	  HOLD_BUFFER_PERCENT=$(SHIFT_HOLD_PERCENT)
 $(TOP_BUILD)/hold.odb: $(TOP_BUILD)/hold.stamp
-	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_hold.tcl,hold,HOLD_MODE=shift IN_STAGE=phases OUT_STAGE=hold)
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_hold.tcl,hold,HOLD_MODE=shift IN_STAGE=phases OUT_STAGE=hold HOLD_BUFFER_PERCENT=$(SHIFT_HOLD_PERCENT))
 
-# Global route, then hold repair in shift on the routed estimate, where the
-# chain hops between the phase trees are timed
+# Global route, then hold repair on the routed estimate, first in func, where
+# the input ports miss against the capturing registers' late arrival, then in
+# shift, where the chain hops between the phase trees are timed
 $(TOP_BUILD)/grt.stamp: FORCE | $(TOP_BUILD)/hold.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_clocks.tcl flow/top_groute.tcl $(TOP_BUILD)/hold.odb $(TOP_SDC)
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
 	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_groute.tcl,groute)
 
-$(TOP_BUILD)/groute.stamp: FORCE | $(TOP_BUILD)/grt.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_clocks.tcl flow/top_hold.tcl $(TOP_BUILD)/grt.odb $(TOP_SDC)
+FUNC_HOLD_PERCENT = 8
+$(TOP_BUILD)/groute_func.stamp: FORCE | $(TOP_BUILD)/grt.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_clocks.tcl flow/top_hold.tcl $(TOP_BUILD)/grt.odb $(TOP_SDC) \
+	  HOLD_BUFFER_PERCENT=$(FUNC_HOLD_PERCENT)
+$(TOP_BUILD)/groute_func.odb: $(TOP_BUILD)/groute_func.stamp
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_hold.tcl,groute_func_hold,HOLD_MODE=func IN_STAGE=grt OUT_STAGE=groute_func PARASITICS=global_routing HOLD_BUFFER_PERCENT=$(FUNC_HOLD_PERCENT))
+
+$(TOP_BUILD)/groute.stamp: FORCE | $(TOP_BUILD)/groute_func.odb
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_clocks.tcl flow/top_hold.tcl $(TOP_BUILD)/groute_func.odb $(TOP_SDC) \
+	  HOLD_BUFFER_PERCENT=$(SHIFT_HOLD_PERCENT)
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.stamp
-	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_hold.tcl,groute_hold,HOLD_MODE=shift IN_STAGE=grt OUT_STAGE=groute PARASITICS=global_routing)
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_hold.tcl,groute_hold,HOLD_MODE=shift IN_STAGE=groute_func OUT_STAGE=groute PARASITICS=global_routing HOLD_BUFFER_PERCENT=$(SHIFT_HOLD_PERCENT))
 
 $(TOP_BUILD)/route.stamp: FORCE | $(TOP_BUILD)/groute.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_droute.tcl $(TOP_BUILD)/groute.odb $(TOP_SDC) ROUTE_PASSES=$(ROUTE_PASSES)
