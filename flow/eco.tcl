@@ -50,6 +50,7 @@ if {$eco_start eq "repair"} {
   prune_hold_buffers hold* 0.0 10.0
   repair_timing -setup -verbose
   repair_timing -hold -hold_margin 10 -verbose
+  pad_hold_endpoints BUFx2_ASAP7_75t_R 10.0 20.0 8
 
   # Legalize only the new and resized cells
   foreach inst [$block getInsts] {

@@ -1,4 +1,4 @@
-# Hold buffers off setup-critical paths
+# Hold fixes on setup-critical paths
 
 # Hold repair buffers the shortest path of a fan-out tree where it leaves the
 # driver, so where an input fans out to a register (the short path) and to
@@ -64,4 +64,40 @@ proc prune_hold_buffers {pattern setup_limit hold_margin} {
   puts [format "hold prune: %d hold buffers on paths under %.1f ps of setup slack, %d removed, %d kept for hold" \
     [llength $candidates] $setup_limit $removed $kept_hold]
   return $removed
+}
+
+# Pad the hold misses that repair_timing -hold leaves
+# The repair leaves an endpoint whose only fix would lie on a failing setup
+# path, such as u_aligner.fir_data[73] behind its fragment input trunk in
+# tile-route-11 (-46.0 ps). A buffer chain at the register's own data pin
+# delays that register alone, as long as its own setup slack allows.
+# insert_buffer stops with a floating-point exception (signal 8) on
+# global-route parasitics, so this runs on extracted or placement ones.
+proc pad_hold_endpoints {cell hold_margin setup_margin max_cells} {
+  set padded 0
+  set inserted 0
+  foreach pin [get_pins -hierarchical */D] {
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold >= 0.0} continue
+    set name [get_full_name $pin]
+    set instance [get_cells -of_objects $pin]
+    set count 0
+    while {$hold < $hold_margin && $count < $max_cells} {
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $setup_margin} break
+      set location [[sta::sta_to_db_inst $instance] getLocation]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+        -buffer_name hold_pad_${inserted} -net_name hold_pad_net_${inserted}
+      incr inserted
+      incr count
+      set hold [get_property $pin slack_min]
+    }
+    if {$count > 0} {
+      incr padded
+      puts [format "hold pad: %s takes %d cells, hold slack %.1f ps" $name $count $hold]
+    }
+  }
+  puts "hold pad: $inserted cells at $padded registers"
+  return $inserted
 }
