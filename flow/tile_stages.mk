@@ -47,9 +47,9 @@ $(TILE_BUILD)/grt.odb: $(TILE_BUILD)/grt.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/global_route.tcl,grt)
 
 $(TILE_BUILD)/route.stamp: FORCE | $(TILE_BUILD)/grt.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/detail_route.tcl $(TILE_BUILD)/grt.odb ROUTE_PASSES=$(ROUTE_PASSES)
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/detail_route.tcl $(TILE_BUILD)/grt.odb ROUTE_PASSES=$(TILE_ROUTE_PASSES)
 $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
-	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/detail_route.tcl,route,ROUTE_PASSES=$(ROUTE_PASSES))
+	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/detail_route.tcl,route,ROUTE_PASSES=$(TILE_ROUTE_PASSES))
 
 # Slew, setup and hold repair on the routed database
 # ECO_START=placed routes again from the repaired placement of an earlier run

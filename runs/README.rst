@@ -293,6 +293,15 @@ Runs
      - 781 (second route, north-east corner)
      - 29,817 router
      - 69%
+   * - tile-route-11
+     - ``vtb_tile``
+     - GDS and views from tile-route-10's placement, hold repaired once at global route, four route passes
+     - −76.5 (flow extraction)
+     - −20.0 (flow extraction)
+     - −38.9 SS, −25.0 FF (one register the repair left)
+     - 0 (both routes)
+     - 1,640 router
+     - 69%
    * - top-route-6
      - ``vtb_top``
      - GDS on the views of tile-route-9, frozen RTL (signoff-top-6)
@@ -302,6 +311,15 @@ Runs
      - 4
      - 11,430 router; 2,227 DRC markers and 1,317 shorts in the decks (signoff-top-6)
      - 61,781 placed, 76.3%
+   * - top-route-7
+     - ``vtb_top``
+     - final stage on the views of tile-route-10, clock network kept out of repair, hold in ``func`` and ``shift`` at global route; no GDS, not signed off
+     - −292.3 (session at SS)
+     - −107.3 (session at SS)
+     - −73.0 SS, −61.3 FF ``func``; −124.1 SS, −168.3 FF ``shift``
+     - 2
+     - 21,178 router
+     - 77%
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.

@@ -111,3 +111,78 @@ The worst path now runs from ``vrf_rd_valid`` (455 ps budget) across the tile fr
    ...    1267.9 ^ _96990_/D (SDFHx1_ASAP7_75t_L)
    363.4 1252.2   clock network delay (propagated), capture
    -69.0          slack (VIOLATED)
+
+Detailed route
+--------------
+
+The route stage ran four passes on ten threads (``TILE_ROUTE_PASSES=4``, 8,661 s in all, 23 to 26 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router violations after pass
+     - 1
+     - 2
+     - 3
+     - 4
+   * - tile-route-10 (64-pass run, stopped)
+     - 51,811
+     - 11,408
+     - 10,154
+     -
+   * - tile-route-11
+     - 49,610 (30 min)
+     - 10,019 (39 min)
+     - 8,837 (38 min)
+     - 1,640 (31 min)
+
+The fourth pass left metal spacing (816), end-of-line keep-out (387) and shorts (240), mostly on M3 (645) and M2 (571).
+1,151 of the 1,640 lie between y = 40 and 80 µm and 105 in the north-east corner.
+The first pass is no cleaner than tile-route-10's, so the lower overflow does not set the first pass's count, but the router clears the rest far faster.
+
+Routed database
+---------------
+
+The final stage, the GDS, the three timing views, the reports and the picture were made with ``make tile-all`` on twelve threads.
+The flow's extracted figures (``reports/final_*_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-route-10
+     - tile-route-11
+   * - Setup at SS, ``func``: WNS, TNS, failing endpoints
+     - −103.4 ps, −34.3 ns, 1,605
+     - −76.5 ps, −20.0 ns, 1,307
+   * - Hold WNS at SS and FF, ``func``
+     - +15.3, −1.9 ps
+     - −38.9, −25.0 ps (TNS −29.0 ps, 5 endpoints at FF)
+   * - ``shift``: hold at SS and FF
+     - +13.7, +7.3 ps
+     - +9.8, +3.8 ps
+   * - Hold buffers in the netlist
+     - 5,095
+     - 4,628
+   * - Utilization after routing
+     - 69% (10,002 µm²)
+     - 69% (9,965 µm²)
+   * - Pins over the 0.32 ns slew limit at SS
+     - 19
+     - 0
+
+The worst hold miss is the one register that the global route stage's repair left (``u_aligner.fir_data[73]``, −38.9 ps at SS and −25.0 ps at FF), which the ECO stage's endpoint padding is written for; four tail registers miss by 0.3 to 1.4 ps at FF.
+The worst setup path is again a fragment input, now into the store register through 19 levels with no hold buffer on its trunk, and two long nets from ``BUFx12f`` and ``OA21x2`` drivers take 91 ps each:
+
+.. code-block:: text
+
+   402.1  402.1   clock network delay (propagated)
+   250.0  652.1 v input external delay
+    20.9  728.5 v place13702/Y (BUFx12f_ASAP7_75t_SL)   26.9 fF
+    91.2  819.6 v _57038_/Y (AO21x1_ASAP7_75t_SL)
+    52.0 1106.9 v _64124_/Y (OA21x2_ASAP7_75t_SL)        27.9 fF, 126.7 ps slew
+    91.9 1198.8 v _88123_/Y (AO21x1_ASAP7_75t_SL)
+   335.8 1224.6   clock network delay (propagated), capture
+   -76.5          slack (VIOLATED)
+
+Not run on this database: the ECO stage, ``make checks-final`` (scan flush and flat timing), and the top on its views.
