@@ -21,9 +21,10 @@ The design is not signed off. Both levels reach GDS with timing, DRC, LVS and th
 | Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-5, signoff-top-6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 93.3% (90.0% in control) | signoff-tile-5, signoff-top-6 |
 | Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.20% of branches, top 99.92% and 99.47% | signoff-tile-5, signoff-top-6 |
-| Tile setup at SS, routed, `func` | ≥ 0 ps | −76.5 ps (`frag_in_data[12]` through the store window logic into `u_aligner.st_data[84]`), 1,307 endpoints, TNS −20.0 ns, flow extraction (signoff-tile-6 on tile-route-10: −99.9 ps) | tile-route-11 |
-| Tile hold, routed | ≥ 0 ps | −38.9 ps SS and −25.0 ps FF at `u_aligner.fir_data[73]`, which the repair left, and four endpoints within 1.4 ps at FF; 4,628 hold buffers (5,095 in tile-route-10), flow extraction | tile-route-11 |
-| Tile DRC and LVS | clean | 1,640 router violations after four passes (49,610, 10,019 and 8,837 after the first three), 1,151 of them between y = 40 and 80 µm; no global-route overflow | tile-route-11 |
+| Tile setup at SS, routed, `func` | ≥ 0 ps | −69.6 ps (`frag_in_data[12]` through the store window logic into `u_aligner.st_data[84]`), 1,088 endpoints, 14.46 ns in all (signoff-tile-6 on tile-route-10: −99.9 ps, 1,482 endpoints) | signoff-tile-7 |
+| Tile hold, routed | ≥ 0 ps | −45.3 ps SS, −31.8 ps FF at `u_aligner.fir_data[73]`, which the repair left, and four endpoints within 1.4 ps at FF; 4,628 hold buffers (5,095 in tile-route-10) | signoff-tile-7 |
+| Tile DRC and LVS | clean | 1,640 router violations after four passes (49,610, 10,019 and 8,837 after the first three), 1,151 of them between y = 40 and 80 µm; 38 DRC markers in 7 judged rules on 36 windows; 112 traced shorts (1,872 in signoff-tile-6); no global-route overflow | signoff-tile-7, tile-route-11 |
+| Tile slew at SS | ≤ 0.32 ns | no pin over the limit in any mode (19 in signoff-tile-6) | signoff-tile-7 |
 | Tile power | 25 mW planned | 32.1 mW streaming, 30.3 mW shift | signoff-tile-5 and its shift workload |
 | Static IR, tile | ≤ 0.5% | 0.335% streaming, 0.187% shift | signoff-tile-5 and its shift workload |
 | Top setup at SS, routed, `func` and `mbist` | ≥ 0 ps | −296.0 ps (the wrap register's ready across the strip), 2,142 endpoints, TNS −144 ns; output setup −49.1 ps on 26 `st_data` outputs | signoff-top-6 |
@@ -47,7 +48,7 @@ The top's figures come from signoff-top-6, run by groups with each mode's timing
 
 ## Closed and open
 
-Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-11, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and four route passes) and a whole signoff run on tile-route-10 (signoff-tile-6); the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
+Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-11, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and four route passes) and a whole signoff run (signoff-tile-7), in which slew now passes; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
 Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's detailed route, which leaves 1,640 violations after four passes of about half an hour each; the top was built on tile-route-10's views with the new clock and hold stages (top-route-7, flow figures only) and not yet on tile-route-11's; the top's clock skew at the ports and the slew of a shared clock gate's clones (gone in top-route-7); the top's DRC and LVS after a single route pass, and the tile's after four; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided registers; the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts.
 
