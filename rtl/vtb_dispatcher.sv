@@ -81,10 +81,10 @@ module vtb_dispatcher
   logic [1:0]                  queue_valid;
   logic [1:0][STORE_SLOTS-1:0] queue_blocked;
   desc_t                       head_desc;
+  logic [10:0]                 head_limit_low;
   logic [15:0]                 head_limit;
   desc_t                       second_desc;
   logic [11:0]                 second_length;
-  logic [15:0]                 second_limit;
 
   // Stores in flight, oldest at the read pointer
   logic [STORE_SLOTS-1:0]       slot_valid;
@@ -292,20 +292,23 @@ module vtb_dispatcher
     .gated_clk   (second_clock)
   );
 
+  // Keep only the low 11 bits of the head's limit. A length of 1 to 2,048 bytes gives a limit
+  // of 0xF800 to 0xFFFF, and stored top bits would be equal registers that synthesis merges.
   always_ff @(posedge head_clock) begin
     if (head_from_second) begin
       head_desc <= second_desc;
-      head_limit <= second_limit;
+      head_limit_low <= 11'd0 - second_length[10:0];
     end else begin
       head_desc <= decode_desc;
-      head_limit <= 16'd0 - 16'(decode_length);
+      head_limit_low <= 11'd0 - decode_length[10:0];
     end
   end
+
+  assign head_limit = {5'b11111, head_limit_low};
 
   always_ff @(posedge second_clock) begin
     second_desc <= decode_desc;
     second_length <= decode_length;
-    second_limit <= 16'd0 - 16'(decode_length);
   end
 
   // Store table

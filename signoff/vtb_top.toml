@@ -48,13 +48,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the top's flops for scan flops and inserts its chain segments after synthesis"
 
-# Registers that synthesis merges or removes: each bank's head select and
-# its byte selects always hold the same value, and some bits of the
-# dispatcher's limits and expected base are constant or equal to another.
-# What they feed is compared by random runs.
+# Registers that synthesis merges: each bank's head select and its byte
+# selects always hold the same value, and the low byte of the dispatcher's
+# expected base equals that of the broadcast descriptor. What they feed is
+# compared by random runs.
 [[retimed]]
-registers = ["g_bank*.u_staging_bank.g_lines.g_out_byte*.out_select*", "g_bank*.u_staging_bank.head_select*", "g_bank*.u_staging_bank.check_expect*", "u_dispatcher.expected_base*", "u_dispatcher.second_limit*", "u_dispatcher.head_limit*"]
-reason = "synthesis merges registers that always hold the same value (each bank's head select and byte selects, the BIST expect bit) and removes the bits of the dispatcher's limits and expected base that are constant or equal to another"
+registers = ["g_bank*.u_staging_bank.g_lines.g_out_byte*.out_select*", "g_bank*.u_staging_bank.head_select*", "g_bank*.u_staging_bank.check_expect*", "u_dispatcher.expected_base*"]
+reason = "synthesis merges registers that always hold the same value (each bank's head select and byte selects, the BIST expect bit, and the low byte of the dispatcher's expected base, which equals that of the broadcast descriptor)"
 
 # Lockup latches at the joint inside each tile pair, and those that the scan
 # stage puts at the end of each top segment
