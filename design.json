@@ -24,6 +24,7 @@
     "rtl/vtb_reset_copy.sv",
     "rtl/vtb_reset_sync.sv",
     "rtl/vtb_scan_clock.sv",
+    "rtl/vtb_scan_enable.sv",
     "rtl/vtb_set_control.sv",
     "rtl/vtb_settings.sv",
     "rtl/vtb_staging_bank.sv",

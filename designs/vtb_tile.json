@@ -37,6 +37,7 @@
       "rtl/vtb_reset_copy.sv",
       "rtl/vtb_reset_sync.sv",
       "rtl/vtb_scan_clock.sv",
+      "rtl/vtb_scan_enable.sv",
       "rtl/vtb_staging_bank.sv",
       "rtl/vtb_staging_ram.sv",
       "rtl/vtb_sync.sv",

@@ -100,8 +100,8 @@ Second review
    * - 14
      - The tester sees no scan clock, so it cannot know the divider's state, and a change of ``scan_en`` between two phases shifts some groups once more than others. Sign-off never times the change because ``scan_en`` is constant in both test modes.
      - high
-     - ``scan_clk_out`` gives phase 0 at the boundary, and the test pins are timed against it. Retiming ``scan_en`` into each phase is not built yet.
-     - ``test=shift`` (400 cycles of ``scan_clk_out`` in 1,600 ``clk`` cycles). The retiming is open and listed in ``signoff/pending``.
+     - ``scan_clk_out`` gives phase 0 at the boundary, and the test pins are timed against it. ``scan_en`` is registered on phase 0 beside the west pins and retimed into one register a phase, which drives every scan enable and clock gate of its phase, so every group changes from the same shift cycle on, two ``scan_clk_out`` cycles after the tester's change. The paths from the pin and between the phases are timed in ``shift`` and ``capture``.
+     - ``test=shift`` (400 cycles of ``scan_clk_out`` in 1,600 ``clk`` cycles). ``tests/unit/vtb_scan_enable_tb.sv``: a chain model on the RTL's phase clocks and scan enables, with ``scan_en`` changed just after the edge of ``scan_clk_out`` and at 40% of its period, keeps the pattern through nine capture cycles, and the same model with the pin in every group breaks it in all six cases (unit run, 5 passed). No layout has been built with the retiming, so its paths are not yet timed, and it stays listed in ``signoff/pending``.
    * - 15
      - Store 37 one-byte records at address 0, then a full store at 37. A rule that joins operations whose address ranges merely continue sends the second store's head bytes to tile 7 of the first, which writes them near address 229.
      - high

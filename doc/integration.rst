@@ -150,7 +150,11 @@ stops the SDC with an error. Set the variable before you read the file, for
 example ``SIGNOFF_MODE=shift``. The file sources ``/opt/signoff/sdc.tcl`` for
 the procedure ``at_mean_arrival``, so your timing session must be able to read
 that file. It also names pins inside the block (the divider, the BIST select
-flop and the synchronizers), so it applies to the block's own netlist. At the
+flop and its copy in each bank, the scan enable registers and the
+synchronizers), so it applies to the block's own netlist. In every mode the
+outputs of the four scan enable registers are held at the table's value of
+``scan_en``, and the pin itself only in ``func`` and ``mbist``, so that its
+paths into the registers are timed in ``shift`` and ``capture``. At the
 chip level you will time the block through its Liberty view and the port
 budgets below.
 
@@ -207,10 +211,19 @@ of its synchronizers as constant. While ``test_mode`` is high the block holds
 register file. Chain j runs from ``scan_in[j]`` to ``scan_out[j]`` through
 segment j of every tile from tile 7 to tile 0, with the top's own segments at
 the position of their phase. The plan's phase share estimate gives about
-100,800 scan flops, or about 6,300 a chain. A change of ``scan_en`` between
-two phase edges is not timed yet, because ``scan_en`` is not retimed into each
-phase. The top's registers with an asynchronous reset cannot join the chains
-yet either.
+100,800 scan flops, or about 6,300 a chain. The top's registers with an
+asynchronous reset cannot join the chains yet.
+
+The block takes ``scan_en`` only at the rising edge of ``scan_clk_out``, in a
+register beside the west pins, and retimes it into one register for each
+phase. You can therefore change ``scan_en`` anywhere from the rising edge of
+``scan_clk_out`` to 1,422.08 ps after it, whichever phase edges fall in that
+window (phase 1 rises 888.8 ps and phase 2 1,777.6 ps after phase 0), and must
+hold it until the next rising edge, as ``scan_in``. Every group sees the
+change in the same scan cycle, two cycles of ``scan_clk_out`` after the one in
+which you drive it, so the pattern generator must treat ``scan_en`` as a
+pipelined scan enable of two stages on ``scan_clk_out``. The Test modes section
+of the Interface document gives the rule cycle by cycle.
 
 Power
 =====
@@ -564,7 +577,8 @@ value from the floorplan.
      - 1
      - ``clk``
      - 60%
-     - Scan enable and clock gate test enable, from the west pin
+     - Scan enable and clock gate test enable, from the scan enable register
+       of the tile's phase
    * - ``scan_in``
      - in
      - 16

@@ -349,3 +349,28 @@ With ``test_mode`` low and ``scan_en`` low the block is in functional use.
 With ``test_mode`` high the clocks of tile pair p (tiles 2p and 2p + 1) and of a quarter of the top's registers are replaced by scan phase p, a 281.25 MHz clock divided from ``clk``, and ``scan_en`` selects shift or capture.
 Phase p rises one core period after phase p − 1, and ``scan_clk_out`` gives phase 0 for timing the test pins.
 Each chain j runs from ``scan_in[j]`` to ``scan_out[j]`` through the top and every tile from tile 7 to tile 0.
+
+A scan cycle is one period of ``scan_clk_out``, and scan cycle n starts at its rising edge n.
+In scan cycle n every scan flop is clocked once, those of phase 0 at edge n and those of phases 1 to 3 one, two and three core periods later, and every chain either shifts by one flop or captures.
+
+.. list-table:: Test pins in scan cycle n
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Pin
+     - Timing
+     - Effect
+   * - ``scan_in[j]``
+     - driven after edge n, settled 1,422.08 ps (40% of the scan period) after it, held until edge n + 1
+     - enters chain j in cycle n, unless cycle n captures
+   * - ``scan_en``
+     - as ``scan_in``
+     - 1 makes cycle n + 2 a shift cycle and 0 a capture cycle, in every group alike
+   * - ``scan_out[j]``
+     - valid from 1,422.08 ps after edge n until edge n + 1
+     - the last flop of chain j after cycle n
+
+You may change ``scan_en`` anywhere in its window, whichever phase edges fall in it, because the block takes it only at the rising edge of ``scan_clk_out`` and passes it on to each phase itself.
+For one capture cycle c, drive ``scan_en`` low in cycle c − 2 and high again in cycle c − 1.
+The ``scan_in`` bits driven in a capture cycle are not taken.
+Set ``scan_en`` at least two ``clk`` cycles before ``test_mode`` rises, so that the two scan cycles that start at the first two rising edges of ``scan_clk_out`` follow that value.

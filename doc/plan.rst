@@ -860,10 +860,58 @@ address in one cycle, and the read returns the old word.
      - read 0
 
 A bank fails when any read differs from the expected word in any bit. The test
-takes 768 cycles plus four cycles to collect the last compares, after which
+takes 768 cycles plus five cycles to collect the last compares, after which
 the select drops, BIST_DONE is set, BIST_BUSY is cleared and the dispatcher
 takes operations again. The contents of the macros are then undefined, which
 does not matter because the macro part of every bank is empty.
+
+The engine sits at the west end of the strip and bank 0 at the east end, about
+640 µm away. Each bank therefore registers the select and the command word
+(write and read strobes, address, write value and expected value) beside its
+macro, so that a command crosses the strip in a cycle of its own and reaches
+the macro from a register a few micrometres away. The copies carry the
+``keep`` attribute, because synthesis would merge the eight banks' equal
+registers into one. The mismatch flag comes back from a register in the bank,
+and the engine ORs it into the result in the next cycle, so no path of the
+test crosses the strip between two gates.
+
+.. list-table:: Memory test paths
+   :header-rows: 1
+
+   * - Path
+     - Distance
+     - ``func`` and ``mbist``
+     - ``shift`` and ``capture``
+   * - Engine (phase 1) to a bank's command registers (the bank's phase)
+     - up to 640 µm
+     - one core period (see Distances)
+     - 1 core period to banks 5 and 6 (phase 2), 2 to banks 7 and 0, 3 to banks 1 and 2, 4 to banks 3 and 4
+   * - Command registers to the macro
+     - within the bank
+     - one core period
+     - one phase period
+   * - Mismatch register to the result (phase 1)
+     - up to 640 µm
+     - one core period
+     - 1 core period from banks 1 and 2, 2 from banks 7 and 0, 3 from banks 5 and 6, 4 from banks 3 and 4
+
+On a path between two phases the capturing phase's previous edge lies at least
+one core period before the launch, which is the path's hold margin. The
+command registers delay every command and compare of a bank by the same
+cycle, so March C- runs in each macro as before and the engine's drain is one
+cycle longer. The result settles one cycle before BIST_DONE is set, as the
+register port requires.
+
+The copy of the select rises one cycle after the engine's select, and three
+cycles after the state from which the banks' empty flags were decoded (one
+cycle in the flag register, one in the engine and one in the copy). In those
+three cycles an empty bank can fill both merge lines and write the first word
+of a third fragment into the macro. A fragment is committed to the macro only
+with its fifth word, so the macro part is still empty when the copy rises, the
+word is dropped, and the fragment is written again after the test, since the
+tile keeps offering it. The copies fall one cycle after the engine's select,
+long before an operation that the dispatcher takes afterwards can bring a
+fragment to a bank.
 
 Resets
 ------
@@ -930,7 +978,9 @@ since the kit has no scan flop with an asynchronous reset. Registers that hold
 only data qualified by a valid bit have no reset: the load and store beats,
 the merge lines, the wrap register, the descriptor copies and per-slot store
 counts in the dispatcher, the read word counters of the banks, the memory
-test's counters and command word, and ``reg_rdata``.
+test's counters and command word with the banks' copies of its address and
+values, and ``reg_rdata``. The scan enable registers have no reset either,
+because each follows the pin within two cycles of its clock.
 
 A synchronous reset acts on the first clock edge after the synchronizer
 output falls, so the ready and acknowledge outputs do not wait for their
@@ -1040,30 +1090,31 @@ runs on ``clk`` and the register port on ``reg_clk``.
    * - 0
      - ``g_pair[0].u_clock_mux``
      - tiles 0 and 1, columns 0 and 1, banks 1 and 2, the wrap register's
-       ``frag_out_ready``
+       ``frag_out_ready``, the boundary and phase 0 scan enable registers
    * - 1
      - ``g_pair[1].u_clock_mux``
      - tiles 2 and 3, columns 2 and 3, banks 3 and 4, dispatcher, memory test,
-       control registers
+       control registers, phase 1 scan enable register
    * - 2
      - ``g_pair[2].u_clock_mux``, ``u_register_clock_mux``
      - tiles 4 and 5, columns 4 and 5, banks 5 and 6, wrap register entries,
-       register port
+       register port, phase 2 scan enable register
    * - 3
      - ``g_pair[3].u_clock_mux``
-     - tiles 6 and 7, columns 6 and 7, banks 7 and 0
+     - tiles 6 and 7, columns 6 and 7, banks 7 and 0, phase 3 scan enable register
 
 ``scan_clk_out`` forwards ``scan_clk_0`` in test modes and is low otherwise.
-The divider flops and the reset synchronizers are not scan flops. The BIST
-select is the flop ``select`` of ``u_bist``.
+The divider flops, the reset synchronizers and the scan enable registers are
+not scan flops. The BIST select is the flop ``select`` of ``u_bist``, and each
+bank's copy of it is ``march_select``.
 
 Chain j enters at ``scan_in[j]``, passes segment j of tile 7 down to tile 0
 and leaves at ``scan_out[j]``. Between the two tiles of a pair, which share a
 phase on different clock trees, it passes a lockup latch that is open while
 the pair's clock is low. Between pairs it runs from a later phase to an
 earlier one and needs no latch. The top's own segments are inserted by the
-flow at the position of their phase. Clock gates take ``scan_en`` as their
-test enable.
+flow at the position of their phase. Every scan flop and clock gate takes the
+scan enable of its phase (see Scan enable retiming).
 
 
 Floorplan
@@ -1240,11 +1291,13 @@ Top logic
 
 The north port column of each tile (load port register, store buffer and
 arbiter) is placed in the strip above its tile, next to its pins. The merge
-lines sit beside their macro. The dispatcher, the register port, the control
-registers and the memory test sit at the west end of the strip, next to their
-pins. The clock root and the scan clock generator sit at the centre of the
-north edge, where ``clk`` enters. Placement has no regions at the top either,
-so each unit is drawn to the pins and macros it connects to.
+lines and the bank's copies of the memory test's commands sit beside their
+macro. The dispatcher, the register port, the control registers and the memory
+test sit at the west end of the strip, next to their pins, with the boundary
+and phase 0 scan enable registers. Each other phase's scan enable register sits
+among the groups of its phase. The clock root and the scan clock generator sit
+at the centre of the north edge, where ``clk`` enters. Placement has no regions
+at the top either, so each unit is drawn to the pins and macros it connects to.
 
 Top pins
 ~~~~~~~~
@@ -1492,26 +1545,31 @@ a typical-only model.
 Scan architecture
 =================
 
-The block has full scan. Every flop is a scan flop except 40 flops in the
-top: the two flops of the scan clock divider and the two flops of each of the
+The block has full scan. Every flop is a scan flop except 45 flops in the
+top: the two flops of the scan clock divider, the two flops of each of the
 19 reset synchronizers (the core, the register port, the west pins and the
-north and south pins of each column). The divider must keep running to make
-the shift clocks. The core and register port synchronizers drive the reset of
-every register and of the divider, so a bit shifted through them would reset
-the block in the middle of a shift. The pin synchronizers only gate outputs
-that ``test_mode`` holds low in the test modes. The flow names these flops in
-its exclusion list, and the floorplan check allows no other flop without scan.
+north and south pins of each column) and the five scan enable registers. The
+divider must keep running to make the shift clocks. The core and register port
+synchronizers drive the reset of every register and of the divider, so a bit
+shifted through them would reset the block in the middle of a shift. The scan
+enable registers drive every scan enable, so a bit shifted through them would
+switch the block between shift and capture. The pin synchronizers only gate
+outputs that ``test_mode`` holds low in the test modes. The flow names these
+flops in its exclusion list, and the floorplan check allows no other flop
+without scan.
 
 The chains are inserted by ``flow/scan.tcl`` after the power grid. It swaps
 each ``DFFHQNx`` flop for the ``SDFHx`` flop of the same drive and threshold
-voltage, and connects every scan enable and the test enable of every clock
-gate to ``scan_en``. Synthesis is kept from flops with a Q output, because
-every ``SDFH`` flop has only QN. The library's scan flop has neither set nor
-reset, so every register that joins a chain must use a synchronous reset.
-Note that the top's registers with an asynchronous reset (691 flops in the
-current top synthesis) map to ``DFFASRHQNx1`` and cannot join the chains until
-their resets are made synchronous. The tile stage fails when any tile flop has
-no scan twin.
+voltage. In the tile it connects every scan enable and the test enable of every
+clock gate to ``scan_en``. In the top it connects them to the scan enable
+register of the flop's or the gate's phase, whose net the RTL already takes to
+the tiles of that phase (see Scan enable retiming). Synthesis is kept from
+flops with a Q output, because every ``SDFH`` flop has only QN. The library's
+scan flop has neither set nor reset, so every register that joins a chain must
+use a synchronous reset. Note that the top's registers with an asynchronous
+reset (691 flops in the current top synthesis) map to ``DFFASRHQNx1`` and
+cannot join the chains until their resets are made synchronous. The tile stage
+fails when any tile flop has no scan twin.
 
 Tile chains
 -----------
@@ -1617,8 +1675,86 @@ timed at 40% of the scan period (1,422.08 ps) against it.
 
 A joint from a lower phase to a higher one would capture the bit launched in
 the same shift cycle and lose one bit. Static timing does not see this, so the
-shift simulation on the netlist must flush every chain. That simulation is not
-written yet.
+shift simulation on the netlist (``make scan_shift``) flushes every chain.
+
+Scan enable retiming
+--------------------
+
+The tester changes ``scan_en`` against ``scan_clk_out``, which carries phase 0,
+while the groups are clocked on four phases one core period apart. A shift
+cycle is one edge of each phase, phase 0 first. Taken straight from the pin, a
+change between two phase edges would reach the groups whose edge follows it in
+the same shift cycle and the others one cycle later, so some groups would
+shift once more than the rest or capture in another cycle. The top therefore
+registers ``scan_en`` at the boundary and retimes it into each phase:
+
+* The boundary register (``u_scan_enable_boundary``) and the register of phase
+  0 (``g_scan_enable[0]``) stand beside the west pins and take the pin on
+  phase 0.
+* The register of phase p (``g_scan_enable[p]``, p = 1 to 3) takes the boundary
+  register on phase p, one, two and three core periods after it.
+* Each phase register drives the scan enable of every scan flop and the test
+  enable of every clock gate of its phase, in the tiles of its pair and in the
+  top's groups.
+
+A value that phase 0 takes at the start of shift cycle n is seen by every
+group from shift cycle n + 1 on, so the tester sees ``scan_en`` act two
+cycles of ``scan_clk_out`` after the cycle in which it changes (the Interface
+document gives the rule). Phase 0 has a register of its own beside the
+boundary register, because a phase 0 group fed from the boundary register
+would change a cycle before the others. Both take the pin on the same edge,
+and their ``keep`` attribute stops synthesis from merging them.
+
+.. list-table:: Scan enable paths in ``shift`` and ``capture``
+   :header-rows: 1
+
+   * - Path
+     - Launch
+     - Capture
+     - Setup window
+     - Hold margin
+   * - Pin to the boundary and phase 0 registers
+     - the tester, up to 1,422.08 ps after ``scan_clk_out`` rises
+     - phase 0, next edge
+     - 2,133.1 ps
+     - the pin's own, as every test input
+   * - Boundary register to the phase 1 register
+     - phase 0
+     - phase 1
+     - 888.8 ps
+     - 3 core periods
+   * - Boundary register to the phase 2 register
+     - phase 0
+     - phase 2
+     - 1,777.6 ps
+     - 2 core periods
+   * - Boundary register to the phase 3 register
+     - phase 0
+     - phase 3
+     - 2,666.4 ps
+     - 1 core period
+   * - Phase register to the scan enables and clock gates of its phase
+     - phase p
+     - phase p, next edge
+     - 3,555.2 ps
+     - as any path inside one clock
+
+Each path from the boundary register is captured by a later phase of the
+same shift cycle, so its setup window is the time between the two edges. The
+capturing phase's previous edge lies 4 − p core periods before the launch,
+which is the hold margin, and no new path runs from a later phase to an
+earlier one. In ``func`` and ``mbist`` the five registers run on ``clk`` and
+the paths from the boundary register have one core period, which the phase 1
+register has in the test modes too.
+
+The SDC holds the outputs of the four phase registers at the mode's value, 1
+in ``shift`` and 0 otherwise, so that the chains are timed in ``shift`` alone
+and the proof of the scan cuts finds the scan enables constant, as it did
+when the pin was held. In ``shift`` and ``capture`` the pin and the boundary
+register are left free, so the first four rows of the table are timed as
+ordinary paths against ``scan_clk_out`` and between the phases. The last row
+is constant in sign-off, as the pin's fan-out was before, and the flow mode
+times it over four core periods.
 
 Phase share
 -----------
@@ -1728,11 +1864,19 @@ Distances
      - about 600 µm
      - 354 on M7 and 150 of credit logic, 504, which leaves 46 for the setup of the credit register
      - 550 out
-   * - ``scan_en`` pin (west edge, y ≈ 200 µm) to the ``scan_en`` pin of tile 7
-       (x ≈ 607 µm)
-     - about 615 µm
-     - 615 × 0.79 = 486 on M4 and M5
-     - 711 (60% at the tile less 40% at the pin)
+   * - Boundary scan enable register (west pins) to the phase 3 register beside
+       tiles 6 and 7
+     - about 600 µm
+     - 100 + 600 × 0.79 = 574 on M4 and M5
+     - 2,636.4 (three core periods less the setup uncertainty)
+   * - Boundary scan enable register to the phase 1 register beside tiles 2 and 3
+     - about 250 µm
+     - 100 + 250 × 0.79 = 298 on M4 and M5
+     - 858.8 (one core period less the setup uncertainty)
+   * - Memory test (west end) to bank 0's command registers at the east end
+     - about 640 µm
+     - 100 + 640 × 0.79 = 606 on M4 and M5
+     - 858.8 in ``func`` and ``mbist``
    * - Load port register in the strip to the tile's pins below it
      - at most 50 µm (strip 43.2 µm)
      - 100 + 40 = 140
@@ -1778,13 +1922,20 @@ Scan enable
 -----------
 
 The top's pin budget gives ``scan_en`` 40% of the scan period (1,422.1 ps),
-and the tile's input budget gives it 60% (2,133.1 ps). The 711 ps between them
-carries the wire to the farthest tile (486 ps), and the tile keeps 1,392 ps
-(3,555.2 − 2,133.1 − 30) for its own buffer tree to about 11,400 scan enables
-and clock gates. ``scan_en`` is held by case analysis in ``shift`` and
-``capture``, so only the flow's ``flow`` mode times it (over four core
-periods). A change of ``scan_en`` between two phase edges is open (see the
-design review).
+which leaves 2,133.1 ps less the setup uncertainty to the boundary and phase 0
+registers beside the west pins. The boundary register reaches the phase 1 and
+phase 3 registers with more than half of each window to spare (see
+Distances).
+
+The tile's input budget gives ``scan_en`` 60% of its clock (2,133.1 ps in the
+test modes), so the tile keeps 1,392 ps (3,555.2 − 2,133.1 − 30) for its own
+buffer tree to about 11,400 scan enables and clock gates. The phase register
+launches on the tile's own phase, and its wire to the tiles of its pair is
+under 150 µm. Phase 2's register also feeds the register port at the west end
+and the wrap register's entries at the east end, up to 350 µm from the middle
+of the die (377 ps), which is still well inside the budget. The flow mode times
+these fan-outs over four core periods, and sign-off holds them constant (see
+Scan enable retiming).
 
 
 Timing constraints
@@ -1900,15 +2051,16 @@ Modes
      - the four scan phases, the divider on ``clk``
 
 ``test_mode`` selects every clock mux, so it is held by case analysis in each mode.
-``scan_en`` is held by case analysis, so the chains are timed in ``shift`` alone.
-The BIST select is held by case analysis on the output of its register (``bist_select``).
-That flop has only an inverted output, so its ``QN`` pin is held at the inverse of the select.
+The scan enables are held by case analysis on the outputs of the four phase registers (``g_scan_enable[p]``), so the chains are timed in ``shift`` alone.
+The pin ``scan_en`` is held low as well in ``func`` and ``mbist``, and is left free in ``shift`` and ``capture``, where its paths into the boundary and phase registers are timed (see Scan enable retiming).
+The BIST select is held by case analysis on the output of its register (``u_bist`` ``select``) and on each bank's copy (``march_select``).
+These flops have only an inverted output, so their ``QN`` pins are held at the inverse of the value, and the SDC stops when it does not find exactly the expected number of each.
 In the test modes the select is left free, and both inputs of every bank's macro multiplexer are timed.
 The tile has no BIST logic, so its ``mbist`` mode is its functional set.
 
 A fifth value, ``flow``, is used by the physical flow only.
-It is ``func`` with ``scan_en`` left free, so that placement, the clock tree and hold repair see the shift paths on the same tree.
-``scan_en`` is then given four core periods, the rate of the scan phases.
+It is ``func`` with ``scan_en`` and the scan enable registers left free, so that placement, the clock tree and hold repair see the shift paths on the same tree.
+The pin and each phase register are then given four core periods, the rate of the scan phases, and the paths from the boundary register keep one core period.
 
 In the test modes the tile pairs, the north port columns over them and the banks take the phase of their pair.
 The dispatcher, the control registers and the BIST engine take phase 1, and the register port takes phase 2.
@@ -2029,10 +2181,10 @@ The setup uncertainty of 30 ps comes off every path.
      - 40%
      - of the tile clock
    * - ``scan_en``
-     - pin on the west edge, up to 680 µm away
+     - scan enable register of the tile's phase, under 150 µm away
      - 60%
      -
-     - the pin's 40% plus 540 ps of wire is 55% of 3,555.2 ps
+     - set for the pin's 40% plus 540 ps of wire (55% of 3,555.2 ps); the register launches on the tile's own phase and takes about 220 ps
 
 The test-mode budgets keep the same picosecond values, since a path between two phases one core period apart has no more time than in functional use.
 Every minimum delay is 0, which leaves the hold of every input to the tile.
@@ -2052,9 +2204,12 @@ Exceptions
      - all
      - selects ``clk`` and ``reg_clk`` (0) or the scan phases (1) at every clock mux
    * - ``set_case_analysis`` on ``scan_en``
+     - ``func``, ``mbist``
+     - the chip ties it low in functional use
+   * - ``set_case_analysis`` on the four phase scan enable registers (``QN``)
      - all but ``flow``
-     - times the chains in ``shift`` alone
-   * - ``set_case_analysis`` on ``bist_select`` (``QN``)
+     - times the chains in ``shift`` alone; the pin and the boundary register stay free in ``shift`` and ``capture``, so the paths into the phase registers are timed
+   * - ``set_case_analysis`` on the BIST select and each bank's ``march_select`` (``QN``)
      - ``func``, ``mbist``
      - connects the staging macros to the banks (0) or the March engine (1)
    * - ``set_sense -stop_propagation`` of phases 2 and 3 at ``u_invert_0/Y`` and ``u_invert_1/Y``
@@ -2069,9 +2224,12 @@ Exceptions
    * - ``set_max_delay -ignore_clock_latency 888.8`` and ``set_false_path -hold`` from ``clk`` to the first stages of the synchronizers in ``u_register_port``
      - ``func``, ``mbist``
      - acknowledges and status levels; the bound keeps the BIST result bits within a core period of each other, well before the synchronized DONE that qualifies them
-   * - ``set_multicycle_path -setup 4 -hold 3`` from ``scan_en``
+   * - ``set_multicycle_path -setup 4 -hold 3`` from ``scan_en`` and from the four phase scan enable registers
      - ``flow``
-     - the scan enable changes only between shift and capture, at a quarter of the core rate
+     - the scan enable changes only between shift and capture, and in the test modes the pin and each phase register have a whole phase period to their loads
+   * - ``set_false_path`` from the phase scan enable registers to ``reg_clk``
+     - ``flow``
+     - the register port's flops take phase 2's enable, which changes only in the test modes, where they run on phase 2 too
    * - ``set_false_path`` to the scan inputs of flops, tiles and lockup latches, from ``scan_in`` and to ``scan_out``
      - ``func``, ``mbist``, ``capture``
      - with ``scan_en`` held low every scan flop takes its D pin, so the chain hops carry no data that is captured; in ``func`` and ``mbist`` the cuts name the scan inputs that flops of one clock reach, with ``-to`` alone, since an exception from a clock that lists thousands of pins makes every query of that clock's arrival slow
@@ -2085,7 +2243,7 @@ Exceptions
      - ``shift``, ``capture``
      - ``clk`` then clocks only the divider and the ``rst_n`` synchronizers; ``rst_n`` must stay high in test mode, and the phases launch no data into the divider
 
-Each cut inside one phase rests on the scan flop's function: its next state is SI while SE is high and D while SE is low (the cell's Liberty function). The scan stage drives every SE pin and every clock gate's test enable from ``scan_en``, and the scan shift simulation of the final netlists flushes every chain through them.
+Each cut inside one phase rests on the scan flop's function: its next state is SI while SE is high and D while SE is low (the cell's Liberty function). The scan stage drives every SE pin and every clock gate's test enable from the scan enable register of its phase (from ``scan_en`` in the tile), which the SDC holds at the mode's value, and the scan shift simulation of the final netlists flushes every chain through them.
 The cuts inside ``clk`` are proved on the final netlists by ``make scan_cuts``. For every pin that such a cut names, the check shows from the cell's Liberty function that the flop, clock gate or latch ignores the pin while the mode's case analysis holds ``scan_en``, and it follows tile inputs and lockup latches through the tile netlist to the flops they reach. It fails on any pin it cannot decide, and ``make scan_cuts_selftest`` shows it failing on a netlist with wrong cuts (``tests/cases/scan_cuts_bad.v``).
 On top-route-6 and tile-route-9 it passes in all four modes: 14,682 scan inputs in ``func`` and ``mbist``, 14,754 in ``capture``, and in ``shift`` 14,498 flop D pins, 119 clock gate enables and 7,304 tile inputs, of which 24 are the tiles' supply pins and unloaded ``op_desc[7]`` pins and no timing endpoints.
 No clock groups are used.

@@ -7,7 +7,7 @@ It keeps two memories: the cache memory, which only store beats change, and a re
 Loads are expected from the reference memory, and at the end of each phase of a run the two memories are compared byte for byte.
 The same testbench also tests the tile where it stands (``dut.u_tile_0`` and its seven copies), so the tile's sign-off runs it too.
 
-A unit testbench checks the network and its settings unit against the reference model's vectors, and two smoke benches exercise the tile and the top on their own.
+A unit testbench checks the network and its settings unit against the reference model's vectors, two smoke benches exercise the tile and the top on their own, and two more unit testbenches check the scan enable retiming and the memory test with faulty macros inside the top.
 
 Running the testbench
 ---------------------
@@ -136,11 +136,29 @@ It also compares the rotation function with ``tests/cases/row_rotation.hex``.
 The CI target ``ci-unit`` builds it with Verilator and reads its last line (``320 passed, 0 failed``).
 A missing vector file or a changed vector fails it.
 
+Scan enable unit testbench
+--------------------------
+
+``tests/unit/vtb_scan_enable_tb.sv`` runs the top in test mode and shifts a random pattern through a chain model of 36 flops, three in each tile and in each top segment, in the order of the real chains (top segment of phase 3, tiles 7 and 6, and so on down to tile 0).
+Each segment is clocked by the RTL's clock of its tile or phase and takes the RTL's scan enable of its tile or of a top group of its phase (column 0, the dispatcher, the wrap register and bank 0).
+A capture loads each flop with its inverse XOR the flop in the same place of a segment on another phase, so that a group that captures in a different cycle from the others leaves wrong bits.
+The testbench drives ``scan_en`` low in six windows of one to three cycles, with each change 50 ps or 1,422.08 ps after the rising edge of ``scan_clk_out``, the two ends of the tester's window (ahead of phase 1, and between phases 1 and 2).
+A reference chain steps its phases in order with the rule of the Interface document (``scan_en`` acts two cycles later), and ``scan_out`` of the model is compared with it in every cycle.
+A second model on the same clocks takes the pin in every group, as the block did before the retiming, and must differ from the reference in every window at latencies of 0, 1 and 2 cycles.
+The testbench ends on ``N passed, M failed``, and the CI target ``ci-unit`` builds and runs it as it does the network testbench.
+
+Memory test unit testbench
+--------------------------
+
+``tests/unit/vtb_bist_tb.sv`` starts the memory test four times through the register port and reads STATUS and BIST_RESULT after each run.
+Between the two runs with good macros, one run holds bit 17 of word 37 of bank 6's macro model at 1 and must report bank 6 alone, and one sets bit 5 of bank 0's word 127 after the last descending element has written it, so that only the final read sees it, and must report bank 0 alone.
+It also checks that the result is steady on the edge before BIST_DONE rises, and ``ci-unit`` runs it too.
+
 Results
 -------
 
-The figures below come from ``signoff run signoff/vtb_top.toml -j 3 --only design,bench,mutants --out build/mut-1``.
-Every run passes.
+The figures below come from ``signoff run signoff/vtb_top.toml -j 2 --only design,bench,coverage,mutants --out build/mut-top``, on the RTL with the banks' command registers and the retimed scan enable.
+Every run passes, and ``signoff run signoff/vtb_tile.toml -j 2 --only design,bench`` passes all 15 items of the tile.
 
 .. list-table::
    :header-rows: 1
@@ -165,10 +183,27 @@ Every run passes.
      - pass
      - largest latency 8 cycles
 
-The same run catches 27 of 30 mutants in the general draw (bar 26) and 19 of 20 in the control draw (bar 14).
-The survivors are the load fragment mask of tile 5, the beat queue of tile 0 and the scan clock of pair 1, all described below, and a load tail condition of tile 6 that only tile 7 can reach (its tile index is a constant at the top).
-Coverage was not rerun on this testbench.
+The same run catches 28 of 30 mutants in the general draw (bar 26) and 18 of 20 in the control draw (bar 14), and covers 99.92% of the lines and 99.47% of the branches.
+The survivors are the load fragment mask of tile 5 and the scan clock of pair 3, both described below, a load tail condition of tile 6 that only tile 7 can reach (its tile index is a constant at the top), and an inverted comparison in the drain start of tile 7's ingress (``start_next``), which has not been analysed yet.
 The network unit testbench passes all 320 checks (288 windows and 32 shapes of the rotation table).
+
+.. list-table:: Unit testbenches of the retimed scan enable and the memory test
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Testbench
+     - Result
+     - Figures
+   * - ``vtb_scan_enable_tb``
+     - 5 passed, 0 failed
+     - 0 wrong bits of 396 against the rule, with nine capture cycles; 15 and 7 wrong bits against latencies of 0 and 1 cycles. The model with the pin in every group gives 71, 73 and 80 wrong bits against latencies 0, 1 and 2, and from 3 to 21 in each of the six windows.
+   * - ``vtb_bist_tb``
+     - 15 passed, 0 failed
+     - BIST_RESULT 0x00, 0x40 (bank 6 stuck cell) and 0x01 (bank 0 flipped before the last read), with BIST_FAIL set exactly for the faulty runs; each run takes 780 ns of register port time
+
+Two mutants of the RTL were each run once against these testbenches, outside CI, to see them fail.
+With phase 1's register taking the pin instead of the boundary register, ``vtb_scan_enable_tb`` finds 26 wrong bits against the rule and fails (4 passed, 1 failed).
+With the memory test's drain at four cycles, as it was before the banks' command registers, ``vtb_bist_tb`` still reads every fault, but the result changes on the edge on which BIST_DONE rises and the check of a steady result fails (14 passed, 1 failed).
 
 What is not verified
 --------------------
@@ -179,6 +214,7 @@ For loads it takes 6 of 48, and the next load is not issued (no ``ld_start``) wh
 A separate simulation that read the banks' occupancy under the same holds found at most 11 of the 25 macro fragments in use, and no traffic pattern at the ports has been found that fills a bank.
 
 The scan chains are inserted by the flow, so the RTL testbench checks only the quiet outputs and the scan clock in test modes.
+The scan enable unit testbench stands in for the chains with a model on the RTL's clocks and scan enables, and no netlist run changes ``scan_en``: ``make scan_shift`` holds it high throughout, and no layout has been built with the scan enable registers yet.
 ``make scan_shift`` flushes every chain of the placed netlists of both levels; it has not run on final netlists, since neither level is routed.
 The gate-level runs of the testbench have not been run.
 A sweep of ``test=random`` over seeds 1 to 70, outside the twelve runs and not repeated in CI, passed on this RTL. Before the beat queue sent its oldest waiting fragment first, eight of seeds 1 to 40 failed (seeds 3, 10, 13, 16, 22, 25, 27 and 37).

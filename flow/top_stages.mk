@@ -3,8 +3,9 @@
 # Top, with the tiles as abstracts of a tile with its clock tree
 TOP_VIEWS = $(TILE_BUILD)/vtb_tile.lef $(TILE_BUILD)/vtb_tile.lib $(TILE_BUILD)/vtb_tile_fast.lib
 
-# Flops left out of the chains: the scan clock divider and every reset synchronizer
-TOP_SCAN_EXCLUDE = u_scan_clock.* *reset_sync.*
+# Flops left out of the chains: the scan clock divider, every reset synchronizer and the scan
+# enable registers
+TOP_SCAN_EXCLUDE = u_scan_clock.* *reset_sync.* *u_scan_enable*
 
 $(TOP_BUILD)/synth.stamp: FORCE
 	@flow/stamp.sh $@ flow/vtb_top.mk flow/vtb_top_canonicalize.tcl $(TOP_RTL) "DONT_USE=$(DONT_USE_CELLS)"
@@ -28,9 +29,9 @@ signoff/vtb_top.bumps.toml: $(TOP_BUILD)/pdn.odb scripts/bump_sources.tcl
 	TOP_BUILD=$(TOP_BUILD) openroad -exit -no_init scripts/bump_sources.tcl
 
 $(TOP_BUILD)/scan.stamp: FORCE | $(TOP_BUILD)/pdn.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/scan.tcl $(TOP_BUILD)/pdn.odb "EXCLUDE=$(TOP_SCAN_EXCLUDE)"
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/scan.tcl flow/top_scan.tcl $(TOP_BUILD)/pdn.odb "EXCLUDE=$(TOP_SCAN_EXCLUDE)"
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp
-	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/scan.tcl,scan,SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)")
+	$(call run_stage,vtb_top,$(TOP_BUILD),$(TOP_SDC),flow/top_scan.tcl,scan,SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)")
 
 $(TOP_BUILD)/place.stamp: FORCE | $(TOP_BUILD)/scan.odb
 	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/top_place.tcl $(TOP_BUILD)/scan.odb $(TOP_SDC)

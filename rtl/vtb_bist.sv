@@ -34,8 +34,9 @@ module vtb_bist (
     DRAIN
   } state_t;
 
-  // Cycles after the last command until its compare has reached the result, plus one
-  localparam logic [2:0] DRAIN_CYCLES = 3'd4;
+  // Cycles after the last command until its compare has reached the result, plus one. The
+  // banks register each command beside their macro, which adds one cycle.
+  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
 
   state_t     state;
   logic [2:0] element;

@@ -36,6 +36,37 @@ module vtb_staging_bank #(
   localparam int SLOTS = 25;
   localparam logic [6:0] LAST_BASE = 7'd120;
 
+  // Memory test commands, registered beside the bank
+  // The engine sits at the west end of the strip, up to 640 um away, so every command crosses
+  // the strip in a cycle of its own and reaches the macro from these registers. Each bank keeps
+  // its own copy, which the keep attribute stops synthesis from merging.
+  logic       march_select;
+  logic       march_write;
+  logic       march_read;
+  logic [6:0] march_address;
+  logic       march_value;
+  logic       march_expect;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      march_select <= 1'b0;
+      march_write <= 1'b0;
+      march_read <= 1'b0;
+    end else begin
+      march_select <= bist_select;
+      march_write <= bist_write;
+      march_read <= bist_read;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    march_address <= bist_address;
+    march_value <= bist_value;
+    march_expect <= bist_expect;
+  end
+
   // Merge lines
   logic [1:0][255:0] line_data;
   logic [1:0][31:0]  line_mask;
@@ -84,7 +115,7 @@ module vtb_staging_bank #(
   assign pass_through = bypass & out_ready;
   assign take_direct = in_valid & direct_ready;
   assign store_direct = take_direct & !pass_through;
-  assign macro_write = in_valid & !direct_ready & !bist_select & (slots_used != 5'(SLOTS));
+  assign macro_write = in_valid & !direct_ready & !march_select & (slots_used != 5'(SLOTS));
   assign commit = macro_write & commit_ready;
   assign start_read = !reading & (slots_used != 5'd0) & !line_used[tail];
   assign read_done = reading & (read_word == 3'd4);
@@ -125,7 +156,7 @@ module vtb_staging_bank #(
 
   always_comb begin
     write_word_next = write_word;
-    if (take_direct || bist_select)
+    if (take_direct || march_select)
       write_word_next = 3'd0;
     else if (macro_write)
       write_word_next = (write_word == 3'd4) ? 3'd0 : write_word + 3'd1;
@@ -305,11 +336,11 @@ module vtb_staging_bank #(
   // Decode the word once, then AND-OR each bit
   always_comb begin
     word_select = '0;
-    if (!bist_select)
+    if (!march_select)
       word_select[write_word] = 1'b1;
   end
 
-  assign fill = bist_select & bist_value;
+  assign fill = march_select & march_value;
   assign ram_write_data = ({64{word_select[0]}} & in_data[63:0])
                         | ({64{word_select[1]}} & in_data[127:64])
                         | ({64{word_select[2]}} & in_data[191:128])
@@ -317,10 +348,10 @@ module vtb_staging_bank #(
                         | ({64{word_select[4]}} & {32'd0, in_mask})
                         | {64{fill}};
 
-  assign ram_write_enable = bist_select ? bist_write : macro_write;
-  assign ram_write_address = bist_select ? bist_address : write_base + 7'(write_word);
-  assign ram_read_enable = bist_select ? bist_read : reading;
-  assign ram_read_address = bist_select ? bist_address : read_base + 7'(read_word);
+  assign ram_write_enable = march_select ? march_write : macro_write;
+  assign ram_write_address = march_select ? march_address : write_base + 7'(write_word);
+  assign ram_read_enable = march_select ? march_read : reading;
+  assign ram_read_address = march_select ? march_address : read_base + 7'(read_word);
 
   vtb_staging_ram u_ram (
     .clk           (clk),
@@ -337,7 +368,7 @@ module vtb_staging_bank #(
   logic check_expect;
 
   always_ff @(posedge clk) begin
-    check_expect <= bist_expect;
+    check_expect <= march_expect;
   end
 
   always_ff @(posedge clk) begin
@@ -345,7 +376,7 @@ module vtb_staging_bank #(
       check <= 1'b0;
       bist_mismatch <= 1'b0;
     end else begin
-      check <= bist_select & bist_read;
+      check <= march_select & march_read;
       bist_mismatch <= check & (ram_read_data != {64{check_expect}});
     end
   end

@@ -101,6 +101,27 @@ module vtb_top (
     .clock_out (scan_clk_out)
   );
 
+  // Scan enable, one register a phase
+  // The boundary register and phase 0's register take the pin on phase 0, the phase on
+  // scan_clk_out. Phases 1 to 3 take the boundary register one, two and three core periods
+  // later, so that every group sees a change of scan_en from the same shift cycle on.
+  logic       boundary_scan_en;
+  logic [3:0] phase_scan_en;
+
+  vtb_scan_enable u_scan_enable_boundary (
+    .clk         (pair_clock[0]),
+    .scan_en_in  (scan_en),
+    .scan_en_out (boundary_scan_en)
+  );
+
+  for (genvar phase = 0; phase < 4; phase++) begin : g_scan_enable
+    vtb_scan_enable u_scan_enable (
+      .clk         (pair_clock[phase]),
+      .scan_en_in  ((phase == 0) ? scan_en : boundary_scan_en),
+      .scan_en_out (phase_scan_en[phase])
+    );
+  end
+
   // Register port reset
   logic register_reset_n;
 
@@ -165,7 +186,7 @@ module vtb_top (
     vtb_north_port u_north_port (
       .clk           (pair_clock[tile / 2]),
       .reset_n       (column_reset_n),
-      .scan_en       (scan_en),
+      .scan_en       (phase_scan_en[tile / 2]),
       .tile_reset_n  (tile_reset_n[tile]),
       .pin_ld_valid  (ld_valid[tile]),
       .pin_ld_ready  (column_ld_ready[tile]),
@@ -233,7 +254,7 @@ module vtb_top (
     .clk       (pair_clock[WRAP_PHASE]),
     .ready_clk (pair_clock[0]),
     .reset_n   (reset_n),
-    .scan_en   (scan_en),
+    .scan_en   (phase_scan_en[WRAP_PHASE]),
     .in_valid  (frag_out_valid[0]),
     .in_ready  (frag_out_ready[0]),
     .in_data   (frag_out_data[0]),
@@ -292,7 +313,7 @@ module vtb_top (
     ) u_staging_bank (
       .clk           (pair_clock[PAIR]),
       .reset_n       (bank_reset_n),
-      .scan_en       (scan_en),
+      .scan_en       (phase_scan_en[PAIR]),
       .in_valid      (in_valid),
       .in_ready      (in_ready),
       .in_data       (in_data),
@@ -355,7 +376,7 @@ module vtb_top (
   vtb_dispatcher u_dispatcher (
     .clk            (pair_clock[WEST_PHASE]),
     .reset_n        (dispatcher_reset_n),
-    .scan_en        (scan_en),
+    .scan_en        (phase_scan_en[WEST_PHASE]),
     .op_valid       (op_offered),
     .op_ready       (dispatcher_op_ready),
     .op_desc        (op_desc),
@@ -523,7 +544,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[0]),
     .frag_in_mask   (frag_in_mask[0]),
     .frag_in_direct (frag_in_direct[0]),
-    .scan_en        (scan_en),
+    .scan_en        (phase_scan_en[0]),
     .scan_in        (tile_scan_in[0]),
     .scan_out       (tile_scan_out[0])
   );
@@ -563,7 +584,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[1]),
     .frag_in_mask   (frag_in_mask[1]),
     .frag_in_direct (frag_in_direct[1]),
-    .scan_en        (scan_en),
+    .scan_en        (phase_scan_en[0]),
     .scan_in        (tile_scan_in[1]),
     .scan_out       (tile_scan_out[1])
   );
@@ -603,7 +624,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[2]),
     .frag_in_mask   (frag_in_mask[2]),
     .frag_in_direct (frag_in_direct[2]),
-    .scan_en        (scan_en),
+    .scan_en        (phase_scan_en[1]),
     .scan_in        (tile_scan_in[2]),
     .scan_out       (tile_scan_out[2])
   );
@@ -643,7 +664,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[3]),
     .frag_in_mask   (frag_in_mask[3]),
     .frag_in_direct (frag_in_direct[3]),
-    .scan_en        (scan_en),
+    .scan_en        (phase_scan_en[1]),
     .scan_in        (tile_scan_in[3]),
     .scan_out       (tile_scan_out[3])
   );
@@ -683,7 +704,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[4]),
     .frag_in_mask   (frag_in_mask[4]),
     .frag_in_direct (frag_in_direct[4]),
-    .scan_en        (scan_en),
+    .scan_en        (phase_scan_en[2]),
     .scan_in        (tile_scan_in[4]),
     .scan_out       (tile_scan_out[4])
   );
@@ -723,7 +744,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[5]),
     .frag_in_mask   (frag_in_mask[5]),
     .frag_in_direct (frag_in_direct[5]),
-    .scan_en        (scan_en),
+    .scan_en        (phase_scan_en[2]),
     .scan_in        (tile_scan_in[5]),
     .scan_out       (tile_scan_out[5])
   );
@@ -763,7 +784,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[6]),
     .frag_in_mask   (frag_in_mask[6]),
     .frag_in_direct (frag_in_direct[6]),
-    .scan_en        (scan_en),
+    .scan_en        (phase_scan_en[3]),
     .scan_in        (tile_scan_in[6]),
     .scan_out       (tile_scan_out[6])
   );
@@ -803,7 +824,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[7]),
     .frag_in_mask   (frag_in_mask[7]),
     .frag_in_direct (frag_in_direct[7]),
-    .scan_en        (scan_en),
+    .scan_en        (phase_scan_en[3]),
     .scan_in        (tile_scan_in[7]),
     .scan_out       (tile_scan_out[7])
   );

@@ -548,13 +548,13 @@ result "scan chains" [expr {![llength $problems]}] [expr {[llength $problems] ? 
 set allowed {}
 set stray {}
 foreach name $plain_flops {
-  if {$level eq "vtb_top" && [regexp {scan_clock|reset_sync} $name]} {
+  if {$level eq "vtb_top" && [regexp {scan_clock|reset_sync|scan_enable} $name]} {
     lappend allowed $name
   } else {
     lappend stray $name
   }
 }
-result "plain flops" [expr {![llength $stray]}] [expr {[llength $stray] ? "[llength $stray] flops without scan: [join [lrange $stray 0 5] {, }]" : "[llength $allowed] in the divider and reset synchronizers only"}]
+result "plain flops" [expr {![llength $stray]}] [expr {[llength $stray] ? "[llength $stray] flops without scan: [join [lrange $stray 0 5] {, }]" : "[llength $allowed] in the divider, the reset synchronizers and the scan enable registers only"}]
 
 # Phase share in capture
 if {$level eq "vtb_top"} {

@@ -42,11 +42,13 @@ gds = "build/vtb_tile/final.gds"
 lib = { slow = "build/vtb_tile/vtb_tile.lib", typical = "build/vtb_tile/vtb_tile_typical.lib", fast = "build/vtb_tile/vtb_tile_fast.lib" }
 
 # Scan
+# The scan flops take their scan enable from the register of their phase, not from
+# the pin, so their SE pins are held as well.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the top's flops for scan flops and inserts its chain segments after synthesis"
+reason = "the flow swaps the top's flops for scan flops, connects each scan enable to the scan enable register of its phase and inserts its chain segments after synthesis"
 
 # Registers that synthesis merges: each bank's head select and its byte
 # selects always hold the same value, and the low byte of the dispatcher's

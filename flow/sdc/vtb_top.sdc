@@ -68,36 +68,50 @@ if {$test} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# Hold the outputs of a group of flops at a value
+# Synthesis may leave a flop with only an inverted output, whose QN is then held at the
+# inverse. Buffers that the flow adds near the flop are left out.
+proc hold_flops {pattern value count} {
+  set flops 0
+  foreach flop [get_cells $pattern] {
+    if {![regexp {^(DFF|SDF)} [get_property $flop ref_name]]} continue
+    foreach pin [get_pins -of_objects $flop -filter "direction == output"] {
+      set level $value
+      if {[get_property $pin lib_pin_name] eq "QN"} {
+        set level [expr {1 - $value}]
+      }
+      set_case_analysis $level $pin
+    }
+    incr flops
+  }
+  if {$flops != $count} {
+    error "vtb_top.sdc: $flops flops match $pattern, expected $count"
+  }
+}
+
 # Scan enable
-if {$mode eq "shift"} {
-  # Hold scan_en high in shift, where only the chains are timed.
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode ne "flow"} {
-  # Hold scan_en low outside shift, so that the chains are timed in shift alone.
+# The pin reaches the flops through the boundary register and one register a phase. The
+# phase registers are held at the mode's value, so that the chains are timed in shift alone.
+# In shift and capture the pin and the boundary register are left free, so that the paths
+# into the phase registers are timed against scan_clk_out and between the phases.
+if {$mode in {func mbist}} {
+  # Hold scan_en low in func and mbist, where the chip ties it low.
   set_case_analysis 0 [get_ports scan_en]
+}
+set scan_values {func 0 mbist 0 shift 1 capture 0}
+if {[dict exists $scan_values $mode]} {
+  # Hold each phase's scan enable register, high in shift and low in the other modes.
+  hold_flops {g_scan_enable*u_scan_enable*} [dict get $scan_values $mode] 4
 }
 
 # BIST select
-# Synthesis may leave the select flop with only an inverted output, whose QN is then held at the
-# inverse of the select. Buffers that the flow adds near the flop are left out.
+# The engine's select reaches each bank through a copy beside the bank.
 set select_values {func 0 mbist 1}
 if {[dict exists $select_values $mode]} {
-  set held 0
-  foreach select_flop [get_cells u_bist*select*] {
-    if {![regexp {^(DFF|SDF)} [get_property $select_flop ref_name]]} continue
-    foreach pin [get_pins -of_objects $select_flop -filter "direction == output"] {
-      set value [dict get $select_values $mode]
-      if {[get_property $pin lib_pin_name] eq "QN"} {
-        set value [expr {1 - $value}]
-      }
-      # Hold the BIST select, at 0 so that the banks drive the macros, at 1 for the March engine.
-      set_case_analysis $value $pin
-      incr held
-    }
-  }
-  if {!$held} {
-    error "vtb_top.sdc: no BIST select flop matches u_bist*select*"
-  }
+  # Hold the BIST select, at 0 so that the banks drive the macros, at 1 for the March engine.
+  hold_flops {u_bist*select*} [dict get $select_values $mode] 1
+  # Hold each bank's copy of the select at the same value.
+  hold_flops {g_bank*march_select*} [dict get $select_values $mode] 8
 }
 
 # Drivers and loads
@@ -288,10 +302,10 @@ if {$mode in {func mbist} && [llength $core_scan_pins_from_register]} {
 }
 
 # Functional data in shift
-# scan_en is held high in shift, so every scan flop of the top takes its SI pin
-# and every tile shifts its own chains. The functional paths into flops carry
-# nothing that is captured. These cuts mirror those of the scan inputs in func,
-# mbist and capture.
+# The phase registers hold every scan enable high in shift, so every scan flop
+# of the top takes its SI pin and every tile shifts its own chains. The
+# functional paths into flops carry nothing that is captured. These cuts mirror
+# those of the scan inputs in func, mbist and capture.
 if {$mode eq "shift"} {
   set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
   set functional_data_pins [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == D"]
@@ -349,15 +363,24 @@ if {$mode eq "flow" && [llength $register_scan_pins]} {
 }
 
 # Scan enable in the flow
+# Every register here runs on clk, while in the test modes the pin and each phase register
+# have a whole phase period. The boundary register's paths keep one core period, the time
+# from phase 0 to phase 1.
 if {$mode eq "flow"} {
-  # Give scan_en four core periods, because it changes only between shift and capture, which
-  # run at a quarter of the core rate. Sign-off holds scan_en by case analysis in every mode, so
-  # only this mode times its paths.
+  set phase_registers [get_cells {g_scan_enable*u_scan_enable*}]
+  # Give the pin four core periods into the boundary and phase 0 registers, which take it on
+  # phase 0 once a phase period in the test modes.
   set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk]
   # Keep its hold check at the launch edge.
   set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks clk]
-  # Cut scan_en into the register port on reg_clk, whose flops see it change only in the test
-  # modes, on scan phase 2. A multicycle from the clk budget would put their hold check 27 ns
-  # after the launch, and hold repair then filled the strip with delay buffers.
-  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+  # Give each phase register four core periods to its scan enables and clock gates, which share
+  # its phase in the test modes and change only between shift and capture.
+  set_multicycle_path -setup 4 -from $phase_registers -to [get_clocks clk]
+  # Keep their hold check at the launch edge.
+  set_multicycle_path -hold 3 -from $phase_registers -to [get_clocks clk]
+  # Cut phase 2's register into the register port on reg_clk, whose flops see it change only in
+  # the test modes, where they run on phase 2 as well. A multicycle from the clk budget would
+  # put their hold check 27 ns after the launch, and hold repair then filled the strip with
+  # delay buffers.
+  set_false_path -from $phase_registers -to [get_clocks reg_clk]
 }

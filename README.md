@@ -50,19 +50,21 @@ The top's figures come from signoff-top-6, run by groups with each mode's timing
 
 Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-11, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and four route passes) and a whole signoff run (signoff-tile-7), in which slew now passes; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's detailed route, which leaves 1,640 violations after four passes of about half an hour each; the top was built on tile-route-10's views with the new clock and hold stages (top-route-7, flow figures only) and not yet on tile-route-11's; the top's clock skew at the ports and the slew of a shared clock gate's clones (gone in top-route-7); the top's DRC and LVS after a single route pass, and the tile's after four; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs, and on top-route-6 on two undecided registers of the dispatcher, whose merged source the RTL no longer has (`runs/top-rtl-1.rst`; the top has not been built on that RTL); the retiming of `scan_en` into each phase; both levels are about twice their planned cell counts.
+Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's detailed route, which leaves 1,640 violations after four passes of about half an hour each; the top was built on tile-route-10's views with the new clock and hold stages (top-route-7, flow figures only) and not yet on tile-route-11's; the top's clock skew at the ports and the slew of a shared clock gate's clones (gone in top-route-7); the top's DRC and LVS after a single route pass, and the tile's after four; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs, and on top-route-6 on two undecided registers of the dispatcher, whose merged source the RTL no longer has (`runs/top-rtl-1.rst`; the top has not been built on that RTL); the timing of `scan_en`'s boundary and phase registers and of the banks' copies of the BIST commands, which no layout has been built with yet; both levels are about twice their planned cell counts.
 
 ## RTL freeze
 
 The RTL is frozen at commit 512be9a (`rtl/`, `design.json` and `designs/`).
 Any later RTL change needs a reason from a report, a review finding or a failing test, given in its commit message.
-The later changes came from the routed runs and sign-off:
+The later changes and their reasons:
 
 | Change | Reason | Run |
 |---|---|---|
 | Lane copies of the beat queue's read pointer | the tile's worst paths (−133.2 ps) started at the read pointer, which selected all 288 head lanes through one buffer tree | tile-route-8 |
 | A registered copy of the core reset beside each column, bank, the dispatcher, the memory test, the status logic and each end of the wrap register | the core reset reached the wrap register's ready through ten buffers (−375.2 ps) | top-route-5 |
 | The dispatcher keeps only the low 11 bits of the head's limit and makes the second entry's limit from its length | synthesis merged the limit's equal top bits, and the rtl check left two slot limits that read them undecided | signoff-top-6, top-rtl-1 |
+| A register of the BIST select and command word beside each staging bank, and a drain one cycle longer in the memory test | the select crossed the strip into bank 6's macro in one cycle, behind six hold buffers (−411.8 ps in `shift` and `capture`) | signoff-top-6, top-causes-1 |
+| `scan_en` registered on phase 0 beside the west pins and retimed into one register a phase, which drives the scan enables and clock gates of that phase | a change of `scan_en` between two phase edges shifted some groups once more than others (design review, case 14) | `tests/unit/vtb_scan_enable_tb.sv` |
 
 Another change, a stage of entries beside tile 0 ahead of the wrap register for the path from tile 0's fragment pins (−356.4 ps in top-route-5), was dropped, because tile 7's loads then wrote 9 cycles after their group's last beat in every testbench run, against the load latency limit of 8.
 That path is left to the layout.
