@@ -127,3 +127,109 @@ This change to the port rules was made after the RTL was written, and is kept in
      - medium
      - The merged beat of a store may leave after later beats of its port, those of later stores included. Merged beats of one port stay in operation order, no beat leaves twice, and a store's last beats complete it in order as before. A merged beat never shares an active byte with a later beat of its port, because the dispatcher holds an overlapping operation until the store has left (row 3).
      - The bench's store port check in every run that stores (``test=merge``, ``test=backpressure``, ``test=shapes``, ``test=random``, ``test=order``). It must let a merged beat leave after later beats and hold every other beat to address order. Memory contents are compared after every run.
+
+Review of the folded tile order
+-------------------------------
+
+The plan was changed to place the tiles in the folded order 0, 7, 1, 6, 2, 5, 3, 4 with tiles 4 to 7 mirrored, so that every fragment link, the one from tile 0 to tile 7 included, is an ordinary bank link of one or two positions, and the wrap register and bank 0's bypass were dropped.
+The changed plan was read against the requirements by a reader who had no part in it and was given only the requirements and the plan.
+The reader worked through the whole plan, so several findings concern parts that did not change.
+Where a row says open, the plan does not answer the case yet.
+The runs ``test=sustain``, ``test=broken_chain``, ``test=idle_status`` and ``test=turns`` are runs of the top-level testbench outside the twelve of the sign-off bench (see the verification plan), made on the RTL in index order with the wrap register, whose function is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Chained one-field misaligned loads at one operation a cycle, with one port silent for four cycles. The fragments of its east neighbour fill the fragment input register and both merge lines, so the next one goes into the macro as five words, and every later fragment follows it through the macro, which takes and returns one fragment in five cycles. The credit rule spreads the loss to every port until the stream ends. The macro is also 128 words of 64 bits, where the requirement names 128 lines of 64 bytes.
+     - high
+     - Open. Either fix (a fragment in one macro word each way, or ``frag_out_ready`` held low until the macro drains) changes the staging bank, which is not designed yet. Staging banks still sends every fragment behind a waiting one through the macro, and the plan states no bound on the loss and no reading of the macro's shape against the requirement.
+     - ``test=sustain`` (F = 1, 2 and 4 at offset 12, each port silent for four cycles in turn, 250 B/cycle asked over every 32-cycle window from at most 64 cycles after the port resumes). It fails: after a stall on ports 0 to 6, F = 1 stays at 102.7 B/cycle and F = 2 at 206.5 B/cycle to the end of the stream. Port 7, behind the wrap register that the folded plan drops, recovers in 11 cycles, and every F = 4 stream at once.
+   * - 18
+     - Store A (F = 1, W = 1, N = 256) at 0x1003 with ``chain`` set, then a load at 0x1003. The overlap rule holds the load, and tile 7's last beat of A waits for tile 0's head fragment of the next operation issued, which is that load, so nothing moves until ``rst_n``. If a store at 0x8003 follows instead, it is issued joined, and tile 7 writes its head bytes at 0x1103 to 0x111F, where neither store has a byte.
+     - medium
+     - Open. The fix (the chain check ahead of the holds, and a break that makes tile 0 send an empty fragment) changes the dispatcher and the tiles and is not designed yet. Fragments still says that the fragment counts match on a broken promise, and the chain check still follows the holds.
+     - ``test=broken_chain``, with A's elements in its boundary beat inactive so that the Interface document defines every byte. It fails: with the load, no transfer for 2,000 cycles and CHAIN_ERROR clear; with the store, A's boundary beat leaves with the second store's 29 head bytes, and that store's own head beat never leaves.
+   * - 19
+     - Unchained misaligned one-field loads. Tile 7 takes two beats an operation, and an operation is issued only with a free entry on every tile, so every port runs at half rate (128 B/cycle). The requirement asks 256 B/cycle for any record shape at any alignment, and a stream of unchained operations reaches at most F/(F + 1) of it.
+     - medium
+     - Open until the requirement owner has read the case. The plan and the Interface document state the extra beat of an unchained operation, but not the rate of a stream of them.
+     - not yet run
+   * - 20
+     - A one-field store issued in cycle c after a load stream. The hold waits for every credit, this store's own included, which is back at c + 4 at the earliest, so each port idles at least three cycles and more while tile 7 turns, not the one or two that the plan gave. The stated reason, that tile 7's extra beat waits for tile 0's fragment, contradicts Fragments, since an operation that does not chain takes no fragment.
+     - low
+     - Issuing to the tiles now derives the cost from the credit loop and tile 7's turn lag, and gives the reason as tile 7's lag behind tile 0 in a chained stream and the last load's extra beat.
+     - ``test=turns`` passes. Every stream after a turn runs at 256 B/cycle. Each port idles 4 cycles after the first operation of the new direction in aligned streams, and 4 to 8 at offset 5, where tile 7 starts up to 4 cycles after tile 0.
+   * - 21
+     - The tester moves ``scan_en`` up to 1,422 ps after the phase 0 edge. The register port (phase 2, west end) sees it before the phase 2 edge and tile 4 (phase 2, position 7) after it, so one phase 2 edge shifts one and captures in the other. The tree of tiles 6 and 7 then spans the phase 3 edge. The 711 ps of Scan enable takes the tile's 60% from the edge of the pin's 40%, but the tiles run on phases 1 to 3.
+     - high
+     - The retiming of row 14 answers it. Every group takes its scan enable from the register of its own phase, which takes the boundary register on that phase's edge, so the register port and tile 4 change on the same phase 2 edge (Scan enable retiming). Distances gives the retimed paths for the folded order. The retiming is in the RTL, and no layout has been built with it.
+     - ``tests/unit/vtb_scan_enable_tb.sv`` on the RTL in index order (5 passed). The retimed paths have not been timed on a layout.
+   * - 22
+     - Every tile's ``scan_in`` comes from a lockup latch that opens when the clock falls, 1,777.6 ps after the rising edge, and then crosses up to about 170 µm, against the tile's budget of 40% (1,422.08 ps).
+     - medium
+     - Open. The budget has not yet been derived again from the latch, and the tile's own ``scan_in`` path has not been checked against what would be left.
+     - not yet run
+   * - 23
+     - The plan's Resets section releases the ready outputs one edge later than the Interface document's three edges, so a testbench written from the Interface document expects ``op_ready`` and ``ld_ready`` too early.
+     - medium
+     - Open. The Interface document, which this change does not touch, does not yet give the release edge of each output.
+     - not yet run
+   * - 24
+     - BIST_RESULT is set one ``clk`` cycle before BIST_DONE, but its crossing is bounded only to 888.8 ps, so both can land in the same ``reg_clk`` sampling window and a read shows DONE with a stale result.
+     - low
+     - Open. Either fix changes the memory test or the register port, and neither is designed yet.
+     - not yet run
+   * - 25
+     - An eight-field load with a gap in one port's beats after the operation has left the dispatcher. No operation is in the dispatcher, the credits are back and the ports and banks are empty, so STATUS shows IDLE while register writes are still to come.
+     - low
+     - Open. Whether IDLE waits for the tiles or the bit is renamed is not decided yet.
+     - ``test=idle_status``. It fails: STATUS reads 0x10 (IDLE) in all six reads while port 3 still holds 8, and then 4, of its beats.
+   * - 26
+     - Without the wrap register phase 2 has fewer top flops than phase 0, although it holds the same columns and banks and the register port. The counts include 691 flops with an asynchronous reset that cannot be scanned, against the plan's 40 flops without scan, and with ``BUFFER_SETS`` = 3 the tile needs a 17th chain that the top's 16 scan pins do not serve.
+     - low
+     - Open. A recount needs a synthesis with the new phase mapping, which does not exist yet, and synchronous resets and a 17th chain are RTL changes. The west groups move to phase 0 (row 28).
+     - The floorplan and scan check measured 25.45% on top-route-6, in index order with the wrap register. Not yet run on the folded floorplan.
+   * - 27
+     - The operation broadcast and the credit return use the M7 rate along the strip, but M7 runs north and south in the plan's own grid, and M6 is no faster. At 0.59 ps/µm the credit path to position 7 already takes 548 of its 550 ps, and the broadcast keeps about 26 ps once OCV is counted.
+     - high
+     - Open. Either fix (the issue stage in the middle of the strip, or a register stage each way with six credits) changes the dispatcher and is not designed yet. Distances now gives the figures for the outline fixed at RTL freeze: at the M7 rate the broadcast keeps 49 ps and the credit return misses its budget by 1 ps, and the text says that neither path closes as planned.
+     - not yet run
+   * - 28
+     - The dispatcher, the memory test and the control registers at the west end take phase 1, whose multiplexer stands over position 5, so their clock runs at least 176 µm (about 139 ps) past the direct route in every mode.
+     - medium
+     - These groups move to phase 0 and take pair 0's multiplexer over position 1, on the way from the clock root to the west end (Scan clocking). Phase 0 then holds the 891 flops by which phase 1 was larger, and the largest share stays at 25.6% (Phase share).
+     - not yet run
+   * - 29
+     - In index order the chip would move slice 7 six tile pitches, more than the north and south budgets allow for a wire, so the folded pin order forces the chip to fold its cache ports and register file too. The plan's 1.8 m leaves out the byte reversal over tiles 4 to 7.
+     - medium
+     - The slice order and the byte order over the mirrored tiles are a requirement of the block's ports, to be stated in the Interface document and the integration notes and agreed with the chip before the pins are handed over (Tile order). The plan counts the byte reversal (about 0.18 m) besides the 1.83 m of the slice order. Neither document states it yet.
+     - not yet run
+   * - 30
+     - The tile pin plan has no pin for ``frag_in_direct``, so the ``frag_in`` group has 290 pins for 291 wires, and the north edge needs 1,278 pins.
+     - low
+     - Tile pins lists ``frag_in_direct`` and 1,278 north pins. On the 78.624 µm outline fixed at RTL freeze they take four of the 1,596 tracks in five, so no pin moves to a side edge.
+     - The tile floorplan stage, which CI runs, places ``frag_in_direct`` and stops on any port without a pin.
+   * - 31
+     - The link lengths of 111 µm were taken between pin centres. From tile 1's farthest ``frag_out`` pin to the easternmost place of bank 1's merge lines the bus runs 125.8 µm along the strip, and with 40 µm of rise the ``frag_out`` margin is about 29 ps, not 41.
+     - low
+     - Fragment links now gives both lengths for every link on the outline fixed at RTL freeze: 128.2 µm from the farthest pin to the merge lines on the six two-position links and 101.1 µm on the other two. With 40 µm of rise the ``frag_out`` leg keeps 27 ps and the ready 17 ps of their 250 ps (Distances).
+     - not yet run
+   * - 32
+     - At each bank channel the strip must carry two fragment buses (580 wires), about 142 jogs to the ``frag_in`` pins under the macro and about 120 control wires through the 8.64 µm passage and M6 over the macros, where global routing overflowed before (top-cts-1, top-groute-2).
+     - medium
+     - Open. The track count needs the folded floorplan, which is not built yet.
+     - not yet run
+   * - 33
+     - Several figures were stale or on another outline: IR results of a floorplan before the fold, 14 mA a bump and 1.6 W/mm² where 260 mW gives 10.6 mA and 1.52 W/mm², bumps laid out for 703.296 × 254.880 µm on a die given as 689.472 × 248.4 µm, macros counted at 8.68 mW against the required 2.5 mW, and the ``scan_en`` wire, the strip and the tile each given with two or three values.
+     - low
+     - Every outline, row, channel, bump and distance figure now comes from the outlines fixed at RTL freeze (tile 78.624 × 192.240 µm, die 703.296 × 254.880 µm, 0.1793 mm²), on which the bump array was already laid out: 1.45 W/mm² and 10.6 mA a bump, the scan enable paths from the register of each phase, a strip of 51.84 µm. The IR results are marked as results in index order. Sign-off adds the specification's 2.5 mW to the Liberty's 6.18 mW a macro, so a drop that passes at 8.68 mW also passes at 2.5 mW.
+     - not yet run (IR in both cases on the first folded database)
+
+The reader also confirmed by calculation that the links span one or two positions with at most two past any point, that each pair's multiplexer stands between its two tiles, that the banks on the receiving tile's phase and the chain joints keep three core periods of setup and one of hold, that the load latency stays at 8 cycles, and that the pin counts, channels and phase shares fit. Several of those figures were taken on the outline of tile-place-1 and are now given for the outlines fixed at RTL freeze.

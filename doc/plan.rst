@@ -257,17 +257,17 @@ from the pin handshake (cycle 0), for m ≠ 0 and a free drain.
    * - 8
      - ``vrf_wr_valid`` for field 0
 
-The first register write of a group therefore comes 8 cycles after its last
-own beat when m ≠ 0 (7 cycles when m = 0). A fragment reaches ``frag_in`` in
-cycle 3 of the neighbour's handshake, through a merge line of its staging bank
-on tiles 0 to 6 and through the wrap register on tile 7. It is used straight
-from the port in that cycle, so the write comes 8 cycles after the neighbour's
-beat on every tile. A fragment that arrives before its window is needed waits
-in the fragment input register. The
-drain writes fields 0 to F-1 in consecutive cycles, one field a cycle, for every
-field of every load. ``vrf_wr_mask`` marks the bytes of elements below N (so it
-is all zero in a tile beyond N). Bytes with a zero mask bit carry no defined
-data.
+The first register write of a group therefore comes 8 cycles after its last own
+beat when m ≠ 0 (7 cycles when m = 0). A fragment reaches ``frag_in`` in cycle
+3 of the neighbour's handshake, through a merge line of its staging bank on
+every tile, tile 7 included (bank 0). It is used straight from the port in that
+cycle, so the write comes 8 cycles after the neighbour's beat on every tile. No
+fragment link may take a second register stage, because tile 7's chained groups
+would then write 9 cycles after tile 0's beat. A fragment that arrives before
+its window is needed waits in the fragment input register. The drain writes
+fields 0 to F-1 in consecutive cycles, one field a cycle, for every field of
+every load. ``vrf_wr_mask`` marks the bytes of elements below N (so it is all
+zero in a tile beyond N). Bytes with a zero mask bit carry no defined data.
 
 Load admission
 --------------
@@ -349,6 +349,11 @@ A fragment is a full 32-byte beat image with a byte mask, sent on ``frag_out``
 (west, into staging bank *t*) and received on ``frag_in`` (east, from bank
 *t*\ +1, or bank 0 for tile 7). Fragments leave and are taken in operation
 order, for loads and stores alike.
+
+West and east name neighbours in the ring of regions, not sides of the row.
+The west neighbour of tile *t* is tile *t*\ -1, and that of tile 0 is tile 7
+(of the previous operation). The row places the tiles in a folded order (see
+Tile order), so a tile's ring neighbours can stand on either side of it.
 
 .. list-table::
    :header-rows: 1
@@ -515,15 +520,25 @@ broadcast reaches it.
 
 After an operation whose direction differs from the one issued before it,
 nothing more is issued until every tile has returned every credit. A tile
-turns only when it is empty, and tile 7 turns several cycles after the others.
-After a misaligned load stream its extra beat waits for the fragment that
-tile 0 sends over the wrap register, and after a misaligned store stream its
-last beats wait in the tail queue for tile 0's head fragments. Without the
-hold the other tiles run ahead on the operations already in their queues,
-tile 7 holds more operations than they do, and the credit loop, which has no
-spare credit, stalls once about ten operations into the new stream. With the
-hold every tile waits for tile 7 at the turn, so the new stream starts on all
-tiles together. The hold costs one or two cycles a direction change.
+turns only when it is empty, and tile 7 turns later than the others, because
+it runs behind tile 0 in a chained misaligned stream. Its last group of each
+load waits for tile 0's fragment of the next load, and the last load of the
+stream, which does not chain, takes one more beat on port 7. Each of its last
+store beats waits in the tail queue for tile 0's head fragment of the next
+store, which comes only after that store has passed tile 0's store path.
+Without the hold the other tiles run ahead on the operations already in their
+queues, tile 7 holds more operations than they do, and the credit loop, which
+has no spare credit, stalls once about ten operations into the new stream.
+With the hold every tile waits for tile 7 at the turn, so the new stream
+starts on all tiles together.
+
+The hold costs the credit loop at every turn. The operation that turns is
+issued alone, and the next one waits for its credit from every tile. Tile 7
+returns it only once it has turned and taken the operation, and a credit comes
+back four cycles after its issue at the earliest. In a one-field stream every
+port therefore idles for at least three cycles after the first operation of
+the new direction, and a port whose tile turned before tile 7 idles for as
+many cycles more as tile 7 turned after it.
 
 ``ld_start`` is high for one cycle, in the same cycle as the broadcast, for
 every load that is issued. The cache must not read memory for a load's beats
@@ -608,8 +623,8 @@ Staging banks
 
 Bank t (1 to 7) takes the fragments of tile t on ``frag_out`` and gives them to
 tile t-1 on ``frag_in``. Bank 0 takes the fragments of tile 0 and gives them to
-tile 7. Tile 0 is at the west end and bank 0 at the east end, so tile 0's
-fragments pass through a register on the way (the wrap register). A fragment
+tile 7. The eight banks are identical, and each stands over the end of the
+tile that it feeds (see Tile order and Staging macros). A fragment
 reaches its west tile one cycle after the east tile offers it, when nothing
 waits ahead of it, on every tile.
 
@@ -617,10 +632,7 @@ A bank is a first-in, first-out queue of fragments, each a 256-bit beat image
 with its 32-bit byte mask. Two flop merge lines carry the normal case. A
 fragment taken while the lines have room and the macro part is empty is
 written into a line and is offered to the west tile from the next cycle on.
-Bank 0 alone has a bypass, since its fragment already comes from the wrap
-register: while the bank is empty it offers the fragment to tile 7 in the
-cycle in which the wrap register presents it, and a fragment that tile 7
-takes in that cycle is not stored. A fragment that arrives while both lines are full, or while older fragments wait
+A fragment that arrives while both lines are full, or while older fragments wait
 in the macro, is written into the bank's macro as five 64-bit words in five
 cycles, and is taken from the tile (``frag_out_ready`` high) in the cycle of
 its last word. The macro holds 25 fragments. When a line is free and the macro
@@ -634,7 +646,7 @@ Load admission). The bank's ``empty`` flag is decoded from its state
 registers beside the bank, and the top registers the eight flags once beside
 the memory test and the status logic at the west end (see Memory test).
 
-Banks 1 to 7 have no bypass, because it would join the east tile's
+No bank has a bypass, because it would join the east tile's
 ``frag_out`` register to the west tile's ``frag_in`` logic within one cycle.
 Each tile spends its own share of the cycle on that path (the tile budgets in
 Port budgets of the tile assume a register in the bank), and at placement the
@@ -654,8 +666,8 @@ path missed setup by 165 ps into ``frag_in_valid`` and 129 ps into
   without a gap. The latency of such a group is 8 cycles (see Load
   pipeline), the same on every tile.
 * A store's last beat waits a cycle more for its neighbour's head fragment,
-  which the three-entry tail queue (see Store path) covers, as on tile 7,
-  whose fragments have always passed the wrap register.
+  which the three-entry tail queue (see Store path) covers. The link from
+  tile 0 to tile 7 has the same single register as every other link.
 
 .. list-table:: Macro words of a fragment
    :header-rows: 1
@@ -672,13 +684,12 @@ fragment in that cycle, in particular while the macro is full. While the
 memory test owns the macros, a bank still takes fragments into its free merge
 lines but writes none into the macro.
 
-The merge lines and the wrap register hold their contents inverted. The kit's
+The merge lines hold their contents inverted. The kit's
 scan flops have only an inverted output, so a line that held true data would
 need an inverter on every bit before the output select. The select of the
 lines is a register, so each bit of ``frag_in_data`` is one AND-OR gate over
-the two lines (and in bank 0 the bypassed input, with ``empty`` already
-applied to the select). Each byte of the output has its own copy of the select
-(two flops, three in bank 0), which drives the nine gates of that byte. A
+the two lines. Each byte of the output has its own copy of the select
+(two flops), which drives the nine gates of that byte. A
 single select register drove all 288 gates through a buffer tree of five levels, and its path into the tile's
 ``frag_in_data`` pins missed setup by up to 441 ps (run top-groute-3). The
 copies carry the ``keep`` attribute, because synthesis otherwise merges
@@ -687,64 +698,129 @@ registers with the same input into one.
 Wrap path
 ~~~~~~~~~
 
-Tile 0's fragment pins and bank 0 are 640 µm apart, the length of the
-strip. The wrap register therefore has two ends, and no signal crosses the
-strip between two gates. Beside bank 0, the two entries (head and spare, 288
-bits each) load by their own state: a free entry is clocked in every cycle and
-keeps what it took only when tile 0's fragment was taken in that cycle. The
-head drives bank 0. The spare holds a fragment that arrives while bank 0
-refuses the head, and moves into the head when the head leaves.
+The link from tile 0 to tile 7 closes the ring, and it is an ordinary bank
+link. Tile 0 offers its fragment on ``frag_out``, bank 0 takes it into a merge
+line and offers it to tile 7 from the next cycle, and tile 0's
+``frag_out_ready`` is bank 0's own ready register. The link has no register
+of its own, no credit count and no bypass. The row places tile 7 next to
+tile 0 and bank 0 over the west end of tile 7 (see Tile order), so this link
+is one of the two shortest in the ring (see Fragment links).
 
-``frag_out_ready`` is a register that is high in the cycle after the head
-leaves or after both entries were free, so an entry is free then even if a
-fragment was taken in the same cycle. The entries take fragments by a copy of
-it beside them, and the pin has its own copy beside tile 0. Both copies take
-the same next state, which is made beside bank 0 from the entries' valid bits
-and bank 0's ready register, so it is the only signal that crosses back. The
-copies carry the ``keep`` attribute, because synthesis merges registers with
-the same input. The pin's copy runs on tile 0's clock, so that in the test
-modes it belongs to tile 0's phase and its scan segment joins the chains
-beside tile pair 0.
+The load latency sets the form of every link. A fragment passes exactly one
+register between the sending tile's ``frag_out`` register and the receiving
+tile's aligner (see Load pipeline), and it must reach that register within
+the tile's ``frag_out`` budget of 250 ps. The merge-line write (60 ps) and
+setup (30 ps) leave 160 ps of wire, about 200 µm on M4 and M5. Had tile 7
+stood at the far end of the row, the link would be about 664 µm long, which
+takes 525 ps on M4 and M5 and at least 392 ps at the M7 rate. M6 is no faster
+than M7, since its resistance times capacitance is 2.09 fs/µm² against
+1.84 fs/µm². Such a link cannot close in its one cycle on any layer, and in run
+top-route-5 it missed setup by 356.4 ps. A credit count at the sending end
+would take the ready off the strip, but the fragment itself would still cross
+the strip in one cycle.
 
-The path from tile 0's fragment pins to the entries beside bank 0 is the
-longest wire of the top, and it missed setup by 356.4 ps (run top-route-5),
-because the tile spends about 600 ps of the cycle before its pins. A stage of
-entries beside tile 0, ahead of the wrap register, was tried and dropped. The
-extra cycle delays tile 7's fragment of every joined load, and in the
-testbench tile 7's loads then wrote 9 cycles after their group's last beat,
-against the load latency limit of 8 cycles. The path is therefore left to
-the layout (buffering and wire layers between the two ends).
+No signal of the link passes a register on the way:
 
-Earlier forms of the wrap register placed the pin's ready away from tile 0 in
-three ways. A ready that also fed the entries was drawn towards bank 0, and a
-copy kept for the pin alone was merged into it by synthesis (run top-place-5).
-A ready that selected between two next states with ``frag_out_valid`` was
-restructured by synthesis so that the valid crossed the strip and came back.
-On the entries' phase, the ready's scan segment drew it to tile 6 (run
-top-place-6).
+* Data, mask and valid (289 wires) run from tile 0's ``frag_out`` register
+  to bank 0's merge lines. The merge line is the one register that the
+  latency allows.
+* ``frag_out_ready`` runs from bank 0's ready register to tile 0's pin. It is
+  computed from the lines' next state, as in every bank.
+* ``frag_in_valid``, ``frag_in_data``, ``frag_in_mask`` and
+  ``frag_in_direct`` run from bank 0's lines and registers down to tile 7's
+  pins below the bank, and ``frag_in_ready`` back up.
 
-.. list-table:: Signals across the strip
+The handshake's round trip is one cycle, since the ready that tile 0 sees in
+cycle c+1 already counts the fragment taken in cycle c. One merge line therefore
+carries a fragment a cycle while tile 7 keeps up, and the second line and the
+macro take up the difference when tile 7 falls behind, as in every bank. No
+further entries are needed.
+
+Bank 0 has its own copy of the core reset beside it, on tile 7's pair clock,
+like every bank. While it is in reset its ready is low, its lines and its
+macro part count as empty, and fragments offered by tile 0 are not taken.
+Tile 0 and tile 7 drop their own fragments in their reset (see Reset).
+
+In the test modes bank 0 runs on phase 3 with tile 7, and tile 0 on phase 0.
+In ``capture`` a fragment path from tile 0 is launched on phase 0 and
+captured on phase 3 three core periods later, with a hold margin of one core
+period, and bank 0's ready reaches tile 0 on the next phase 0 edge, one core
+period after its launch. Banks 2, 4 and 6, whose sending tiles belong to the
+next pair, see the same relations. In ``shift`` bank 0's flops are part of the
+top segments of phase 3, like those of bank 7.
+
+.. list-table:: Signals across the strip in one cycle
    :header-rows: 1
 
    * - Signal
      - From
      - To
+     - Length
+     - Wires
    * - ``frag_out_valid``, ``frag_out_data``, ``frag_out_mask``
-     - tile 0
-     - the head and spare entries and their valid bits
-   * - next state of ``frag_out_ready``
-     - the head and spare valid bits and bank 0's ready register
-     - the pin's copy of ``frag_out_ready``
+     - the sending tile's ``frag_out`` register
+     - the merge lines of the bank over the receiving tile's ``frag_in`` end
+     - up to 128 µm along the strip (101 µm on a one-position link) and
+       40 µm up, see Fragment links
+     - 289 a link
+   * - ``frag_out_ready``
+     - the bank's ready register
+     - the sending tile
+     - as above
+     - 1 a link
+   * - ``frag_in_*`` and ``frag_in_direct``, ``frag_in_ready`` back
+     - the bank
+     - the receiving tile below it
+     - under 55 µm
+     - 291 a link
+   * - ``op_valid``, ``op_desc``, ``op_joined``
+     - dispatcher, west end of the strip
+     - every tile
+     - about 680 µm to tile 4 at position 7
+     - 66
+   * - ``op_credit``
+     - every tile
+     - dispatcher
+     - about 680 µm from tile 4
+     - 8
+   * - ``store_done``
+     - each north port column
+     - dispatcher
+     - about 650 µm from column 4
+     - 8
+   * - Column idle flags and bank ``empty`` flags
+     - each column and bank
+     - the status logic and the ``banks_empty`` register at the west end
+     - about 650 µm from column 4, 610 µm from bank 5 over the west end of
+       tile 4
+     - 16
+   * - BIST command (select, write, read, address, value, expect) and
+       ``bist_mismatch``
+     - memory test, west end
+     - every bank
+     - about 610 µm to bank 5
+     - 12 out, 8 back
+   * - Boundary scan enable register to the registers of phases 1 to 3
+     - beside the west pins
+     - over positions 5, 6 and 2
+     - up to about 580 µm
+     - 3
+   * - Core reset
+     - core synchronizer, beside the ``rst_n`` pin at the centre of the north edge
+     - each registered copy (see Resets)
+     - up to about 340 µm
+     - 1 a copy
+   * - ``ld_start``
+     - dispatcher
+     - its pin at the centre of the north edge
+     - about 330 µm
+     - 1
 
-A fragment taken in cycle c can leave for bank 0 in cycle c+1 at the
-earliest. While bank 0 takes the head in every cycle, ``frag_out_ready`` stays
-high and the head takes a fragment in every cycle. When bank 0 refuses the
-head, the fragment taken in that cycle goes into the spare entry and
-``frag_out_ready`` falls, so two entries carry one fragment a cycle. The fragment reaches tile 7 one cycle
-after tile 0 offers it, as every fragment reaches its west tile. A second
-register stage at the west end would make that two cycles, and tile 7's
-chained loads would then write 9 cycles after tile 0's beat (see Load
-pipeline), above the limit of 8.
+The fragment links are the only wide buses along the strip, at most two of
+them pass any point of it, and none is longer than two tile pitches. The
+operation broadcast and the credits are the longest one-cycle paths, and
+their budgets are derived in Distances.
+
 
 Register port
 -------------
@@ -803,7 +879,7 @@ is ignored.
    * - 4
      - IDLE
      - no operation in the dispatcher, no store in flight, every tile credit
-       returned, every port, bank and the wrap register empty
+       returned, every port and bank empty
 
 CLEAR clears CHAIN_ERROR, and BIST_DONE and BIST_RESULT unless a test is
 running. A BIST_START while a test is running is ignored.
@@ -865,15 +941,16 @@ the select drops, BIST_DONE is set, BIST_BUSY is cleared and the dispatcher
 takes operations again. The contents of the macros are then undefined, which
 does not matter because the macro part of every bank is empty.
 
-The engine sits at the west end of the strip and bank 0 at the east end, about
-640 µm away. Each bank therefore registers the select and the command word
-(write and read strobes, address, write value and expected value) beside its
-macro, so that a command crosses the strip in a cycle of its own and reaches
-the macro from a register a few micrometres away. The copies carry the
-``keep`` attribute, because synthesis would merge the eight banks' equal
-registers into one. The mismatch flag comes back from a register in the bank,
-and the engine ORs it into the result in the next cycle, so no path of the
-test crosses the strip between two gates.
+The engine sits at the west end of the strip, and the farthest bank (bank 5,
+over the west end of tile 4 at position 7) stands about 610 µm away. Each bank
+therefore registers the select and the command word (write and read strobes,
+address, write value and expected value) beside its macro, so that a command
+crosses the strip in a cycle of its own and reaches the macro from a register
+a few micrometres away. The copies carry the ``keep`` attribute, because
+synthesis would merge the eight banks' equal registers into one. The mismatch
+flag comes back from a register in the bank, and the engine ORs it into the
+result in the next cycle, so no path of the test crosses the strip between two
+gates.
 
 .. list-table:: Memory test paths
    :header-rows: 1
@@ -882,18 +959,18 @@ test crosses the strip between two gates.
      - Distance
      - ``func`` and ``mbist``
      - ``shift`` and ``capture``
-   * - Engine (phase 1) to a bank's command registers (the bank's phase)
-     - up to 640 µm
+   * - Engine (phase 0) to a bank's command registers (the bank's phase)
+     - up to 610 µm
      - one core period (see Distances)
-     - 1 core period to banks 5 and 6 (phase 2), 2 to banks 7 and 0, 3 to banks 1 and 2, 4 to banks 3 and 4
+     - 1 core period to banks 3 and 4 (phase 1), 2 to banks 5 and 6, 3 to banks 7 and 0, 4 to banks 1 and 2
    * - Command registers to the macro
      - within the bank
      - one core period
      - one phase period
-   * - Mismatch register to the result (phase 1)
-     - up to 640 µm
+   * - Mismatch register to the result (phase 0)
+     - up to 610 µm
      - one core period
-     - 1 core period from banks 1 and 2, 2 from banks 7 and 0, 3 from banks 5 and 6, 4 from banks 3 and 4
+     - 1 core period from banks 7 and 0 (phase 3), 2 from banks 5 and 6, 3 from banks 3 and 4, 4 from banks 1 and 2
 
 On a path between two phases the capturing phase's previous edge lies at least
 one core period before the launch, which is the path's hold margin. The
@@ -976,7 +1053,7 @@ top with an asynchronous reset. Every other register is reset synchronously
 from its domain's synchronizer, so that it can be a scan flop,
 since the kit has no scan flop with an asynchronous reset. Registers that hold
 only data qualified by a valid bit have no reset: the load and store beats,
-the merge lines, the wrap register, the descriptor copies and per-slot store
+the merge lines, the descriptor copies and per-slot store
 counts in the dispatcher, the read word counters of the banks, the memory
 test's counters and command word with the banks' copies of its address and
 values, and ``reg_rdata``. The scan enable registers have no reset either,
@@ -994,16 +1071,16 @@ from it missed setup by 329 ps at ``vrf_rd_ready[7]`` (run top-place-5).
 The core synchronizer does not reset the registers of the top directly. It
 drives the scan clock divider and a registered copy of itself
 (``vtb_reset_copy``) beside each group of registers: each column, each bank,
-the dispatcher, the memory test, the status logic, and both ends of the wrap
-register. Each copy is a plain flop on its group's clock with the ``keep``
-attribute, so that the core reset crosses the die in a cycle of its own and
-fans out locally in the next. Taken straight from the synchronizer, the reset
-reached the wrap register's ready beside tile 0 through ten buffers and missed
-setup by 375.2 ps (run top-route-5). Every copy takes the synchronizer's
-output on the same edge, so all groups of the top enter and leave reset
-together, one ``clk`` edge after the synchronizer. The ready outputs therefore
-rise one edge later than the pin gates allow, and stay low for longer than the
-Interface document's three edges after the release.
+the dispatcher, the memory test and the status logic. Each copy is a plain flop
+on its group's clock with the ``keep`` attribute, so that the core reset
+crosses the die in a cycle of its own and fans out locally in the next. Taken
+straight from the synchronizer, the reset reached a ready register beside tile
+0, at the west end of the strip, through ten buffers and missed setup by 375.2
+ps (run top-route-5). Every copy takes the synchronizer's output on the same
+edge, so all groups of the top enter and leave reset together, one ``clk`` edge
+after the synchronizer. The ready outputs therefore rise one edge later than
+the pin gates allow, and stay low for longer than the Interface document's
+three edges after the release.
 
 .. list-table:: Reset synchronizers and the outputs they hold low
    :header-rows: 1
@@ -1089,19 +1166,28 @@ runs on ``clk`` and the register port on ``reg_clk``.
      - Logic
    * - 0
      - ``g_pair[0].u_clock_mux``
-     - tiles 0 and 1, columns 0 and 1, banks 1 and 2, the wrap register's
-       ``frag_out_ready``, the boundary and phase 0 scan enable registers
+     - tiles 0 and 1, columns 0 and 1, banks 1 and 2, dispatcher, memory test,
+       control registers, the boundary and phase 0 scan enable registers
    * - 1
      - ``g_pair[1].u_clock_mux``
-     - tiles 2 and 3, columns 2 and 3, banks 3 and 4, dispatcher, memory test,
-       control registers, phase 1 scan enable register
+     - tiles 2 and 3, columns 2 and 3, banks 3 and 4, phase 1 scan enable
+       register
    * - 2
      - ``g_pair[2].u_clock_mux``, ``u_register_clock_mux``
-     - tiles 4 and 5, columns 4 and 5, banks 5 and 6, wrap register entries,
-       register port, phase 2 scan enable register
+     - tiles 4 and 5, columns 4 and 5, banks 5 and 6, register port, phase 2
+       scan enable register
    * - 3
      - ``g_pair[3].u_clock_mux``
      - tiles 6 and 7, columns 6 and 7, banks 7 and 0, phase 3 scan enable register
+
+The dispatcher, the memory test and the control registers stand at the west
+end and take pair 0's multiplexer, which stands over position 1, on the way
+from the clock root to the west end (see Top clock tree). Pair 1's
+multiplexer stands over position 5, east of the clock root, and the
+functional clock passes the same multiplexer, so their clock would run at
+least 180 µm farther in every mode. That extra insertion of about 140 ps
+would fall on the operation broadcast and the credit return, the tightest
+paths of the top.
 
 ``scan_clk_out`` forwards ``scan_clk_0`` in test modes and is low otherwise.
 The divider flops, the reset synchronizers and the scan enable registers are
@@ -1121,40 +1207,54 @@ Floorplan
 =========
 
 The eight tiles stand in one row along the south edge, and the top's logic and
-the staging macros fill a strip between the row and the north edge. Each
-tile's memory ports come down from the north edge through the strip, and its
-register ports leave through the south edge directly below it, so none of the
-2,048-bit buses runs along the row. The floorplan scripts (``flow/tile_floorplan.tcl`` and
-``flow/top_floorplan.tcl``) derive every size from the synthesized netlist.
-The figures below are for the tile of run tile-place-1 and change with each
-synthesis.
+the staging macros fill a strip between the row and the north edge. Each tile's
+memory ports come down from the north edge through the strip, and its register
+ports leave through the south edge directly below it, so none of the 2,048-bit
+buses runs along the row. The fragment buses between ring neighbours are the
+only wide buses along the row, and the tile order keeps each of them within two
+tile pitches (see Tile order). The outlines were fixed at RTL freeze: the
+tile at 78.624 × 192.240 µm and the die at 703.296 × 254.880 µm. The floorplan
+scripts (``flow/tile_floorplan.tcl`` and ``flow/top_floorplan.tcl``) derive
+every other size from them, and the figures below are for these outlines.
+
+The routed databases built so far (top-route-6 and top-route-7) have the
+earlier floorplan, with the tiles in index order from west to east, all R0,
+bank b over the channel between tiles b-1 and b, and bank 0 over the east end
+of tile 7, fed from tile 0 by a wrap register along the strip. They also
+predate the scan enable registers and the banks' copies of the memory test
+commands. The RTL, with its wrap register and bank 0's bypass, and the
+floorplan scripts still have the index order. The folded order described here
+is not yet built.
 
 Tile outline
 ------------
 
-The tile script sums the synthesized cell area, adds the growth of every flop
-into its scan twin (``DFFHQNx*`` into ``SDFHx*``) and divides by the starting
-utilization of 60%. The core is made 2.5 times as tall as it is wide and
-rounded out to the placement grid (0.432 µm across, 2.16 µm up) with a margin
-of 1.08 µm. A narrow tile keeps the network's crossing wires short, because the
-32 byte lanes of a beat are spread across its width.
+The outline is the one that the synthesized cells gave at RTL freeze. Their
+area, with every flop grown into its scan twin (``DFFHQNx*`` into
+``SDFHx*``), was divided by the starting utilization of 60%, the core was made
+2.5 times as tall as it is wide and rounded out to the placement grid
+(0.432 µm across, 2.16 µm up) with a margin of 1.08 µm. The tile script now
+sets this outline and prints the starting utilization of the netlist it reads,
+so that a change of RTL or synthesis cannot move the top's floorplan or the
+tile's pin slots. A narrow tile keeps the network's crossing wires short,
+because the 32 byte lanes of a beat are spread across its width.
 
-.. list-table:: Tile outline of run tile-place-1
+.. list-table:: Tile outline
    :header-rows: 1
 
    * - Item
      - Value
    * - Die
-     - 76.896 × 187.920 µm
+     - 78.624 × 192.240 µm
    * - Core
-     - 74.736 × 185.760 µm (13,883 µm²)
+     - 76.464 × 190.080 µm (14,534 µm²)
    * - Height to width
-     - 2.44 (the floorplan check asks for at least 1.5)
-   * - Placed cells
-     - 60,033 cells of 8,730 µm², 62.9% of the core
+     - 2.45 (the floorplan check asks for at least 1.5)
+   * - Routed cells (tile-route-9)
+     - 10,983 µm², 76% of the core
 
-The placed figure is above 60% because placement adds the port buffers and
-the repair buffers. Placement has no regions. The memory side (aligner,
+The routed figure is above 60% because placement, the clock tree and the
+repair stages add port, clock, repair and hold buffers. Placement has no regions. The memory side (aligner,
 network, de-aligner and settings) connects to the north pins and the register
 side to the south pins, which draw them to those edges with the buffer sets
 between them.
@@ -1167,15 +1267,16 @@ sides, spread evenly over their span. Buses run in bit order, and the memory
 and register buses are interleaved byte by byte, so that each byte of a beat
 enters the tile at the same place on every bus.
 
-Every signal pin except the register slices is on the north edge, 1,277 pins
-on one pitch. Staging bank t stands over the channel west of tile t and bank
-t+1 over the channel east of it, so ``frag_out`` takes the west end of the
-edge, under bank t, and ``frag_in`` the east end, under bank t+1. Both
-fragment buses then rise straight into the strip. The control pins follow
-``frag_out``, because the operation broadcast comes from the dispatcher at the
-west end of the strip, and the load and store slices fill the middle.
+Every signal pin except the register slices is on the north edge, 1,278 pins
+on one pitch. ``frag_out`` takes the west end of the edge and ``frag_in`` the
+east end, so both fragment buses rise straight into the strip, and the bank
+that feeds the tile stands over its ``frag_in`` pins (see Staging macros). The
+control pins follow ``frag_out``, which puts them at the west end of every
+tile placed R0, on the side of the dispatcher, and the load and store slices
+fill the middle. In a mirrored tile (see Tile order)
+these groups keep their order from the east end.
 
-.. list-table:: Tile pins (75.600 µm outline of run top-place-3)
+.. list-table:: Tile pins, R0 (78.624 µm outline)
    :header-rows: 1
 
    * - Edge
@@ -1185,30 +1286,30 @@ west end of the strip, and the load and store slices fill the middle.
    * - North, west end
      - 290: ``frag_out_valid``, ``frag_out_ready``, then ``frag_out_data``
        and ``frag_out_mask`` byte by byte
-     - 1.02 to 17.68 µm
-     - 0.058 µm
+     - 1.02 to 18.35 µm
+     - 0.060 µm
    * - North
      - 104: ``rst_n``, ``tile_index``, the operation broadcast,
        ``op_credit``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 17.72 to 23.68 µm
-     - 0.058 µm
+     - 18.40 to 24.59 µm
+     - 0.060 µm
    * - North
      - 593: load and store slices, byte by byte (``ld_data``, ``st_data``,
        ``st_mask``), with ``clk`` in the middle
-     - 23.72 to 57.85 µm
-     - 0.058 µm
+     - 24.64 to 60.16 µm
+     - 0.060 µm
    * - North, east end
-     - 290: ``frag_in_valid``, ``frag_in_ready``, then ``frag_in_data`` and
-       ``frag_in_mask`` byte by byte
-     - 57.90 to 74.56 µm
-     - 0.058 µm
+     - 291: ``frag_in_valid``, ``frag_in_ready``, ``frag_in_direct``, then
+       ``frag_in_data`` and ``frag_in_mask`` byte by byte
+     - 60.20 to 77.58 µm
+     - 0.060 µm
    * - South
      - 585: register write and read slices, byte by byte
-     - 1.02 to 74.56 µm
-     - 0.126 µm
+     - 1.02 to 77.58 µm
+     - 0.131 µm
 
-The north edge has 1,533 M5 tracks between its 1 µm keep-outs, so the pins
-take five tracks in six. The fragment pins were first placed on the top 40 µm
+The north edge has 1,596 M5 tracks between its 1 µm keep-outs, so the pins
+take four tracks in five. The fragment pins were first placed on the top 40 µm
 of the side edges, which made each 7.8 µm channel carry 580 fragment wires
 against about 500 vertical tracks (run top-groute-1).
 
@@ -1218,7 +1319,7 @@ Top
 The top script places the tiles on a 0.432 µm grid, which keeps their pins on
 the top's M4 and M5 tracks, and sizes the die around them.
 
-.. list-table:: Top outline from the tile-place-1 tile
+.. list-table:: Top outline from the 78.624 × 192.240 µm tile
    :header-rows: 1
 
    * - Quantity
@@ -1229,56 +1330,217 @@ the top's M4 and M5 tracks, and sizes the die around them.
      - 7.776 µm
    * - Tile pitch
      - tile width plus channel
-     - 84.672 µm
+     - 86.400 µm
    * - Row width
      - 8 tiles and 7 channels
-     - 669.600 µm
-   * - Tile 0, west side
+     - 683.424 µm
+   * - Position 0, west side
      - margin plus one channel
      - x = 9.936 µm
    * - South band
      - port buffers of the 4,680 ``vrf_*`` pins (0.0583 µm² each) at 50%
-       density over the row width is 0.82 µm, raised to the minimum
+       density over the row width is 0.80 µm, raised to the minimum
      - 2.16 µm
    * - Tile row
-     - margin, south band and keep-out below the row
-     - y = 6.48 to 194.40 µm
+     - margin, south band and two keep-outs below the row, where the rows
+       are cut
+     - y = 8.64 to 200.88 µm
    * - Strip
      - macro height, two keep-outs, 4.32 µm and the 8.64 µm routing passage
        under the banks (50.88 µm), or twice the top's cell area over the row
-       width (2 × 6,890 / 669.6 = 20.6 µm), whichever is larger, rounded up
+       width (2 × 6,890 / 683.4 = 20.2 µm), whichever is larger, rounded up
      - 51.84 µm
    * - Die
      - rounded up to the grid
-     - 689.472 × 248.400 µm (0.1713 mm²)
+     - 703.296 × 254.880 µm (0.1793 mm²), the outline fixed at RTL freeze
    * - Core
      - 2.16 µm margin
-     - 685.152 × 244.080 µm
+     - 698.976 × 250.560 µm
 
-Tile t is placed at (9.936 + 84.672·t, 6.48) µm, R0 and fixed, tile 0 at the
-west end. The macros set the strip, since the top's own cells (6,890 µm² in
-the top synthesis with the tile as a black box) would fit in half its height.
+The tile at position p is placed at (9.936 + 86.4·p, 8.64) µm and fixed, in
+the order and orientation of Tile order. The macros set the strip, since the
+top's own cells (6,890 µm² in the top synthesis with the tile as a black box)
+would fit in half its height.
+
+Tile order
+~~~~~~~~~~
+
+Fragments pass from tile t to tile t-1, and from tile 0 to tile 7 of the
+previous operation, so the eight fragment links form a ring. A ring laid along
+a row crosses every gap between two positions at least twice, so no order makes
+the links shorter in total. The order decides only how long the longest link
+is. In index order the link from tile 0 to tile 7 would span the row, and such
+a link cannot close in the one cycle that it has (see Wrap path). The row
+therefore folds the ring. From west to east it holds tiles 0, 7, 1, 6, 2, 5, 3
+and 4. Tiles 0 to 3 stand at the even positions, where fragments pass west from
+tile 3 to tile 0, and tiles 7 to 4 at the odd positions, where they pass east
+from tile 7 to tile 4. The links from tile 0 to tile 7 and from tile 4 to tile
+3 turn at the ends of the row, and every link spans one or two positions.
+
+Tiles 0 to 3 are placed R0 and tiles 4 to 7 MY. A mirrored tile has its
+``frag_out`` pins at its east end and its ``frag_in`` pins at its west end, so
+the two ends of every link are at most one tile apart. MY keeps the direction
+of every layer, so one set of tile views serves both orientations, and the
+tile's M6 supply pins still cross the top's M7 straps.
+
+A mirrored tile is placed 0.024 µm east of its grid position. The tile's width
+is a whole number of M5 pitches and its first M5 track lies 0.012 µm in from
+its west side, so mirroring alone would put its north and south pins half a
+pitch off the top's M5 tracks. The channels beside a mirrored tile are then
+7.752 and 7.800 µm wide.
+
+.. list-table:: Tile order
+   :header-rows: 1
+
+   * - Position
+     - Tile
+     - Orientation
+     - Scan phase
+     - Bank over its ``frag_in`` end
+   * - 0
+     - 0
+     - R0
+     - 0
+     - 1
+   * - 1
+     - 7
+     - MY
+     - 3
+     - 0
+   * - 2
+     - 1
+     - R0
+     - 0
+     - 2
+   * - 3
+     - 6
+     - MY
+     - 3
+     - 7
+   * - 4
+     - 2
+     - R0
+     - 1
+     - 3
+   * - 5
+     - 5
+     - MY
+     - 2
+     - 6
+   * - 6
+     - 3
+     - R0
+     - 1
+     - 4
+   * - 7
+     - 4
+     - MY
+     - 2
+     - 5
+
+.. list-table:: Fragment links along the strip
+   :header-rows: 1
+
+   * - Bank
+     - From tile (position)
+     - To tile (position)
+     - Between pin centres
+     - Farthest ``frag_out`` pin to the merge lines
+   * - 1
+     - 1 (2)
+     - 0 (0)
+     - 113.6 µm
+     - 128.2 µm
+   * - 2
+     - 2 (4)
+     - 1 (2)
+     - 113.6 µm
+     - 128.2 µm
+   * - 3
+     - 3 (6)
+     - 2 (4)
+     - 113.6 µm
+     - 128.2 µm
+   * - 4
+     - 4 (7)
+     - 3 (6)
+     - 86.5 µm
+     - 101.1 µm
+   * - 5
+     - 5 (5)
+     - 4 (7)
+     - 113.6 µm
+     - 128.2 µm
+   * - 6
+     - 6 (3)
+     - 5 (5)
+     - 113.6 µm
+     - 128.2 µm
+   * - 7
+     - 7 (1)
+     - 6 (3)
+     - 113.6 µm
+     - 128.2 µm
+   * - 0
+     - 0 (0)
+     - 7 (1)
+     - 86.5 µm
+     - 101.1 µm
+
+The merge lines stand beyond the macro's keep-out and the 3 µm band at its
+pins, so they are at least 15.68 µm from the side of the receiving tile over
+which the bank stands. The last column is the length that sets the timing of
+``frag_out`` and ``frag_out_ready`` (see Distances). The budgets allow 40 µm
+for the rise into the strip, where the middle of the macro's pin edge stands
+29.8 µm above the tiles (macros at y = 213.84 to 247.44 µm).
+
+Each link carries 290 wires along the strip (``frag_out_valid``,
+``frag_out_data``, ``frag_out_mask`` and ``frag_out_ready``). Between pin
+centres the links add up to 855 µm for each of these wires, as they would in
+index order (seven links of 27 µm and one of 664 µm), and at most two links
+pass any point of the strip in either order.
+
+The order reaches the block's edges, and it is a requirement of the block's
+ports. Slice t of every bus stays over or under tile t, so from west to east
+the north and south pins carry slices 0, 7, 1, 6, 2, 5, 3 and 4, and over and
+under tiles 4 to 7 the bytes run from east to west. The chip must place the
+cache ports and the register file slices in the same order and orientation,
+and the Interface document and the integration notes must state both as a
+port requirement. The order must be agreed with the chip before the pins are
+handed over. Against slices in index order with ascending bytes the chip
+would carry the 1,176 pins of each slice over 18 tile pitches in all (about
+1.83 m of wire), and would reverse the bytes of four slices (about 0.18 m
+more), with every wire of those slices crossing all the others.
+
+The two tiles of a scan pair stand two positions apart, with a tile of
+another pair between them. The operation broadcast ends at position 7, at
+tile 4, whose control pins follow ``frag_out`` to its east end, about 36 µm
+farther from the dispatcher than in an R0 tile (see Distances).
 
 Staging macros
 ~~~~~~~~~~~~~~
 
-A ``fakeregfile_128x64`` macro is 8.36 × 33.6 µm and has all its signal pins
-on its west edge (M4). Every macro is placed R0, so its pins face west, where
-the bank's merge lines are placed. Bank b (1 to 7) is centred over the channel
-between tiles b-1 and b. Bank 0 is placed over the east end of tile 7, one
-keep-out inside the tile's east side, and is fed over the wrap path along the
-strip. The macros stand 12.96 µm above the tile row, which leaves a routing
-passage of 8.64 µm between the tiles' keep-out and the macros' keep-out
-(y = 207.36 to 240.96 µm for the 75.6 × 185.76 µm tile).
+A ``fakeregfile_128x64`` macro is 8.36 × 33.6 µm and has all its signal pins on
+its west edge (M4). Bank b stands over the ``frag_in`` end of the tile that it
+feeds (tile b-1, or tile 7 for bank 0), one keep-out inside that tile's side,
+and takes the tile's orientation, so that its pins face the middle of the tile,
+where the bank's merge lines are placed. Banks 1 to 4 are therefore R0 over the
+east ends of tiles 0 to 3, and banks 5, 6, 7 and 0 are MY over the west ends of
+tiles 4 to 7. The receiving tile's ``frag_in`` pins lie under its bank. Each
+channel between positions 2k and 2k+1 has a bank on either side (banks 1 and 0,
+2 and 7, 3 and 6, 4 and 5). The macros stand 12.96 µm above the tile row, which
+leaves a routing passage of 8.64 µm between the tiles' keep-out and the macros'
+keep-out (y = 213.84 to 247.44 µm).
 
 The tiles block M1 to M6, so every east-west wire of the top runs in the
-strip, and over a macro only M6 is free. Each tile's fragment bus leaves the
-tile at the west end of its north edge, east of its bank, and must pass the
-macro to reach the pins on its west side. With the macros one keep-out above
-the tiles, global routing overflowed on the footprint of every bank that has
-a tile to its east (run top-cts-1), so the passage under the banks was added.
-Soft placement blockages keep the placer out of the passage under each macro
-and out of a 3 µm band beyond the keep-out at its west pins, while repair and
+strip, and over a macro only M6 is free. A fragment bus reaches its bank from
+the channel side, so it passes under both macros beside that channel to reach
+the merge lines on the far side of its own macro, and two buses pass each
+macro, as many as in index order. With the macros one keep-out above the
+tiles, global routing overflowed on the footprint of every bank that a
+fragment bus had to pass (run top-cts-1), so the passage under the banks was
+added. Soft placement blockages keep the placer out of the passage under each
+macro and out of a 3 µm band beyond the keep-out at its pins, while repair and
 hold buffers may still go there.
 
 Every tile and macro has a placement blockage of 2.16 µm on each side (the
@@ -1294,10 +1556,12 @@ arbiter) is placed in the strip above its tile, next to its pins. The merge
 lines and the bank's copies of the memory test's commands sit beside their
 macro. The dispatcher, the register port, the control registers and the memory
 test sit at the west end of the strip, next to their pins, with the boundary
-and phase 0 scan enable registers. Each other phase's scan enable register sits
-among the groups of its phase. The clock root and the scan clock generator sit
-at the centre of the north edge, where ``clk`` enters. Placement has no regions
-at the top either, so each unit is drawn to the pins and macros it connects to.
+and phase 0 scan enable registers. The scan enable register of each other
+phase sits over the tile between its pair's two tiles, midway between their
+``scan_en`` pins: phase 1 over position 5, phase 2 over position 6 and phase 3
+over position 2. The clock root and the scan clock generator sit at the centre
+of the north edge, where ``clk`` enters. Placement has no regions at the top
+either, so each unit is drawn to the pins and macros it connects to.
 
 Top pins
 ~~~~~~~~
@@ -1312,20 +1576,23 @@ Top pins
      - 591 for each tile: ``ld_valid``, ``ld_ready``, ``st_valid``,
        ``st_ready``, the ``st_addr`` slice, then ``ld_data``, ``st_data`` and
        ``st_mask`` byte by byte
-     - over the tile, 1 µm in from each side, M5
+     - over the tile, 1 µm in from each side and clear of the bank macro over
+       the tile's ``frag_in`` end, M5
    * - North
      - ``clk``, ``rst_n``, ``ld_start``
-     - over the middle channel (x = 344.736 µm, the centre of the die), M5
+     - over the middle channel (x = 351.648 µm, the centre of the die), M5
    * - South
      - 585 for each tile: the register write and read slices, byte by byte
      - under the tile, 1 µm in from each side, M5
    * - West
      - 186: operations, register port, ``test_mode``, ``scan_en``,
        ``scan_clk_out``, ``scan_in``, ``scan_out``
-     - beside the strip (y = 195.4 to 236.6 µm), M4
+     - beside the strip (y = 201.88 to 251.72 µm), M4
 
 Each tile's top pins carry the same byte order as the tile's own pins, so the
-connection from a top pin to its tile pin is a short vertical run.
+connection from a top pin to its tile pin is a short vertical run. Over and
+under a mirrored tile the bytes therefore run from east to west. No north pin
+stands over a macro, whose footprint blocks the vertical layers.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -1337,8 +1604,9 @@ tile with its tree), so a tile pin must be clocked that much before the top's
 registers. ``flow/top_cts.tcl`` builds the tree in these steps:
 
 #. Each pair's clock mux (an AO21 after synthesis, behind one AND2 that all
-   pairs share) is sized up and placed over the channel between the pair's
-   two tiles, and the shared gate under the ``clk`` pin.
+   pairs share) is sized up and placed over the tile between the pair's two
+   tiles (tile 7 for pair 0, tile 5 for pair 1, tile 3 for pair 2 and tile 1
+   for pair 3), and the shared gate under the ``clk`` pin.
 #. Every tile clock pin gets a BUFx12f of its own just north of the pin, so
    that the pin is the only load of its net.
 #. The clock pins of the staging macros are cut from their nets.
@@ -1485,9 +1753,8 @@ again from the grid whenever it is rebuilt, since points that miss every strap
 stop the drop analysis.
 
 Bumps of one net are 70.7 µm apart on the diagonal, so no point inside the
-array is more than 50 µm from a bump of each net. The corners of the die are
-34 µm from the nearest bump and up to about 76 µm from the nearest bump of the
-other net.
+array is more than 50 µm from a bump of each net. Each corner of the die is
+38 µm from its nearest bump and 81 µm from the nearest bump of the other net.
 
 IR budget
 ---------
@@ -1520,15 +1787,17 @@ alone, the tile fed at its M6 pins and the top at the bump points.
      - 3.5 mV
 
 The top takes most of the budget because it carries the current of the whole
-die up to 50 µm (105 µm at the corners) to a bump. The tile's current travels
+die up to 50 µm (81 µm at the corners) to a bump. The tile's current travels
 at most 5.4 µm along M6 to an M7 strap of the top, and 2.7 µm along the rails
 to an M5 strap. The plan's estimate of 25 mW a tile and 60 mW for the top
-(2.5 mW for each staging macro included) gives 260 mW, which is 1.6 W/mm²
-over the die and 14 mA a bump at 0.7 V. Both levels synthesized at about
-twice their planned cell counts, so the IR runs use the power measured on the
-final databases, not this estimate. Both IR cases have been run on
-top-route-6 (signoff-top-6 and its shift workload), and the early estimate at
-placement is ir-estimate-1.
+(2.5 mW for each staging macro included) gives 260 mW, which is 1.45 W/mm²
+over the die (0.1793 mm²) and 10.6 mA for each of the 35 bumps of a net at
+0.7 V. Both levels synthesized at about twice their planned cell counts, so
+the IR runs use the power measured on the final databases, not this estimate.
+Both IR cases have been run on top-route-6 (signoff-top-6 and its shift
+workload), and the early estimate at placement is ir-estimate-1. Both are of
+the floorplan in index order, and no IR run of the folded floorplan exists
+yet.
 
 The specification's 2.5 mW for each staging macro at full rate is set as
 ``power.macro_mw`` in the top's limits, and sign-off adds it to the power
@@ -1538,7 +1807,8 @@ and ``wclk``, which both run on ``clk``, so each macro draws 6.05 mW at the
 core clock whether it is accessed or not, and 0.13 mW of leakage. Each macro
 therefore counts 8.68 mW in the IR analysis of top-route-6 (signoff-top-6),
 and the eight count 49.4 mW more than the specification gives. The drop is
-pessimistic for that reason. It is also an estimate, because the macro's Liberty is
+pessimistic for that reason, and a drop that passes with 8.68 mW a macro
+also passes with the specification's 2.5 mW. It is also an estimate, because the macro's Liberty is
 a typical-only model.
 
 
@@ -1776,14 +2046,14 @@ placed yet.
      - Share
    * - 0
      - 0, 1
-     - 3,097
-     - 24,887
-     - 24.7%
-   * - 1
-     - 2, 3
      - 3,988
      - 25,778
      - 25.6%
+   * - 1
+     - 2, 3
+     - 3,097
+     - 24,887
+     - 24.7%
    * - 2
      - 4, 5
      - 3,430
@@ -1795,9 +2065,13 @@ placed yet.
      - 24,887
      - 24.7%
 
-The total is 100,772 scan flops and the limit is 30% a phase. Phase 1 is the
-largest because it also clocks the dispatcher (681 flops), and phase 2 clocks
-the wrap register (576 flops) and the register port.
+The total is 100,772 scan flops and the limit is 30% a phase. Phase 0 is the
+largest because it also clocks the dispatcher (681 flops), the memory test and
+the control registers, and phase 2 clocks the register port. The synthesis
+counted these groups on phase 1, and the table moves them to phase 0 with the
+891 flops by which phase 1 exceeded phase 0 there. The synthesis counted here still had a two-entry register
+of 576 flops in phase 2 on the link from tile 0 to tile 7, which the design no
+longer has. Without it phase 2 holds 24,644 scan flops, 24.6% of 100,196.
 
 
 Sizes and margins
@@ -1805,9 +2079,10 @@ Sizes and margins
 
 The port budgets of the tile (see Port budgets of the tile) were set from the
 plan's distances. This section measures the distances in the floorplan of the
-scripts for the tile-place-1 outline, and derives the wire delay, the channel
-width, the utilization and the ``scan_en`` margin. Nothing here has been
-checked against a routed database, which does not exist yet.
+scripts for the outlines fixed at RTL freeze and the folded tile order, and
+derives the wire delay, the channel width, the utilization and the ``scan_en``
+margin. No database of the folded floorplan exists yet, so nothing here has
+been checked against one.
 
 Wire delay
 ----------
@@ -1848,94 +2123,148 @@ the port budgets assume.
 Distances
 ---------
 
-.. list-table:: Paths across the top (tile-place-1 outline)
+.. list-table:: Paths across the top
    :header-rows: 1
 
    * - Path
      - Distance
      - Delay (ps)
      - Budget (ps)
-   * - Dispatcher (west end of the strip) to the operation pins of tile 7
-       (x = 603.6 to 609.9 µm, y = 194.4 µm)
-     - about 600 µm
-     - 100 + 600 × 0.59 = 454 on M7, 100 + 600 × 0.79 = 574 on M4 and M5
+   * - Dispatcher (west end of the strip) to the operation pins of tile 4 at
+       position 7 (x = 668.8 to 675.0 µm, y = 200.88 µm)
+     - about 680 µm
+     - 100 + 680 × 0.59 = 501 at the M7 rate, 100 + 680 × 0.79 = 637 on M4
+       and M5
      - 550 in
-   * - ``op_credit`` of tile 7 back to the dispatcher
-     - about 600 µm
-     - 354 on M7 and 150 of credit logic, 504, which leaves 46 for the setup of the credit register
+   * - ``op_credit`` of tile 4 back to the dispatcher
+     - about 680 µm
+     - 401 at the M7 rate and 150 of credit logic, 551
      - 550 out
-   * - Boundary scan enable register (west pins) to the phase 3 register beside
-       tiles 6 and 7
-     - about 600 µm
-     - 100 + 600 × 0.79 = 574 on M4 and M5
-     - 2,636.4 (three core periods less the setup uncertainty)
-   * - Boundary scan enable register to the phase 1 register beside tiles 2 and 3
-     - about 250 µm
-     - 100 + 250 × 0.79 = 298 on M4 and M5
+   * - Boundary scan enable register (west pins) to the phase 1 register
+       over position 5, midway between tiles 2 and 3
+     - about 460 µm
+     - 100 + 460 × 0.79 = 463 on M4 and M5
      - 858.8 (one core period less the setup uncertainty)
-   * - Memory test (west end) to bank 0's command registers at the east end
-     - about 640 µm
-     - 100 + 640 × 0.79 = 606 on M4 and M5
-     - 858.8 in ``func`` and ``mbist``
+   * - Boundary scan enable register to the phase 2 register over position 6,
+       midway between tiles 5 and 4
+     - about 580 µm
+     - 100 + 580 × 0.79 = 558 on M4 and M5
+     - 1,747.6 (two core periods less the setup uncertainty)
+   * - Boundary scan enable register to the phase 3 register over position 2,
+       midway between tiles 7 and 6
+     - about 235 µm
+     - 100 + 235 × 0.79 = 286 on M4 and M5
+     - 2,636.4 (three core periods less the setup uncertainty)
+   * - A phase's scan enable register to the ``scan_en`` pins of its two
+       tiles
+     - at most about 225 µm (phase 0's register at the west pins to tile 1
+       at position 2), about 110 µm for the other phases
+     - 100 + 225 × 0.79 = 278 on M4 and M5
+     - 2,133.1 (60% at the tile)
+   * - Phase 2 scan enable register to the register port at the west end
+     - about 565 µm
+     - 100 + 565 × 0.79 = 546 on M4 and M5
+     - 3,525.2 (one phase period less the setup uncertainty)
+   * - Memory test (west end) to the command registers of bank 5, over the
+       west end of tile 4 at position 7
+     - about 610 µm
+     - 100 + 610 × 0.79 = 582 on M4 and M5
+     - 858.8 (one core period, the shortest window of any bank in any mode)
    * - Load port register in the strip to the tile's pins below it
-     - at most 50 µm (strip 43.2 µm)
-     - 100 + 40 = 140
+     - at most 60 µm (strip 51.84 µm)
+     - 100 + 47 = 147
      - 300 in
-   * - Tile fragment pin (at an end of the north edge) to its bank's pins
-       (4.32 to 37.92 µm above the tile, over the channel)
-     - at most 90 µm
-     - 71, and 60 to write the merge line
+   * - Sending tile's ``frag_out`` pins to the merge lines of the bank over
+       the receiving tile (up to 128.2 µm along the strip and 40 µm up)
+     - at most 170 µm
+     - 133, and 60 to write the merge line
+     - 250
+   * - The bank's ready register to the sending tile's ``frag_out_ready``
+     - at most 170 µm
+     - 100 + 133 = 233
+     - 250
+   * - The bank's merge lines to the receiving tile's ``frag_in`` pins below
+       them (up to 14.6 µm along the strip and 40 µm up)
+     - at most 55 µm
+     - 100 + 43 = 143
      - 250
    * - Tile register pins to the top's south pins
-     - 6.48 µm
+     - 8.64 µm
      - one port buffer
      - 100 (455 at the tile less 355 at the pin)
 
-The operation broadcast fits only on M7, with about 95 ps to spare, and its
-credit return with less than 50 ps. The load path is far shorter than the
-100 µm that its budget allows. The fragment budgets were first set for 230 µm
-(350 ps); the floorplan keeps every bank within 90 µm of its tile's fragment
-pins, so they are set to 250 ps, which gives the tile's fragment logic the
-100 ps it needs behind ``frag_in_data`` and ``frag_in_valid``.
+At the M7 rate the operation broadcast leaves 49 ps of its budget, and the
+credit return misses its budget by 1 ps before the setup of the credit
+register. The tile at position 7 is mirrored, so its control pins stand
+about 36 µm farther east than an R0 tile's would, which costs each of the
+two paths about 21 ps. The M7 rate is a lower bound for both, since M7 runs
+north and south in the top's grid (see Top grid) and M6, the fastest layer
+that runs east and west in the strip, is no faster. Neither path closes as
+planned, and this is open (see the design review). The load path is far
+shorter than the 100 µm that its budget allows. The fragment budgets were
+first set for 230 µm (350 ps). The floorplan keeps every bank within 170 µm of
+its sending tile's ``frag_out`` pins and 55 µm of its receiving tile's
+``frag_in`` pins, so they are set to 250 ps, which gives the tile's fragment
+logic the 100 ps it needs behind ``frag_in_data`` and ``frag_in_valid``. The
+longest leg leaves 27 ps of the ``frag_out`` budget and 17 ps of the
+``frag_out_ready`` budget.
+
+The scan enable and memory test paths cross the strip on M4 and M5. Of the
+paths from the boundary register, the one to phase 1's register has the
+shortest window in ``shift`` and ``capture`` and keeps 396 ps of it. The flow
+mode gives every path from the boundary register one core period (see Modes),
+and the longest of them, to phase 2's register, still keeps 301 ps. The memory
+test reaches bank 5 with 277 ps to spare. In the test modes the banks of phase
+1 also have one core period, and bank 4, the farther of them at about 570 µm,
+keeps 309 ps. The mismatch flags come back over the same distances, with one
+core period in the test modes only from banks 7 and 0 (about 265 µm at most).
+Placement has no regions, so the register places are the expected ones, but
+every scan enable path of the table fits its window wherever its register
+stands in the strip, since no wire along it is longer than about 700 µm
+(653 ps).
 
 Channel width
 -------------
 
 A channel must be no wider than 10 µm and at least two keep-outs (4.32 µm)
-wide. The plan's 8 µm rounded down to the 0.432 µm grid gives 7.776 µm. The
-fragment pins stand at the ends of each tile's north edge, below their banks,
-so the channels carry no fragment wires. With the fragment pins on the side edges (run top-groute-1)
-each channel carried 580 fragment wires against 499 vertical tracks and global
-routing overflowed; with the pins on the north edge (top-groute-2) the
-overflow moved into the strip around the banks.
+wide. The plan's 8 µm rounded down to the 0.432 µm grid gives 7.776 µm, and
+7.752 or 7.800 µm beside a mirrored tile (see Tile order). The fragment pins
+stand at the ends of each tile's north edge and the fragment buses run in the
+strip, so the channels carry no fragment wires. With the fragment pins on the
+side edges (run top-groute-1) each channel carried 580 fragment wires against
+499 vertical tracks and global routing overflowed; with the pins on the north
+edge (top-groute-2) the overflow moved into the strip around the banks.
 
 Utilization
 -----------
 
 The tile starts at 60% of its core with the scan twins counted, and the
-floorplan check holds the scan database to 57% to 63%. The placed tile of
-tile-place-1 is at 62.9%. The top has no utilization target. Its rows in the
-strip and beside the row hold about 23,000 µm², and its cells with their scan
-twins take about 7,900 µm² (34%).
+floorplan check holds the scan database to 57% to 63%. The routed tile of
+tile-route-9 uses 76% of its core. The top has no utilization target. Its rows
+in the strip, the south band and beside the row hold about 30,700 µm², and
+its cells with their scan twins take about 7,900 µm² (26%).
 
 Scan enable
 -----------
 
 The top's pin budget gives ``scan_en`` 40% of the scan period (1,422.1 ps),
 which leaves 2,133.1 ps less the setup uncertainty to the boundary and phase 0
-registers beside the west pins. The boundary register reaches the phase 1 and
-phase 3 registers with more than half of each window to spare (see
+registers beside the west pins. The boundary register reaches the registers of
+phases 1 to 3 with at least 396 ps of each window to spare, and with 301 ps of
+the one core period that the flow mode gives the farthest of them (see
 Distances).
 
 The tile's input budget gives ``scan_en`` 60% of its clock (2,133.1 ps in the
 test modes), so the tile keeps 1,392 ps (3,555.2 − 2,133.1 − 30) for its own
 buffer tree to about 11,400 scan enables and clock gates. The phase register
-launches on the tile's own phase, and its wire to the tiles of its pair is
-under 150 µm. Phase 2's register also feeds the register port at the west end
-and the wrap register's entries at the east end, up to 350 µm from the middle
-of the die (377 ps), which is still well inside the budget. The flow mode times
-these fan-outs over four core periods, and sign-off holds them constant (see
-Scan enable retiming).
+launches on the tile's own phase. The two tiles of a pair stand two positions
+apart, and each register of phases 1 to 3 stands midway between them, about
+110 µm from either tile's ``scan_en`` pin. Phase 0's register stands at the
+west pins, and its leg to tile 1 at position 2 is the longest, about 225 µm
+(278 ps). Phase 2's register also feeds the register port at the west end,
+about 565 µm away (546 ps), which is still well inside the phase period. The
+flow mode times these fan-outs over four core periods, and sign-off holds them
+constant (see Scan enable retiming).
 
 
 Timing constraints
@@ -2063,7 +2392,7 @@ It is ``func`` with ``scan_en`` and the scan enable registers left free, so that
 The pin and each phase register are then given four core periods, the rate of the scan phases, and the paths from the boundary register keep one core period.
 
 In the test modes the tile pairs, the north port columns over them and the banks take the phase of their pair.
-The dispatcher, the control registers and the BIST engine take phase 1, and the register port takes phase 2.
+The dispatcher, the control registers and the BIST engine take phase 0, and the register port takes phase 2.
 
 Port budgets of the top
 -----------------------
@@ -2121,9 +2450,9 @@ Port budgets of the tile
 ------------------------
 
 The tile's ports connect to top registers a short wire away, except the register ports and ``ld_ready``, which go straight to the top's pins through buffers.
-The budgets follow from the floorplan: eight tiles in one row with channels of at most 10 µm, a top strip of about 42 µm above them holding the north port columns and the staging banks, and the dispatcher at the west end of the strip.
-They were first derived for the plan's tile of 54 × 138 µm. The first placed tile is 76.9 × 187.9 µm, which stretches the die to about 680 µm, and the figures below are for that outline.
-At the slow corner a flop's clock-to-output delay with its load is about 100 ps. A repeated wire on M4 or M5 takes about 0.8 ps/µm (a ``BUFx4_ASAP7_75t_L`` every 100 µm drives 17 fF in 60 ps, and the wire of 32 Ω/µm and 0.17 fF/µm adds about 20 ps), and one on M7 about half of that.
+The budgets follow from the floorplan: eight tiles in one row with channels of at most 10 µm, a top strip of 51.84 µm above them holding the north port columns and the staging banks, and the dispatcher at the west end of the strip.
+They were first derived for the plan's tile of 54 × 138 µm. The outlines fixed at RTL freeze are 78.624 × 192.240 µm for the tile and 703.296 × 254.880 µm for the die, and the figures below are for them and the folded tile order.
+At the slow corner a flop's clock-to-output delay with its load is about 100 ps. A repeated wire takes about 0.79 ps/µm on M4 or M5 and 0.59 ps/µm at the M7 rate (see Wire delay).
 The setup uncertainty of 30 ps comes off every path.
 
 .. list-table::
@@ -2156,39 +2485,44 @@ The setup uncertainty of 30 ps comes off every path.
      - 455
      - the pins' 355 plus 100
    * - ``op_valid``, ``op_desc``, ``op_joined`` in, ``op_credit`` out
-     - dispatcher, up to 640 µm west (tile 7)
+     - dispatcher, up to 680 µm west (tile 4 at position 7)
      - 550
      - 550
-     - 100 + 320 wire on M7; credit logic 150 on the way back
+     - 100 + 401 wire at the M7 rate; credit logic 150 on the way back (see Distances)
    * - ``rst_n``, ``tile_index``
      - a reset register for each tile; constants
      - 300
      -
      -
    * - ``frag_out_*`` out, ``frag_out_ready`` in
-     - staging bank above the west channel, at most 90 µm from the pin
+     - the bank over the receiving tile's ``frag_in`` end, at most 170 µm from
+       the pin
      - 250
      - 250
-     - 71 wire, 60 merge-line write, 30 setup, 89 margin
+     - 133 wire, 60 merge-line write, 30 setup, 27 margin; the ready: flop
+       100, 133 wire, 17 margin
    * - ``frag_in_*`` in, ``frag_in_ready`` out
-     - staging bank above the east channel, as above
+     - the bank over the tile's own ``frag_in`` end, at most 55 µm from the pin
      - 250
      - 250
-     - merge-line flop 100, 71 wire, 79 margin
+     - merge-line flop 100, 43 wire, 107 margin
    * - ``scan_in``, ``scan_out``
-     - neighbouring tile or lockup latch
+     - the next tile of the chain, up to two positions away, or a lockup latch
      - 40%
      - 40%
      - of the tile clock
    * - ``scan_en``
-     - scan enable register of the tile's phase, under 150 µm away
+     - scan enable register of the tile's phase, up to about 225 µm away
+       (phase 0's register at the west pins to tile 1)
      - 60%
      -
-     - set for the pin's 40% plus 540 ps of wire (55% of 3,555.2 ps); the register launches on the tile's own phase and takes about 220 ps
+     - set when the pin drove the tiles directly (the pin's 40% and about
+       550 ps of wire); the register launches on the tile's own phase and
+       takes about 280 ps
 
 The test-mode budgets keep the same picosecond values, since a path between two phases one core period apart has no more time than in functional use.
 Every minimum delay is 0, which leaves the hold of every input to the tile.
-The operation broadcast is the tightest budget: at 0.8 ps/µm on M4 and M5 it would take about 610 ps to reach tile 7, so it must run on M6 or M7 or gain a register stage on the way.
+The operation broadcast is the tightest budget: at 0.8 ps/µm on M4 and M5 it would take about 640 ps to reach tile 4 at the east end of the row, so it must run on M6 or M7 or gain a register stage on the way.
 
 Exceptions
 ----------

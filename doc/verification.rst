@@ -205,6 +205,80 @@ Two mutants of the RTL were each run once against these testbenches, outside CI,
 With phase 1's register taking the pin instead of the boundary register, ``vtb_scan_enable_tb`` finds 26 wrong bits against the rule and fails (4 passed, 1 failed).
 With the memory test's drain at four cycles, as it was before the banks' command registers, ``vtb_bist_tb`` still reads every fault, but the result changes on the edge on which BIST_DONE rises and the check of a steady result fails (14 passed, 1 failed).
 
+Runs outside the sign-off bench
+-------------------------------
+
+The sign-off bench takes at most twelve runs, so four runs written for the review of the folded tile order (design review, rows 17 to 33) stand beside it in the same testbench.
+They are written from the plan and the Interface document and reach nothing inside the block.
+You run all four with one target::
+
+    make review-tests
+
+It builds the testbench once with Verilator, with the flags of the sign-off bench, into ``build/review-tests/``, and starts each run by name with ``+test=NAME +period_ns=0.8888`` (and ``+verilator+seed+1``, as sign-off does).
+It prints each run's figures and result as it goes, writes one line a run to ``build/review-tests/summary.txt`` and keeps each log beside it.
+A run passes when it ends on ``BENCH PASS``. A build failure, a crash, a run without a verdict or a run past ``REVIEW_TIMEOUT`` (600 s) fails it, and the target fails when any run fails, so it fails while the three misses below stand.
+It is not part of CI.
+To repeat one run, start the built testbench by name::
+
+    build/review-tests/obj/bench +verilator+seed+1 +test=sustain +period_ns=0.8888
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 30 24
+
+   * - Run
+     - Drives
+     - Checks beyond the common ones
+     - Covers
+   * - ``sustain``
+     - Joined load streams of one, two and four 1-byte fields at offset 12, of 320, 160 and 80 operations, offered one a cycle. After 48 cycles at full rate one port withholds its beats for four cycles, each port in turn.
+     - At least 250 B/cycle over the 32 cycles before the stall, and over every 32-cycle window from at most 64 cycles after the port resumes up to the last 32 cycles' worth of beats. The plan states no bound yet, and the run asks for one of 64 cycles.
+     - Review 17.
+   * - ``broken_chain``
+     - Store A of one 1-byte field (N = 256) at offset 3 with ``chain`` set, whose elements in its boundary beat are inactive. It is followed (a) by a load of A's records and (b) by a store at another base.
+     - No 2,000 cycles without a transfer (after such a stop ``rst_n`` restarts the block), CHAIN_ERROR set, every active byte of every store beat inside one of the two operations, the second store's head bytes sent as its own first beat on port 0, memory.
+     - Review 18. The Interface document leaves the bytes of A's boundary beat undefined, and A has no active byte there.
+   * - ``idle_status``
+     - An eight-field byte load at offset 5 with port 3 silent, first from the start and then after three beats.
+     - STATUS, read three times from 200 cycles into the hold, does not show IDLE. IDLE and no CHAIN_ERROR after the load.
+     - Review 25.
+   * - ``turns``
+     - Joined streams of 24 one-field 4-byte operations that alternate between loads and stores, aligned and at offset 5.
+     - Every stream at 250 B/cycle or more. For each turn the run prints the idle cycles of every port between the first and second operation of the new direction (load beats or register reads) and by how much tile 7 starts after tile 0.
+     - Review 20.
+
+The figures below come from ``make review-tests`` on the RTL in index order with the wrap register, whose function the folded order keeps, and with the retimed scan enable and the banks' command registers.
+Port 7 in ``sustain`` passes its fragments to tile 7 through the wrap register and bank 0's bypass, which the folded order drops, so its result does not carry over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Result
+     - Figure
+   * - ``sustain``
+     - fail
+     - 10 of 24 streams recover. After a stall on ports 0 to 6, one-field streams stay at 102.6 to 102.7 B/cycle and two-field streams at 206.1 to 206.5 B/cycle to the end of the stream. A stall on port 7 costs 11 cycles (F = 1) and none (F = 2), and every four-field stream recovers at once. 14 mismatches, 11,619 cycles, 6.6 s.
+   * - ``broken_chain``
+     - fail
+     - (a) No transfer for 2,000 cycles, with the load held and CHAIN_ERROR clear. (b) A's boundary beat leaves with mask ``fffffff8``, the second store's 29 head bytes written outside both operations, and the second store never sends its own head beat. CHAIN_ERROR is set. 12 mismatches, 4,507 cycles, 2.4 s.
+   * - ``idle_status``
+     - fail
+     - STATUS reads ``00000010`` (IDLE) in all six reads while port 3 still holds 8, and then 4, beats of the load. 6 mismatches, 1,065 cycles, 0.6 s.
+   * - ``turns``
+     - pass
+     - Every stream at 256.0 B/cycle. After the first operation of the new direction every port idles 4 cycles in aligned streams. At offset 5 the ports idle 4 to 8 cycles from loads to stores, where tile 7 starts 4 cycles after tile 0, and 4 to 5 cycles from stores to loads. 502 cycles, 0.3 s.
+
+The three failing runs are misses of the design, kept as written: ``sustain``, ``broken_chain`` and ``idle_status`` stay in the testbench until the design answers rows 17, 18 and 25 of the design review.
+Every check of the four runs was seen to fail once.
+The three misses fail on this RTL.
+The CHAIN_ERROR check of case (b), which passes, failed on a copy of the RTL whose dispatcher never sets the bit.
+The rate checks of ``sustain`` (before the stall) and ``turns`` failed with their bar raised to 257 B/cycle in a copy of the testbench.
+These fault runs were made on a testbench built by hand with the same flags, and were not repeated with ``make review-tests``.
+The target itself was seen to fail with a Verilator that does not exist (every run ``testbench does not build``) and with ``REVIEW_TIMEOUT=2`` (``sustain`` and ``broken_chain`` timed out).
+With these runs in the file, the twelve runs of the sign-off bench still pass on this RTL: ``signoff run signoff/vtb_top.toml -j 2 --only design,bench`` passes 16 of 16 items and the tile's run 15 of 15.
+
 What is not verified
 --------------------
 

@@ -89,3 +89,67 @@ flat_timing: $(TILE_NETLIST) $(TOP_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TOP_SPEF)
 	python3 scripts/flat_timing.py --build $(CHECKS_BUILD)/flat_timing --jobs $(CHECKS_CORES) \
 	  --top-netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) \
 	  --top-spef $(FLAT_TOP_SPEF) --tile-spef $(FLAT_TILE_SPEF) --clock-tree $(CLOCK_TREE)
+
+# ---------------------------------------------------------------------------
+# Runs of the top testbench outside the sign-off bench
+# ---------------------------------------------------------------------------
+
+# The design review's runs of the folded tile order. Three of them fail on the
+# current RTL and are kept as listed misses, so this target fails until the
+# design answers them. It is not part of CI.
+REVIEW_BUILD ?= build/review-tests
+REVIEW_CORES ?= 2
+REVIEW_TIMEOUT ?= 600
+REVIEW_TESTS = sustain broken_chain idle_status turns
+REVIEW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+REVIEW_MODELS = $(wildcard tb/cells/*.sv) tb/fakeregfile_128x64.sv
+
+# The flags of the sign-off bench build
+VERILATOR ?= verilator
+REVIEW_VERILATOR_FLAGS = --binary --timing -j $(REVIEW_CORES) --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --x-initial unique --x-assign unique
+
+.PHONY: review-tests
+
+# Build the testbench once, then run each test and judge it by its verdict line
+review-tests:
+	@rm -rf $(REVIEW_BUILD)
+	@mkdir -p $(REVIEW_BUILD)
+	@: > $(REVIEW_BUILD)/summary.txt
+	@echo "review-tests: building vtb_tb into $(REVIEW_BUILD)"
+	@if [ -z "$(REVIEW_RTL)" ] || ! $(VERILATOR) $(REVIEW_VERILATOR_FLAGS) --Mdir $(REVIEW_BUILD)/obj \
+	    --top-module vtb_tb -o bench -Itb -Irtl $(REVIEW_MODELS) $(REVIEW_RTL) tb/vtb_tb.sv \
+	    > $(REVIEW_BUILD)/build.log 2>&1; then \
+	  tail -20 $(REVIEW_BUILD)/build.log; \
+	  for test in $(REVIEW_TESTS); do \
+	    printf '%-13s FAIL  testbench does not build (build.log)\n' $$test | tee -a $(REVIEW_BUILD)/summary.txt; \
+	  done; \
+	  exit 1; \
+	fi
+	@status=0; \
+	for test in $(REVIEW_TESTS); do \
+	  echo "review-tests: running $$test"; \
+	  log=$(REVIEW_BUILD)/$$test.log; \
+	  start=$$(date +%s); \
+	  timeout $(REVIEW_TIMEOUT) $(REVIEW_BUILD)/obj/bench +verilator+seed+1 +test=$$test +period_ns=0.8888 > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	  mismatches=$$(grep -c '^MISMATCH' $$log); \
+	  figures=$$(grep -E "^$$test: [0-9]+ cycles" $$log | tail -1 | sed "s/^$$test: //"); \
+	  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    result=pass; detail="$$figures, $$seconds s"; \
+	  elif [ $$code -eq 0 ] && [ "$$verdict" = "BENCH FAIL" ]; then \
+	    result=FAIL; status=1; detail="$$mismatches mismatches, $$figures, $$seconds s"; \
+	  elif [ $$code -eq 124 ]; then \
+	    result=FAIL; status=1; detail="timed out after $(REVIEW_TIMEOUT) s"; \
+	  else \
+	    result=FAIL; status=1; detail="ended without a verdict (exit code $$code)"; \
+	  fi; \
+	  grep -E "^$$test: " $$log | grep -Ev "^$$test: [0-9]+ cycles" | sed 's/^/  /'; \
+	  grep -m 3 '^MISMATCH' $$log | sed 's/^/  /'; \
+	  printf '%-13s %-5s %s\n' $$test $$result "$$detail" | tee -a $(REVIEW_BUILD)/summary.txt; \
+	done; \
+	echo "review-tests: summary in $(REVIEW_BUILD)/summary.txt"; \
+	exit $$status

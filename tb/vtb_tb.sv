@@ -2034,6 +2034,397 @@ module vtb_tb;
     m.check_memory("shift");
   endtask
 
+  // Transfers at the ports, logged by cycle while a run below measures them
+  bit review_monitor;
+  int review_cycle;
+  int review_beats [$];
+  int review_load_cycles [8][$];
+  int review_read_cycles [8][$];
+  bit [74:0] review_store_beats [$];
+
+  always @(posedge clk)
+    if (review_monitor) begin
+      review_beats.push_back($countones(ld_valid & ld_ready));
+      for (int t = 0; t < 8; t++) begin
+        if (ld_valid[t] && ld_ready[t])
+          review_load_cycles[t].push_back(review_cycle);
+        if (vrf_rd_valid[t] && vrf_rd_ready[t])
+          review_read_cycles[t].push_back(review_cycle);
+        if (st_valid[t] && st_ready[t])
+          review_store_beats.push_back({st_addr[43*t +: 43], st_mask[32*t +: 32]});
+      end
+      review_cycle++;
+    end
+
+  task automatic review_log_start();
+    review_monitor = 1'b0;
+    review_cycle = 0;
+    review_beats.delete();
+    for (int t = 0; t < 8; t++) begin
+      review_load_cycles[t].delete();
+      review_read_cycles[t].delete();
+    end
+    review_store_beats.delete();
+    review_monitor = 1'b1;
+  endtask
+
+  function automatic int review_window(int first, int length);
+    int sum;
+    sum = 0;
+    for (int c = first; c < first + length && c < review_beats.size(); c++)
+      sum += review_beats[c];
+    return sum;
+  endfunction
+
+  // Chained misaligned load streams at one operation a cycle. Once a stream
+  // runs at full rate, one port withholds its beats for four cycles, each
+  // port in turn. The stream must be back at 250 B/cycle or more over every
+  // 32-cycle window from at most 64 cycles after the port resumes.
+  task automatic test_sustain();
+    int  field_counts [3] = '{1, 2, 4};
+    int  fields;
+    int  count;
+    int  total;
+    int  taken;
+    int  stall_start;
+    int  stall_end;
+    int  stop;
+    int  recovered;
+    int  lowest;
+    int  worst_recovery;
+    int  misses;
+    real rate_before;
+    real rate_rest;
+    real rate_after;
+    if (!$test$plusargs("max_cycles"))
+      m.max_cycles = 80000;
+    m.set_quiet_ports();
+    worst_recovery = 0;
+    misses = 0;
+    foreach (field_counts[i])
+      for (int port = 0; port < 8; port++) begin
+        fields = field_counts[i];
+        count = 320 / fields;
+        total = 8 * count * fields + 1;
+        review_log_start();
+        void'(m.push_stream(1'b0, count, fields, 1, 12, m.allocate(count * 256 * fields)));
+
+        // Silence the port after 48 cycles at full rate, on a beat that it takes
+        taken = 0;
+        while (taken < 8 * 48 || !(ld_valid[port] && ld_ready[port])) begin
+          @(negedge clk);
+          taken = review_window(0, review_beats.size());
+          if (m.traffic_done()) begin
+            m.fail($sformatf("sustain F=%0d port %0d: the stream ended before the stall", fields, port));
+            break;
+          end
+        end
+        stall_start = review_cycle;
+        m.ld_stall_left[port] = 5;
+        wait_traffic("sustain");
+        review_monitor = 1'b0;
+
+        // Port resumes on its next beat
+        stall_end = -1;
+        foreach (review_load_cycles[port][k])
+          if (review_load_cycles[port][k] > stall_start) begin
+            stall_end = review_load_cycles[port][k];
+            break;
+          end
+
+        // Leave out the last 32 cycles' worth of beats, where the ports finish apart
+        stop = 0;
+        taken = 0;
+        while (stop < review_beats.size() && taken < total - 8 * 32) begin
+          taken += review_beats[stop];
+          stop++;
+        end
+
+        rate_before = 32.0 * review_window(stall_start - 32, 32) / 32.0;
+        rate_after = 32.0 * review_window(stall_end, 64) / 64.0;
+        rate_rest = 32.0 * review_window(stall_end, stop - stall_end) / (stop - stall_end);
+        recovered = -1;
+        lowest = 256;
+        for (int c = stall_end; c + 32 <= stop; c++) begin
+          if (recovered < 0 && review_window(c, 32) >= 250)
+            recovered = c - stall_end;
+          if (recovered >= 0 && review_window(c, 32) < lowest)
+            lowest = review_window(c, 32);
+        end
+        if (recovered < 0)
+          $display("sustain: F=%0d port %0d silent for %0d cycles: %0.1f B/cycle before, %0.1f in the 64 cycles after, never back at 250 B/cycle, %0.1f over the %0d cycles to the end of the stream",
+                   fields, port, stall_end - stall_start - 1, rate_before, rate_after, rate_rest, stop - stall_end);
+        else
+          $display("sustain: F=%0d port %0d silent for %0d cycles: %0.1f B/cycle before, %0.1f in the 64 cycles after, back at 250 B/cycle %0d cycles after, lowest window then %0.1f",
+                   fields, port, stall_end - stall_start - 1, rate_before, rate_after, recovered, 32.0 * lowest / 32.0);
+        if (rate_before < 250.0)
+          m.fail($sformatf("sustain F=%0d port %0d: %0.1f B/cycle before the stall", fields, port, rate_before));
+        if (recovered < 0 || recovered > 64 || lowest < 250) begin
+          misses++;
+          m.fail($sformatf("sustain F=%0d port %0d: throughput not back at 250 B/cycle within 64 cycles of the stall", fields, port));
+        end else if (recovered > worst_recovery)
+          worst_recovery = recovered;
+      end
+    m.check_memory("sustain");
+    $display("sustain: %0d of 24 streams recovered, the slowest after %0d cycles", 24 - misses, worst_recovery);
+  endtask
+
+  // Wait for the traffic, or report a stop after 2,000 cycles without a transfer
+  task automatic wait_or_hang(string what, output bit done);
+    m.progress_cycle = m.cycle;
+    done = 1'b0;
+    while (!m.traffic_done() && m.cycle - m.progress_cycle <= 2000)
+      @(posedge clk);
+    done = m.traffic_done();
+    if (!done) begin
+      m.fail($sformatf("%s: no transfer for 2000 cycles", what));
+      m.report_pending();
+    end
+    wait_cycles(2);
+  endtask
+
+  // Store A, one field of bytes at offset 3 with chain set, whose promise
+  // the next operation breaks. A's elements in its boundary beat are
+  // inactive, so the Interface document defines every byte of the outcome.
+  function automatic int push_promising_store(bit [47:0] base);
+    int a;
+    a = m.ops.size();
+    void'(m.push_op(1'b1, 1, 1, 255, 1'b1, base));
+    for (int b = 32 - int'(base[4:0]); b < 32; b++)
+      m.slices[a * 8 + 7].mask[0][b] = 1'b0;
+    return a;
+  endfunction
+
+  // Every active byte of the store beats seen at the pins lies in one of two operations
+  task automatic check_store_ranges(string what, int first, int second);
+    bit [47:0] beat;
+    bit [47:0] address;
+    foreach (review_store_beats[i]) begin
+      beat = {review_store_beats[i][74:32], 5'd0};
+      for (int j = 0; j < 32; j++) begin
+        address = beat + 48'(j);
+        if (review_store_beats[i][j] && address - m.ops[first].base >= m.range_bytes(first) && address - m.ops[second].base >= m.range_bytes(second)) begin
+          m.fail($sformatf("%s: store beat 0x%011h mask %08h writes 0x%012h, outside both operations",
+                           what, review_store_beats[i][74:32], review_store_beats[i][31:0], address));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_broken_chain();
+    int        a;
+    int        c;
+    int        place;
+    bit        done;
+    bit        head_seen;
+    string     outcome;
+    bit [31:0] status;
+    bit [47:0] start;
+    bit [7:0]  value;
+    bit [47:0] head_address;
+    bench_model::store_beat_t head;
+    m.set_quiet_ports();
+
+    // (a) A load of A's own records follows, held by the overlap rule
+    start = m.allocate(4096);
+    review_log_start();
+    a = push_promising_store(start + 48'd3);
+    void'(m.push_op(1'b0, 1, 1, 255, 1'b0, start + 48'd3));
+    wait_or_hang("broken chain, overlapping load", done);
+    settle_status();
+    reg_read(REG_STATUS, status);
+    outcome = "stops";
+    if (done)
+      outcome = "completes";
+    $display("broken_chain: store, then a load of its records, %s with STATUS %08h", outcome, status);
+    if (!status[STATUS_CHAIN])
+      m.fail($sformatf("broken chain, overlapping load: STATUS %08h, CHAIN_ERROR clear", status));
+    check_store_ranges("broken chain, overlapping load", a, a);
+    m.check_memory("broken chain, overlapping load");
+    if (!done) begin
+      core_reset_assert();
+      wait_cycles(6);
+      core_reset_release();
+      wait_cycles(8);
+    end
+    reg_write_word(REG_CONTROL, 32'h2);
+
+    // (b) A store at another base follows. It has no predecessor to join, so
+    // its head bytes leave on port 0 as its own first beat, and A's boundary
+    // beat, with no active byte, is not sent.
+    start = m.allocate(8192);
+    review_log_start();
+    a = push_promising_store(start + 48'd3);
+    c = m.push_op(1'b1, 1, 1, 255, 1'b0, start + 48'd4096 + 48'd3);
+    foreach (m.store_queue[7][i])
+      if (m.store_queue[7][i].op == a && m.store_queue[7][i].merged) begin
+        m.store_queue[7].delete(i);
+        m.store_remaining[a]--;
+        break;
+      end
+    head_address = m.first_beat(c, 0);
+    head.op = c;
+    head.address = head_address[47:5];
+    head.data = '0;
+    head.mask = '0;
+    head.merged = 1'b0;
+    for (int j = 3; j < 32; j++)
+      if (m.store_byte(c, j - 3, value)) begin
+        head.mask[j] = 1'b1;
+        head.data[8*j +: 8] = value;
+      end
+    place = m.store_queue[0].size();
+    foreach (m.store_queue[0][i])
+      if (m.store_queue[0][i].op == c) begin
+        place = i;
+        break;
+      end
+    m.store_queue[0].insert(place, head);
+    m.store_remaining[c]++;
+    wait_or_hang("broken chain, store elsewhere", done);
+    settle_status();
+    reg_read(REG_STATUS, status);
+    outcome = "stops";
+    if (done)
+      outcome = "completes";
+    $display("broken_chain: store, then a store at another base, %s with STATUS %08h", outcome, status);
+    if (!status[STATUS_CHAIN])
+      m.fail($sformatf("broken chain, store elsewhere: STATUS %08h, CHAIN_ERROR clear", status));
+    check_store_ranges("broken chain, store elsewhere", a, c);
+    head_seen = 0;
+    foreach (review_store_beats[i])
+      if (review_store_beats[i][74:32] == head.address && (review_store_beats[i][31:0] & head.mask) == head.mask)
+        head_seen = 1;
+    if (!head_seen)
+      m.fail($sformatf("broken chain, store elsewhere: no store beat 0x%011h with the second store's head bytes (mask %08h)", head.address, head.mask));
+    m.check_memory("broken chain, store elsewhere");
+    if (!done) begin
+      core_reset_assert();
+      wait_cycles(6);
+      core_reset_release();
+      wait_cycles(8);
+    end
+    reg_write_word(REG_CONTROL, 32'h2);
+  endtask
+
+  // STATUS IDLE while one port of an eight-field load withholds its beats,
+  // first from the start and then after three beats
+  task automatic test_idle_status();
+    int        port;
+    string     what;
+    bit [31:0] status;
+    port = 3;
+    for (int variant = 0; variant < 2; variant++) begin
+      m.set_quiet_ports();
+      if (variant == 0)
+        m.ld_stall_left[port] = 1 << 20;
+      void'(m.push_op(1'b0, 8, 1, 255, 1'b0, m.allocate(4096) + 48'd5));
+      if (variant == 1) begin
+        while (m.load_queue[port].size() > 5)
+          @(negedge clk);
+        m.ld_stall_left[port] = 1 << 20;
+      end
+      wait_cycles(200);
+      what = "gap after three beats";
+      if (variant == 0)
+        what = "first beat held";
+      $display("idle_status: port %0d has %0d of its beats to send, slice %0d %0d loads to write",
+               port, m.load_queue[port].size(), port, m.write_queue[port].size());
+      if (m.load_queue[port].size() == 0)
+        m.fail("idle_status: the port sent every beat during the hold");
+      for (int read = 0; read < 3; read++) begin
+        reg_read(REG_STATUS, status);
+        $display("idle_status: %s, STATUS %08h", what, status);
+        if (status[STATUS_IDLE])
+          m.fail($sformatf("idle_status: STATUS %08h shows IDLE while port %0d has beats of a load to send", status, port));
+      end
+      m.ld_stall_left[port] = 0;
+      wait_traffic("idle_status");
+      settle_status();
+      expect_idle("idle_status");
+    end
+    m.check_memory("idle_status");
+  endtask
+
+  // Joined one-field streams that alternate between loads and stores. Each
+  // new stream must reach 250 B/cycle, and the idle cycles of every port
+  // between the first and second operation after a turn are reported.
+  task automatic test_turns();
+    int  firsts [$];
+    bit  stores [$];
+    int  offsets [$];
+    int  count;
+    int  next_load [8];
+    int  next_read [8];
+    int  start [8];
+    int  second [8];
+    int  last [8];
+    int  idle_low;
+    int  idle_high;
+    int  gap_high;
+    real rate;
+    string kind [$];
+    count = 24;
+    m.set_quiet_ports();
+    review_log_start();
+    for (int offset = 0; offset < 8; offset += 5)
+      for (int stream = 0; stream < 5; stream++) begin
+        firsts.push_back(m.push_stream(stream[0], count, 1, 4, offset, m.allocate(count * 256)));
+        stores.push_back(stream[0]);
+        if (stream[0])
+          kind.push_back("store");
+        else
+          kind.push_back("load");
+        offsets.push_back(offset);
+      end
+    wait_traffic("turns");
+    review_monitor = 1'b0;
+
+    for (int t = 0; t < 8; t++) begin
+      next_load[t] = 0;
+      next_read[t] = 0;
+      last[t] = -1;
+    end
+    foreach (firsts[s]) begin
+      for (int t = 0; t < 8; t++) begin
+        if (stores[s]) begin
+          start[t] = review_read_cycles[t][next_read[t]];
+          second[t] = review_read_cycles[t][next_read[t] + 1];
+          next_read[t] += count;
+        end else begin
+          start[t] = review_load_cycles[t][next_load[t]];
+          second[t] = review_load_cycles[t][next_load[t] + 1];
+          next_load[t] += count + (t == 7 && offsets[s] != 0 ? 1 : 0);
+        end
+      end
+      if (s > 0) begin
+        idle_low = 1 << 20;
+        idle_high = 0;
+        gap_high = 0;
+        for (int t = 0; t < 8; t++) begin
+          if (second[t] - start[t] - 1 < idle_low)
+            idle_low = second[t] - start[t] - 1;
+          if (second[t] - start[t] - 1 > idle_high)
+            idle_high = second[t] - start[t] - 1;
+          if (start[t] - last[t] - 1 > gap_high)
+            gap_high = start[t] - last[t] - 1;
+        end
+        $display("turns: %ss to %ss at offset %0d: after the first operation each port idles %0d to %0d cycles, tile 7 starts %0d cycles after tile 0, the longest gap since the previous stream %0d cycles",
+                 kind[s - 1], kind[s], offsets[s], idle_low, idle_high,
+                 start[7] - start[0], gap_high);
+      end
+      for (int t = 0; t < 8; t++)
+        last[t] = stores[s] ? review_read_cycles[t][next_read[t] - 1] : review_load_cycles[t][next_load[t] - 1];
+      rate = m.stream_rate(firsts[s] + 4, firsts[s] + count - 2);
+      $display("turns: %s stream at offset %0d: %0.1f B/cycle", kind[s], offsets[s], rate);
+      if (rate < 250.0)
+        m.fail($sformatf("turns: %s stream at offset %0d runs at %0.1f B/cycle", kind[s], offsets[s], rate));
+    end
+    m.check_memory("turns");
+    expect_idle("turns");
+  endtask
+
   // Main sequence
   initial begin
     int watchdog_ns;
@@ -2134,6 +2525,10 @@ module vtb_tb;
       "bist":         test_bist();
       "shift":        test_shift();
       "fill":         test_fill();
+      "sustain":      test_sustain();
+      "broken_chain": test_broken_chain();
+      "idle_status":  test_idle_status();
+      "turns":        test_turns();
       default:        m.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -77,6 +77,7 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: signoff of sources, bench, coverage and mutants at both levels, unit benches, tile flow through placement, early constraint checks, floorplan and scan check |
+| `make review-tests` | builds the top testbench with Verilator and runs the four runs outside the sign-off bench (`sustain`, `broken_chain`, `idle_status`, `turns`) into `build/review-tests/`, with a line a run in `summary.txt`; it fails while the three listed misses fail, and CI does not run it |
 | `make tile-resize` | tile synthesis, floorplan, power grid, scan insertion, placement and setup repair into `build/vtb_tile/` |
 | `make tile-all` | the tile through clock tree, routing, fill, GDS, views and reports (`TILE_ROUTE_PASSES` sets the detailed-route passes, default 4) |
 | `make tile-eco` | slew, setup and hold repair on the routed tile, with the nets around the changes routed again (`build/vtb_tile/eco.odb`; `ECO_START=placed` routes the saved repaired placement again, `ECO_ROUTE=full` routes every net from a fresh global route; the final stage still reads the routed database) |
