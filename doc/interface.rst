@@ -160,7 +160,7 @@ Operation descriptor
      - The next operation continues this one
    * - 7
      - reserved
-     - Must be 0
+     - Must be 0. The block ignores it.
    * - 15:8
      - ``count_m1``
      - N − 1. A value above 256/W − 1 is taken as 256/W − 1.
@@ -173,9 +173,26 @@ Operations are executed in the order in which they are accepted, and the cache m
 
 An operation with ``chain`` set promises that the next operation has the same direction and starts at base + 256F (modulo 2\ :sup:`48`), the end of this operation's full range.
 The next operation is then said to be joined, and the boundary beat between the two is transferred once.
-The requester must keep the promise.
-If the next operation breaks it, the STATUS bit CHAIN_ERROR is set and the bytes of the boundary beat are undefined.
 The promise holds whatever N is, since the ports always cover the full range of a load.
+The requester must keep the promise.
+If the next operation breaks it, the STATUS bit CHAIN_ERROR is set, the block finishes both operations as in the table below, and no transfer waits for the broken promise.
+
+.. list-table:: Outcome of a broken promise (m = base mod 32 of the chained operation)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Operation
+     - Outcome
+   * - Chained load, m ≠ 0
+     - Port 7 takes no extra beat. The register bytes that hold the load's last m memory bytes (base + 256F − m to base + 256F − 1) are written with undefined data under the usual element mask. Every other byte is written as usual.
+   * - Chained store, m ≠ 0
+     - Its boundary beat on port 7 (address base + 256F − m) carries the store's own active bytes alone, and is not sent when it has none.
+   * - Chained operation, m = 0
+     - Nothing changes, since no beat is shared at the boundary.
+   * - The next operation
+     - Runs as an operation that is not joined (see Port beats). It is held by the order rules as usual, also when it overlaps the chained store.
+
+A chained operation with m ≠ 0 completes only after the next descriptor has been accepted, whether or not that operation keeps the promise.
 
 Port beats
 ----------
@@ -202,7 +219,7 @@ A store sends these beats on port t, each with ``st_addr`` = address bits 47 to 
 - with m ≠ 0, B\ :sub:`t` + 32k for k = 1 to F, where the last beat (the merged beat) holds tile t's last m bytes and the first 32 − m bytes of tile t + 1;
 - on port 0, when m ≠ 0 and the operation is not joined, first the beat B\ :sub:`0` with tile 0's first 32 − m bytes.
 
-For port 7, the upper 32 − m bytes of its last beat belong to the next operation's tile 0 when ``chain`` is set, and are masked off otherwise.
+For port 7, the upper 32 − m bytes of its last beat belong to the next operation's tile 0 when ``chain`` is set and the next operation keeps the promise, and are masked off otherwise.
 A byte's mask bit is set exactly when the byte belongs to an active element (see below) of the operation that owns it.
 A beat whose mask is empty is not sent.
 
@@ -241,6 +258,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - An operation whose byte range [base, base + N·R) overlaps a store still in the block is held until that store has left. Memory ends with the later store's data.
    * - Merged beat
      - The boundary beat of two tiles, and of two joined stores, is sent once, on the western tile's port, with the bytes of both. No other beat of the same address is sent by those operations. The order of a merged store beat against later beats of its port is free, since the two never share an address.
+   * - Broken promise on an overlapping address
+     - A chained store followed by an operation that breaks the promise and overlaps the store: the store completes with its own bytes (see Operation descriptor), and the next operation is then held until the store has left, as for overlapping stores. Nothing waits for the broken promise.
    * - Staging full
      - A tile whose staging bank is full is held by its ready (``ld_ready`` or ``vrf_rd_ready``). No data is lost.
    * - BIST during traffic
@@ -255,10 +274,40 @@ Latency and throughput
 
 A tile's record group is the set of beats that hold its region for one load: its own F beats and, when m ≠ 0, the beat that holds its last m bytes (the first beat of the next port, of port 0 of the next operation for a joined tile 7, or port 7's extra beat).
 The first register write of the group comes at most 8 cycles after the last of these beats is accepted, counted from the clock edge that accepts the beat to the edge that samples ``vrf_wr_valid`` high.
+The bound does not apply to tile 7's group of a chained load whose promise is broken, which has no beat for its last m bytes.
 
 In steady state every port transfers a beat each cycle, for joined streams of any shape at any alignment, provided that the cache and the register file keep up.
 The block then moves 256 bytes a cycle in each direction.
-An operation that is not joined to the previous one costs one extra beat, on port 7 for a load and on port 0 for a store.
+After one port of such a stream has been silent, the stream returns to that rate within the recovery bound of the plan (Staging banks, Recovery after a silent port).
+
+When m ≠ 0, a load without ``chain`` costs one extra beat on port 7, and a store that is not joined to the previous one costs one extra beat on port 0.
+Every operation passes every tile, so in a stream of such operations the other ports wait for that port, and the stream moves at most 256F/(F + 1) bytes a cycle, F/(F + 1) of the full rate.
+Aligned streams are not limited.
+
+.. list-table:: Rate of a stream of misaligned operations that are not joined
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - F
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Bytes a cycle, at most
+     - 128
+     - 170.7
+     - 192
+     - 204.8
+     - 213.3
+     - 219.4
+     - 224
+     - 227.6
+
+To stream misaligned records at the full rate, set ``chain`` on every operation that the next one continues.
 
 Register map
 ------------
@@ -286,11 +335,17 @@ Other addresses read as 0 and ignore writes.
    * - 0x0008
      - STATUS
      - read
-     - Bit 0 BIST_BUSY, bit 1 BIST_DONE, bit 2 BIST_FAIL, bit 3 CHAIN_ERROR, bit 4 IDLE (no operation in the block)
+     - Bit 0 BIST_BUSY, bit 1 BIST_DONE, bit 2 BIST_FAIL, bit 3 CHAIN_ERROR, bit 4 IDLE (see below)
    * - 0x000C
      - BIST_RESULT
      - read
      - Bits 7:0 set for each staging bank that failed
+
+CHAIN_ERROR is set when an operation with ``chain`` set is followed by one that breaks the promise (see Operation descriptor).
+IDLE is set when every accepted operation has completed at the ports: each load has made all of its register writes, each store has had all of its beats accepted, and no operation waits to be issued.
+
+IDLE therefore stays clear while a port still owes beats of an accepted load, and while a chained operation with m ≠ 0 waits for the next descriptor.
+Like every status bit it is seen a few ``reg_clk`` cycles late, so a read that closely follows the acceptance of an operation can still show IDLE.
 
 A transfer starts with ``reg_req`` rising while ``reg_addr``, ``reg_write`` and ``reg_wdata`` are stable.
 The block raises ``reg_ack``, with ``reg_rdata`` valid for a read.

@@ -226,9 +226,9 @@ an operation that does not chain (``chain`` = 0) with m ≠ 0 brings one more be
 at B\ :sub:`7` + 32F. The aligner forms window *j* (region bytes 32j to 32j+31)
 from the upper 32-m bytes of beat *j* and the lower m bytes of beat *j*\ +1. The
 last window takes its lower m bytes from the fragment on ``frag_in`` (from tile
-*t*\ +1, or from tile 0 of the next operation when tile 7's operation chains), or
-on tile 7 without chaining from the extra beat. With m = 0 a window is a beat and
-no fragments are used.
+*t*\ +1, or from tile 0 of the next operation or of its close when tile 7's
+operation chains), or on tile 7 without chaining from the extra beat. With
+m = 0 a window is a beat and no fragments are used.
 
 The table gives the cycle in which a group's last beat passes each stage, counted
 from the pin handshake (cycle 0), for m ≠ 0 and a free drain.
@@ -315,16 +315,23 @@ group before. Any other group's last beat waits until every earlier fragment is
 in.
 
 That argument holds only while fragments pass the staging bank through its
-merge lines. Once the bank writes fragments into its macro, each one comes back
-five read cycles and two more later, however early the neighbour's beat was
-taken, so the latency can grow by several cycles a group. The bank therefore
-reports ``frag_in_direct``, a flop that is high while a new fragment would go
-straight to a merge line (both lines not in use, the macro part empty and not
-being read). While it is low, a group that takes a fragment is offered its last
-beat only when its fragment has already been taken into the fragment input
-register. This can hold ``ld_ready`` of a tile that runs behind its east
-neighbour for a few cycles a group, which costs throughput only when the ports
-are already uneven.
+merge lines. A fragment that the bank has put into its macro comes back five
+read cycles and two more later, however early the neighbour's beat was taken,
+so the latency could grow by several cycles a group. The bank therefore
+reports ``frag_in_direct``, a flop that is high while its macro part holds no
+fragment, none is being written into it or read from it, and no spill is
+about to start (see Staging banks). While it is low, a group that takes a
+fragment is offered its last beat only when its fragment has already been
+taken into the fragment input register. The flag is low only around a stop of
+the receiving tile, so this rule costs throughput only while the bank drains.
+
+Full merge lines leave ``frag_in_direct`` high. A fragment behind them waits
+in the sending tile and enters a line in the cycle after the receiving tile
+frees one, so it keeps pace with the receiving tile's windows. The rule above
+must not act on full lines. It would then hold each group's last beat until
+the previous group's window had used its fragment, which is about two and a
+half cycles a group, the lines would stay full, and a one-field stream behind
+a short stall would stay at about 40% of its rate to its end.
 
 These rules cost no throughput in a chained stream of one shape. The aligner
 keeps the rotation amount in a register. An aligned group that follows a
@@ -372,9 +379,33 @@ Tile 0 sends a fragment only for an operation that is joined
 (``op_joined`` = 1) and whose predecessor had m ≠ 0. Otherwise a load's lower
 bytes are dropped and a store's head bytes leave as tile 0's own first beat.
 Tile 7 takes a fragment only for an operation with ``chain`` = 1 and m ≠ 0.
-These two rules match whenever the chaining promise holds. When the promise is
-broken (see the dispatcher), the boundary bytes are undefined but the counts
-still match, so no tile waits for a fragment that never comes.
+These two rules match whenever the chaining promise holds.
+
+When the promise is broken, the dispatcher issues a close in place of the
+promised successor (see Chain check). A close is a queue entry of its own,
+with bit 7 of ``op_desc`` set, the direction and base of the promised
+successor and ``op_joined`` = 1, and it brings no beat, register transfer or
+window. Tile 0 answers it like a joined operation: when the chained operation
+had m ≠ 0, it sends one fragment with an empty mask, after every fragment of
+earlier operations. A close has no beat queue entry to wait in, so tile 0
+keeps it at the head of its operation queue until that fragment has been
+loaded into ``frag_out``, which happens only once every marked beat queue
+entry has sent its fragment, and then pops it and returns its credit. Tile 7
+takes the fragment as usual, so a chained store's merged beat leaves with its
+own bytes alone, and a chained load writes its last m bytes with undefined
+data. The other tiles, and tile 0 after an aligned chained operation, retire
+a close as soon as it reaches the head of their queue and return its credit.
+The close costs one issue slot.
+
+Tile 7's last window of a chained load is timed by the close in place of a
+neighbour's beat. When tile 0 holds nothing ahead of the close and bank 0 is
+empty, the close's fragment is in ``frag_out`` two cycles after the broadcast
+and on tile 7's ``frag_in`` one cycle later, so tile 7 writes the group's
+first field 8 cycles after the close's broadcast. Otherwise the write comes
+6 cycles after the fragment is offered on tile 0's ``frag_out``, plus the
+cycles it waits in bank 0 or for tile 7's drain, as for the fragment of a
+joined operation. The load latency bound of 8 cycles does not apply to this
+group, which has no beat of its own to count from.
 
 A load fragment is loaded into the ``frag_out`` register straight from
 ``ld_data`` when the register is free and no earlier fragment waits. Otherwise
@@ -495,12 +526,15 @@ Accepting operations
 
 The dispatcher takes a descriptor on the cycle where ``op_valid`` and
 ``op_ready`` are both high. The descriptor passes through a pin register, a
-decode register (where its byte length is computed) and a two-entry issue
-queue. Together these hold four operations. ``op_ready`` is a register: it is
-high while fewer than four operations are held after the current cycle, so a
-source that offers one operation every cycle is never stalled by the
-dispatcher itself. An operation reaches the tiles four cycles after the cycle
-in which it was accepted, when nothing holds it.
+decode register (where its byte length is computed and its chain promise is
+checked, see Chain check) and a two-entry issue queue. Together these hold four
+operations. ``op_ready`` is a register: it is high while fewer than four
+operations are held after the current cycle. A source that offers one
+operation every cycle is therefore stalled only by the holds below and by a
+close (see Chain check), which takes the head's issue slot, so that four
+operations are held and ``op_ready`` falls for one cycle. An operation reaches
+the tiles four cycles after the cycle in which it was accepted, when nothing
+holds it.
 
 Issuing to the tiles
 ~~~~~~~~~~~~~~~~~~~~
@@ -511,6 +545,8 @@ for a store, when the store table has room. Operations are issued in the order
 in which they were accepted. Issuing drives the registered broadcast
 ``op_valid``, ``op_desc`` and ``op_joined`` to all eight tiles for one cycle.
 ``op_joined`` is high when the previously issued operation had ``chain`` set.
+A close, which answers a broken promise, is issued in place of the head and
+waits only for a free entry on every tile (see Chain check).
 
 Each tile has four credits. Issuing takes one credit from every tile, and an
 ``op_credit`` pulse from a tile returns one. A credit used by an issue can be
@@ -539,6 +575,51 @@ back four cycles after its issue at the earliest. In a one-field stream every
 port therefore idles for at least three cycles after the first operation of
 the new direction, and a port whose tile turned before tile 7 idles for as
 many cycles more as tile 7 turned after it.
+
+A misaligned operation (m ≠ 0) can take one beat more on one port. A load
+takes F + 1 beats on port 7 when it does not chain (``chain`` = 0), because
+tile 7 then reads its last m bytes from an extra beat (see Load pipeline). A
+store takes F + 1 beats on port 0 when it is not joined, because tile 0 then
+sends its head bytes as its own first beat (see Fragments). Every tile takes
+every operation, and an operation is issued only with a free entry on every
+tile, so in a stream of such operations the other seven ports wait for that
+one. The stream then moves at most F/(F + 1) of 256 B/cycle,
+that is 256F/(F + 1) B/cycle.
+
+.. list-table:: Rate of a stream of misaligned operations that are not joined
+   :header-rows: 1
+
+   * - F
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - B/cycle at most
+     - 128
+     - 170.7
+     - 192
+     - 204.8
+     - 213.3
+     - 219.4
+     - 224
+     - 227.6
+
+This is a known miss. The requirement asks for 256 B/cycle for any record
+shape, and a misaligned stream without ``chain`` falls short of it by 128 B/cycle
+at F = 1 and by 28.4 B/cycle at F = 8. The extra beat itself accounts for only
+part of the loss. An operation needs 8F + 1 beats, so if the extra beat did not
+stall the other seven ports, the stream would move 256·8F/(8F + 1) B/cycle
+(227.6 at F = 1, 252.1 at F = 8). The run ``test=unchained`` measures the
+stream at offset 5 for F = 1, 2, 4 and 8 and fails below 256 B/cycle. The miss
+stands until the design stops the extra beat from stalling the other ports.
+
+Aligned operations and joined streams are not limited. Requesters should set
+``chain`` on every operation that the next one continues, which gives
+256 B/cycle at any alignment.
 
 ``ld_start`` is high for one cycle, in the same cycle as the broadcast, for
 every load that is issued. The cache must not read memory for a load's beats
@@ -581,11 +662,68 @@ full, further stores wait. Loads do not use the table.
 Chain check
 ~~~~~~~~~~~
 
-When the previously issued operation had ``chain`` set, the dispatcher checks
-that the operation now issued has the same direction and the base
-``base + 256·F`` of the previous one, modulo 2\ :sup:`48`. A broken promise
-sets the sticky CHAIN_ERROR bit. The operation is still issued, and the bytes
-at the boundary between the two operations are undefined.
+An operation with ``chain`` set promises that the next one has the same
+direction and the base ``base + 256·F``, modulo 2\ :sup:`48`. The promise is
+checked in the decode stage, where the operation accepted before is the
+promised one. The decode register keeps the direction, the promised base and
+the ``chain`` bit of each operation that it takes, compares the next
+descriptor with them, and stores the result with that descriptor as its break
+bit. The check is therefore a register when the operation reaches the head of
+the issue queue.
+
+When the head carries its break bit and the previously issued operation had
+``chain`` set, the dispatcher issues a close instead of the head, as soon as
+every tile has a free queue entry (see Fragments). The close has the direction
+of the chained operation, so it is not a turn, and it waits neither for the
+overlap hold nor for the store table. The check must come ahead of these holds
+because a follower that overlaps a chained store would wait for that store to
+leave, while the store's merged beat waits for the follower's fragment, and
+nothing would move until ``rst_n``. Issuing the close sets the sticky
+CHAIN_ERROR bit and clears the chain state, so the head is then issued with
+``op_joined`` = 0 when its own holds allow. A close takes no slot in the store
+table and makes no ``ld_start`` pulse, since the cache has no descriptor to
+match it with. The dispatcher drives bit 7 of the broadcast descriptor itself,
+1 for a close and 0 for every operation, so a reserved bit set by the
+requester never reaches the tiles as a close.
+
+.. list-table:: Outcome of a broken promise
+   :header-rows: 1
+
+   * - Operation
+     - Outcome
+   * - Chained load, m ≠ 0
+     - No extra beat on port 7. The register bytes that hold its last m
+       memory bytes (``base + 256·F - m`` to ``base + 256·F - 1``) are written
+       with undefined data under the usual element mask.
+   * - Chained store, m ≠ 0
+     - Its merged beat on port 7 leaves with its own active bytes alone, and
+       is not sent when it has none.
+   * - Chained operation, m = 0
+     - No byte changes, since nothing is shared at the boundary.
+   * - The follower
+     - Runs as an operation that is not joined: a load ignores the lower m
+       bytes of its first beat on port 0, and a store sends its head bytes as
+       its own first beat on port 0.
+
+The check takes 50 flops (promised base, direction and ``chain``) and a break
+bit in the decode register and in each queue entry.
+
+When a close sets CHAIN_ERROR in the cycle in which a CLEAR reaches the
+``clk`` side, the set wins and the bit stays set, so that no broken promise
+goes unreported.
+
+A chain can also stay open because no further descriptor comes. The chained
+operation then never completes: a store's merged beat waits in tile 7's tail
+queue, a load's last group on tile 7 is never written, and IDLE stays clear.
+A memory test cannot start behind it, because it waits for every store to
+leave. The dispatcher therefore closes an open chain when a BIST request is
+pending (see Memory test). Once the request has waited 1,024 cycles with the
+dispatcher empty and the last issued operation chained, the dispatcher issues
+a close as for a broken promise, sets CHAIN_ERROR and takes no more
+descriptors until the test ends. The wait lets a requester that writes
+BIST_START first still send the descriptor it promised, since the request
+itself needs several ``reg_clk`` cycles to reach the dispatcher. The count
+takes 10 flops, reset with the dispatcher.
 
 North port columns
 ------------------
@@ -618,6 +756,60 @@ The select costs one gate a bit. Moving the second entry into the first, as a
 shifting buffer does, would cost a select and two inverters a bit, because the
 kit's scan flops have only an inverted output.
 
+Idle flag
+~~~~~~~~~
+
+Each tile drives ``idle``, a register that is high while the tile holds no
+operation in its queue or in progress: no beat, window or buffer set in use,
+no register write or read to come, no tail waiting for a fragment and nothing
+in its ``frag_out`` or fragment input register. Its next state also takes
+the broadcast ``op_valid``, so it falls on the edge that writes an operation
+into the queue. It is low while the tile is in reset. The column registers it
+beside the port logic, a short wire above the tile's control pins, and the
+column's idle flag for the status logic is high while that register is high,
+the store buffer is empty and no load beat waits in the port register. The
+status logic at the west end registers the eight column flags once, as it does
+the bank flags, so the tile's flag adds no signal along the strip. It costs
+one pin and one flop in the tile and one flop in the column.
+
+A load leaves the dispatcher's count when it is issued, and its credits come
+back when the tiles pop it, long before its register writes. Without the
+tile's flag, STATUS would show IDLE while a tile still waits for beats of a
+load or drains its buffer set.
+
+IDLE is the AND of its terms, each taken from a register. An operation must
+hold at least one term low from the edge that accepts it until it has
+completed at the ports, so the terms must overlap where the operation passes
+from one to the next. The table counts edges from the edge E that issues an
+operation (the broadcast register is loaded at E).
+
+.. list-table:: IDLE terms for an operation issued at edge E
+   :header-rows: 1
+
+   * - Term
+     - Low at the status logic
+   * - Operation in the dispatcher
+     - from the edge that accepts it, at least three edges before E, to E
+   * - Issue hold
+     - from E to E + 6
+   * - Tile credits
+     - from E until the last credit is counted, E + 3 at the earliest
+   * - Tile ``idle`` through the column and the status register
+     - from E + 3 (tile at E + 1, column at E + 2) until the tile is empty
+   * - Store in flight
+     - from E for a store until its last beat is accepted
+   * - Column and bank flags
+     - while a beat or fragment waits in them
+
+The credits and the tile flag meet at E + 3 with no cycle to spare, and one
+more register on either path would open a cycle in which IDLE reads 1 with an
+operation in the tiles. The issue hold closes that gap: a three-bit counter is
+loaded with 6 at every issue and counts down, and IDLE is low while it is not
+zero. Six cycles cover the tile flag's three edges with three to spare, so a
+register stage added to the column or the strip path for timing keeps IDLE
+correct. IDLE itself is a register on ``clk`` and crosses to ``reg_clk``
+through a two-flop synchronizer like the other status bits.
+
 Staging banks
 -------------
 
@@ -629,22 +821,152 @@ reaches its west tile one cycle after the east tile offers it, when nothing
 waits ahead of it, on every tile.
 
 A bank is a first-in, first-out queue of fragments, each a 256-bit beat image
-with its 32-bit byte mask. Two flop merge lines carry the normal case. A
-fragment taken while the lines have room and the macro part is empty is
+with its 32-bit byte mask. Two flop merge lines carry every fragment while both
+tiles run. A fragment taken while a line is free and the macro part is empty is
 written into a line and is offered to the west tile from the next cycle on.
-A fragment that arrives while both lines are full, or while older fragments wait
-in the macro, is written into the bank's macro as five 64-bit words in five
-cycles, and is taken from the tile (``frag_out_ready`` high) in the cycle of
-its last word. The macro holds 25 fragments. When a line is free and the macro
-holds a fragment, the oldest fragment is read back in five cycles and offered
-from the line two cycles later.
+While both lines are full, the fragment waits in the east tile, in its
+``frag_out`` register and, for a load, in its beat queue entry (see
+Fragments), and ``frag_out_ready`` is low except in the cycle in which a spill
+takes it (see Handshake below). A freed line takes the waiting fragment within two
+cycles, while the west tile takes the other line, so full lines never keep the
+west tile waiting.
 
-Each bank also drives ``frag_in_direct`` to its west tile, a flop that is high
-while a fragment arriving now would go straight to a merge line. The tile uses
-it to hold a load group whose fragment would come back through the macro (see
-Load admission). The bank's ``empty`` flag is decoded from its state
-registers beside the bank, and the top registers the eight flags once beside
-the memory test and the status logic at the west end (see Memory test).
+The macro cannot carry a running stream. The requirement gives the staging
+macros as 128 lines of 64 bytes, but the kit's ``fakeregfile_128x64``, which
+the architecture names and the plan keeps, holds 128 words of 64 bits (1 KiB,
+an eighth of that). A fragment takes five of its words, so each port of the
+macro moves one fragment in five cycles, where a one-field stream passes one
+fragment a cycle through every bank. The plan takes the requirement's size as
+the name of the kit's macro, and the merge lines stage every fragment of a
+running stream. The macro holds fragments only for a west tile that has
+stopped:
+
+* Spill. When both lines have been full for 16 cycles in which the west tile
+  took no fragment, the bank copies the fragment on offer into the macro as
+  five words. In each of five cycles (s to s + 4) the bank selects one word of
+  the east tile's ``frag_out`` (four data words, then the mask) into its spill
+  word register, which writes it into the macro in the next cycle, so the last
+  word is written in cycle s + 5, and a spill takes six cycles. The east
+  tile keeps the fragment in
+  ``frag_out`` until the bank takes it in cycle s + 4. A second fragment
+  follows in the same way while the west tile is still stopped, from the cycle
+  after the first is taken at the earliest. The macro part holds at most two
+  fragments (ten words), and the east tile is then held by its ready.
+* Dropped write. When a line is free in one of the cycles s + 1 to s + 3 and
+  the macro part holds no other fragment, the spill stops, its words are
+  dropped, and the fragment goes into the line. From cycle s + 4 on the
+  fragment is committed to the macro, even when a line frees in that cycle.
+* Drain. When the macro part holds a fragment, the bank reads the oldest one
+  back in five cycles into a free line, and offers it from that line two
+  cycles after its last word is read. A read starts only when a line is free,
+  so the second read starts in the first cycle after the first read in which a
+  line is free again. From the first read until the macro part is empty the
+  bank begins no spill and takes no fragment from the east tile into a line,
+  so later fragments wait in the east tile and keep their order. A spill
+  already under way when the drain starts goes on, takes its fragment in its
+  fifth cycle, and is read back after the older fragment.
+* Flag. ``frag_in_direct`` falls two cycles before the first cycle of a spill,
+  so that the west tile's ready has seen it before a group whose fragment is
+  spilled can be offered (see Load admission). It rises when the macro part is
+  empty again.
+
+Handshake. ``frag_out_ready`` is a register, and its next state gives it one
+value for each state of the bank. Ready is high in a cycle exactly when one of
+these holds, and the bank then takes the fragment on offer:
+
+.. list-table:: ``frag_out_ready`` by state of the bank
+   :header-rows: 1
+
+   * - State in the cycle
+     - Ready
+     - The fragment goes
+   * - No spill or drain, macro part empty, a line free
+     - high
+     - into the line
+   * - No spill or drain, both lines full
+     - low
+     -
+   * - Spill, word counter at 0 to 3 in cycles s to s + 3, no line free
+     - low
+     -
+   * - Spill, a line free in cycles s + 1 to s + 3, no other fragment in the
+       macro part
+     - high
+     - into the line, and the spill is dropped
+   * - Spill, fifth word (cycle s + 4), whether or not a line frees
+     - high
+     - into the macro, committed
+   * - Drain, from its first read until the macro part is empty, no spill
+       under way
+     - low
+     -
+   * - Macro part full (two fragments), no drain
+     - low
+     -
+
+In cycle s + 4 the commit wins over a line that frees in the same cycle, so
+the ready is known a cycle ahead from the write word counter alone. A
+fragment is therefore taken exactly once, either into a line or into the
+macro, and the east tile loads its next fragment only after that cycle.
+
+The threshold and the size of the macro part bound what a stop costs. A drain
+holds the east tile for at most 12 + max(0, F - 6) cycles: two reads of five
+cycles and two to the line, and for seven or eight fields the cycles until
+the west tile's window takes the second line and frees it for the second read
+(13 cycles for F = 7 and 14 for F = 8). That is fewer than the 16 after which
+the east tile's own bank may spill, so a drain never starts a spill in the next
+bank. With a longer drain or a shorter threshold, drains would pass from bank
+to bank around the ring and a one-field stream would not return to its rate.
+From F = 5 on, the macro keeps pace with the groups, which take one fragment
+in F cycles, so a spill costs nothing.
+
+.. list-table:: Registers of a bank's spill and drain
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Reset
+   * - Stop counter
+     - 5
+     - yes
+   * - Spill, drain and ``frag_in_direct`` flags
+     - 3
+     - yes
+   * - Slot count of the macro part
+     - 2
+     - yes
+   * - Write slot and read slot
+     - 2
+     - yes
+   * - Write word counter (spill cycles s to s + 4)
+     - 3
+     - yes, since the ready's next state reads it
+   * - Read word counter
+     - 3
+     - no, read only while the drain flag is set
+   * - Spill word register
+     - 64
+     - no, data only
+
+The control takes 18 flops a bank and the spill word register 64 more. No
+signal of the rules crosses the strip. ``frag_out_ready`` is a register beside
+the lines, whose next state takes the stop counter, the spill and drain flags,
+the write word counter and the slot count, all registers of the bank, and the
+west tile's ``frag_in_ready`` from under 55 µm away, so the ready's leg to the
+sending tile keeps its margin (see Distances).
+
+The spill word register stands beside the macro's write port. Its input is
+the same ``frag_out`` bus that reaches the merge lines, through a five-way
+select in place of the line's write select, so the path fits the same
+250 ps (see Distances). From the register to the macro the write word passes
+only the memory test's input select, within the bank. Without the register,
+the fragment's 133 ps along the strip, the word select, the memory test's
+select and the macro's setup would fall in one cycle, and that path has no
+budget left behind the 27 ps that the merge line keeps.
+
+The bank's ``empty`` flag is decoded from its state registers beside the
+bank, and the top registers the eight flags once beside the memory test and the
+status logic at the west end (see Memory test).
 
 No bank has a bypass, because it would join the east tile's
 ``frag_out`` register to the west tile's ``frag_in`` logic within one cycle.
@@ -669,20 +991,18 @@ path missed setup by 165 ps into ``frag_in_valid`` and 129 ps into
   which the three-entry tail queue (see Store path) covers. The link from
   tile 0 to tile 7 has the same single register as every other link.
 
-.. list-table:: Macro words of a fragment
+.. list-table:: Macro words of a fragment in slot s (0 or 1)
    :header-rows: 1
 
    * - Address
      - Content
    * - 5s + k, k = 0 to 3
-     - data bits 64k + 63 to 64k of slot s
+     - data bits 64k + 63 to 64k
    * - 5s + 4
      - byte mask in bits 31 to 0, zero above
 
-``frag_out_ready`` is a register. It is low while the bank cannot take the
-fragment in that cycle, in particular while the macro is full. While the
-memory test owns the macros, a bank still takes fragments into its free merge
-lines but writes none into the macro.
+While the memory test owns the macros, a bank still takes fragments into its
+free merge lines but begins no spill.
 
 The merge lines hold their contents inverted. The kit's
 scan flops have only an inverted output, so a line that held true data would
@@ -694,6 +1014,86 @@ single select register drove all 288 gates through a buffer tree of five levels,
 ``frag_in_data`` pins missed setup by up to 441 ps (run top-groute-3). The
 copies carry the ``keep`` attribute, because synthesis otherwise merges
 registers with the same input into one.
+
+Recovery after a silent port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When one port of a joined stream of one shape is silent for k cycles, every
+port transfers a beat (or, for a store, takes a register read) in every cycle
+from R cycles after the silent port's next transfer, up to the last 32 cycles
+of the stream's transfers. No port-cycle is lost after R, so every 32-cycle
+window from then on moves 8,192 bytes.
+
+The bound rests on how far the other tiles can run ahead. A silent tile keeps
+its current operation and fills its queue of four, and the dispatcher issues
+nothing once that queue is full, so every other tile runs at most five
+operations ahead of it. The east neighbour sends one fragment for each of
+these operations into the bank that feeds the silent tile, and five fragments
+fill exactly the silent tile's fragment input register, the two merge lines
+and the two fragments of the macro part. Every other tile uses its own east
+neighbour's fragments for the operations that it runs, so no other bank fills,
+and a silence of any length costs at most one drain in one bank. The sizes are
+coupled. A deeper operation queue, a tile that frees its entry before its last
+group, or a larger run-ahead for any other reason would leave a sixth fragment
+in the east tile, which would then stop and let its own bank spill, and the
+drains would pass from bank to bank.
+
+R is the sum of the terms below, counted from the silent port's next
+transfer.
+
+* Refill. The silent tile frees a queue entry with its first group (F cycles),
+  the credit is counted two cycles later, and the operation issued on it is in
+  every queue one cycle after that and on ``ld_ready`` the next, so F + 4
+  cycles, and the ports that ran dry take its first beat when the cache offers
+  it (L below).
+* Drain. For k ≥ 16 the bank drains once, holding the east tile for at most
+  12 + max(0, F - 6) cycles from about four cycles after the port resumes. The
+  east tile then refills its beat queue and admits its next group, about eight
+  cycles.
+* Backlog. From F = 6 on the silent tile resumes with five operations queued,
+  and the last of them takes about five cycles a field before the queues are
+  even again.
+* Store restart. A store tile restarts through the register read, the buffer
+  fill and the window read, up to eight cycles, once before it takes
+  fragments again and once for the east tile after a drain.
+
+.. list-table:: Recovery bound R in cycles, with L ≤ 3
+   :header-rows: 1
+
+   * - Silence
+     - Loads
+     - Stores
+   * - ``ld_valid``, ``st_ready`` or ``vrf_rd_valid`` of one port, k < 16
+     - 16
+     - 24
+   * - ``ld_valid``, ``st_ready`` or ``vrf_rd_valid`` of one port, k ≥ 16
+     - max(32, 5F + 8)
+     - max(48, 5F + 16)
+   * - ``op_valid`` (every tile drains its queue alike, nothing spills)
+     - 8
+     - 16
+   * - Any port of an aligned stream (no fragments, nothing spills)
+     - 16
+     - 24
+   * - Any port of a stream whose operations do not chain
+     - as above, back to the rate of Issuing to the tiles
+     - as above
+   * - Two or more ports at once, or a second silence within R of the first
+     - not bounded
+     - not bounded
+
+L is the number of cycles from ``ld_start`` to the cache's first beat of that
+load at the port. The figures assume L ≤ 3, which offers the beat in the
+cycle after ``ld_ready`` rises. Each cycle of L above 3 adds one cycle to every
+load bound, and each cycle by which the register file answers
+``vrf_rd_ready`` later than in the same cycle adds one cycle to every store
+bound. A silence of ``vrf_rd_valid`` acts like one of ``st_ready``, because
+the tile makes no windows and takes no head fragments while it waits, so its
+east bank spills after 16 cycles in the same way.
+
+With two silent ports each bank that feeds a silent tile can spill, and when
+the two tiles are neighbours in the ring the drains can run in series, so the
+plan states no bound for them yet. The silence sweep measures these cases.
 
 Wrap path
 ~~~~~~~~~
@@ -732,9 +1132,9 @@ No signal of the link passes a register on the way:
 
 The handshake's round trip is one cycle, since the ready that tile 0 sees in
 cycle c+1 already counts the fragment taken in cycle c. One merge line therefore
-carries a fragment a cycle while tile 7 keeps up, and the second line and the
-macro take up the difference when tile 7 falls behind, as in every bank. No
-further entries are needed.
+carries a fragment a cycle while tile 7 keeps up, and the second line takes up
+the difference when tile 7 falls behind, with the macro only when tile 7 stops,
+as in every bank. No further entries are needed.
 
 Bank 0 has its own copy of the core reset beside it, on tile 7's pair clock,
 like every bank. While it is in reset its ready is low, its lines and its
@@ -788,7 +1188,8 @@ top segments of phase 3, like those of bank 7.
      - dispatcher
      - about 650 µm from column 4
      - 8
-   * - Column idle flags and bank ``empty`` flags
+   * - Column idle flags (each with its tile's ``idle``) and bank ``empty``
+       flags
      - each column and bank
      - the status logic and the ``banks_empty`` register at the west end
      - about 650 µm from column 4, 610 µm from bank 5 over the west end of
@@ -878,8 +1279,9 @@ is ignored.
      - a chained operation was not followed by its promised successor, sticky
    * - 4
      - IDLE
-     - no operation in the dispatcher, no store in flight, every tile credit
-       returned, every port and bank empty
+     - no operation in the dispatcher, none issued in the last six cycles,
+       no store in flight, every tile credit returned, every tile's ``idle``
+       flag high, every port and bank empty (see Idle flag)
 
 CLEAR clears CHAIN_ERROR, and BIST_DONE and BIST_RESULT unless a test is
 running. A BIST_START while a test is running is ignored.
@@ -898,7 +1300,9 @@ Memory test
 
 BIST_START asks the dispatcher to stop taking operations. A descriptor that
 the last accepted operation promised with ``chain`` set is still taken, so
-that the chain can finish. The test begins when the dispatcher holds no
+that the chain can finish. When none comes within 1,024 cycles of an empty
+dispatcher, the dispatcher closes the chain and sets CHAIN_ERROR (see Chain
+check). The test begins when the dispatcher holds no
 operation, no store is in flight and every bank is empty. The banks' empty
 flags reach the test through a register, a cycle late. A bank that was empty
 a cycle earlier holds at most a load fragment in a merge line, because an
@@ -982,13 +1386,11 @@ register port requires.
 The copy of the select rises one cycle after the engine's select, and three
 cycles after the state from which the banks' empty flags were decoded (one
 cycle in the flag register, one in the engine and one in the copy). In those
-three cycles an empty bank can fill both merge lines and write the first word
-of a third fragment into the macro. A fragment is committed to the macro only
-with its fifth word, so the macro part is still empty when the copy rises, the
-word is dropped, and the fragment is written again after the test, since the
-tile keeps offering it. The copies fall one cycle after the engine's select,
-long before an operation that the dispatcher takes afterwards can bring a
-fragment to a bank.
+three cycles an empty bank can fill both merge lines but write nothing into
+its macro, which it does only after both lines have been full for 16 cycles, so
+the macro part is still empty when the copy rises. The copies fall one cycle
+after the engine's select, long before an operation that the dispatcher takes
+afterwards can bring a fragment to a bank.
 
 Resets
 ------
@@ -1054,7 +1456,8 @@ from its domain's synchronizer, so that it can be a scan flop,
 since the kit has no scan flop with an asynchronous reset. Registers that hold
 only data qualified by a valid bit have no reset: the load and store beats,
 the merge lines, the descriptor copies and per-slot store
-counts in the dispatcher, the read word counters of the banks, the memory
+counts in the dispatcher, the read word counters and spill word registers
+of the banks, the memory
 test's counters and command word with the banks' copies of its address and
 values, and ``reg_rdata``. The scan enable registers have no reset either,
 because each follows the pin within two cycles of its clock.
@@ -1267,7 +1670,7 @@ sides, spread evenly over their span. Buses run in bit order, and the memory
 and register buses are interleaved byte by byte, so that each byte of a beat
 enters the tile at the same place on every bus.
 
-Every signal pin except the register slices is on the north edge, 1,278 pins
+Every signal pin except the register slices is on the north edge, 1,279 pins
 on one pitch. ``frag_out`` takes the west end of the edge and ``frag_in`` the
 east end, so both fragment buses rise straight into the strip, and the bank
 that feeds the tile stands over its ``frag_in`` pins (see Staging macros). The
@@ -1281,36 +1684,42 @@ these groups keep their order from the east end.
 
    * - Edge
      - Pins
+     - M5 tracks k
      - Span
-     - Pitch
    * - North, west end
      - 290: ``frag_out_valid``, ``frag_out_ready``, then ``frag_out_data``
        and ``frag_out_mask`` byte by byte
-     - 1.02 to 18.35 µm
-     - 0.060 µm
+     - 21 to 382
+     - 1.020 to 18.348 µm
    * - North
-     - 104: ``rst_n``, ``tile_index``, the operation broadcast,
-       ``op_credit``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 18.40 to 24.59 µm
-     - 0.060 µm
+     - 105: ``rst_n``, ``tile_index``, the operation broadcast,
+       ``op_credit``, ``idle``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 383 to 513
+     - 18.396 to 24.636 µm
    * - North
      - 593: load and store slices, byte by byte (``ld_data``, ``st_data``,
        ``st_mask``), with ``clk`` in the middle
-     - 24.64 to 60.16 µm
-     - 0.060 µm
+     - 514 to 1,253
+     - 24.684 to 60.156 µm
    * - North, east end
      - 291: ``frag_in_valid``, ``frag_in_ready``, ``frag_in_direct``, then
        ``frag_in_data`` and ``frag_in_mask`` byte by byte
-     - 60.20 to 77.58 µm
-     - 0.060 µm
+     - 1,254 to 1,616
+     - 60.204 to 77.580 µm
    * - South
      - 585: register write and read slices, byte by byte
-     - 1.02 to 77.58 µm
-     - 0.131 µm
+     -
+     - 1.02 to 77.58 µm, 0.131 µm apart on average
 
-The north edge has 1,596 M5 tracks between its 1 µm keep-outs, so the pins
-take four tracks in five. The fragment pins were first placed on the top 40 µm
-of the side edges, which made each 7.8 µm channel carry 580 fragment wires
+The M5 tracks of the tile run at x = 0.012 + 0.048k µm. The 1 µm keep-out at
+each end of the 78.624 µm edge leaves tracks k = 21 (1.020 µm) to k = 1,616
+(77.580 µm), 1,596 in all. The 1,279 north pins, numbered i = 0 to 1,278 from
+the west end in the order of the table, stand on tracks
+k = 21 + round(1,595·i / 1,278), so the first and last pins take the end
+tracks and the pins lie one or two tracks apart (0.0599 µm on average, 961
+pairs on adjacent tracks). The spans in the table follow from this rule, and
+the tile floorplan stage places the pins by it. The fragment pins were first placed
+on the top 40 µm of the side edges, which made each 7.8 µm channel carry 580 fragment wires
 against about 500 vertical tracks (run top-groute-1).
 
 Top
@@ -1859,23 +2268,29 @@ leaf's wire skew and needs no hold buffer. The ends of each chain stay on its
 own ports. Chain lengths then differ by up to one group (756 to 767 flops in
 tile-route-10).
 
-.. list-table:: Tile chains of run tile-place-1
+.. list-table:: Tile chains of runs tile-route-10 and tile-route-11
    :header-rows: 1
 
    * - Item
      - Value
-   * - Scan flops
-     - 10,895
    * - Chain length
-     - 680 (chain 0) and 681 (chains 1 to 15)
+     - 756 to 767 flops
+   * - Scan flops
+     - 12,096 to 12,272 (16 chains), about 12,180 from the 12,166 hops
+       between scan cells
    * - Limit
      - 800 a chain, 12,800 a tile
    * - Room
-     - 1,905 flops (17%)
+     - at most 704 flops (5.5%), about 620 at the hop count
 
-The scan stage stops when a chain exceeds 800 flops. With three buffer sets
-the tile synthesized to 13,070 flops, which is 817 a chain, so
-``BUFFER_SETS`` = 3 needs 17 chains.
+tile-route-11 keeps tile-route-10's scan insertion, so both runs have the
+same chains. The scan stage stops when a chain exceeds 800 flops. A third
+buffer set added 2,175 flops at tile-place-1 (10,895 with two sets, 13,070
+with three), so the tile of tile-route-10 would hold about 14,400 flops with
+``BUFFER_SETS`` = 3, and 16 chains would hold about 900 each. It would need
+18 chains, two more than the top's 16 scan pins serve. The next tile build
+must show the room again, because the ``idle`` register and the close's
+handling add flops to the tile.
 
 Top chains
 ----------
@@ -2179,6 +2594,16 @@ Distances
      - at most 170 µm
      - 133, and 60 to write the merge line
      - 250
+   * - Sending tile's ``frag_out`` pins to the spill word register beside
+       the same bank's macro
+     - at most 170 µm
+     - 133, and 60 for the five-way word select
+     - 250
+   * - Spill word register through the memory test's input select to the
+       macro's write port
+     - within the bank
+     - 100 for the select and the wire, and the macro's setup
+     - 858.8 (one core period)
    * - The bank's ready register to the sending tile's ``frag_out_ready``
      - at most 170 µm
      - 100 + 133 = 233
@@ -2207,7 +2632,10 @@ its sending tile's ``frag_out`` pins and 55 µm of its receiving tile's
 ``frag_in`` pins, so they are set to 250 ps, which gives the tile's fragment
 logic the 100 ps it needs behind ``frag_in_data`` and ``frag_in_valid``. The
 longest leg leaves 27 ps of the ``frag_out`` budget and 17 ps of the
-``frag_out_ready`` budget.
+``frag_out_ready`` budget. The spill word register takes the same leg with a
+select that costs no more than the merge line's write select, so it keeps the
+same 27 ps. The macro's setup comes from a typical-only model, so the write
+into the macro is an estimate until it is timed on the folded floorplan.
 
 The scan enable and memory test paths cross the strip on M4 and M5. Of the
 paths from the boundary register, the one to phase 1's register has the
@@ -2479,6 +2907,11 @@ The setup uncertainty of 30 ps comes off every path.
      - 300
      - 300
      - 80 wire, 60 buffer write, 30 setup
+   * - ``idle`` out
+     - the column's idle register, about 100 µm
+     -
+     - 300
+     - as the store port
    * - ``vrf_rd_*`` in, ``vrf_wr_*`` and ``vrf_rd_ready`` out
      - pins below the tile, through two rows of port buffers
      - 455
@@ -2580,6 +3013,7 @@ Exceptions
 Each cut inside one phase rests on the scan flop's function: its next state is SI while SE is high and D while SE is low (the cell's Liberty function). The scan stage drives every SE pin and every clock gate's test enable from the scan enable register of its phase (from ``scan_en`` in the tile), which the SDC holds at the mode's value, and the scan shift simulation of the final netlists flushes every chain through them.
 The cuts inside ``clk`` are proved on the final netlists by ``make scan_cuts``. For every pin that such a cut names, the check shows from the cell's Liberty function that the flop, clock gate or latch ignores the pin while the mode's case analysis holds ``scan_en``, and it follows tile inputs and lockup latches through the tile netlist to the flops they reach. It fails on any pin it cannot decide, and ``make scan_cuts_selftest`` shows it failing on a netlist with wrong cuts (``tests/cases/scan_cuts_bad.v``).
 On top-route-6 and tile-route-9 it passes in all four modes: 14,682 scan inputs in ``func`` and ``mbist``, 14,754 in ``capture``, and in ``shift`` 14,498 flop D pins, 119 clock gate enables and 7,304 tile inputs, of which 24 are the tiles' supply pins and unloaded ``op_desc[7]`` pins and no timing endpoints.
+Those databases were built before the close, and ``op_desc[7]`` now carries it into every tile, so these pins become loaded inputs that the check must decide on the next build of both levels, and the counts above will change.
 No clock groups are used.
 In the test modes the register port and the core logic run on scan phases of one clock, so the paths between them are timed as ordinary paths.
 

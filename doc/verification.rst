@@ -208,15 +208,15 @@ With the memory test's drain at four cycles, as it was before the banks' command
 Runs outside the sign-off bench
 -------------------------------
 
-The sign-off bench takes at most twelve runs, so four runs written for the review of the folded tile order (design review, rows 17 to 33) stand beside it in the same testbench.
+The sign-off bench takes at most twelve runs, so five runs written for the design review stand beside it in the same testbench: four for the review of the folded tile order (rows 17 to 33) and ``unchained`` for the review of the staging bank recovery (row 35).
 They are written from the plan and the Interface document and reach nothing inside the block.
-You run all four with one target::
+You run all five with one target::
 
     make review-tests
 
 It builds the testbench once with Verilator, with the flags of the sign-off bench, into ``build/review-tests/``, and starts each run by name with ``+test=NAME +period_ns=0.8888`` (and ``+verilator+seed+1``, as sign-off does).
 It prints each run's figures and result as it goes, writes one line a run to ``build/review-tests/summary.txt`` and keeps each log beside it.
-A run passes when it ends on ``BENCH PASS``. A build failure, a crash, a run without a verdict or a run past ``REVIEW_TIMEOUT`` (600 s) fails it, and the target fails when any run fails, so it fails while the three misses below stand.
+A run passes when it ends on ``BENCH PASS``. A build failure, a crash, a run without a verdict or a run past ``REVIEW_TIMEOUT`` (600 s) fails it, and the target fails when any run fails, so it fails while the four misses below stand.
 It is not part of CI.
 To repeat one run, start the built testbench by name::
 
@@ -232,7 +232,7 @@ To repeat one run, start the built testbench by name::
      - Covers
    * - ``sustain``
      - Joined load streams of one, two and four 1-byte fields at offset 12, of 320, 160 and 80 operations, offered one a cycle. After 48 cycles at full rate one port withholds its beats for four cycles, each port in turn.
-     - At least 250 B/cycle over the 32 cycles before the stall, and over every 32-cycle window from at most 64 cycles after the port resumes up to the last 32 cycles' worth of beats. The plan states no bound yet, and the run asks for one of 64 cycles.
+     - At least 250 B/cycle over the 32 cycles before the stall, and over every 32-cycle window from at most 64 cycles after the port resumes up to the last 32 cycles' worth of beats. The run asks for 64 cycles and 250 B/cycle, looser than the plan's bound for this silence (Staging banks, Recovery after a silent port), which allows 16 cycles and then no lost port-cycle.
      - Review 17.
    * - ``broken_chain``
      - Store A of one 1-byte field (N = 256) at offset 3 with ``chain`` set, whose elements in its boundary beat are inactive. It is followed (a) by a load of A's records and (b) by a store at another base.
@@ -246,6 +246,10 @@ To repeat one run, start the built testbench by name::
      - Joined streams of 24 one-field 4-byte operations that alternate between loads and stores, aligned and at offset 5.
      - Every stream at 250 B/cycle or more. For each turn the run prints the idle cycles of every port between the first and second operation of the new direction (load beats or register reads) and by how much tile 7 starts after tile 0.
      - Review 20.
+   * - ``unchained``
+     - Contiguous one-byte records at offset 5 in operations without ``chain``, so that no operation is joined, one stream for each of F = 1, 2, 4 and 8 (72, 40, 24 and 16 operations), loads and then stores, offered one a cycle.
+     - Each stream's rate in record bytes a cycle over its operations from the fifth to the second last, at the slowest port (from the first beat of each operation on every port). The run prints it against 256 and beside 256F/(F + 1), and fails a stream below 256 B/cycle. Memory, IDLE with no CHAIN_ERROR at the end.
+     - Review 35. Throughput target for any record shape.
 
 The figures below come from ``make review-tests`` on the RTL in index order with the wrap register, whose function the folded order keeps, and with the retimed scan enable and the banks' command registers.
 Port 7 in ``sustain`` passes its fragments to tile 7 through the wrap register and bank 0's bypass, which the folded order drops, so its result does not carry over.
@@ -269,10 +273,14 @@ Port 7 in ``sustain`` passes its fragments to tile 7 through the wrap register a
    * - ``turns``
      - pass
      - Every stream at 256.0 B/cycle. After the first operation of the new direction every port idles 4 cycles in aligned streams. At offset 5 the ports idle 4 to 8 cycles from loads to stores, where tile 7 starts 4 cycles after tile 0, and 4 to 5 cycles from stores to loads. 502 cycles, 0.3 s.
+   * - ``unchained``
+     - fail
+     - Loads 128.0, 170.7, 204.8 and 227.6 B/cycle for F = 1, 2, 4 and 8, each equal to 256F/(F + 1). Stores 125.2, 170.7, 204.8 and 227.6 B/cycle, so one-field stores run 2.8 B/cycle below the plan's limit. Memory right, IDLE at the end. 8 mismatches, 1,335 cycles, 1 s.
 
-The three failing runs are misses of the design, kept as written: ``sustain``, ``broken_chain`` and ``idle_status`` stay in the testbench until the design answers rows 17, 18 and 25 of the design review.
-Every check of the four runs was seen to fail once.
-The three misses fail on this RTL.
+The four failing runs are misses of the design, kept as written: ``sustain``, ``broken_chain``, ``idle_status`` and ``unchained`` stay in the testbench until the design answers rows 17, 18, 25 and 35 of the design review.
+Every check of the five runs was seen to fail once.
+The four misses fail on this RTL.
+The rate check of ``unchained`` fails on this RTL, and a copy of the testbench in which every operation of its streams but the last sets ``chain`` reads 256.0 B/cycle for all eight streams and passes, so the measure reaches the target on a stream at full rate.
 The CHAIN_ERROR check of case (b), which passes, failed on a copy of the RTL whose dispatcher never sets the bit.
 The rate checks of ``sustain`` (before the stall) and ``turns`` failed with their bar raised to 257 B/cycle in a copy of the testbench.
 These fault runs were made on a testbench built by hand with the same flags, and were not repeated with ``make review-tests``.

@@ -94,13 +94,13 @@ flat_timing: $(TILE_NETLIST) $(TOP_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TOP_SPEF)
 # Runs of the top testbench outside the sign-off bench
 # ---------------------------------------------------------------------------
 
-# The design review's runs of the folded tile order. Three of them fail on the
-# current RTL and are kept as listed misses, so this target fails until the
-# design answers them. It is not part of CI.
+# The design review's runs of the folded tile order and of its second review.
+# Four of them fail on the current RTL and are kept as listed misses, so this
+# target fails until the design answers them. It is not part of CI.
 REVIEW_BUILD ?= build/review-tests
 REVIEW_CORES ?= 2
 REVIEW_TIMEOUT ?= 600
-REVIEW_TESTS = sustain broken_chain idle_status turns
+REVIEW_TESTS = sustain broken_chain idle_status turns unchained
 REVIEW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 REVIEW_MODELS = $(wildcard tb/cells/*.sv) tb/fakeregfile_128x64.sv
 

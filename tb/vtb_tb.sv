@@ -2425,6 +2425,72 @@ module vtb_tb;
     expect_idle("turns");
   endtask
 
+  // Record bytes a cycle of operations first..last, from the first beat of
+  // each on every port, at the slowest port
+  function automatic real record_rate(int first, int last);
+    real rate;
+    real lowest_rate;
+    int  cycles;
+    lowest_rate = 1.0e9;
+    for (int t = 0; t < 8; t++) begin
+      cycles = m.beat_first[last * 8 + t] - m.beat_first[first * 8 + t];
+      rate = 256.0 * m.ops[first].fields * (last - first) / cycles;
+      if (rate < lowest_rate)
+        lowest_rate = rate;
+    end
+    return lowest_rate;
+  endfunction
+
+  // Contiguous misaligned byte records in operations without chain, so that
+  // no operation is joined, one field count at a time in each direction. The
+  // requirement asks 256 B/cycle for any record shape, and the plan states at
+  // most 256F/(F + 1) for such a stream.
+  task automatic test_unchained();
+    int        field_counts [4] = '{1, 2, 4, 8};
+    int        fields;
+    int        count;
+    int        first;
+    int        below;
+    real       rate;
+    real       bound;
+    real       worst;
+    bit [47:0] base;
+    string     kind;
+    m.set_quiet_ports();
+    below = 0;
+    worst = 1.0e9;
+    for (int store = 0; store < 2; store++)
+      foreach (field_counts[i]) begin
+        fields = field_counts[i];
+        count = 8 + 64 / fields;
+        kind = store ? "stores" : "loads";
+
+        // Push the stream
+        base = m.allocate(count * 256 * fields) + 48'd5;
+        first = m.ops.size();
+        for (int n = 0; n < count; n++) begin
+          void'(m.push_op(store[0], fields, 1, 255, 1'b0, base));
+          base = base + 48'(256 * fields);
+        end
+        wait_traffic("unchained");
+
+        // Measure the steady state, without the first four and last two operations
+        rate = record_rate(first + 4, first + count - 2);
+        bound = 256.0 * fields / (fields + 1);
+        if (rate < worst)
+          worst = rate;
+        $display("unchained: %s F=%0d offset 5, %0d operations: %0.1f B/cycle against 256, plan limit 256F/(F+1) = %0.1f",
+                 kind, fields, count, rate, bound);
+        if (rate < 256.0) begin
+          below++;
+          m.fail($sformatf("unchained: %s F=%0d offset 5 run at %0.1f B/cycle, below 256", kind, fields, rate));
+        end
+      end
+    m.check_memory("unchained");
+    expect_idle("unchained");
+    $display("unchained: %0d of 8 streams below 256 B/cycle, lowest %0.1f", below, worst);
+  endtask
+
   // Main sequence
   initial begin
     int watchdog_ns;
@@ -2529,6 +2595,7 @@ module vtb_tb;
       "broken_chain": test_broken_chain();
       "idle_status":  test_idle_status();
       "turns":        test_turns();
+      "unchained":    test_unchained();
       default:        m.fail($sformatf("unknown test %s", test_name));
     endcase
 
