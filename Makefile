@@ -17,9 +17,9 @@ FLOW_MODE ?= flow
 REPORT_MODE ?= func
 # Detailed routing passes of each routing stage
 ROUTE_PASSES ?= 1
-# The tile's route stage runs four passes, about half an hour each on ten
-# threads (tile-route-11)
-TILE_ROUTE_PASSES ?= 4
+# The tile's route stage runs six passes, an hour in all on ten threads
+# (tile-route-12)
+TILE_ROUTE_PASSES ?= 6
 
 TILE_BUILD ?= build/vtb_tile
 TOP_BUILD ?= build/vtb_top

@@ -2761,12 +2761,14 @@ The tree builder treats each clock gate as a sink and balances its input pin wit
 It also gives every gated net a tree of its own, a ``BUFx12f`` root and two ``BUFx12f`` branch buffers even for the eight registers of a byte column.
 Those trees are taken off again after the build, so each of the 512 byte gates drives its eight registers alone (``collapse_small_gated_trees`` in ``flow/clock_balance.tcl``, for gates with at most 16 registers).
 In tile-route-9 they held 1,536 ``BUFx12f`` and 3.7% of the tile's cell area.
+The gate's output keeps no non-default rule, because as the root of its own tree it took the tree's double spacing, and on the 4,096 clock pins among the buffer's dense cells that rule left 986 of tile-route-11's 1,640 router violations (tile-route-12: 7 after six passes).
 The registers behind the smaller gates still arrive up to 65 ps early, so a balance step follows.
 It walks the tree from the pin, and each branch whose latest register is at least 15 ps ahead of the latest register in the tile gets a chain of ``BUFx2`` cells ahead of its driver, sized at 30 ps a cell and repeated for up to eight rounds.
 The chain feeds only the driver's input, so the tree's own buffer still drives the branch.
 
 The insertion delay is about 400 ps at SS, which costs every path about 40 ps of OCV, because the free and gated trees part at the pin.
 Hold is repaired once, at the global route stage, on the routed wires' delay.
+A miss that the repair leaves, because its only fix lies on a failing setup path, is padded at the register's own data pin.
 Repaired after the tree on placement estimates, it left a third of tile-route-10's hold buffers with 10 ps or more to spare, many of them on input trunks that the long paths share.
 Moving whole gated branches later for setup was tried in tile-route-11 and taken out, because the registers behind them already missed hold from the same inputs.
 Each clock gate sees its input pin about 190 ps ahead of the registers that launch its enable, so enable logic must be shallow.

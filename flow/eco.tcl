@@ -41,16 +41,47 @@ if {$eco_start eq "repair"} {
   # slow corner, then hold at both corners keeping setup. The hold margin is
   # that of the clock tree stage, and covers the few picoseconds that a tile
   # loses inside the top.
-  global_route -start_incremental
-  repair_design -verbose
-
   # Take hold buffers off the failing setup paths where the extracted wires
-  # leave hold slack for it (flow/hold_prune.tcl)
+  # leave hold slack for it (flow/hold_prune.tcl). This runs ahead of
+  # incremental routing, inside which remove_buffers stopped with GRT-0703
+  # on tile-route-11, so the merged nets are marked for routing after it by
+  # connecting their loads again.
   source flow/hold_prune.tcl
   prune_hold_buffers hold* 0.0 10.0
+  global_route -start_incremental
+  foreach name [lsort -unique $::pruned_loads] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+
+  # Route the merged nets before the repairs, which build their buffer trees
+  # from the global routes (RSZ-0074 on a merged net otherwise)
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
+  global_route -start_incremental
+  repair_design -verbose
   repair_timing -setup -verbose
-  repair_timing -hold -hold_margin 10 -verbose
-  pad_hold_endpoints BUFx2_ASAP7_75t_R 10.0 20.0 8
+  # Pad the hold misses at each register's own data pin
+  # The misses here are few and small, from the cells that setup repair made
+  # faster. repair_timing -hold circled for over an hour on tile-route-11,
+  # on a register whose fix lay on a failing setup path, at about 40 s an
+  # iteration with the incremental routes.
+  set hold_misses {}
+  foreach pin [get_pins -hierarchical {*/D */SI}] {
+    set hold [get_property $pin slack_min]
+    if {[string is double -strict $hold] && $hold < 0.0} {
+      lappend hold_misses [get_full_name $pin]
+    }
+  }
+  puts "ECO: [llength $hold_misses] data and scan inputs miss hold"
+  if {[llength $hold_misses] > 0} {
+    pad_hold_endpoints BUFx2_ASAP7_75t_R 10.0 20.0 8 $hold_misses
+  }
 
   # Legalize only the new and resized cells
   foreach inst [$block getInsts] {
@@ -78,6 +109,11 @@ if {$eco_start eq "repair"} {
       lappend changed_cells $name
     }
   }
+  foreach name [lsort -unique $::pruned_loads] {
+    if {[$block findInst $name] ne "NULL" && $name ni $changed_cells} {
+      lappend changed_cells $name
+    }
+  }
   set list [open $build_dir/eco_changed.txt w]
   puts $list [join $changed_cells \n]
   close $list
@@ -87,6 +123,17 @@ if {$eco_start eq "repair"} {
   set changed_cells [split [string trim [read $list]] \n]
   close $list
   puts "ECO: [llength $changed_cells] changed cells from eco_changed.txt"
+}
+
+# Take the tree's double-spacing rule off the clock port's net
+# The pins on the tracks beside clk broke its spacing on M5 at the north edge
+# in tile-route-12 (2 of the router's 7 violations).
+set clock_port_net [$block findNet clk]
+set clock_port_rule 0
+if {$clock_port_net ne "NULL" && [$clock_port_net getNonDefaultRule] ne "NULL"} {
+  $clock_port_net setNonDefaultRule NULL
+  set clock_port_rule 1
+  puts "ECO: non-default rule taken off the clock port's net"
 }
 
 # ECO_ROUTE=full routes every net again from a fresh global route, as the
@@ -187,6 +234,9 @@ if {$eco_route eq "full"} {
     }
   }
   incr neighbours [unroute_around [dict values $owners]]
+  if {$clock_port_rule} {
+    dict set unrouted clk $clock_port_net
+  }
   set changed 0
   dict for {name net} $unrouted {
     set wire [$net getWire]
@@ -197,12 +247,32 @@ if {$eco_route eq "full"} {
   }
   puts "ECO: [llength $changed_cells] changed cells and $neighbours neighbours"
   puts "ECO: $changed nets to route again"
-  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+  # Bound the overflow passes: with the stock 50, ending the incremental
+  # route on tile-route-11 ran over half an hour in the maze router
+  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $build_dir/reports/eco_congestion.rpt
   global_connect
 }
 
 # Route, keeping the violations of the last pass as in the route stage
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]
+# The router can stop on pins of untouched cells that find no access point
+# between the kept wires (DRT-1231, tile-eco-1). It then routes every signal
+# net again on the global routes, whose guides stay.
+set passes [expr {$::env(ROUTE_PASSES) - 1}]
+if {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $passes} message]} {
+  puts "ECO: the incremental route stopped: $message"
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "ECO: every signal net routed again on the global routes ($removed wires removed)"
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $passes
+}
 puts "Router violations: [detailed_route_num_drvs]"
 if {![design_is_routed]} {
   error "the design has unrouted nets"

@@ -41,6 +41,17 @@ repair_timing -setup -max_passes 200 -verbose
 # tile-route-6: as much area as buffers, and 60 ps of setup lost on paths
 # that share their fan-in with the fragment input register's data.
 repair_timing -hold -hold_margin 10 -verbose
+# Pad what the repair leaves at the register's own data pin, where its fix
+# lay on a failing setup path (u_aligner.fir_data[73] in tile-route-11,
+# -38.9 ps at SS after routing). The misses are read on global-route
+# parasitics and padded on placement ones (flow/hold_prune.tcl).
+source flow/hold_prune.tcl
+set hold_misses [hold_miss_pins]
+puts "hold misses after repair: [llength $hold_misses]"
+if {[llength $hold_misses] > 0} {
+  estimate_parasitics -placement
+  pad_hold_endpoints BUFx2_ASAP7_75t_R 10.0 20.0 8 $hold_misses grt_pad
+}
 detailed_placement
 global_route -allow_congestion -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing

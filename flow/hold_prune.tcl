@@ -14,6 +14,8 @@
 # hold_margin (ps). Buffers are taken worst setup first, one at a time, and
 # the slacks are read again after each, so a chain loses only as many as its
 # hold slack allows. Whatever hold then misses is left to repair_timing -hold.
+# The cells that each removed buffer drove are kept in ::pruned_loads, so
+# that their nets can be routed again.
 
 proc hold_buffer_early_delay {name} {
   set delays {}
@@ -32,6 +34,7 @@ proc hold_buffer_early_delay {name} {
 
 proc prune_hold_buffers {pattern setup_limit hold_margin} {
   set block [ord::get_db_block]
+  set ::pruned_loads {}
   set candidates {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -58,6 +61,9 @@ proc prune_hold_buffers {pattern setup_limit hold_margin} {
       incr kept_hold
       continue
     }
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+      lappend ::pruned_loads [get_full_name [get_cells -of_objects $pin]]
+    }
     remove_buffers $name
     incr removed
   }
@@ -72,11 +78,29 @@ proc prune_hold_buffers {pattern setup_limit hold_margin} {
 # tile-route-11 (-46.0 ps). A buffer chain at the register's own data pin
 # delays that register alone, as long as its own setup slack allows.
 # insert_buffer stops with a floating-point exception (signal 8) on
-# global-route parasitics, so this runs on extracted or placement ones.
-proc pad_hold_endpoints {cell hold_margin setup_margin max_cells} {
+# global-route parasitics, so this runs on extracted or placement ones: the
+# global route stage lists the misses on its own parasitics (hold_miss_pins)
+# and pads only those, on placement ones.
+proc hold_miss_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */D] {
+    set hold [get_property $pin slack_min]
+    if {[string is double -strict $hold] && $hold < 0.0} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+proc pad_hold_endpoints {cell hold_margin setup_margin max_cells {names {}} {prefix hold_pad}} {
   set padded 0
   set inserted 0
-  foreach pin [get_pins -hierarchical */D] {
+  if {[llength $names] > 0} {
+    set candidates [get_pins $names]
+  } else {
+    set candidates [get_pins -hierarchical */D]
+  }
+  foreach pin $candidates {
     set hold [get_property $pin slack_min]
     if {![string is double -strict $hold] || $hold >= 0.0} continue
     set name [get_full_name $pin]
@@ -88,7 +112,7 @@ proc pad_hold_endpoints {cell hold_margin setup_margin max_cells} {
       set location [[sta::sta_to_db_inst $instance] getLocation]
       insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
-        -buffer_name hold_pad_${inserted} -net_name hold_pad_net_${inserted}
+        -buffer_name ${prefix}_${inserted} -net_name ${prefix}_net_${inserted}
       incr inserted
       incr count
       set hold [get_property $pin slack_min]

@@ -42,7 +42,7 @@ $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/cts.tcl,cts)
 
 $(TILE_BUILD)/grt.stamp: FORCE | $(TILE_BUILD)/cts.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/global_route.tcl $(TILE_BUILD)/cts.odb $(TILE_SDC)
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/global_route.tcl flow/hold_prune.tcl $(TILE_BUILD)/cts.odb $(TILE_SDC)
 $(TILE_BUILD)/grt.odb: $(TILE_BUILD)/grt.stamp
 	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/global_route.tcl,grt)
 
@@ -54,12 +54,15 @@ $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
 # Slew, setup and hold repair on the routed database
 # ECO_START=placed routes again from the repaired placement of an earlier run
 ECO_START ?= repair
-# ECO_ROUTE=full routes every net again from a fresh global route
-ECO_ROUTE ?= incremental
+# ECO_ROUTE=full routes every net again from a fresh global route, and
+# ECO_ROUTE=incremental only the nets around the changes, which on
+# tile-route-12 unrouted 44,196 nets and stopped the router with a
+# segmentation fault
+ECO_ROUTE ?= full
 $(TILE_BUILD)/eco.stamp: FORCE | $(TILE_BUILD)/route.odb
-	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/eco.tcl flow/hold_prune.tcl $(TILE_BUILD)/route.odb $(TILE_SDC) ROUTE_PASSES=$(ROUTE_PASSES) ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE)
+	@flow/stamp.sh $@ $(FLOW_SCRIPTS) flow/eco.tcl flow/hold_prune.tcl $(TILE_BUILD)/route.odb $(TILE_SDC) ROUTE_PASSES=$(TILE_ROUTE_PASSES) ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE)
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
-	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/eco.tcl,eco,ROUTE_PASSES=$(ROUTE_PASSES) ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE))
+	$(call run_stage,vtb_tile,$(TILE_BUILD),$(TILE_SDC),flow/eco.tcl,eco,ROUTE_PASSES=$(TILE_ROUTE_PASSES) ECO_START=$(ECO_START) ECO_ROUTE=$(ECO_ROUTE))
 
 # The final stage reads the routed database, or with TILE_FINAL_FROM=eco the
 # one that the ECO stage repaired
