@@ -302,6 +302,15 @@ Runs
      - 0 (both routes)
      - 1,640 router
      - 69%
+   * - tile-route-12
+     - ``vtb_tile``
+     - GDS and views from tile-route-11's placement, the byte clock nets without the tree's double-spacing rule, six route passes; ECO stage not finished
+     - −72.1 (flow extraction); −76.0 (signoff-tile-8)
+     - −16.7 (flow extraction); −20 (signoff-tile-8)
+     - −2.3 FF (3 endpoints), met at SS and TT
+     - 0 first route, 9 second route
+     - 7 router; DRC and LVS pass (signoff-tile-8)
+     - 68%
    * - top-route-6
      - ``vtb_top``
      - GDS on the views of tile-route-9, frozen RTL (signoff-top-6)
@@ -319,6 +328,15 @@ Runs
      - −73.0 SS, −61.3 FF ``func``; −124.1 SS, −168.3 FF ``shift``
      - 2
      - 21,178 router
+     - 77%
+   * - top-route-8
+     - ``vtb_top``
+     - final stage on the views of tile-route-11, RTL with the banks' BIST command registers, ``scan_en`` retimed into each phase and the dispatcher's 11-bit head limit; no GDS signed off
+     - −314.3 (session at SS)
+     - −123.3 (session at SS)
+     - −130.2 SS ``func``; −215.2 FF ``shift`` at global route
+     - 4
+     - 18,881 router
      - 77%
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.

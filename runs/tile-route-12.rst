@@ -102,4 +102,4 @@ The ring of neighbours around the 594 changed cells took in every cell on a net 
 The router's first pass ended with 666,152 violations and the stage stopped with a segmentation fault after ``checkConnectivity break, net vrf_rd_data[214]``.
 
 The stage was started again from its saved placement with every net routed from a fresh global route (``ECO_START=placed ECO_ROUTE=full``), as the route stage does.
-That run had not finished when this record was written, so the sign-off run below is of the routed database without the ECO stage.
+That run had not finished when this record was written, so the sign-off run of this database, signoff-tile-8, is of the routed database without the ECO stage.

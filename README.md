@@ -6,9 +6,9 @@ The ports and registers are specified in the Interface document (`doc/interface.
 
 ![Routed top with its eight routed tiles (top-route-6)](doc/images/vtb_top.png)
 
-![Routed tile (tile-route-11)](doc/images/vtb_tile.png)
+![Routed tile (tile-route-12)](doc/images/vtb_tile.png)
 
-The design is not signed off. Both levels reach GDS with timing, DRC, LVS and the top's static drop still open, and every open item stands in `signoff/pending`.
+The design is not signed off. Both levels reach GDS, and the tile's DRC and LVS pass (signoff-tile-8); timing at both levels, the tile's last five routing violations and its slew at FF, the top's DRC and LVS and its static drop are open, and every open item stands in `signoff/pending`.
 
 ## Targets
 
@@ -17,14 +17,16 @@ The design is not signed off. Both levels reach GDS with timing, DRC, LVS and th
 | Load throughput | 256 B/cycle | 256.0 | bench `test=workload` on RTL (signoff-top-6 goals) |
 | Store throughput | 256 B/cycle | 256.0 | bench `test=workload` on RTL (signoff-top-6 goals) |
 | Every shape, both directions | ≥ 250 B/cycle (bench bar) | 252.4 | bench `test=shapes` on RTL |
+| Rate after a 4-cycle stall on one port, chained misaligned loads | 256 B/cycle | 102.7 (one field) and 206.5 (two fields) to the end of the stream after a stall on ports 0 to 6; fails | `make review-tests` (`sustain`) on RTL |
+| Unchained misaligned streams, offset 5 | 256 B/cycle | 128.0 to 227.6 for loads and 125.2 to 227.6 for stores of 1 to 8 fields; fails | `make review-tests` (`unchained`) on RTL |
 | Load latency | ≤ 8 cycles | 8 | bench `test=workload` on RTL (signoff-top-6 goals) |
 | Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-5, signoff-top-6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 93.3% (90.0% in control) | signoff-tile-5, signoff-top-6 |
 | Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.20% of branches, top 99.92% and 99.47% | signoff-tile-5, signoff-top-6 |
-| Tile setup at SS, routed, `func` | ≥ 0 ps | −69.6 ps (`frag_in_data[12]` through the store window logic into `u_aligner.st_data[84]`), 1,088 endpoints, 14.46 ns in all (signoff-tile-6 on tile-route-10: −99.9 ps, 1,482 endpoints) | signoff-tile-7 |
-| Tile hold, routed | ≥ 0 ps | −45.3 ps SS, −31.8 ps FF at `u_aligner.fir_data[73]`, which the repair left, and four endpoints within 1.4 ps at FF; 4,628 hold buffers (5,095 in tile-route-10) | signoff-tile-7 |
-| Tile DRC and LVS | clean | 1,640 router violations after four passes (49,610, 10,019 and 8,837 after the first three), 1,151 of them between y = 40 and 80 µm; 38 DRC markers in 7 judged rules on 36 windows; 112 traced shorts (1,872 in signoff-tile-6); no global-route overflow | signoff-tile-7, tile-route-11 |
-| Tile slew at SS | ≤ 0.32 ns | no pin over the limit in any mode (19 in signoff-tile-6) | signoff-tile-7 |
+| Tile setup at SS, routed, `func` | ≥ 0 ps | −76.0 ps (`frag_in_data[75]` into `u_aligner.frag_out_data[179]`), 1,384 endpoints, 20 ns in all (signoff-tile-7 on tile-route-11: −69.6 ps, 1,088 endpoints) | signoff-tile-8 |
+| Tile hold, routed | ≥ 0 ps | −2.3 ps at FF in every mode (`tile_index[0]` into `tile_number[0]`, 3 endpoints), met at SS and TT; 4,494 hold buffers and 4 padding cells (4,628 in tile-route-11) | signoff-tile-8 |
+| Tile DRC and LVS | clean | DRC and LVS pass (signoff-tile-7: 38 markers, 112 shorts); 7 router violations after six passes (32,707 after the first), of which the routing check counts 5 on M3 under the north edge | signoff-tile-8, tile-route-12 |
+| Tile slew | ≤ 0.32 ns | none over at SS and TT; 29 pins at FF up to 0.337 ns, all on one net of 112 loads (`net14366`) | signoff-tile-8 |
 | Tile power | 25 mW planned | 32.1 mW streaming, 30.3 mW shift | signoff-tile-5 and its shift workload |
 | Static IR, tile | ≤ 0.5% | 0.335% streaming, 0.187% shift | signoff-tile-5 and its shift workload |
 | Top setup at SS, routed, `func` and `mbist` | ≥ 0 ps | −296.0 ps (the wrap register's ready across the strip), 2,142 endpoints, TNS −144 ns; output setup −49.1 ps on 26 `st_data` outputs | signoff-top-6 |
@@ -48,9 +50,9 @@ The top's figures come from signoff-top-6, run by groups with each mode's timing
 
 ## Closed and open
 
-Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-11, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and four route passes) and a whole signoff run (signoff-tile-7), in which slew now passes; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
+Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-12, with the byte gates' trees taken off and their double-spacing rule cleared, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and a whole signoff run (signoff-tile-8), in which DRC and LVS now pass; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's detailed route, which leaves 1,640 violations after four passes of about half an hour each; the top was built on tile-route-10's views with the new clock and hold stages (top-route-7, flow figures only) and not yet on tile-route-11's; the top's clock skew at the ports and the slew of a shared clock gate's clones (gone in top-route-7); the top's DRC and LVS after a single route pass, and the tile's after four; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs, and on top-route-6 on two undecided registers of the dispatcher, whose merged source the RTL no longer has (`runs/top-rtl-1.rst`; the top has not been built on that RTL); the timing of `scan_en`'s boundary and phase registers and of the banks' copies of the BIST commands, which no layout has been built with yet; both levels are about twice their planned cell counts.
+Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's last 7 router violations, 5 of which the routing check counts, and its slew at FF on one net, which the ECO stage (`make tile-eco`) is written to clear and which was not yet run to its end on tile-route-12; the top was built through the flow on the changed RTL and tile-route-11's views (top-route-8, flow figures only), and not yet on tile-route-12's or in the plan's folded tile order; the top's clock skew at the ports and the slew of a shared clock gate's clones (gone in top-route-7); the top's DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and on one undecided register of the dispatcher in top-route-8 (`runs/top-rtl-1.rst`, `runs/top-route-8.rst`); the timing of `scan_en`'s boundary and phase registers and of the banks' copies of the BIST commands, which no layout has been built with yet; both levels are about twice their planned cell counts; the faults that the reviews of the folded tile order found and `make review-tests` confirms on the RTL (a port stall that the rate never recovers from, a broken chain promise that hangs the block, STATUS.IDLE during a load, the rate of unchained misaligned streams), whose fixes the plan now specifies and the RTL does not have yet.
 
 ## RTL freeze
 
@@ -79,8 +81,8 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | `make ci` | the test command: signoff of sources, bench, coverage and mutants at both levels, unit benches, tile flow through placement, early constraint checks, floorplan and scan check |
 | `make review-tests` | builds the top testbench with Verilator and runs the four runs outside the sign-off bench (`sustain`, `broken_chain`, `idle_status`, `turns`) into `build/review-tests/`, with a line a run in `summary.txt`; it fails while the three listed misses fail, and CI does not run it |
 | `make tile-resize` | tile synthesis, floorplan, power grid, scan insertion, placement and setup repair into `build/vtb_tile/` |
-| `make tile-all` | the tile through clock tree, routing, fill, GDS, views and reports (`TILE_ROUTE_PASSES` sets the detailed-route passes, default 4) |
-| `make tile-eco` | slew, setup and hold repair on the routed tile, with the nets around the changes routed again (`build/vtb_tile/eco.odb`; `ECO_START=placed` routes the saved repaired placement again, `ECO_ROUTE=full` routes every net from a fresh global route; the final stage still reads the routed database) |
+| `make tile-all` | the tile through clock tree, routing, fill, GDS, views and reports (`TILE_ROUTE_PASSES` sets the detailed-route passes, default 6) |
+| `make tile-eco` | slew, setup and hold repair on the routed tile, then every net routed again from a fresh global route (`build/vtb_tile/eco.odb`; `ECO_START=placed` routes the saved repaired placement again, `ECO_ROUTE=incremental` routes only the nets around the changes; the final stage reads the routed database unless `TILE_FINAL_FROM=eco`) |
 | `make top-gds` | the top through placement, clock tree, scan phase balance, hold repair in `shift` and `func`, routing, fill and GDS on the tile's views (`TILE_VIEW_STAGE=cts` takes them from the tile's clock-tree stage; `ROUTE_PASSES` sets the detailed-route passes, default 1) |
 | `make checks` | the project's own checks on the built databases |
 | `make scan_cuts` | proves the false paths to scan inputs (`func`, `mbist`, `capture`) and to functional inputs (`shift`) inside `clk` on the final netlists, from each cell's Liberty function under the mode's case analysis; `make scan_cuts_selftest` shows it failing on wrong cuts |
