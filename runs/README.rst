@@ -304,7 +304,7 @@ Runs
      - 69%
    * - tile-route-12
      - ``vtb_tile``
-     - GDS and views from tile-route-11's placement, the byte clock nets without the tree's double-spacing rule, six route passes; ECO stage not finished
+     - GDS and views from tile-route-11's placement, the byte clock nets without the tree's double-spacing rule, six route passes; the ECO stage routed again in full leaves no router violation at −70.6 ps and −12.7 ps hold (flow extraction), not signed off
      - −72.1 (flow extraction); −76.0 (signoff-tile-8)
      - −16.7 (flow extraction); −20 (signoff-tile-8)
      - −2.3 FF (3 endpoints), met at SS and TT

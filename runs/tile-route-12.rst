@@ -101,5 +101,34 @@ Its incremental route then failed.
 The ring of neighbours around the 594 changed cells took in every cell on a net of a changed cell, the scan enable and reset nets among them, so 44,196 of about 70,000 nets were unrouted while the others kept their wires.
 The router's first pass ended with 666,152 violations and the stage stopped with a segmentation fault after ``checkConnectivity break, net vrf_rd_data[214]``.
 
-The stage was started again from its saved placement with every net routed from a fresh global route (``ECO_START=placed ECO_ROUTE=full``), as the route stage does.
-That run had not finished when this record was written, so the sign-off run of this database, signoff-tile-8, is of the routed database without the ECO stage.
+The stage was started again from its saved placement with every net routed from a fresh global route (``ECO_START=placed ECO_ROUTE=full``, ten threads, 4,122 s), as the route stage does, and that is now the stage's default.
+The global route had no overflow (626,634 µm), and the six router passes left 29,012, 4,629, 3,741, 220, 8 and then no violation, in 55 minutes.
+The new wires undid most of the repair's setup gain, which rested on the old wires' parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow extraction)
+     - Route stage
+     - ECO repair on the routed wires
+     - ECO stage, routed again
+   * - Setup at SS: WNS, TNS
+     - −72.1 ps, −16.7 ns
+     - −16.2 ps, −1.03 ns (40 endpoints)
+     - −70.6 ps, −10.6 ns
+   * - Hold: WNS, TNS
+     - −2.3 ps, −3.4 ps
+     - padded
+     - −12.7 ps, −169 ps
+   * - Router violations
+     - 7
+     -
+     - 0
+   * - Utilization
+     - 68%
+     -
+     - 69% (9,961 µm²)
+
+A repair on the routed wires therefore holds only if the wires around it stay, and the incremental route that would keep them failed here.
+The sign-off run of this database, signoff-tile-8, is of the routed database without the ECO stage.
+The ECO stage's database (``TILE_FINAL_FROM=eco``) had not been signed off when this record was written.

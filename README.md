@@ -52,7 +52,7 @@ The top's figures come from signoff-top-6, run by groups with each mode's timing
 
 Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-12, with the byte gates' trees taken off and their double-spacing rule cleared, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and a whole signoff run (signoff-tile-8), in which DRC and LVS now pass; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's last 7 router violations, 5 of which the routing check counts, and its slew at FF on one net, which the ECO stage (`make tile-eco`) is written to clear and which was not yet run to its end on tile-route-12; the top was built through the flow on the changed RTL and tile-route-11's views (top-route-8, flow figures only), and not yet on tile-route-12's or in the plan's folded tile order; the top's clock skew at the ports and the slew of a shared clock gate's clones (gone in top-route-7); the top's DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and on one undecided register of the dispatcher in top-route-8 (`runs/top-rtl-1.rst`, `runs/top-route-8.rst`); the timing of `scan_en`'s boundary and phase registers and of the banks' copies of the BIST commands, which no layout has been built with yet; both levels are about twice their planned cell counts; the faults that the reviews of the folded tile order found and `make review-tests` confirms on the RTL (a port stall that the rate never recovers from, a broken chain promise that hangs the block, STATUS.IDLE during a load, the rate of unchained misaligned streams), whose fixes the plan now specifies and the RTL does not have yet.
+Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's last 7 router violations, 5 of which the routing check counts, and its slew at FF on one net; the ECO stage (`make tile-eco`) routes tile-route-12 again with no router violation but gives back the setup that its repair gained, and its database has not been signed off; the top was built through the flow on the changed RTL and tile-route-11's views (top-route-8, flow figures only), and not yet on tile-route-12's or in the plan's folded tile order; the top's clock skew at the ports and the slew of a shared clock gate's clones (gone in top-route-7); the top's DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and on one undecided register of the dispatcher in top-route-8 (`runs/top-rtl-1.rst`, `runs/top-route-8.rst`); the timing of `scan_en`'s boundary and phase registers and of the banks' copies of the BIST commands, which no layout has been built with yet; both levels are about twice their planned cell counts; the faults that the reviews of the folded tile order found and `make review-tests` confirms on the RTL (a port stall that the rate never recovers from, a broken chain promise that hangs the block, STATUS.IDLE during a load, the rate of unchained misaligned streams), whose fixes the plan now specifies and the RTL does not have yet.
 
 ## RTL freeze
 
