@@ -263,7 +263,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Staging full
      - A tile whose staging bank is full is held by its ready (``ld_ready`` or ``vrf_rd_ready``). No data is lost.
    * - BIST during traffic
-     - ``op_ready`` falls once BIST is requested, except that an operation promised by ``chain`` is still accepted. BIST starts when every accepted operation has completed and every staging bank is empty. Operations resume when BIST is done.
+     - ``op_ready`` falls once BIST is requested, except that an operation promised by ``chain`` is still accepted. BIST starts when no accepted operation waits to be issued, no store is in flight and every staging bank is empty. Loads already issued complete during the test. Operations resume when BIST is done.
    * - Register access during ``rst_n``
      - The register port works normally. STATUS shows the core side's reset values. A BIST start written during ``rst_n`` waits and runs once ``rst_n`` is released.
    * - Register access during ``reg_rst_n``
@@ -276,13 +276,13 @@ A tile's record group is the set of beats that hold its region for one load: its
 The first register write of the group comes at most 8 cycles after the last of these beats is accepted, counted from the clock edge that accepts the beat to the edge that samples ``vrf_wr_valid`` high.
 The bound does not apply to tile 7's group of a chained load whose promise is broken, which has no beat for its last m bytes.
 
-In steady state every port transfers a beat each cycle, for joined streams of any shape at any alignment, provided that the cache and the register file keep up.
+In steady state every port transfers a beat each cycle, for joined streams of any shape at any alignment, provided that the cache offers each port's first beat of a load at most 3 cycles after the load's ``ld_start`` and the register file answers ``vrf_rd_ready`` with a read in the same cycle.
 The block then moves 256 bytes a cycle in each direction.
 After one port of such a stream has been silent, the stream returns to that rate within the recovery bound of the plan (Staging banks, Recovery after a silent port).
 
 When m ≠ 0, a load without ``chain`` costs one extra beat on port 7, and a store that is not joined to the previous one costs one extra beat on port 0.
 Every operation passes every tile, so in a stream of such operations the other ports wait for that port, and the stream moves at most 256F/(F + 1) bytes a cycle, F/(F + 1) of the full rate.
-Aligned streams are not limited.
+Aligned streams, chained or not, move 256 bytes a cycle.
 
 .. list-table:: Rate of a stream of misaligned operations that are not joined
    :header-rows: 1
@@ -331,7 +331,7 @@ Other addresses read as 0 and ignore writes.
    * - 0x0004
      - CONTROL
      - write
-     - Bit 0 BIST_START requests a BIST run. Bit 1 CLEAR clears BIST_DONE, BIST_FAIL, CHAIN_ERROR and BIST_RESULT. Reads as 0.
+     - Bit 0 BIST_START requests a BIST run. Bit 1 CLEAR clears BIST_DONE, BIST_FAIL, CHAIN_ERROR and BIST_RESULT. A write with both bits clears the status and starts one run. Reads as 0.
    * - 0x0008
      - STATUS
      - read
@@ -356,10 +356,10 @@ Status bits cross from the core clock, so a status change is seen a few ``reg_cl
 Memory BIST
 -----------
 
-Writing BIST_START sets BIST_BUSY.
+Writing BIST_START sets BIST_BUSY and clears BIST_DONE, BIST_FAIL and BIST_RESULT.
 The block stops taking operations as described under Order rules, then runs March C− over all eight staging memories at once (w0; ascending r0 w1; ascending r1 w0; descending r0 w1; descending r1 w0; r0).
 At the end BIST_BUSY clears, BIST_DONE sets, BIST_RESULT shows the failing banks and BIST_FAIL is set if any bank failed.
-A run takes about 1,300 core cycles.
+In an idle block a run takes 776 core cycles, and the crossings of the command and the status add a few ``reg_clk`` cycles.
 The staging memories hold no operation data when BIST starts, so a run never changes the result of an operation.
 
 Resets
@@ -422,7 +422,7 @@ In scan cycle n every scan flop is clocked once, those of phase 0 at edge n and 
      - as ``scan_in``
      - 1 makes cycle n + 2 a shift cycle and 0 a capture cycle, in every group alike
    * - ``scan_out[j]``
-     - valid from 1,422.08 ps after edge n until edge n + 1
+     - valid from 2,133.12 ps (60% of the scan period) after edge n until edge n + 1
      - the last flop of chain j after cycle n
 
 You may change ``scan_en`` anywhere in its window, whichever phase edges fall in it, because the block takes it only at the rising edge of ``scan_clk_out`` and passes it on to each phase itself.

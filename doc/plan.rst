@@ -481,6 +481,33 @@ Buffer sets
 of field *f* is held in column (s + φ(f)) mod 32. Each byte has its own clock
 gate (``scan_en`` as test enable), opened when its column selects its row.
 
+One set lowers the rate of most shapes. The table gives the share of the full
+rate for joined streams of one shape with byte fields.
+
+.. list-table:: Rate with one set
+   :header-rows: 1
+
+   * - Stream
+     - F = 1
+     - F = 2
+     - F = 4
+     - F = 8
+   * - Loads, m = 0
+     - 100%
+     - 50.0%
+     - 40.0%
+     - 36.4%
+   * - Loads, m ≠ 0
+     - 50.4%
+     - 67.0%
+     - 44.5%
+     - 38.1%
+   * - Stores, any m
+     - 50.2%
+     - 50.3%
+     - 50.6%
+     - 51.2%
+
 The buffer takes its write address (valid, set and the row of each column) one
 cycle ahead of the write data and registers it decoded, as a row select of
 eight bits and a set select of ``BUFFER_SETS`` bits in every column. Each byte
@@ -617,9 +644,9 @@ stall the other seven ports, the stream would move 256·8F/(8F + 1) B/cycle
 stream at offset 5 for F = 1, 2, 4 and 8 and fails below 256 B/cycle. The miss
 stands until the design stops the extra beat from stalling the other ports.
 
-Aligned operations and joined streams are not limited. Requesters should set
-``chain`` on every operation that the next one continues, which gives
-256 B/cycle at any alignment.
+Aligned streams, chained or not, and joined streams move 256 B/cycle.
+Requesters should set ``chain`` on every operation that the next one
+continues, which gives that rate at any alignment.
 
 ``ld_start`` is high for one cycle, in the same cycle as the broadcast, for
 every load that is issued. The cache must not read memory for a load's beats
@@ -1270,7 +1297,7 @@ is ignored.
      - a memory test was started and has not finished
    * - 1
      - BIST_DONE
-     - the last memory test finished, sticky
+     - the last memory test finished, sticky until CLEAR or the next BIST_START
    * - 2
      - BIST_FAIL
      - BIST_DONE is set and at least one bank failed
