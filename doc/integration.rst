@@ -96,7 +96,7 @@ Hand-off views
    * - SDC, by mode
      - ``flow/sdc/vtb_top.sdc``
      - source file
-     - Written. One file serves the four modes.
+     - Written. One file serves the five modes.
    * - Bump list
      - ``build/vtb_top/reports/bumps.csv``
      - ``make top-pdn``
@@ -144,17 +144,23 @@ The SDC reads the environment variable ``SIGNOFF_MODE`` and applies one mode.
      - 1
      - 0
      - as ``shift``
+   * - ``scan_enable``
+     - 1
+     - free
+     - as ``shift`` and ``capture`` together, with every scan enable switching
 
-A fifth value, ``flow``, is for placement and repair only, and any other value
+``scan_enable`` is no operating mode but times the scan enables as they switch
+between shift and capture. A sixth value, ``flow``, is for placement and
+repair only, and any other value
 stops the SDC with an error. Set the variable before you read the file, for
 example ``SIGNOFF_MODE=shift``. The file sources ``/opt/signoff/sdc.tcl`` for
 the procedure ``at_mean_arrival``, so your timing session must be able to read
 that file. It also names pins inside the block (the divider, the BIST select
 flop and its copy in each bank, the scan enable registers and the
-synchronizers), so it applies to the block's own netlist. In every mode the
-outputs of the four scan enable registers are held at the table's value of
-``scan_en``, and the pin itself only in ``func`` and ``mbist``, so that its
-paths into the registers are timed in ``shift`` and ``capture``. At the
+synchronizers), so it applies to the block's own netlist. In every mode but
+``scan_enable`` the outputs of the four scan enable registers are held at the
+table's value of ``scan_en``, and the pin itself only in ``func`` and
+``mbist``, so that its paths into the registers are timed in the test modes. At the
 chip level you will time the block through its Liberty view and the port
 budgets below.
 
@@ -340,8 +346,9 @@ next edge. Every minimum delay is
 
 In ``shift`` and ``capture`` the memory, register and operation ports keep
 their budgets and count from scan phase 0, the phase on ``scan_clk_out``. The
-test pins count from the same phase at 40% of the scan period (1,422.08 ps),
-and the register port at the same 1,422.08 ps from scan phase 2.
+test pins count from the edge of ``scan_clk_out`` at its pin at 40% of the scan
+period (1,422.08 ps), and the register port at the same 1,422.08 ps from scan
+phase 2.
 ``scan_clk_out`` carries a generated clock there and has no output delay.
 ``rst_n`` has no budget (see Clocks and resets).
 

@@ -345,13 +345,15 @@ CHAIN_ERROR is set when an operation with ``chain`` set is followed by one that 
 IDLE is set when every accepted operation has completed at the ports: each load has made all of its register writes, each store has had all of its beats accepted, and no operation waits to be issued.
 
 IDLE therefore stays clear while a port still owes beats of an accepted load, and while a chained operation with m ≠ 0 waits for the next descriptor.
-Like every status bit it is seen a few ``reg_clk`` cycles late, so a read that closely follows the acceptance of an operation can still show IDLE.
 
 A transfer starts with ``reg_req`` rising while ``reg_addr``, ``reg_write`` and ``reg_wdata`` are stable.
-The block raises ``reg_ack``, with ``reg_rdata`` valid for a read.
+The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, on the third or fourth ``reg_clk`` edge after the first edge that samples ``reg_req`` high, and up to four edges later for the first transfer after ``reg_rst_n``.
 The requester then lowers ``reg_req`` and the block lowers ``reg_ack``.
 The next transfer starts after ``reg_ack`` is low.
-Status bits cross from the core clock, so a status change is seen a few ``reg_clk`` cycles later.
+
+Every transfer takes a snapshot of the status from the core clock.
+A read of STATUS or BIST_RESULT shows the bits as the core held them together on one ``clk`` edge after ``reg_req`` rose.
+BIST_BUSY, BIST_DONE, BIST_FAIL, CHAIN_ERROR, IDLE and BIST_RESULT in one read therefore always belong to the same cycle, and an operation accepted before ``reg_req`` rises keeps IDLE clear in that read.
 
 Memory BIST
 -----------

@@ -830,12 +830,13 @@ operation (the broadcast register is loaded at E).
 
 The credits and the tile flag meet at E + 3 with no cycle to spare, and one
 more register on either path would open a cycle in which IDLE reads 1 with an
-operation in the tiles. The issue hold closes that gap: a three-bit counter is
-loaded with 6 at every issue and counts down, and IDLE is low while it is not
-zero. Six cycles cover the tile flag's three edges with three to spare, so a
+operation in the tiles. The issue hold closes that gap. IDLE is low while the
+broadcast register holds an operation, and a three-bit counter that this
+register loads with 5 keeps it low for five more cycles, from E to E + 6 in
+all. Six cycles cover the tile flag's three edges with three to spare, so a
 register stage added to the column or the strip path for timing keeps IDLE
-correct. IDLE itself is a register on ``clk`` and crosses to ``reg_clk``
-through a two-flop synchronizer like the other status bits.
+correct. IDLE itself is a register on ``clk`` and reaches ``reg_clk`` in the
+status snapshot with the other status bits (see Register port).
 
 Staging banks
 -------------
@@ -1255,8 +1256,9 @@ Register port
 
 The register port runs on ``reg_clk``. An access is a four-phase handshake.
 You raise ``reg_req`` with ``reg_addr``, ``reg_write`` and ``reg_wdata``
-stable. The block raises ``reg_ack`` on a following ``reg_clk`` edge, with
-``reg_rdata`` valid for a read. You then drop ``reg_req``, and the block drops
+stable. The block raises ``reg_ack`` on the third ``reg_clk`` edge after the
+one that takes ``reg_req``, or the fourth when a synchronizer resolves late,
+with ``reg_rdata`` valid for a read. You then drop ``reg_req``, and the block drops
 ``reg_ack``. ``reg_rdata`` holds its value until the next access. It has no
 reset, so it is undefined until the first access after power-up. Every access
 is acknowledged. A read of an unlisted address returns zero and a write to one
@@ -1316,11 +1318,24 @@ running. A BIST_START while a test is running is ignored.
 Each command bit crosses to ``clk`` on its own four-phase request and
 acknowledge pair through two-flop synchronizers. A command written while the
 previous request of the same kind is still out is sent when that request has
-completed. The write is acknowledged at once, so a command takes effect a few
-cycles of each clock after its write. The status bits cross back through
-two-flop synchronizers, one per bit, and BIST_DONE qualifies BIST_RESULT: the
-result settles at least one ``clk`` cycle before BIST_DONE is set and is
-cleared at least one cycle after it is cleared.
+completed. The write is acknowledged without waiting for the command, so a
+command takes effect a few cycles of each clock after its write.
+
+The status crosses as a snapshot, so that a read never mixes two cycles of the
+``clk`` side. Every access toggles a request, which a two-flop synchronizer
+carries to ``clk``. On the edge after it arrives, ``u_control`` loads
+BIST_BUSY, BIST_DONE, CHAIN_ERROR, IDLE and the BIST result into held
+registers together and toggles its acknowledge, which crosses back through a
+two-flop synchronizer. Once the acknowledge matches the request, the register
+port loads ``reg_rdata`` from the held registers and raises ``reg_ack``. The
+held registers change only on the edge that toggles the acknowledge, so they
+are steady whenever the register port loads them. A read therefore shows every
+status bit as the ``clk`` side held it on one edge after ``reg_req`` rose,
+and an operation accepted before ``reg_req`` rises keeps IDLE clear in that
+read. BIST_FAIL and BIST_RESULT are formed from the held BIST_DONE and result,
+so both read zero while BIST_DONE is clear. The ``clk`` half of the handshake
+has no reset, because accesses must still be answered while ``rst_n`` is
+asserted. It follows the request within three ``clk`` cycles.
 
 Memory test
 -----------
@@ -1407,8 +1422,7 @@ On a path between two phases the capturing phase's previous edge lies at least
 one core period before the launch, which is the path's hold margin. The
 command registers delay every command and compare of a bank by the same
 cycle, so March C- runs in each macro as before and the engine's drain is one
-cycle longer. The result settles one cycle before BIST_DONE is set, as the
-register port requires.
+cycle longer. The result settles one cycle before BIST_DONE is set.
 
 The copy of the select rises one cycle after the engine's select, and three
 cycles after the state from which the banks' empty flags were decoded (one
@@ -1444,8 +1458,9 @@ the dispatcher's hold and ``op_ready``, would then stay unknown until the next
 ``rst_n``, since nothing else resets it. Two ``reg_clk`` cycles (20 ns) hold at
 least one ``reg_clk`` edge at any phase of the clocks, and they cover the four
 ``clk`` cycles (3.6 ns) of ``rst_n``. The opposite direction needs no extra
-time, because the acknowledge and status flops on ``clk`` are reset on the
-first ``clk`` edge of the overlap.
+time, because the command acknowledges on ``clk`` are reset on the first
+``clk`` edge of the overlap, and the snapshot acknowledge follows the reset
+request within three ``clk`` cycles.
 
 A power-up that breaks the rule can leave the control outputs unknown. With
 ``rst_n`` alone, ``op_ready`` stays unknown after the release and through a
@@ -1474,8 +1489,8 @@ unknown until ``rst_n``. In both cases the outputs are known again once
 A BIST_START written while ``rst_n`` is asserted waits in the register port
 and the test runs once ``rst_n`` is released. A test that ``rst_n`` aborts is
 not restarted. After ``reg_rst_n`` is released the register port waits two
-``reg_clk`` cycles before it acknowledges an access, so that the first read
-already shows the synchronized state of the ``clk`` side.
+``reg_clk`` cycles before it takes an access, so that its acknowledge
+synchronizers hold the levels of the ``clk`` side.
 
 The reset synchronizers and the scan clock divider are the only flops of the
 top with an asynchronous reset. Every other register is reset synchronously
@@ -2459,14 +2474,15 @@ earlier one. In ``func`` and ``mbist`` the five registers run on ``clk`` and
 the paths from the boundary register have one core period, which the phase 1
 register has in the test modes too.
 
-The SDC holds the outputs of the four phase registers at the mode's value, 1
-in ``shift`` and 0 otherwise, so that the chains are timed in ``shift`` alone
-and the proof of the scan cuts finds the scan enables constant, as it did
-when the pin was held. In ``shift`` and ``capture`` the pin and the boundary
-register are left free, so the first four rows of the table are timed as
-ordinary paths against ``scan_clk_out`` and between the phases. The last row
-is constant in sign-off, as the pin's fan-out was before, and the flow mode
-times it over four core periods.
+In ``func``, ``mbist``, ``shift`` and ``capture`` the SDC holds the outputs
+of the four phase registers at the mode's value, 1 in ``shift`` and 0
+otherwise, so that the chains are timed in ``shift`` alone and the proof of
+the scan cuts finds the scan enables constant. In the test modes the pin and
+the boundary register are left free, so the first four rows of the table are
+timed as ordinary paths against ``scan_clk_out`` and between the phases. The
+last row is timed in the sign-off mode ``scan_enable``, which leaves the phase
+registers free (see Modes), and the flow mode times it over four core
+periods.
 
 Phase share
 -----------
@@ -2718,15 +2734,15 @@ apart, and each register of phases 1 to 3 stands midway between them, about
 west pins, and its leg to tile 1 at position 2 is the longest, about 225 µm
 (278 ps). Phase 2's register also feeds the register port at the west end,
 about 565 µm away (546 ps), which is still well inside the phase period. The
-flow mode times these fan-outs over four core periods, and sign-off holds them
-constant (see Scan enable retiming).
+flow mode times these fan-outs over four core periods, and sign-off times them
+over one phase period in ``scan_enable`` (see Modes).
 
 
 Timing constraints
 ==================
 
 The block is constrained at two levels. ``flow/sdc/vtb_tile.sdc`` constrains one tile as a hardened partition, and ``flow/sdc/vtb_top.sdc`` constrains the top with the tiles as placed blocks.
-Each file serves every mode. The environment variable ``SIGNOFF_MODE`` selects the mode (``func``, ``mbist``, ``shift`` or ``capture``), and ``func`` applies when it is unset.
+Each file serves every mode. The environment variable ``SIGNOFF_MODE`` selects the mode (``func``, ``mbist``, ``shift``, ``capture`` or ``scan_enable``), and ``func`` applies when it is unset.
 Times are in picoseconds and loads in femtofarads, the units of the ASAP7 libraries.
 Both files source the sign-off helper ``/opt/signoff/sdc.tcl``, so that every port budget counts from the mean clock arrival at the registers once the clock tree is built.
 The flow reads the same file again after clock tree synthesis to move the budgets onto the built tree.
@@ -2756,18 +2772,18 @@ Clocks
    * - ``scan_clk_0`` to ``scan_clk_3``
      - divider outputs in ``u_scan_clock``
      - 3,555.2
-     - ``shift``, ``capture``
+     - test modes
      - Phase p rises on ``clk`` edge 2p + 1 (``-edges``), one core period after phase p − 1.
    * - ``scan_clk_out``
      - port ``scan_clk_out``
      - 3,555.2
-     - ``shift``, ``capture``
-     - Phase 0 forwarded to the tester. It is low in functional modes.
+     - test modes
+     - Phase 0 forwarded to the tester, with the latency from ``clk`` through the divider and ``u_scan_clock_out_mux`` to the pin. It is low in functional modes.
    * - ``clk`` (tile)
      - tile port ``clk``
      - 888.8 or 3,555.2
      - all
-     - The tile pin carries its pair's scan phase in ``shift`` and ``capture``.
+     - The tile pin carries its pair's scan phase in the test modes.
 
 Every clock has a setup uncertainty of 30 ps and a hold uncertainty of 8 ps.
 Cells and nets are derated by 5% early and late.
@@ -2835,18 +2851,30 @@ Modes
      - 0
      - free
      - the four scan phases, the divider on ``clk``
+   * - ``scan_enable``
+     - 1
+     - free
+     - free
+     - as ``shift`` and ``capture`` together, with every scan enable switching
 
+``shift``, ``capture`` and ``scan_enable`` are the test modes.
 ``test_mode`` selects every clock mux, so it is held by case analysis in each mode.
-The scan enables are held by case analysis on the outputs of the four phase registers (``g_scan_enable[p]``), so the chains are timed in ``shift`` alone.
-The pin ``scan_en`` is held low as well in ``func`` and ``mbist``, and is left free in ``shift`` and ``capture``, where its paths into the boundary and phase registers are timed (see Scan enable retiming).
+In ``func``, ``mbist``, ``shift`` and ``capture`` the scan enables are held by case analysis on the outputs of the four phase registers (``g_scan_enable[p]``), so the chains are timed in ``shift`` alone.
+The pin ``scan_en`` is held low as well in ``func`` and ``mbist``, and is left free in the test modes, where its paths into the boundary and phase registers are timed (see Scan enable retiming).
+
+``scan_enable`` is no operating mode of the chip but the scan clocking with every scan enable free, as it is in the cycles in which the tester switches between shift and capture.
+It times each phase register to the scan enables and clock gates of its phase in the top and to the ``scan_en`` pins of its tiles, over one phase period for setup and at the launch edge for hold, and it has none of the scan cuts of the other modes, so it also times every path that ``shift`` or ``capture`` times.
+The tile's ``scan_enable`` leaves ``scan_en`` free against its 60% budget, so the tile's own fan-out to its scan enables and clock gates is timed at the tile level too.
+The locked limits name the four modes of the specification, so ``signoff/vtb_top.toml`` and ``signoff/vtb_tile.toml`` give ``scan_enable`` the clock and port limits of ``shift`` and ``capture``.
 The BIST select is held by case analysis on the output of its register (``u_bist`` ``select``) and on each bank's copy (``march_select``).
 These flops have only an inverted output, so their ``QN`` pins are held at the inverse of the value, and the SDC stops when it does not find exactly the expected number of each.
 In the test modes the select is left free, and both inputs of every bank's macro multiplexer are timed.
 The tile has no BIST logic, so its ``mbist`` mode is its functional set.
 
-A fifth value, ``flow``, is used by the physical flow only.
+A sixth value, ``flow``, is used by the physical flow only.
 It is ``func`` with ``scan_en`` and the scan enable registers left free, so that placement, the clock tree and hold repair see the shift paths on the same tree.
 The pin and each phase register are then given four core periods, the rate of the scan phases, and the paths from the boundary register keep one core period.
+The register port runs on ``reg_clk`` in ``flow``, so phase 2's register is bounded to it by one phase period with no hold check, and ``scan_enable`` times both checks on phase 2.
 
 In the test modes the tile pairs, the north port columns over them and the banks take the phase of their pair.
 The dispatcher, the control registers and the BIST engine take phase 0, and the register port takes phase 2.
@@ -2856,8 +2884,10 @@ Port budgets of the top
 
 The budgets are the specification's.
 In ``func`` and ``mbist`` they count from ``clk``, except the register port, which counts from ``reg_clk``.
-In ``shift`` and ``capture`` they count from scan phase 0, the phase that ``scan_clk_out`` gives the tester, except the register port, which counts from its own phase 2.
+In the test modes the load, store, register file and operation ports count from scan phase 0, the phase that ``scan_clk_out`` gives the tester, and the register port counts from its own phase 2.
 A port on the core clock then reaches a register of phase p after p core periods (four for phase 0), which is never less than in functional use.
+The test pins count from the edge of ``scan_clk_out`` at its pin, where the tester sees it.
+Their budgets therefore also hold the difference between the latency of ``scan_clk_out``, from ``clk`` through the divider and ``u_scan_clock_out_mux`` to the pin, and that of each phase at the registers that the test pins reach.
 
 .. list-table::
    :header-rows: 1
@@ -2892,7 +2922,7 @@ A port on the core clock then reaches a register of phase p after p core periods
      - west
      - 1,422.08 (40% of 3,555.2)
      - 1,422.08
-     - ``shift``, ``capture``
+     - test modes
    * - ``scan_*``, ``test_mode``
      - west
      - 355.52 (40% of 888.8)
@@ -3003,29 +3033,32 @@ Exceptions
      - ``func``, ``mbist``
      - the chip ties it low in functional use
    * - ``set_case_analysis`` on the four phase scan enable registers (``QN``)
-     - all but ``flow``
-     - times the chains in ``shift`` alone; the pin and the boundary register stay free in ``shift`` and ``capture``, so the paths into the phase registers are timed
+     - ``func``, ``mbist``, ``shift``, ``capture``
+     - times the chains in ``shift`` alone; the pin and the boundary register stay free in the test modes, so the paths into the phase registers are timed, and ``scan_enable`` leaves the phase registers free, so their fan-out is timed
    * - ``set_case_analysis`` on the BIST select and each bank's ``march_select`` (``QN``)
      - ``func``, ``mbist``
      - connects the staging macros to the banks (0) or the March engine (1)
    * - ``set_sense -stop_propagation`` of phases 2 and 3 at ``u_invert_0/Y`` and ``u_invert_1/Y``
-     - ``shift``, ``capture``
+     - test modes
      - those inverters make phases 0 and 1 from the same flop outputs
    * - ``set_max_delay -ignore_clock_latency 888.8`` and ``set_false_path -hold`` from ``rst_n``
      - all
      - asserted asynchronously, released through the reset synchronizers
    * - ``set_max_delay -ignore_clock_latency 888.8`` and ``set_false_path -hold`` from ``reg_clk`` to the first stages of the synchronizers in ``u_control``
      - ``func``, ``mbist``
-     - the BIST start and clear requests are levels, each held until acknowledged
+     - the BIST start and clear requests and the snapshot request are levels, each held until acknowledged
    * - ``set_max_delay -ignore_clock_latency 888.8`` and ``set_false_path -hold`` from ``clk`` to the first stages of the synchronizers in ``u_register_port``
      - ``func``, ``mbist``
-     - acknowledges and status levels; the bound keeps the BIST result bits within a core period of each other, well before the synchronized DONE that qualifies them
+     - acknowledge levels, each held until the next request
+   * - ``set_max_delay -ignore_clock_latency 888.8`` and ``set_false_path -hold`` from the held status registers in ``u_control`` to ``reg_clk``
+     - ``func``, ``mbist``
+     - the held bits change only with the snapshot acknowledge and are read two ``reg_clk`` edges after it passes its synchronizer, and the bound makes them settle no later than the acknowledge
    * - ``set_multicycle_path -setup 4 -hold 3`` from ``scan_en`` and from the four phase scan enable registers
      - ``flow``
      - the scan enable changes only between shift and capture, and in the test modes the pin and each phase register have a whole phase period to their loads
-   * - ``set_false_path`` from the phase scan enable registers to ``reg_clk``
+   * - ``set_max_delay -ignore_clock_latency 3,555.2`` and ``set_false_path -hold`` from the phase scan enable registers to ``reg_clk``
      - ``flow``
-     - the register port's flops take phase 2's enable, which changes only in the test modes, where they run on phase 2 too
+     - the register port's flops take phase 2's enable, which changes only in the test modes, where they run on phase 2 too and ``scan_enable`` times both checks
    * - ``set_false_path`` to the scan inputs of flops, tiles and lockup latches, from ``scan_in`` and to ``scan_out``
      - ``func``, ``mbist``, ``capture``
      - with ``scan_en`` held low every scan flop takes its D pin, so the chain hops carry no data that is captured; in ``func`` and ``mbist`` the cuts name the scan inputs that flops of one clock reach, with ``-to`` alone, since an exception from a clock that lists thousands of pins makes every query of that clock's arrival slow
@@ -3036,7 +3069,7 @@ Exceptions
      - ``shift``
      - with ``scan_en`` held high every scan flop takes its SI pin and every clock gate passes its clock, no chain passes through a macro, and the chip ignores the functional outputs in test mode
    * - ``set_false_path`` between ``clk`` and the four scan phases
-     - ``shift``, ``capture``
+     - test modes
      - ``clk`` then clocks only the divider and the ``rst_n`` synchronizers; ``rst_n`` must stay high in test mode, and the phases launch no data into the divider
 
 Each cut inside one phase rests on the scan flop's function: its next state is SI while SE is high and D while SE is low (the cell's Liberty function). The scan stage drives every SE pin and every clock gate's test enable from the scan enable register of its phase (from ``scan_en`` in the tile), which the SDC holds at the mode's value, and the scan shift simulation of the final netlists flushes every chain through them.

@@ -120,7 +120,7 @@ proc fragment_pins {prefix} {
 # dispatcher at the west end. The load and store slices fill the middle byte
 # by byte, each byte's store mask bit beside its data, with the clock in the
 # middle of the edge.
-set control [concat rst_n [bus tile_index 0 2] op_valid op_joined op_credit [bus op_desc 0 63] \
+set control [concat rst_n [bus tile_index 0 2] op_valid op_joined op_credit idle [bus op_desc 0 63] \
   scan_en [bus scan_in 0 15] [bus scan_out 0 15]]
 set memory [list ld_valid ld_ready st_valid st_ready st_last {*}[bus st_addr 0 42]]
 for {set byte 0} {$byte < 32} {incr byte} {

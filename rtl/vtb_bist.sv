@@ -42,7 +42,6 @@ module vtb_bist (
   logic [2:0] element;
   logic [6:0] index;
   logic [2:0] drain_count;
-  logic       clear_result;
 
   // March C- elements: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0
   logic       element_down;
@@ -81,7 +80,6 @@ module vtb_bist (
       busy <= 1'b0;
       done <= 1'b0;
       result <= 8'd0;
-      clear_result <= 1'b0;
       command_write <= 1'b0;
       command_read <= 1'b0;
     end else begin
@@ -89,11 +87,7 @@ module vtb_bist (
       command_write <= (state == RUN) & (element <= 3'd4);
       command_read <= (state == RUN) & (element >= 3'd1);
 
-      // Clear the result a cycle after DONE falls, so the register side never sees DONE with a changing result
-      clear_result <= 1'b0;
-      if (clear_result)
-        result <= 8'd0;
-      else if (state == RUN || state == DRAIN)
+      if (state == RUN || state == DRAIN)
         result <= result | bank_mismatch;
 
       case (state)
@@ -102,10 +96,10 @@ module vtb_bist (
             state <= WAIT;
             busy <= 1'b1;
             done <= 1'b0;
-            clear_result <= 1'b1;
+            result <= 8'd0;
           end else if (clear) begin
             done <= 1'b0;
-            clear_result <= 1'b1;
+            result <= 8'd0;
           end
         end
         WAIT: begin
@@ -130,7 +124,6 @@ module vtb_bist (
     end
   end
 
-  // BUSY crosses to the register clock, so it comes from its own flop
   assign hold = busy;
 
 endmodule

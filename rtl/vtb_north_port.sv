@@ -34,6 +34,7 @@ module vtb_north_port (
   output logic [42:0]  pin_st_addr,
 
   // Completion and status
+  input  logic         tile_idle,
   output logic         store_done,
   output logic         idle
 );
@@ -161,6 +162,16 @@ module vtb_north_port (
   assign pin_st_mask = head_beat[74:43];
   assign pin_st_addr = head_beat[42:0];
 
-  assign idle = (entry_valid == 2'b00) & !tile_ld_valid;
+  // Column idle flag
+  logic tile_idle_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      tile_idle_seen <= 1'b0;
+    else
+      tile_idle_seen <= tile_idle;
+  end
+
+  assign idle = tile_idle_seen & (entry_valid == 2'b00) & !tile_ld_valid;
 
 endmodule

@@ -18,12 +18,14 @@ module vtb_register_port (
   output logic        clear_request,
   input  logic        clear_acknowledge,
 
-  // Status from the core clock
-  input  logic        bist_busy,
-  input  logic        bist_done,
-  input  logic        chain_error,
-  input  logic        idle,
-  input  logic [7:0]  bist_result
+  // Status snapshot from the core clock
+  output logic        snapshot_request,
+  input  logic        snapshot_acknowledge,
+  input  logic        held_busy,
+  input  logic        held_done,
+  input  logic        held_chain_error,
+  input  logic        held_idle,
+  input  logic [7:0]  held_result
 );
 
   // Register map
@@ -33,14 +35,10 @@ module vtb_register_port (
   localparam logic [15:0] RESULT_ADDRESS = 16'h000C;
   localparam logic [31:0] ID_VALUE = 32'h5654_4201;
 
-  // Synchronize the status
-  logic       start_seen;
-  logic       clear_seen;
-  logic       busy_seen;
-  logic       done_seen;
-  logic       chain_error_seen;
-  logic       idle_seen;
-  logic [7:0] result_seen;
+  // Synchronize the acknowledges
+  logic start_seen;
+  logic clear_seen;
+  logic snapshot_seen;
 
   vtb_sync u_sync_start (
     .clk      (clk),
@@ -56,61 +54,29 @@ module vtb_register_port (
     .data_out (clear_seen)
   );
 
-  vtb_sync u_sync_busy (
+  vtb_sync u_sync_snapshot (
     .clk      (clk),
     .reset_n  (reset_n),
-    .data_in  (bist_busy),
-    .data_out (busy_seen)
+    .data_in  (snapshot_acknowledge),
+    .data_out (snapshot_seen)
   );
 
-  vtb_sync u_sync_done (
-    .clk      (clk),
-    .reset_n  (reset_n),
-    .data_in  (bist_done),
-    .data_out (done_seen)
-  );
-
-  vtb_sync u_sync_chain_error (
-    .clk      (clk),
-    .reset_n  (reset_n),
-    .data_in  (chain_error),
-    .data_out (chain_error_seen)
-  );
-
-  vtb_sync u_sync_idle (
-    .clk      (clk),
-    .reset_n  (reset_n),
-    .data_in  (idle),
-    .data_out (idle_seen)
-  );
-
-  // The result settles before DONE rises and is cleared after DONE falls, so DONE qualifies it
-  for (genvar bank = 0; bank < 8; bank++) begin : g_result
-    vtb_sync u_sync_result (
-      .clk      (clk),
-      .reset_n  (reset_n),
-      .data_in  (bist_result[bank]),
-      .data_out (result_seen[bank])
-    );
-  end
-
-  logic [7:0] result_valid;
-
-  assign result_valid = done_seen ? result_seen : 8'd0;
-
-  // Read data
+  // Read data from the held snapshot
+  logic [7:0]  result_valid;
   logic [31:0] read_value;
+
+  assign result_valid = held_done ? held_result : 8'd0;
 
   always_comb begin
     case (reg_addr)
       ID_ADDRESS: read_value = ID_VALUE;
-      STATUS_ADDRESS: read_value = {27'd0, idle_seen, chain_error_seen, |result_valid, done_seen, busy_seen};
+      STATUS_ADDRESS: read_value = {27'd0, held_idle, held_chain_error, |result_valid, held_done, held_busy};
       RESULT_ADDRESS: read_value = {24'd0, result_valid};
       default: read_value = 32'd0;
     endcase
   end
 
-  // Take no access until the status synchronizers hold the core side's state
+  // Take no access until the acknowledge synchronizers hold the core side's levels
   logic [1:0] warm;
 
   always_ff @(posedge clk) begin
@@ -121,20 +87,34 @@ module vtb_register_port (
   end
 
   // Access handshake
+  // Every access toggles the snapshot request and completes once the core side has answered,
+  // so a read returns status that the core held in one cycle after reg_req rose.
   logic acknowledge;
+  logic waiting;
   logic access;
+  logic complete;
   logic control_write;
 
-  assign access = reg_req & !acknowledge & warm[1];
+  assign access = reg_req & !acknowledge & !waiting & warm[1];
+  assign complete = waiting & (snapshot_seen == snapshot_request);
   assign control_write = access & reg_write & (reg_addr == CONTROL_ADDRESS);
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       acknowledge <= 1'b0;
-    else if (access)
-      acknowledge <= 1'b1;
-    else if (!reg_req)
-      acknowledge <= 1'b0;
+      waiting <= 1'b0;
+      snapshot_request <= 1'b0;
+    end else begin
+      if (access) begin
+        waiting <= 1'b1;
+        snapshot_request <= !snapshot_request;
+      end else if (complete) begin
+        waiting <= 1'b0;
+        acknowledge <= 1'b1;
+      end else if (!reg_req) begin
+        acknowledge <= 1'b0;
+      end
+    end
   end
 
   // Drop the acknowledge as soon as reg_rst_n is asserted, before the next reg_clk edge
@@ -145,7 +125,7 @@ module vtb_register_port (
   // registers into one. Each bit keeps its own, so that every output has a
   // partner in the netlist.
   (* keep *) always_ff @(posedge clk) begin
-    if (access)
+    if (complete)
       reg_rdata <= reg_write ? 32'd0 : read_value;
   end
 

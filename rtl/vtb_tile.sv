@@ -37,6 +37,7 @@ module vtb_tile #(
   input  logic [255:0] frag_in_data,
   input  logic [31:0]  frag_in_mask,
   input  logic         frag_in_direct,
+  output logic         idle,
   input  logic         scan_en,
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out
@@ -104,13 +105,13 @@ module vtb_tile #(
   logic sets_busy;
   logic register_busy;
   logic [2:0] queue_count;
-  logic idle;
+  logic empty;
 
-  assign idle = !ingress_busy && !aligner_busy && !sets_busy && !register_busy && queue_count == 3'd0 && !ld_valid;
+  assign empty = !ingress_busy && !aligner_busy && !sets_busy && !register_busy && queue_count == 3'd0 && !ld_valid;
 
   logic mode_load;
 
-  assign mode_load = idle && head_valid;
+  assign mode_load = empty && head_valid;
 
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n)
@@ -579,5 +580,13 @@ module vtb_tile #(
     .vrf_wr_data       (vrf_wr_data),
     .busy              (register_busy)
   );
+
+  // Idle flag, low from the edge that queues an operation
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      idle <= 1'b0;
+    else
+      idle <= empty && !head_valid && !op_valid && !vrf_wr_valid;
+  end
 
 endmodule

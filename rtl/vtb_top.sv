@@ -134,6 +134,7 @@ module vtb_top (
   // Tile connections
   logic         tile_reset_n [8];
   logic         tile_op_credit [8];
+  logic         tile_idle [8];
   logic         tile_ld_valid [8];
   logic [255:0] tile_ld_data [8];
   logic         tile_ld_ready [8];
@@ -205,6 +206,7 @@ module vtb_top (
       .pin_st_data   (st_data[256*tile +: 256]),
       .pin_st_mask   (st_mask[32*tile +: 32]),
       .pin_st_addr   (st_addr[43*tile +: 43]),
+      .tile_idle     (tile_idle[tile]),
       .store_done    (store_done[tile]),
       .idle          (column_idle[tile])
     );
@@ -405,9 +407,16 @@ module vtb_top (
   logic       bist_busy;
   logic       bist_done;
   logic [7:0] bist_result;
-  logic       chain_error;
-  logic       block_idle;
   logic       banks_empty;
+  logic       columns_idle;
+  logic [2:0] issue_hold;
+  logic       snapshot_request;
+  logic       snapshot_acknowledge;
+  logic       held_busy;
+  logic       held_done;
+  logic       held_chain_error;
+  logic       held_idle;
+  logic [7:0] held_result;
 
   // Core reset beside the memory test and the status logic
   logic bist_reset_n;
@@ -435,6 +444,31 @@ module vtb_top (
       banks_empty <= &bank_empty;
   end
 
+  // Register the column idle flags beside the status logic in the same way
+  always_ff @(posedge pair_clock[WEST_PHASE]) begin
+    if (!control_reset_n)
+      columns_idle <= 1'b0;
+    else
+      columns_idle <= &column_idle;
+  end
+
+  // Hold IDLE low while an operation is broadcast and for five cycles after
+  // The tile credits and the tile idle flags meet with no cycle to spare, so this
+  // covers them with three cycles of margin.
+  always_ff @(posedge pair_clock[WEST_PHASE]) begin
+    if (!control_reset_n)
+      issue_hold <= 3'd0;
+    else if (op_broadcast_valid)
+      issue_hold <= 3'd5;
+    else if (issue_hold != 3'd0)
+      issue_hold <= issue_hold - 3'd1;
+  end
+
+  // IDLE terms, each taken from a register
+  logic block_empty;
+
+  assign block_empty = dispatcher_empty & !op_broadcast_valid & (issue_hold == 3'd0) & columns_idle & banks_empty & wrap_idle;
+
   vtb_bist u_bist (
     .clk             (pair_clock[WEST_PHASE]),
     .reset_n         (bist_reset_n),
@@ -455,38 +489,48 @@ module vtb_top (
   );
 
   vtb_control u_control (
-    .clk               (pair_clock[WEST_PHASE]),
-    .reset_n           (control_reset_n),
-    .start_request     (start_request),
-    .start_acknowledge (start_acknowledge),
-    .clear_request     (clear_request),
-    .clear_acknowledge (clear_acknowledge),
-    .start             (bist_start),
-    .clear             (bist_clear),
-    .chain_error_event (chain_error_event),
-    .block_empty       (dispatcher_empty & banks_empty & (&column_idle) & wrap_idle),
-    .chain_error       (chain_error),
-    .idle              (block_idle)
+    .clk                  (pair_clock[WEST_PHASE]),
+    .reset_n              (control_reset_n),
+    .start_request        (start_request),
+    .start_acknowledge    (start_acknowledge),
+    .clear_request        (clear_request),
+    .clear_acknowledge    (clear_acknowledge),
+    .start                (bist_start),
+    .clear                (bist_clear),
+    .chain_error_event    (chain_error_event),
+    .block_empty          (block_empty),
+    .bist_busy            (bist_busy),
+    .bist_done            (bist_done),
+    .bist_result          (bist_result),
+    .snapshot_request     (snapshot_request),
+    .snapshot_acknowledge (snapshot_acknowledge),
+    .held_busy            (held_busy),
+    .held_done            (held_done),
+    .held_chain_error     (held_chain_error),
+    .held_idle            (held_idle),
+    .held_result          (held_result)
   );
 
   vtb_register_port u_register_port (
-    .clk               (register_clock),
-    .reset_n           (register_reset_n),
-    .reg_req           (reg_req),
-    .reg_ack           (reg_ack),
-    .reg_write         (reg_write),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
-    .reg_rdata         (reg_rdata),
-    .start_request     (start_request),
-    .start_acknowledge (start_acknowledge),
-    .clear_request     (clear_request),
-    .clear_acknowledge (clear_acknowledge),
-    .bist_busy         (bist_busy),
-    .bist_done         (bist_done),
-    .chain_error       (chain_error),
-    .idle              (block_idle),
-    .bist_result       (bist_result)
+    .clk                  (register_clock),
+    .reset_n              (register_reset_n),
+    .reg_req              (reg_req),
+    .reg_ack              (reg_ack),
+    .reg_write            (reg_write),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_rdata            (reg_rdata),
+    .start_request        (start_request),
+    .start_acknowledge    (start_acknowledge),
+    .clear_request        (clear_request),
+    .clear_acknowledge    (clear_acknowledge),
+    .snapshot_request     (snapshot_request),
+    .snapshot_acknowledge (snapshot_acknowledge),
+    .held_busy            (held_busy),
+    .held_done            (held_done),
+    .held_chain_error     (held_chain_error),
+    .held_idle            (held_idle),
+    .held_result          (held_result)
   );
 
   // Scan chains run from tile 7 down to tile 0, with a lockup latch inside each pair
@@ -544,6 +588,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[0]),
     .frag_in_mask   (frag_in_mask[0]),
     .frag_in_direct (frag_in_direct[0]),
+    .idle           (tile_idle[0]),
     .scan_en        (phase_scan_en[0]),
     .scan_in        (tile_scan_in[0]),
     .scan_out       (tile_scan_out[0])
@@ -584,6 +629,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[1]),
     .frag_in_mask   (frag_in_mask[1]),
     .frag_in_direct (frag_in_direct[1]),
+    .idle           (tile_idle[1]),
     .scan_en        (phase_scan_en[0]),
     .scan_in        (tile_scan_in[1]),
     .scan_out       (tile_scan_out[1])
@@ -624,6 +670,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[2]),
     .frag_in_mask   (frag_in_mask[2]),
     .frag_in_direct (frag_in_direct[2]),
+    .idle           (tile_idle[2]),
     .scan_en        (phase_scan_en[1]),
     .scan_in        (tile_scan_in[2]),
     .scan_out       (tile_scan_out[2])
@@ -664,6 +711,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[3]),
     .frag_in_mask   (frag_in_mask[3]),
     .frag_in_direct (frag_in_direct[3]),
+    .idle           (tile_idle[3]),
     .scan_en        (phase_scan_en[1]),
     .scan_in        (tile_scan_in[3]),
     .scan_out       (tile_scan_out[3])
@@ -704,6 +752,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[4]),
     .frag_in_mask   (frag_in_mask[4]),
     .frag_in_direct (frag_in_direct[4]),
+    .idle           (tile_idle[4]),
     .scan_en        (phase_scan_en[2]),
     .scan_in        (tile_scan_in[4]),
     .scan_out       (tile_scan_out[4])
@@ -744,6 +793,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[5]),
     .frag_in_mask   (frag_in_mask[5]),
     .frag_in_direct (frag_in_direct[5]),
+    .idle           (tile_idle[5]),
     .scan_en        (phase_scan_en[2]),
     .scan_in        (tile_scan_in[5]),
     .scan_out       (tile_scan_out[5])
@@ -784,6 +834,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[6]),
     .frag_in_mask   (frag_in_mask[6]),
     .frag_in_direct (frag_in_direct[6]),
+    .idle           (tile_idle[6]),
     .scan_en        (phase_scan_en[3]),
     .scan_in        (tile_scan_in[6]),
     .scan_out       (tile_scan_out[6])
@@ -824,6 +875,7 @@ module vtb_top (
     .frag_in_data   (frag_in_data[7]),
     .frag_in_mask   (frag_in_mask[7]),
     .frag_in_direct (frag_in_direct[7]),
+    .idle           (tile_idle[7]),
     .scan_en        (phase_scan_en[3]),
     .scan_in        (tile_scan_in[7]),
     .scan_out       (tile_scan_out[7])

@@ -100,7 +100,9 @@ flat_timing: $(TILE_NETLIST) $(TOP_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TOP_SPEF)
 REVIEW_BUILD ?= build/review-tests
 REVIEW_CORES ?= 2
 REVIEW_TIMEOUT ?= 600
-REVIEW_TESTS = sustain broken_chain idle_status turns unchained
+REVIEW_TESTS = sustain broken_chain idle_status turns unchained \
+  close_store close_load close_same_base close_slot close_sweep bist_open_chain idle_load \
+  recover_short recover_long rate_latency3 store_unchained_aligned latency_mixed
 REVIEW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 REVIEW_MODELS = $(wildcard tb/cells/*.sv) tb/fakeregfile_128x64.sv
 
@@ -153,3 +155,38 @@ review-tests:
 	done; \
 	echo "review-tests: summary in $(REVIEW_BUILD)/summary.txt"; \
 	exit $$status
+
+# Status crossing run, with tb/vtb_sync_skew.sv in place of rtl/vtb_sync.sv. The
+# model lets a synchronizer resolve a changing bit one cycle late at random, so
+# that bits that change on one clk edge can reach reg_clk a cycle apart. It is
+# not part of CI.
+STATUS_CROSS_BUILD ?= build/status-cross
+STATUS_CROSS_SKEW ?= 50
+STATUS_CROSS_RTL = $(filter-out rtl/vtb_sync.sv,$(REVIEW_RTL)) tb/vtb_sync_skew.sv
+
+.PHONY: status-cross
+
+status-cross:
+	@rm -rf $(STATUS_CROSS_BUILD)
+	@mkdir -p $(STATUS_CROSS_BUILD)
+	@echo "status-cross: building vtb_tb with the synchronizer model into $(STATUS_CROSS_BUILD)"
+	@if [ -z "$(REVIEW_RTL)" ] || ! $(VERILATOR) $(REVIEW_VERILATOR_FLAGS) --Mdir $(STATUS_CROSS_BUILD)/obj \
+	    --top-module vtb_tb -o bench -Itb $(REVIEW_MODELS) $(STATUS_CROSS_RTL) tb/vtb_tb.sv \
+	    > $(STATUS_CROSS_BUILD)/build.log 2>&1; then \
+	  tail -20 $(STATUS_CROSS_BUILD)/build.log; \
+	  echo "status-cross: FAIL, the testbench does not build (build.log)"; \
+	  exit 1; \
+	fi
+	@echo "status-cross: running status_cross with +sync_skew=$(STATUS_CROSS_SKEW)"
+	@log=$(STATUS_CROSS_BUILD)/status_cross.log; \
+	timeout $(REVIEW_TIMEOUT) $(STATUS_CROSS_BUILD)/obj/bench +verilator+seed+1 +test=status_cross \
+	  +sync_skew=$(STATUS_CROSS_SKEW) +period_ns=0.8888 > $$log 2>&1; \
+	code=$$?; \
+	grep -E '^status_cross: run' $$log | tail -1; \
+	grep -m 3 '^MISMATCH' $$log; \
+	if [ $$code -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1)" = "BENCH PASS" ]; then \
+	  echo "status-cross: pass"; \
+	else \
+	  echo "status-cross: FAIL (exit code $$code, $$log)"; \
+	  exit 1; \
+	fi

@@ -10,7 +10,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-MODES = ["func", "mbist", "shift", "capture"]
+MODES = ["func", "mbist", "shift", "capture", "scan_enable"]
 CORNERS = ["slow", "fast"]
 RESULT = re.compile(r"^flat_timing: RESULT (\w+) (\w+) (\w+) setup_wns_ps (\S+) setup_tns_ps (\S+) "
                     r"hold_wns_ps (\S+) hold_tns_ps (\S+) unannotated (\d+) clocks (\w+)$", re.M)

@@ -26,6 +26,25 @@ sdc = ["flow/sdc/vtb_tile.sdc"]
 name = "capture"
 sdc = ["flow/sdc/vtb_tile.sdc"]
 
+# The pair's scan phase with scan_en free, so that its fan-out to the scan enables and
+# clock gates is timed
+[[mode]]
+name = "scan_enable"
+sdc = ["flow/sdc/vtb_tile.sdc"]
+
+# Limits of scan_enable, the same as those of shift and capture
+[[timing.clock]]
+name = ["clk"]
+modes = ["scan_enable"]
+period_ns = 3.5552
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan_enable"]
+period_ns = 3.5552
+uncertainty_ns = [0.008, 0.030]
+
 # Port budgets, from the top floorplan
 # The ready to the load pins also passes the strip to the north edge.
 [[timing.port]]
@@ -49,6 +68,11 @@ output_ns = [0.0, 0.455]
 name = ["op_*"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
+
+# Idle flag, to the column register above the tile
+[[timing.port]]
+name = ["idle"]
+output_ns = [0.0, 0.300]
 
 # Reset register beside the tile, and the tied tile index
 [[timing.port]]

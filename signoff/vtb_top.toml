@@ -29,6 +29,61 @@ sdc = ["flow/sdc/vtb_top.sdc"]
 name = "capture"
 sdc = ["flow/sdc/vtb_top.sdc"]
 
+# The scan phases with scan_en and the phase scan enable registers free, so that each
+# register is timed to the scan enables, clock gates and tiles of its phase
+[[mode]]
+name = "scan_enable"
+sdc = ["flow/sdc/vtb_top.sdc"]
+
+# Limits of scan_enable, the same as those of shift and capture
+[[timing.clock]]
+name = ["clk"]
+modes = ["scan_enable"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["scan_enable"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["scan_clk_*"]
+modes = ["scan_enable"]
+period_ns = 3.5552
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan_enable"]
+period_ns = 3.5552
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["ld_*", "st_*"]
+modes = ["scan_enable"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["vrf_*"]
+modes = ["scan_enable"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["op_*"]
+modes = ["scan_enable"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["reg_*", "scan_*", "test_*"]
+modes = ["scan_enable"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # Staging macro, with the project's model (the kit's has other ports)
 [[macro]]
 name = "fakeregfile_128x64"
@@ -89,17 +144,23 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 reason = "outside pins, asserted asynchronously and released through vtb_reset_sync"
 
-# Register port commands into the core clock
+# Register port commands and status snapshot requests into the core clock
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.start_request", "u_register_port.clear_request"]
+from = ["u_register_port.start_request", "u_register_port.clear_request", "u_register_port.snapshot_request"]
 modes = ["func", "mbist"]
-reason = "four-phase request levels from the register port, each into a vtb_sync on clk"
+reason = "request levels from the register port, four-phase for the commands and a toggle for each status snapshot, each into a vtb_sync on clk"
 
-# Status and acknowledges back to reg_clk
+# Acknowledges back to reg_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.start_acknowledge", "u_control.clear_acknowledge", "u_control.chain_error", "u_control.idle",
-  "u_bist.busy", "u_bist.done", "u_bist.result"]
+from = ["u_control.start_acknowledge", "u_control.clear_acknowledge", "u_control.snapshot_acknowledge"]
 modes = ["func", "mbist"]
-reason = "acknowledge and status levels, each bit into a vtb_sync on reg_clk; the BIST result is read only while the synchronized DONE is high, and it is steady from before DONE rises"
+reason = "acknowledge levels, each into a vtb_sync on reg_clk"
+
+# Status snapshot into the read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.held_*"]
+modes = ["func", "mbist"]
+reason = "status bits that the core side loads together on the edge that toggles the snapshot acknowledge and then holds until the next request; the register port loads reg_rdata from them only once its synchronized acknowledge matches its request, so every read shows the status of one core cycle"

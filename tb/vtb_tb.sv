@@ -216,6 +216,9 @@ package vtb_tb_model;
     int rd_stall_len [8];
     int rd_stall_left [8];
     int op_gap_pct;
+    // Cycles from ld_start to a load's beats at the port (L)
+    int ld_latency = 1;
+    int load_start_cycle [int];
     bit [7:0] st_hold;
     bit [7:0] ld_stale;
     int       op_limit;
@@ -245,6 +248,10 @@ package vtb_tb_model;
     int bist_busy_seen;
     bit trace;
     int stale_taken;
+
+    // Run a follower that breaks a promise as an operation that is not joined,
+    // and send a chained store's boundary beat with its own bytes alone
+    bit broken_unjoined;
 
     // Operation descriptor
     function bit [63:0] make_desc(bit store, int fields, int width, int count_code, bit chain, bit [47:0] base);
@@ -420,7 +427,7 @@ package vtb_tb_model;
             if (offset < 48'(256 * fields)) begin
               beat.mask[j] = store_byte(n, int'(offset), value);
               beat.data[8*j +: 8] = beat.mask[j] ? value : 8'd0;
-            end else if (tile == 7 && ops[n].chain && offset - 48'(256 * fields) < 48'(256 * ops[n + 1].fields)) begin
+            end else if (tile == 7 && ops[n].chain && !(broken_unjoined && ops[n + 1].broken) && offset - 48'(256 * fields) < 48'(256 * ops[n + 1].fields)) begin
               beat.mask[j] = store_byte(n + 1, int'(offset - 48'(256 * fields)), value);
               beat.data[8*j +: 8] = beat.mask[j] ? value : 8'd0;
             end
@@ -491,6 +498,8 @@ package vtb_tb_model;
       op.offset = int'(base[4:0]);
       op.joined = (n > op_barrier) && ops[n - 1].chain;
       op.broken = op.joined && (ops[n - 1].store != store || ops[n - 1].base + 48'(256 * ops[n - 1].fields) != base);
+      if (op.broken && broken_unjoined)
+        op.joined = 1'b0;
       op.desc = make_desc(store, fields, width, count_code, chain, base);
       op.loads_before = 0;
       op.accept_cycle = -1;
@@ -978,6 +987,7 @@ package vtb_tb_model;
             if (trace)
               $display("cycle %0d: ld_start for %s", cycle, describe(n));
             load_started[n] = 1'b1;
+            load_start_cycle[n] = cycle;
             loads_started++;
             progress_cycle = cycle;
           end
@@ -1007,7 +1017,8 @@ package vtb_tb_model;
           ld_stall_left[t]--;
         if (ld_taken[t])
           ld_showing[t] = 0;
-        if (!ld_showing[t] && !ld_stale[t] && load_queue[t].size() != 0 && load_started.exists(load_queue[t][0].op) && ld_stall_left[t] == 0) begin
+        if (!ld_showing[t] && !ld_stale[t] && load_queue[t].size() != 0 && load_started.exists(load_queue[t][0].op) && ld_stall_left[t] == 0 &&
+            cycle >= load_start_cycle[load_queue[t][0].op] + ld_latency - 1) begin
           if (chance(ld_stall_pct[t]))
             ld_stall_left[t] = 1 + rand_below(ld_stall_len[t]);
           else if (!chance(ld_gap_pct[t]))
@@ -2491,6 +2502,760 @@ module vtb_tb;
     $display("unchained: %0d of 8 streams below 256 B/cycle, lowest %0.1f", below, worst);
   endtask
 
+  // BIST runs back to back while STATUS is read without pause. BUSY and DONE change on one
+  // core edge at each start and end, so a read that shows both or neither after the first
+  // start mixes two cycles. Run it with the synchronizer model of tb/vtb_sync_skew.sv and
+  // +sync_skew=P, under which bits of one edge can reach reg_clk a cycle apart.
+  task automatic test_status_cross();
+    localparam int RUNS = 24;
+    bit [31:0] status;
+    bit [31:0] result;
+    int        skew;
+    int        reads;
+    int        torn;
+    bit        started;
+    bit        finished;
+    if (!$value$plusargs("sync_skew=%d", skew) || skew <= 0) begin
+      m.fail("status_cross: runs only with the synchronizer model and +sync_skew=P, P above 0");
+      return;
+    end
+    torn = 0;
+    reads = 0;
+    for (int run = 0; run < RUNS; run++) begin
+      reg_write_word(REG_CONTROL, 32'h1);
+      started = 0;
+      finished = 0;
+      for (int i = 0; i < 600 && !finished; i++) begin
+        reg_read(REG_STATUS, status);
+        reads++;
+        if (status[STATUS_BUSY] && status[STATUS_DONE] || !status[STATUS_BUSY] && !status[STATUS_DONE] && (run > 0 || started)) begin
+          torn++;
+          m.fail($sformatf("status_cross: run %0d, STATUS %08h shows BIST_BUSY %0d with BIST_DONE %0d",
+                           run, status, status[STATUS_BUSY], status[STATUS_DONE]));
+        end
+        if (status[STATUS_FAIL] || status[STATUS_CHAIN] || !status[STATUS_IDLE])
+          m.fail($sformatf("status_cross: run %0d, STATUS %08h, expected IDLE and no BIST_FAIL or CHAIN_ERROR", run, status));
+        started |= status[STATUS_BUSY];
+        finished = started && status[STATUS_DONE];
+      end
+      if (!finished)
+        m.fail($sformatf("status_cross: run %0d did not finish, STATUS %08h", run, status));
+      reg_read(REG_BIST_RESULT, result);
+      if (result != 0)
+        m.fail($sformatf("status_cross: run %0d, BIST_RESULT %08h", run, result));
+      $display("status_cross: run %0d done at cycle %0d, %0d reads, %0d torn", run, m.cycle, reads, torn);
+    end
+  endtask
+
+  // Broken promises, BIST behind an open chain and IDLE with loads in the tiles
+
+  // Both resets together, as at power-up, to clear a block that stopped
+  task automatic reset_block();
+    core_reset_assert();
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #2.0;
+    reg_rst_n = 1'b1;
+    core_reset_release();
+    for (int t = 0; t < 8; t++) begin
+      m.ld_stall_left[t] = 0;
+      m.st_stall_left[t] = 0;
+      m.rd_stall_left[t] = 0;
+    end
+    m.st_hold = 0;
+    m.op_limit = 1 << 30;
+    wait_cycles(12);
+  endtask
+
+  // Print every store beat seen at one address since review_log_start
+  task automatic show_store_beat(string what, bit [47:0] address);
+    bit seen;
+    seen = 0;
+    foreach (review_store_beats[i])
+      if (review_store_beats[i][74:32] == address[47:5]) begin
+        $display("%s: store beat 0x%012h sent with mask %08h", what, {review_store_beats[i][74:32], 5'd0}, review_store_beats[i][31:0]);
+        seen = 1;
+      end
+    if (!seen)
+      $display("%s: store beat 0x%012h not sent", what, {address[47:5], 5'd0});
+  endtask
+
+  // Wait for the operations of a broken promise, then judge memory and STATUS.
+  // Every operation must complete and STATUS must show CHAIN_ERROR and IDLE.
+  task automatic finish_broken(string what, bit confirm_clear, output bit done);
+    bit [31:0] status;
+    int        start;
+    int        cycles;
+    start = m.cycle;
+    wait_or_hang(what, done);
+    cycles = m.cycle - start;
+    settle_status();
+    reg_read(REG_STATUS, status);
+    if (done)
+      $display("%s: completes in %0d cycles, STATUS %08h", what, cycles, status);
+    else
+      $display("%s: stops, STATUS %08h", what, status);
+    if (!status[STATUS_CHAIN])
+      m.fail($sformatf("%s: STATUS %08h, CHAIN_ERROR clear", what, status));
+    else if (done && status[4:0] != 5'h18)
+      m.fail($sformatf("%s: STATUS %08h, expected IDLE and CHAIN_ERROR alone", what, status));
+    m.check_memory(what);
+    if (!done)
+      reset_block();
+
+    // Clear CHAIN_ERROR for the next case
+    reg_write_word(REG_CONTROL, 32'h2);
+    if (confirm_clear) begin
+      settle_status();
+      expect_register(REG_STATUS, 32'h8, 32'h0, {what, ", after CLEAR"});
+    end
+  endtask
+
+  // A chained store whose boundary beat must carry its own seven bytes alone,
+  // followed by a load elsewhere
+  task automatic test_close_store();
+    bit done;
+    m.set_quiet_ports();
+    m.broken_unjoined = 1'b1;
+    review_log_start();
+    void'(m.push_op(1'b1, 2, 2, 127, 1'b1, 48'h0000_7910_1007));
+    void'(m.push_op(1'b0, 2, 2, 127, 1'b0, 48'h0000_7910_801e));
+    finish_broken("close_store", 1'b1, done);
+    show_store_beat("close_store", 48'h0000_7910_1200);
+    check_store_ranges("close_store", 0, 0);
+  endtask
+
+  // A chained load followed by a store, whose first beat on port 0 carries its
+  // first two bytes, then by a load of another offset
+  task automatic test_close_load();
+    bit done;
+    m.set_quiet_ports();
+    m.broken_unjoined = 1'b1;
+    review_log_start();
+    void'(m.push_op(1'b0, 2, 2, 127, 1'b1, 48'h0000_7900_1007));
+    void'(m.push_op(1'b1, 2, 2, 127, 1'b0, 48'h0000_7900_801e));
+    finish_broken("close_load, store after the load", 1'b1, done);
+    show_store_beat("close_load, store after the load", 48'h0000_7900_8000);
+    void'(m.push_op(1'b0, 2, 2, 127, 1'b1, 48'h0000_0010_0019));
+    void'(m.push_op(1'b0, 2, 2, 127, 1'b0, 48'h0000_0010_801a));
+    finish_broken("close_load, load after the load", 1'b1, done);
+  endtask
+
+  // A chained store followed by a store and by a load at its own base. Each
+  // follower waits for the chained store to leave and then runs unjoined.
+  task automatic test_close_same_base();
+    bit done;
+    m.set_quiet_ports();
+    m.broken_unjoined = 1'b1;
+    review_log_start();
+    void'(m.push_op(1'b1, 2, 2, 127, 1'b1, 48'h0000_7920_100c));
+    void'(m.push_op(1'b1, 2, 2, 127, 1'b0, 48'h0000_7920_100c));
+    finish_broken("close_same_base, store", 1'b1, done);
+    show_store_beat("close_same_base, store", 48'h0000_7920_1200);
+    show_store_beat("close_same_base, store", 48'h0000_7920_1000);
+    check_store_ranges("close_same_base, store", 0, 1);
+    void'(m.push_op(1'b1, 2, 2, 127, 1'b1, 48'h0000_7920_100c));
+    void'(m.push_op(1'b0, 2, 2, 127, 1'b0, 48'h0000_7920_100c));
+    finish_broken("close_same_base, load", 1'b1, done);
+  endtask
+
+  // Followers of a joined chain of stores: one that meets only the first
+  // store, and one that meets no byte but lies in the chain's store table slot
+  task automatic test_close_slot();
+    bit done;
+    m.set_quiet_ports();
+    m.broken_unjoined = 1'b1;
+    void'(m.push_op(1'b1, 2, 4, 63, 1'b1, 48'h0000_7990_1006));
+    void'(m.push_op(1'b1, 2, 4, 63, 1'b1, 48'h0000_7990_1206));
+    void'(m.push_op(1'b1, 2, 4, 63, 1'b1, 48'h0000_7990_1406));
+    void'(m.push_op(1'b1, 1, 4, 63, 1'b0, 48'h0000_7990_1040));
+    finish_broken("close_slot, follower meets the first store", 1'b1, done);
+
+    // Send the follower 30 cycles after the stores, with st_ready[6] low for 240 cycles
+    m.st_stall_left[6] = 240;
+    void'(m.push_op(1'b1, 8, 8, 16, 1'b1, 48'h0000_7040_001b));
+    void'(m.push_op(1'b1, 2, 2, 95, 1'b1, 48'h0000_7040_081b));
+    void'(m.push_op(1'b1, 6, 1, 255, 1'b1, 48'h0000_7040_0a1b));
+    m.op_limit = m.push_op(1'b1, 2, 8, 30, 1'b0, 48'h0000_7040_0520);
+    wait_cycles(30);
+    m.op_limit = 1 << 30;
+    finish_broken("close_slot, follower inside the slot", 1'b1, done);
+  endtask
+
+  // Every kind of follower of a broken promise. Operations P and S are joined
+  // (F=2 W=2), S promises a third, and the follower (F=1 W=4 N=16) lies apart
+  // or in S. After stores it also lies in P alone, or in P's full range beyond
+  // P's 32 records, which is inside the store table slot of P and S. Each
+  // follower that can meet a store is sent right behind S and 30 cycles later.
+  task automatic test_close_sweep();
+    string     places [4] = '{"apart", "meeting the chained operation", "meeting the operation joined before it", "inside the first operation's full range"};
+    string     kinds [2] = '{"load", "store"};
+    int        offsets [2] = '{0, 13};
+    int        follower_offsets [2] = '{0, 22};
+    int        cases;
+    int        completed;
+    int        errors_before;
+    int        follower;
+    bit        done;
+    bit [47:0] region;
+    bit [47:0] follower_base;
+    string     what;
+    m.set_quiet_ports();
+    m.broken_unjoined = 1'b1;
+    cases = 0;
+    completed = 0;
+    for (int chained_store = 0; chained_store < 2; chained_store++)
+      for (int follower_store = 0; follower_store < 2; follower_store++)
+        foreach (offsets[i])
+          foreach (follower_offsets[j])
+            for (int place = 0; place < (chained_store ? 4 : 2); place++)
+              for (int delay = 0; delay < ((chained_store && place != 0) ? 2 : 1); delay++) begin
+                region = m.allocate(8192);
+                case (place)
+                  0: follower_base = region + 48'd4096;
+                  1: follower_base = region + 48'd576;
+                  2: follower_base = region + 48'd64;
+                  default: follower_base = region + 48'd256;
+                endcase
+                follower_base = follower_base + 48'(follower_offsets[j]);
+                what = $sformatf("close_sweep: %s m=%0d, then %s m'=%0d %s",
+                                 kinds[chained_store], offsets[i], kinds[follower_store],
+                                 follower_offsets[j], places[place]);
+                if (delay)
+                  what = {what, ", 30 cycles later"};
+                errors_before = m.errors;
+                void'(m.push_op(chained_store[0], 2, 2, place == 3 ? 31 : 127, 1'b1, region + 48'(offsets[i])));
+                void'(m.push_op(chained_store[0], 2, 2, 127, 1'b1, region + 48'(offsets[i] + 512)));
+                follower = m.push_op(follower_store[0], 1, 4, 15, 1'b0, follower_base);
+                if (delay) begin
+                  m.op_limit = follower;
+                  wait_cycles(30);
+                  m.op_limit = 1 << 30;
+                end
+                finish_broken(what, 1'b0, done);
+                cases++;
+                if (done && m.errors == errors_before)
+                  completed++;
+              end
+    $display("close_sweep: %0d of %0d cases complete as the outcome table states", completed, cases);
+  endtask
+
+  // BIST requested while the last operation is chained and no descriptor
+  // follows. The close waits 1,024 cycles, the close and the test take about
+  // 800, and the request and STATUS each cross between the clocks, so
+  // BIST_DONE must be seen within 2,024 cycles of the write.
+  task automatic test_bist_open_chain();
+    int        limit;
+    int        chained;
+    int        follower;
+    int        start;
+    int        waited;
+    bit        done;
+    bit        seen_done;
+    bit [31:0] status;
+    bit [31:0] result;
+    string     what;
+    limit = 1024 + 800 + 200;
+    m.set_quiet_ports();
+    m.broken_unjoined = 1'b1;
+    for (int step = 0; step < 3; step++) begin
+      case (step)
+        0: begin
+          what = "bist_open_chain, load m=0";
+          chained = m.push_op(1'b0, 4, 1, 255, 1'b1, 48'h0000_7970_0000);
+        end
+        1: begin
+          what = "bist_open_chain, load m=5";
+          chained = m.push_op(1'b0, 4, 1, 255, 1'b1, 48'h0000_7971_0005);
+        end
+        default: begin
+          what = "bist_open_chain, store m=9";
+          chained = m.push_op(1'b1, 4, 1, 255, 1'b1, 48'h0000_7972_0009);
+        end
+      endcase
+
+      // A later descriptor, held back until BIST is done, breaks the promise
+      follower = m.push_op(m.ops[chained].store, 1, 4, 255, 1'b0, m.ops[chained].base + 48'd8192);
+      m.op_limit = follower;
+      waited = 0;
+      while (m.ops[chained].accept_cycle < 0 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(200);
+
+      // Request BIST and poll STATUS
+      reg_write_word(REG_CONTROL, 32'h1);
+      start = m.cycle;
+      seen_done = 0;
+      status = 0;
+      while (!seen_done && m.cycle - start <= limit) begin
+        reg_read(REG_STATUS, status);
+        seen_done = status[STATUS_DONE];
+      end
+      if (!seen_done) begin
+        m.fail($sformatf("%s: no BIST_DONE within %0d cycles of BIST_START, STATUS %08h", what, limit, status));
+        m.report_pending();
+      end else begin
+        $display("%s: BIST_DONE seen %0d cycles after BIST_START, STATUS %08h", what, m.cycle - start, status);
+        if (!status[STATUS_CHAIN] || status[STATUS_BUSY] || status[STATUS_FAIL])
+          m.fail($sformatf("%s: STATUS %08h after BIST, expected BIST_DONE and CHAIN_ERROR", what, status));
+        reg_read(REG_BIST_RESULT, result);
+        if (result != 0)
+          m.fail($sformatf("%s: BIST_RESULT %08h", what, result));
+      end
+
+      // The held descriptor runs unjoined once BIST is done
+      if (seen_done) begin
+        m.op_limit = 1 << 30;
+        wait_or_hang(what, done);
+        settle_status();
+        reg_read(REG_STATUS, status);
+        $display("%s: every operation done at cycle %0d, STATUS %08h", what, m.cycle, status);
+        if (done && status[4:0] != 5'h1A)
+          m.fail($sformatf("%s: STATUS %08h, expected IDLE, CHAIN_ERROR and BIST_DONE", what, status));
+        m.check_memory(what);
+        if (!done)
+          reset_block();
+      end else
+        reset_block();
+      reg_write_word(REG_CONTROL, 32'h2);
+      settle_status();
+    end
+  endtask
+
+  // Read STATUS three times, none of which may show IDLE
+  task automatic expect_busy(string what);
+    bit [31:0] status;
+    int        shown;
+    shown = 0;
+    for (int read = 0; read < 3; read++) begin
+      reg_read(REG_STATUS, status);
+      $display("%s: STATUS %08h", what, status);
+      if (status[STATUS_IDLE])
+        shown++;
+    end
+    if (shown != 0)
+      m.fail($sformatf("%s: %0d of 3 reads show IDLE with a load not complete", what, shown));
+  endtask
+
+  // IDLE while the cache withholds beats of a load, while one port does, and
+  // while a chained load waits for its promised successor
+  task automatic test_idle_load();
+    int    n;
+    int    waited;
+    string what;
+    m.set_quiet_ports();
+
+    // Every port silent for 1,000 cycles
+    for (int t = 0; t < 8; t++)
+      m.ld_stall_left[t] = 1000;
+    n = m.push_op(1'b0, 4, 4, 63, 1'b0, 48'h0000_79b0_0005);
+    waited = 0;
+    while (m.ops[n].accept_cycle < 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(200);
+    expect_busy("idle_load, cache silent");
+    wait_traffic("idle_load, cache silent");
+    settle_status();
+    expect_idle("idle_load, cache silent");
+
+    // One port silent at a time
+    for (int port = 0; port < 8; port++) begin
+      what = $sformatf("idle_load, port %0d silent", port);
+      m.ld_stall_left[port] = 1 << 20;
+      n = m.push_op(1'b0, 4, 4, 63, 1'b0, 48'h0000_79b0_0005);
+      waited = 0;
+      while (m.ops[n].accept_cycle < 0 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(200);
+      $display("%s: port %0d has %0d beats to send", what, port, m.load_queue[port].size());
+      expect_busy(what);
+      m.ld_stall_left[port] = 0;
+      wait_traffic(what);
+      settle_status();
+      expect_idle(what);
+    end
+
+    // A chained load whose successor is held back
+    n = m.push_op(1'b0, 1, 4, 63, 1'b1, 48'h0000_7930_0005);
+    void'(m.push_op(1'b0, 1, 4, 63, 1'b0, 48'h0000_7930_0105));
+    m.op_limit = n + 1;
+    waited = 0;
+    while (m.ops[n].accept_cycle < 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(300);
+    expect_busy("idle_load, chained load alone");
+    m.op_limit = 1 << 30;
+    wait_traffic("idle_load, chained load and its successor");
+    settle_status();
+    expect_idle("idle_load, chained load and its successor");
+    m.check_memory("idle_load");
+  endtask
+
+  // Transfers by port and clk edge, counted from power-up like the model's cycle
+  bit rate_monitor = 1'b0;
+  int rate_edge = 0;
+  int rate_load_edges [8][$];
+  int rate_store_edges [8][$];
+  int rate_read_edges [8][$];
+  int rate_write_edges [8][$];
+
+  always @(posedge clk) begin
+    rate_edge++;
+    if (rate_monitor)
+      for (int t = 0; t < 8; t++) begin
+        if (ld_valid[t] && ld_ready[t])
+          rate_load_edges[t].push_back(rate_edge);
+        if (st_valid[t] && st_ready[t])
+          rate_store_edges[t].push_back(rate_edge);
+        if (vrf_rd_valid[t] && vrf_rd_ready[t])
+          rate_read_edges[t].push_back(rate_edge);
+        if (vrf_wr_valid[t])
+          rate_write_edges[t].push_back(rate_edge);
+      end
+  end
+
+  task automatic rate_log_start();
+    for (int t = 0; t < 8; t++) begin
+      rate_load_edges[t].delete();
+      rate_store_edges[t].delete();
+      rate_read_edges[t].delete();
+      rate_write_edges[t].delete();
+    end
+    rate_monitor = 1'b1;
+  endtask
+
+  // Transfer kinds of the logs
+  localparam int KIND_LOAD  = 0;
+  localparam int KIND_STORE = 1;
+  localparam int KIND_READ  = 2;
+
+  function automatic int logged_edge(int kind, int port, int i);
+    if (kind == KIND_LOAD)
+      return rate_load_edges[port][i];
+    if (kind == KIND_STORE)
+      return rate_store_edges[port][i];
+    return rate_read_edges[port][i];
+  endfunction
+
+  function automatic int logged_count(int kind, int port);
+    if (kind == KIND_LOAD)
+      return rate_load_edges[port].size();
+    if (kind == KIND_STORE)
+      return rate_store_edges[port].size();
+    return rate_read_edges[port].size();
+  endfunction
+
+  // Transfers of one port from edge first to edge last
+  function automatic int port_transfers(int kind, int port, int first, int last);
+    int count;
+    count = 0;
+    for (int i = 0; i < logged_count(kind, port); i++)
+      if (logged_edge(kind, port, i) >= first && logged_edge(kind, port, i) <= last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int last_transfer(int kind);
+    int last;
+    last = 0;
+    for (int t = 0; t < 8; t++)
+      if (logged_count(kind, t) != 0 && logged_edge(kind, t, logged_count(kind, t) - 1) > last)
+        last = logged_edge(kind, t, logged_count(kind, t) - 1);
+    return last;
+  endfunction
+
+  // Port-cycles without a transfer from R cycles after the resume to the
+  // last 32 cycles of the stream, and the rate from the resume to the end
+  function automatic bit judge_recovery(string what, int kind, int resume, int bound);
+    int    last;
+    int    first_judged;
+    int    last_judged;
+    int    moved;
+    int    judged;
+    int    lost;
+    int    first_lost;
+    string noun;
+    noun = "beats";
+    if (kind == KIND_READ)
+      noun = "register reads";
+    last = last_transfer(kind);
+    first_judged = resume + bound;
+    last_judged = last - 32;
+    moved = 0;
+    judged = 0;
+    first_lost = -1;
+    for (int t = 0; t < 8; t++) begin
+      moved += port_transfers(kind, t, resume, last);
+      judged += port_transfers(kind, t, first_judged, last_judged);
+    end
+    lost = 8 * (last_judged - first_judged + 1) - judged;
+    for (int c = first_judged; c <= last_judged && first_judged < last_judged && lost > 0 && first_lost < 0; c++)
+      for (int t = 0; t < 8; t++)
+        if (port_transfers(kind, t, c, c) == 0)
+          first_lost = c;
+    if (last_judged - first_judged < 32) begin
+      $display("MISMATCH cycle %0d: %s: only %0d cycles between R and the last 32 cycles, too short to judge", m.cycle, what,
+               last_judged - first_judged + 1);
+      return 0;
+    end
+    $display("%s: %s %0.1f B/cycle from the resume at edge %0d to the end at %0d, %0.1f%% of the port-cycles from R = %0d to the last 32 cycles (edges %0d to %0d), %0d lost",
+             what, noun, 32.0 * moved / (last - resume + 1), resume, last, 100.0 * judged / (8.0 * (last_judged - first_judged + 1)),
+             bound, first_judged, last_judged, lost);
+    if (lost != 0) begin
+      $display("MISMATCH cycle %0d: %s: %0d port-cycles without %s from R = %0d on, the first at edge %0d (%0d cycles after the resume)",
+               m.cycle, what, lost, noun, bound, first_lost, first_lost - resume);
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // One joined stream of one shape at L = 2 whose port withholds its
+  // transfers (ld_valid, st_ready or vrf_rd_valid) for a number of cycles
+  // half way, judged against the recovery bound R. A miss is printed here
+  // and counted by the caller, so that every stream of a sweep runs.
+  task automatic silent_port_run(bit store, int silenced, int fields, int width, int offset, int count, int port, int silence,
+                                 int bound, output bit passed);
+    string what;
+    string signal;
+    string noun;
+    int    half;
+    int    silence_edge;
+    int    resume;
+    bit    handshake;
+    passed = 1'b1;
+    signal = "vrf_rd_valid";
+    if (silenced == KIND_LOAD)
+      signal = "ld_valid";
+    else if (silenced == KIND_STORE)
+      signal = "st_ready";
+    noun = "loads";
+    if (store)
+      noun = "stores";
+    what = $sformatf("%0d joined %s F=%0d W=%0d m=%0d, %s[%0d] low for %0d cycles", count, noun, fields, width, offset, signal, port, silence);
+    $display("%s: running", what);
+    m.set_quiet_ports();
+    m.ld_latency = 2;
+    rate_log_start();
+    void'(m.push_stream(store, count, fields, width, offset, m.allocate(count * 256 * fields)));
+
+    // Silence the port half way, after a transfer that it makes
+    half = count * fields / 2;
+    handshake = 1'b0;
+    while (!handshake) begin
+      @(negedge clk);
+      if (silenced == KIND_LOAD)
+        handshake = ld_valid[port] && ld_ready[port];
+      else if (silenced == KIND_STORE)
+        handshake = st_valid[port] && st_ready[port];
+      else
+        handshake = vrf_rd_valid[port] && vrf_rd_ready[port];
+      handshake = handshake && logged_count(silenced, port) >= half;
+      if (m.traffic_done()) begin
+        $display("MISMATCH cycle %0d: %s: the stream ended before the silence", m.cycle, what);
+        passed = 1'b0;
+        return;
+      end
+    end
+    silence_edge = rate_edge + 1;
+    if (silenced == KIND_LOAD)
+      m.ld_stall_left[port] = silence + 1;
+    else if (silenced == KIND_STORE)
+      m.st_stall_left[port] = silence + 1;
+    else
+      m.rd_stall_left[port] = silence + 1;
+    wait_traffic(what);
+    rate_monitor = 1'b0;
+
+    // Silent port's next transfer
+    resume = -1;
+    for (int i = 0; i < logged_count(silenced, port) && resume < 0; i++)
+      if (logged_edge(silenced, port, i) > silence_edge)
+        resume = logged_edge(silenced, port, i);
+    $display("%s: last transfer before the silence at edge %0d, next at edge %0d", what, silence_edge, resume);
+    if (resume < 0) begin
+      $display("MISMATCH cycle %0d: %s: the port made no transfer after the silence", m.cycle, what);
+      passed = 1'b0;
+      return;
+    end
+
+    if (!judge_recovery(what, store ? KIND_STORE : KIND_LOAD, resume, bound))
+      passed = 1'b0;
+    if (store && !judge_recovery(what, KIND_READ, resume, bound))
+      passed = 1'b0;
+  endtask
+
+  // Recovery after silences under 16 cycles: R = 16 for loads, 24 for stores,
+  // and after a 16-cycle st_ready silence: R = max(48, 5F + 16)
+  task automatic test_recover_short();
+    bit passed;
+    int missed;
+    if (!$test$plusargs("max_cycles"))
+      m.max_cycles = 6000;
+    missed = 0;
+    silent_port_run(1'b0, KIND_LOAD, 2, 4, 29, 160, 6, 4, 16, passed);
+    missed += !passed;
+    silent_port_run(1'b1, KIND_STORE, 1, 4, 28, 320, 4, 16, 48, passed);
+    missed += !passed;
+    m.check_memory("recover_short");
+    $display("recover_short: %0d of 2 streams back at the full rate within R", 2 - missed);
+    if (missed != 0)
+      m.fail($sformatf("recover_short: %0d of 2 streams not back at the full rate within R", missed));
+  endtask
+
+  // Silences of 16 cycles or more on one port of joined streams of one to
+  // eight fields: R = max(32, 5F + 8) for loads and max(48, 5F + 16) for stores
+  task automatic test_recover_long();
+    bit passed;
+    int missed;
+    int runs;
+    int fields;
+    int silence;
+    if (!$test$plusargs("max_cycles"))
+      m.max_cycles = 40000;
+    missed = 0;
+    runs = 0;
+    for (fields = 1; fields <= 8; fields++) begin
+      silence = 16 + 4 * (fields - 1);
+      silent_port_run(1'b0, KIND_LOAD, fields, 1, 29, 320 / fields, (fields + 5) % 8, silence,
+                      5 * fields + 8 > 32 ? 5 * fields + 8 : 32, passed);
+      missed += !passed;
+      silent_port_run(1'b1, KIND_STORE, fields, 1, 28, 320 / fields, (fields + 2) % 8, silence,
+                      5 * fields + 16 > 48 ? 5 * fields + 16 : 48, passed);
+      missed += !passed;
+      silent_port_run(1'b1, KIND_READ, fields, 1, 28, 320 / fields, (fields + 6) % 8, silence,
+                      5 * fields + 16 > 48 ? 5 * fields + 16 : 48, passed);
+      missed += !passed;
+      runs += 3;
+    end
+    m.check_memory("recover_long");
+    $display("recover_long: %0d of %0d streams back at the full rate within R", runs - missed, runs);
+    if (missed != 0)
+      m.fail($sformatf("recover_long: %0d of %0d streams not back at the full rate within R", missed, runs));
+  endtask
+
+  // Each port's share of the cycles from its first beat of operation first to
+  // its last beat of operation last, the lowest of the eight
+  function automatic real lowest_port_share(int first, int last);
+    real share;
+    real lowest_share;
+    int  beats;
+    lowest_share = 1.0;
+    for (int t = 0; t < 8; t++) begin
+      beats = 0;
+      for (int n = first; n <= last; n++)
+        beats += m.beat_count[n * 8 + t];
+      share = 1.0 * beats / (m.beat_last[last * 8 + t] - m.beat_first[first * 8 + t] + 1);
+      if (share < lowest_share)
+        lowest_share = share;
+    end
+    return lowest_share;
+  endfunction
+
+  // Joined load streams with the cache answering exactly 3 cycles after ld_start
+  task automatic test_rate_latency3();
+    int        field_counts [2] = '{1, 2};
+    int        counts [2] = '{200, 100};
+    bit [47:0] starts [2] = '{48'h0000_7940_0000, 48'h0000_7941_0000};
+    int        first;
+    real       share;
+    m.set_quiet_ports();
+    m.ld_latency = 3;
+    foreach (field_counts[i]) begin
+      $display("rate_latency3: %0d joined loads F=%0d W=4 N=64 from 0x%012h, L = 3", counts[i], field_counts[i], starts[i] + 48'd5);
+      first = m.push_stream(1'b0, counts[i], field_counts[i], 4, 5, starts[i]);
+      wait_traffic("rate_latency3");
+      share = lowest_port_share(first + 8, first + counts[i] - 9);
+      $display("rate_latency3: F=%0d, steady state (operations 8 to %0d): %0.1f B/cycle, lowest port share %0.1f%% of the cycles",
+               field_counts[i], counts[i] - 9, m.stream_rate(first + 8, first + counts[i] - 9), 100.0 * share);
+      if (share < 1.0)
+        m.fail($sformatf("rate_latency3: F=%0d at L = 3, a port transfers in %0.1f%% of the cycles, not every cycle", field_counts[i], 100.0 * share));
+    end
+    m.check_memory("rate_latency3");
+  endtask
+
+  // Aligned one-field stores without chain, back to back
+  task automatic test_store_unchained_aligned();
+    int  count;
+    int  first;
+    real share;
+    m.set_quiet_ports();
+    count = 200;
+    $display("store_unchained_aligned: %0d stores F=1 W=4 N=64 at 0x79500000 + 256i, chain clear", count);
+    first = m.ops.size();
+    for (int i = 0; i < count; i++)
+      void'(m.push_op(1'b1, 1, 4, 255, 1'b0, 48'h0000_7950_0000 + 48'(256 * i)));
+    wait_traffic("store_unchained_aligned");
+    share = lowest_port_share(first + 8, first + count - 9);
+    $display("store_unchained_aligned: steady state (operations 8 to %0d): %0.1f B/cycle, lowest port share %0.1f%% of the cycles",
+             count - 9, m.stream_rate(first + 8, first + count - 9), 100.0 * share);
+    if (share < 1.0)
+      m.fail($sformatf("store_unchained_aligned: %0.1f B/cycle, below 256", m.stream_rate(first + 8, first + count - 9)));
+    m.check_memory("store_unchained_aligned");
+  endtask
+
+  // Misaligned and aligned one-field loads on consecutive cycles, L = 2:
+  // every slice's first write at most 8 edges after its group's last beat
+  task automatic test_latency_mixed();
+    bit [47:0] bases [4] = '{48'h0000_7b00_001e, 48'h0000_7b00_0400, 48'h0000_7b00_0805, 48'h0000_7b00_0c00};
+    int        first;
+    int        latency;
+    int        worst;
+    string     accepts;
+    string     beats;
+    string     writes;
+    m.set_quiet_ports();
+    m.ld_latency = 2;
+    rate_log_start();
+    first = m.ops.size();
+    foreach (bases[i])
+      void'(m.push_op(1'b0, 1, 1, 255, 1'b0, bases[i]));
+    wait_traffic("latency_mixed");
+    rate_monitor = 1'b0;
+
+    accepts = "";
+    foreach (bases[i]) begin
+      accepts = {accepts, $sformatf(" %0d", m.ops[first + i].accept_cycle)};
+      if (i > 0 && m.ops[first + i].accept_cycle != m.ops[first + i - 1].accept_cycle + 1)
+        m.fail($sformatf("latency_mixed: load %0d accepted at edge %0d, not the cycle after the previous one", i, m.ops[first + i].accept_cycle));
+    end
+    beats = "";
+    foreach (rate_load_edges[7][i])
+      beats = {beats, $sformatf(" %0d", rate_load_edges[7][i])};
+    writes = "";
+    foreach (rate_write_edges[7][i])
+      writes = {writes, $sformatf(" %0d", rate_write_edges[7][i])};
+    $display("latency_mixed: loads accepted at edges%s, port 7 takes beats at%s, slice 7 writes at%s", accepts, beats, writes);
+
+    // One write a load on every slice, in load order
+    worst = 0;
+    for (int t = 0; t < 8; t++) begin
+      if (rate_write_edges[t].size() != 4) begin
+        m.fail($sformatf("latency_mixed: slice %0d made %0d writes, expected 4", t, rate_write_edges[t].size()));
+        continue;
+      end
+      foreach (bases[i]) begin
+        latency = rate_write_edges[t][i] - m.group_last[(first + i) * 8 + t];
+        if (latency > worst)
+          worst = latency;
+        if (t == 7)
+          $display("latency_mixed: load %0d at 0x%012h: slice 7's group ends at edge %0d, first write at %0d, %0d edges",
+                   i, bases[i], m.group_last[(first + i) * 8 + t], rate_write_edges[t][i], latency);
+        if (latency > 8)
+          m.fail($sformatf("latency_mixed: slice %0d writes load %0d %0d edges after its group's last beat, above 8", t, i, latency));
+      end
+    end
+    $display("latency_mixed: largest latency %0d edges, limit 8", worst);
+    m.check_memory("latency_mixed");
+  endtask
+
   // Main sequence
   initial begin
     int watchdog_ns;
@@ -2560,6 +3325,11 @@ module vtb_tb;
       "order":        m.max_cycles = 12000;
       "bist":         m.max_cycles = 16000;
       "fill":         m.max_cycles = 20000;
+      "status_cross": m.max_cycles = 40000;
+      "close_sweep":  m.max_cycles = 60000;
+      "bist_open_chain": m.max_cycles = 20000;
+      "idle_load":    m.max_cycles = 20000;
+      "close_store", "close_load", "close_same_base", "close_slot": m.max_cycles = 16000;
       default:        m.max_cycles = 8000;
     endcase
     void'($value$plusargs("max_cycles=%d", m.max_cycles));
@@ -2596,6 +3366,19 @@ module vtb_tb;
       "idle_status":  test_idle_status();
       "turns":        test_turns();
       "unchained":    test_unchained();
+      "status_cross": test_status_cross();
+      "close_store":  test_close_store();
+      "close_load":   test_close_load();
+      "close_same_base": test_close_same_base();
+      "close_slot":   test_close_slot();
+      "close_sweep":  test_close_sweep();
+      "bist_open_chain": test_bist_open_chain();
+      "idle_load":    test_idle_load();
+      "recover_short": test_recover_short();
+      "recover_long": test_recover_long();
+      "rate_latency3": test_rate_latency3();
+      "store_unchained_aligned": test_store_unchained_aligned();
+      "latency_mixed": test_latency_mixed();
       default:        m.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,19 +1,20 @@
 # Tile constraints
 
 # Times in ps, loads in fF. SIGNOFF_MODE picks the mode (func by default).
-# The mode flow is func with scan_en left free, for the physical flow only.
+# The mode scan_enable runs the pair's scan phase with scan_en left free, so that its
+# fan-out is timed. The mode flow is func with scan_en left free, for the physical flow only.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func mbist shift capture flow}} {
+if {$mode ni {func mbist shift capture scan_enable flow}} {
   error "vtb_tile.sdc: unknown SIGNOFF_MODE '$mode'"
 }
 source /opt/signoff/sdc.tcl
 
 # Core clock
-# In shift and capture the clk pin carries the pair's scan phase, a quarter of the core rate.
-if {$mode in {shift capture}} {
+# In the test modes the clk pin carries the pair's scan phase, a quarter of the core rate.
+if {$mode in {shift capture scan_enable}} {
   set period 3555.2
 } else {
   set period 888.8
@@ -30,8 +31,8 @@ set_timing_derate -late 1.05
 if {$mode eq "shift"} {
   # Hold scan_en high in shift, where only the chains are timed.
   set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode ne "flow"} {
-  # Hold scan_en low outside shift, so that the chains are timed in shift alone.
+} elseif {$mode ni {scan_enable flow}} {
+  # Hold scan_en low in func, mbist and capture, where the chains carry no data.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -74,6 +75,10 @@ set_input_delay {*}$outside -min 0 [get_ports {op_valid op_desc[*] op_joined}]
 set_output_delay {*}$outside -max 550 [get_ports op_credit]
 set_output_delay {*}$outside -min 0 [get_ports op_credit]
 
+# Idle flag to the column register above the tile, a store port's distance away
+set_output_delay {*}$outside -max 300 [get_ports idle]
+set_output_delay {*}$outside -min 0 [get_ports idle]
+
 # Reset and tile index
 set_input_delay {*}$outside -max 300 [get_ports {rst_n tile_index[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n tile_index[*]}]
@@ -102,7 +107,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Scan enable in the flow
 if {$mode eq "flow"} {
   # Give scan_en four core periods, because it changes only between shift and capture, which
-  # run at a quarter of the core rate. Sign-off times it in shift at 3555.2 ps.
+  # run at a quarter of the core rate. Sign-off times it in scan_enable at 3555.2 ps.
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   # Keep its hold check at the launch edge.
   set_multicycle_path -hold 3 -from [get_ports scan_en]

@@ -1,15 +1,17 @@
 # Top constraints
 
 # Times in ps, loads in fF. SIGNOFF_MODE picks the mode (func by default).
+# The mode scan_enable runs the scan phases with scan_en and every scan enable register
+# left free, so that the scan enables are timed as they switch between shift and capture.
 # The mode flow is func with scan_en left free, for the physical flow only.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func mbist shift capture flow}} {
+if {$mode ni {func mbist shift capture scan_enable flow}} {
   error "vtb_top.sdc: unknown SIGNOFF_MODE '$mode'"
 }
-set test [expr {$mode in {shift capture}}]
+set test [expr {$mode in {shift capture scan_enable}}]
 source /opt/signoff/sdc.tcl
 
 # Core clock
@@ -42,9 +44,10 @@ if {$test} {
   # Stop phase 3 at the inverter that makes phase 1.
   set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk_3] [get_pins [dict get $phase_pins 1]]
 
-  # Forward phase 0 on scan_clk_out, the reference of the test pins.
-  create_generated_clock -name scan_clk_out -source [get_pins [dict get $phase_pins 0]] -combinational \
-    [get_ports scan_clk_out]
+  # Forward phase 0 on scan_clk_out, the reference of the test pins. Its latency runs from
+  # clk through the divider and the output multiplexer to the pin.
+  create_generated_clock -name scan_clk_out -source [get_pins [dict get $phase_pins 0]] \
+    -master_clock scan_clk_0 -combinational [get_ports scan_clk_out]
 }
 
 # Uncertainty
@@ -90,10 +93,12 @@ proc hold_flops {pattern value count} {
 }
 
 # Scan enable
-# The pin reaches the flops through the boundary register and one register a phase. The
-# phase registers are held at the mode's value, so that the chains are timed in shift alone.
-# In shift and capture the pin and the boundary register are left free, so that the paths
-# into the phase registers are timed against scan_clk_out and between the phases.
+# The pin reaches the flops through the boundary register and one register a phase. In
+# func, mbist, shift and capture the phase registers are held at the mode's value, so that
+# the chains are timed in shift alone. In the test modes the pin and the boundary register
+# are left free, so that the paths into the phase registers are timed against scan_clk_out
+# and between the phases. scan_enable leaves the phase registers free as well and times
+# each one to the scan enables, clock gates and tiles of its phase.
 if {$mode in {func mbist}} {
   # Hold scan_en low in func and mbist, where the chip ties it low.
   set_case_analysis 0 [get_ports scan_en]
@@ -120,7 +125,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets
-# In shift and capture the ports count from scan phase 0, the phase that scan_clk_out forwards.
+# In the test modes the ports count from scan phase 0, the phase that scan_clk_out forwards.
 if {$test} {
   set core [at_mean_arrival scan_clk_0]
   set test_period $phase_period
@@ -157,7 +162,7 @@ set_output_delay {*}$core -max 445 [get_ports op_ready]
 set_output_delay {*}$core -min 0 [get_ports op_ready]
 
 # Register port
-# In shift and capture the register port runs on scan phase 2 and counts from that phase.
+# In the test modes the register port runs on scan phase 2 and counts from that phase.
 set register_port_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_port_outputs [get_ports {reg_ack reg_rdata[*]}]
 if {$test} {
@@ -173,16 +178,21 @@ set_output_delay {*}$register_port_clock -max $register_port_delay $register_por
 set_output_delay {*}$register_port_clock -min 0 $register_port_outputs
 
 # Test pins
-# scan_clk_out carries the forwarded phase in shift and capture, and is held low otherwise.
+# In the test modes the tester times them against scan_clk_out at its pin, so they count
+# from the forwarded clock's edge there and not from the registers' mean arrival. Outside
+# the test modes scan_clk_out is held low and timed as a data output.
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
-if {!$test} {
+if {$test} {
+  set test_clock {-clock scan_clk_out}
+  set test_outputs [get_ports {scan_out[*]}]
+} else {
+  set test_clock $core
   set test_outputs [get_ports {scan_out[*] scan_clk_out}]
 }
-set_input_delay {*}$core -max [expr {0.4 * $test_period}] $test_inputs
-set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max [expr {0.4 * $test_period}] $test_outputs
-set_output_delay {*}$core -min 0 $test_outputs
+set_input_delay {*}$test_clock -max [expr {0.4 * $test_period}] $test_inputs
+set_input_delay {*}$test_clock -min 0 $test_inputs
+set_output_delay {*}$test_clock -max [expr {0.4 * $test_period}] $test_outputs
+set_output_delay {*}$test_clock -min 0 $test_outputs
 
 # Core reset
 # Bound rst_n to the reset synchronizer within a core period, because it is asserted
@@ -192,20 +202,28 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Register port crossings
-# Every signal between reg_clk and clk is a level that enters a two-flop synchronizer.
+# Every request and acknowledge between reg_clk and clk is a level that enters a two-flop
+# synchronizer. The status crosses as held bits that the register port reads only after the
+# acknowledge of its snapshot request has passed its synchronizer.
 set core_synchronizers [get_pins -of_objects [get_cells u_control*u_sync_*stage_1*] -filter "lib_pin_name == D"]
 set register_synchronizers [get_pins -of_objects [get_cells u_register_port*u_sync_*stage_1*] -filter "lib_pin_name == D"]
+set held_status [get_cells u_control*held_*]
 if {!$test} {
-  # Bound the commands from reg_clk to one core period, so that each reaches its synchronizer
+  # Bound the requests from reg_clk to one core period, so that each reaches its synchronizer
   # well within the two clk cycles that the synchronizer takes.
   set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to $core_synchronizers
-  # Drop the hold checks of the commands, which the synchronizers make safe.
+  # Drop the hold checks of the requests, which the synchronizers make safe.
   set_false_path -hold -from [get_clocks reg_clk] -to $core_synchronizers
-  # Bound the status bits from clk to one core period, so that the BIST result bits settle
-  # before the synchronized DONE that qualifies them.
+  # Bound the acknowledges from clk to one core period.
   set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $register_synchronizers
-  # Drop the hold checks of the status bits, which the synchronizers make safe.
+  # Drop the hold checks of the acknowledges, which the synchronizers make safe.
   set_false_path -hold -from [get_clocks clk] -to $register_synchronizers
+  # Bound the held status to the read data register by the same core period, so that it
+  # settles no later than the acknowledge that is loaded on the same edge.
+  set_max_delay -ignore_clock_latency $core_period -from $held_status -to [get_clocks reg_clk]
+  # Drop the hold checks of the held status, which does not change while the register port
+  # reads it.
+  set_false_path -hold -from $held_status -to [get_clocks reg_clk]
 }
 
 # Scan data in the functional modes
@@ -340,11 +358,11 @@ if {$mode eq "shift"} {
 }
 
 # Core clock against the scan phases
-# In shift and capture clk clocks only the scan clock divider and the synchronizers of rst_n.
+# In the test modes clk clocks only the scan clock divider and the synchronizers of rst_n.
 # The cuts name those cells rather than the clocks, so that clk and the phases stay related.
 if {$test} {
   # Cut the rst_n synchronizers' outputs into the phase-clocked registers, because rst_n must
-  # stay high through shift and capture, so these outputs never change.
+  # stay high in test mode, so these outputs never change.
   set_false_path -from [get_cells {u_reset_sync* u_west_reset_sync* g_column*reset_sync*}] -to [get_clocks {scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3}]
   # Cut the phases into the divider's flops, which take data only from each other on clk. The
   # phases are defined on the divider's outputs and launch no data of their own.
@@ -365,7 +383,8 @@ if {$mode eq "flow" && [llength $register_scan_pins]} {
 # Scan enable in the flow
 # Every register here runs on clk, while in the test modes the pin and each phase register
 # have a whole phase period. The boundary register's paths keep one core period, the time
-# from phase 0 to phase 1.
+# from phase 0 to phase 1. The multicycles stand in for the scan phases, which the mode
+# scan_enable times on the same paths in sign-off.
 if {$mode eq "flow"} {
   set phase_registers [get_cells {g_scan_enable*u_scan_enable*}]
   # Give the pin four core periods into the boundary and phase 0 registers, which take it on
@@ -378,9 +397,10 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 4 -from $phase_registers -to [get_clocks clk]
   # Keep their hold check at the launch edge.
   set_multicycle_path -hold 3 -from $phase_registers -to [get_clocks clk]
-  # Cut phase 2's register into the register port on reg_clk, whose flops see it change only in
-  # the test modes, where they run on phase 2 as well. A multicycle from the clk budget would
-  # put their hold check 27 ns after the launch, and hold repair then filled the strip with
-  # delay buffers.
-  set_false_path -from $phase_registers -to [get_clocks reg_clk]
+  # Bound phase 2's register into the register port on reg_clk to a phase period, the setup
+  # window that both ends have on phase 2 in the test modes.
+  set_max_delay -ignore_clock_latency $phase_period -from $phase_registers -to [get_clocks reg_clk]
+  # Drop the hold check of that crossing, whose clocks keep no fixed phase in the flow. The
+  # mode scan_enable times its hold on phase 2 at both ends.
+  set_false_path -hold -from $phase_registers -to [get_clocks reg_clk]
 }

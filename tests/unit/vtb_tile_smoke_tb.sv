@@ -16,6 +16,7 @@ module vtb_tile_smoke_tb;
   logic [63:0]  op_desc = '0;
   logic         op_joined = 1'b0;
   logic         op_credit;
+  logic         idle;
   logic         ld_valid = 1'b0;
   logic [255:0] ld_data = '0;
   logic         ld_ready;
@@ -53,6 +54,7 @@ module vtb_tile_smoke_tb;
     .op_desc        (op_desc),
     .op_joined      (op_joined),
     .op_credit      (op_credit),
+    .idle           (idle),
     .ld_valid       (ld_valid),
     .ld_data        (ld_data),
     .ld_ready       (ld_ready),
