@@ -924,8 +924,8 @@ these holds, and the bank then takes the fragment on offer:
    * - Spill, fifth word (cycle s + 4), whether or not a line frees
      - high
      - into the macro, committed
-   * - Drain, from its first read until the macro part is empty, no spill
-       under way
+   * - Drain, from its first read until the last word read back is in its
+       line, no spill under way
      - low
      -
    * - Macro part full (two fragments), no drain
@@ -957,7 +957,7 @@ in F cycles, so a spill costs nothing.
    * - Stop counter
      - 5
      - yes
-   * - Spill, drain and ``frag_in_direct`` flags
+   * - Drain, read and ``frag_in_direct`` flags
      - 3
      - yes
    * - Slot count of the macro part
@@ -966,12 +966,13 @@ in F cycles, so a spill costs nothing.
    * - Write slot and read slot
      - 2
      - yes
-   * - Write word counter (spill cycles s to s + 4)
+   * - Write word counter (spill cycles s to s + 5), which also marks a
+       spill under way
      - 3
      - yes, since the ready's next state reads it
    * - Read word counter
      - 3
-     - no, read only while the drain flag is set
+     - no, read only while the read flag is set
    * - Spill word register
      - 64
      - no, data only

@@ -32,10 +32,6 @@ module vtb_staging_bank #(
   output logic         empty
 );
 
-  // A fragment takes five words: four of data and one holding the mask
-  localparam int SLOTS = 25;
-  localparam logic [6:0] LAST_BASE = 7'd120;
-
   // Memory test commands, registered beside the bank
   // The engine sits at the west end of the strip, up to 640 um away, so every command crosses
   // the strip in a cycle of its own and reaches the macro from these registers. Each bank keeps
@@ -76,33 +72,42 @@ module vtb_staging_bank #(
   logic [1:0]   head_select;
   logic         tail;
 
-  // Macro part
-  logic [4:0]   slots_used;
-  logic [6:0]   write_base;
-  logic [2:0]   write_word;
-  logic [6:0]   read_base;
-  logic [2:0]   read_word;
-  logic         reading;
-  logic         reading_line;
-  logic         return_valid;
-  logic [2:0]   return_word;
-  logic         return_line;
-  logic [63:0]  ram_read_data;
+  // Spill and drain
+  // The write word counter runs 0 to 4 over the five cycles of a spill, taking word k in the
+  // cycle in which it reads k, and reads 5 in the cycle after the commit, in which the macro
+  // writes the mask word. A spill can start again in that cycle.
+  localparam logic [4:0] STOP_CYCLES = 5'd16;
+  localparam logic [4:0] DIRECT_LEAD = 5'd14;
 
-  // Acceptance, registered one cycle ahead
-  logic direct_ready;
-  logic commit_ready;
+  logic [4:0]  stop_count;
+  logic [2:0]  write_word;
+  logic        write_slot;
+  logic [1:0]  slots_used;
+  logic        drain;
+  logic        reading;
+  logic        read_slot;
+  logic [2:0]  read_word;
+  logic        reading_line;
+  logic        return_valid;
+  logic [2:0]  return_word;
+  logic        return_line;
+  logic [63:0] spill_word;
+  logic [63:0] ram_read_data;
+  logic        ready;
+  logic        direct;
 
-  assign in_ready = direct_ready | commit_ready;
-  assign out_direct = direct_ready;
+  assign in_ready = ready;
+  assign out_direct = direct;
 
   // Events of this cycle
   logic bypass;
   logic pass_through;
-  logic take_direct;
-  logic store_direct;
-  logic macro_write;
+  logic take;
   logic commit;
+  logic store_direct;
+  logic spilling;
+  logic spill_start;
+  logic capture;
   logic start_read;
   logic read_done;
   logic pop;
@@ -113,20 +118,32 @@ module vtb_staging_bank #(
   // tile's input in one cycle, so there every fragment goes into a merge line first.
   assign bypass = BYPASS & held_empty & in_valid;
   assign pass_through = bypass & out_ready;
-  assign take_direct = in_valid & direct_ready;
-  assign store_direct = take_direct & !pass_through;
-  assign macro_write = in_valid & !direct_ready & !march_select & (slots_used != 5'(SLOTS));
-  assign commit = macro_write & commit_ready;
-  assign start_read = !reading & (slots_used != 5'd0) & !line_used[tail];
-  assign read_done = reading & (read_word == 3'd4);
   assign pop = line_full[head] & out_ready;
+
+  // The ready of the fifth spill cycle takes the fragment into the macro, every other ready
+  // takes it into a line and drops a spill under way
+  assign take = in_valid & ready;
+  assign commit = take & (write_word == 3'd4);
+  assign store_direct = take & !commit & !pass_through;
+
+  // Start a spill only while the west tile has taken nothing for STOP_CYCLES with both lines full
+  assign spilling = (write_word != 3'd0) & (write_word != 3'd5);
+  assign spill_start = !spilling & (stop_count == STOP_CYCLES) & in_valid & !pop & !drain
+                     & !march_select & (slots_used != 2'd2);
+  assign capture = spill_start | (spilling & !take) | commit;
+
+  // Read the oldest fragment back into a free line
+  assign start_read = !reading & (slots_used != 2'd0) & !line_used[tail];
+  assign read_done = reading & (read_word == 3'd4);
 
   // Next state
   logic [1:0] line_used_next;
   logic [1:0] line_full_next;
-  logic [4:0] slots_used_next;
-  logic       reading_next;
+  logic [1:0] slots_used_next;
   logic [2:0] write_word_next;
+  logic [4:0] stop_count_next;
+  logic       reading_next;
+  logic       drain_next;
   logic       empty_next;
 
   always_comb begin
@@ -146,21 +163,26 @@ module vtb_staging_bank #(
       line_full_next[return_line] = 1'b1;
   end
 
-  assign slots_used_next = slots_used + 5'(commit) - 5'(read_done);
-  assign empty_next = (line_used_next == 2'b00) & (slots_used_next == 5'd0) & !reading_next & (write_word_next == 3'd0);
+  always_comb begin
+    write_word_next = 3'd0;
+    if (spill_start)
+      write_word_next = 3'd1;
+    else if (commit)
+      write_word_next = 3'd5;
+    else if (spilling && !take && write_word != 3'd4)
+      write_word_next = write_word + 3'd1;
+  end
+
+  assign stop_count_next = (line_full != 2'b11 || pop) ? 5'd0
+                         : (stop_count == STOP_CYCLES) ? STOP_CYCLES : stop_count + 5'd1;
+  assign slots_used_next = slots_used + 2'(commit) - 2'(read_done);
+  assign reading_next = start_read | (reading & !read_done);
+  assign drain_next = (drain | start_read) & ((slots_used_next != 2'd0) | reading_next);
+  assign empty_next = (line_used_next == 2'b00) & (slots_used_next == 2'd0) & !reading_next & (write_word_next == 3'd0);
 
   // Decode empty from the state for the memory test and the status, which sit at the west end.
   // A register of it, with no load in the bank, was drawn away from the bank's inputs.
-  assign empty = (line_used == 2'b00) & (slots_used == 5'd0) & !reading & (write_word == 3'd0);
-  assign reading_next = start_read | (reading & !read_done);
-
-  always_comb begin
-    write_word_next = write_word;
-    if (take_direct || march_select)
-      write_word_next = 3'd0;
-    else if (macro_write)
-      write_word_next = (write_word == 3'd4) ? 3'd0 : write_word + 3'd1;
-  end
+  assign empty = (line_used == 2'b00) & (slots_used == 2'd0) & !reading & (write_word == 3'd0);
 
   // Count the words of a macro read, used only while reading and return_valid are high
   always_ff @(posedge clk) begin
@@ -182,21 +204,25 @@ module vtb_staging_bank #(
       head <= 1'b0;
       head_select <= 2'b01;
       tail <= 1'b0;
-      slots_used <= 5'd0;
-      write_base <= 7'd0;
+      stop_count <= 5'd0;
       write_word <= 3'd0;
-      read_base <= 7'd0;
+      write_slot <= 1'b0;
+      slots_used <= 2'd0;
+      drain <= 1'b0;
       reading <= 1'b0;
+      read_slot <= 1'b0;
       return_valid <= 1'b0;
-      direct_ready <= 1'b0;
-      commit_ready <= 1'b0;
+      ready <= 1'b0;
+      direct <= 1'b0;
       held_empty <= 1'b0;
     end else begin
       line_used <= line_used_next;
       line_full <= line_full_next;
-      slots_used <= slots_used_next;
-      reading <= reading_next;
+      stop_count <= stop_count_next;
       write_word <= write_word_next;
+      slots_used <= slots_used_next;
+      drain <= drain_next;
+      reading <= reading_next;
 
       if (pop) begin
         head <= !head;
@@ -205,20 +231,47 @@ module vtb_staging_bank #(
       if (store_direct || start_read)
         tail <= !tail;
 
-      if (commit)
-        write_base <= (write_base == LAST_BASE) ? 7'd0 : write_base + 7'd5;
-
-      // Read the five words of the oldest slot
+      // Move to the other slot once the mask word is written
+      if (write_word == 3'd5)
+        write_slot <= !write_slot;
       if (read_done)
-        read_base <= (read_base == LAST_BASE) ? 7'd0 : read_base + 7'd5;
+        read_slot <= !read_slot;
       return_valid <= reading;
 
-      // Take directly only while the macro part is empty, to keep the order, and not while a read returns
-      direct_ready <= (line_used_next != 2'b11) & (slots_used_next == 5'd0) & !reading_next & !reading;
-      commit_ready <= macro_write & (write_word == 3'd3);
+      // Ready for the commit, or for a line while the macro part is empty and no read returns.
+      // The line input is shared with the returning words, hence the last term.
+      ready <= (write_word_next == 3'd4)
+             | ((line_used_next != 2'b11) & (slots_used_next == 2'd0) & !reading);
+
+      // Fall two cycles ahead of a spill, so that the west tile's ld_ready sees it first
+      direct <= (stop_count_next < DIRECT_LEAD) & (write_word_next == 3'd0) & (slots_used_next == 2'd0)
+              & !reading_next & !drain_next;
 
       held_empty <= empty_next;
     end
+  end
+
+  // Spill word, one word of the fragment on offer in each spill cycle
+  logic [2:0] capture_word;
+  logic       spill_clock;
+
+  assign capture_word = spilling ? write_word : 3'd0;
+
+  vtb_clock_gate u_spill_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (spill_clock)
+  );
+
+  always_ff @(posedge spill_clock) begin
+    case (capture_word)
+      3'd0:    spill_word <= in_data[63:0];
+      3'd1:    spill_word <= in_data[127:64];
+      3'd2:    spill_word <= in_data[191:128];
+      3'd3:    spill_word <= in_data[255:192];
+      default: spill_word <= {32'd0, in_mask};
+    endcase
   end
 
   // Line input, shared by both lines because direct and returned words never arrive together
@@ -325,33 +378,24 @@ module vtb_staging_bank #(
   end
 
   // Macro ports
-  logic [4:0]  word_select;
-  logic        fill;
+  // Word k of slot s sits at address 5s + k, and the word in the spill register is the one
+  // before the write word counter
   logic        ram_write_enable;
   logic [6:0]  ram_write_address;
   logic [63:0] ram_write_data;
   logic        ram_read_enable;
   logic [6:0]  ram_read_address;
+  logic [6:0]  spill_address;
+  logic [6:0]  drain_address;
 
-  // Decode the word once, then AND-OR each bit
-  always_comb begin
-    word_select = '0;
-    if (!march_select)
-      word_select[write_word] = 1'b1;
-  end
+  assign spill_address = (write_slot ? 7'd5 : 7'd0) + 7'(write_word) - 7'd1;
+  assign drain_address = (read_slot ? 7'd5 : 7'd0) + 7'(read_word);
 
-  assign fill = march_select & march_value;
-  assign ram_write_data = ({64{word_select[0]}} & in_data[63:0])
-                        | ({64{word_select[1]}} & in_data[127:64])
-                        | ({64{word_select[2]}} & in_data[191:128])
-                        | ({64{word_select[3]}} & in_data[255:192])
-                        | ({64{word_select[4]}} & {32'd0, in_mask})
-                        | {64{fill}};
-
-  assign ram_write_enable = march_select ? march_write : macro_write;
-  assign ram_write_address = march_select ? march_address : write_base + 7'(write_word);
+  assign ram_write_enable = march_select ? march_write : (write_word != 3'd0);
+  assign ram_write_address = march_select ? march_address : spill_address;
+  assign ram_write_data = march_select ? {64{march_value}} : spill_word;
   assign ram_read_enable = march_select ? march_read : reading;
-  assign ram_read_address = march_select ? march_address : read_base + 7'(read_word);
+  assign ram_read_address = march_select ? march_address : drain_address;
 
   vtb_staging_ram u_ram (
     .clk           (clk),
