@@ -288,12 +288,12 @@ been taken it holds, as counters relative to the current cycle, when the drain
 is free, when the group starts to drain and when each buffer set is free. The
 drain start of a new group is the latest of four times: 7 cycles after its last
 beat, the end of the previous drain, the previous group's drain start plus F
-(the aligner needs F cycles for the group, one more for a misaligned group that
-does not follow a fragment window) and the release of its set plus F-1. The
-last beat is offered only when that start is at most 7 cycles after the
-handshake, counting the last beat already on offer as taken. The counters stop
-while the aligner waits for a set or a fragment, so the model never runs ahead
-of the pipeline.
+(the aligner needs F cycles for the group, and one more when the group does not
+follow a fragment window and either it or the previous group is misaligned, see
+below) and the release of its set plus F-1. The last beat is offered only when
+that start is at most 7 cycles after the handshake, counting the last beat
+already on offer as taken. The counters stop while the aligner waits for a set
+or a fragment, so the model never runs ahead of the pipeline.
 
 The check is not built as the chain of maxima that defines it. A start time is
 at most a limit exactly when each of its terms is, so the check becomes one
@@ -312,7 +312,9 @@ next group is offered without the drain check when it has the same F and also
 takes a fragment while an earlier fragment is still missing, because the
 neighbour's beat for it comes at least F cycles after the beat that timed the
 group before. Any other group's last beat waits until every earlier fragment is
-in.
+in. With one buffer set no group is offered this way, because the group also
+waits for the set, 2F - 1 cycles after the previous group's drain start, and
+the neighbour's beats are not that far apart.
 
 That argument holds only while fragments pass the staging bank through its
 merge lines. A fragment that the bank has put into its macro comes back five
@@ -336,7 +338,15 @@ a short stall would stay at about 40% of its rate to its end.
 These rules cost no throughput in a chained stream of one shape. The aligner
 keeps the rotation amount in a register. An aligned group that follows a
 misaligned one clears it in the cycle of the previous group's last window, or
-waits one cycle when its beat arrives later.
+waits one cycle when its beat arrives later. Behind a group that takes no
+fragment the beat always comes later, because that group's last window pops
+its last beat, so the model counts the cycle, as it counts the carry cycle of
+a misaligned group. Behind a fragment window the next group starts at once
+when its first beat is waiting, and a beat that comes later is covered by the
+7 cycles after the group's last beat. The cycle in which the aligner clears
+the rotation also stops the counters like any other stall, so after it the
+model runs one cycle behind the pipeline. That costs at most one cycle at such
+a change of shape and never makes a write late.
 
 The aligner's selects that reach every data lane come from registers loaded a
 cycle ahead: the rotation amount (a copy in every lane), the choice of the
@@ -481,6 +491,15 @@ Buffer sets
 of field *f* is held in column (s + φ(f)) mod 32. Each byte has its own clock
 gate (``scan_en`` as test enable), opened when its column selects its row.
 
+A load group's first window is written no earlier than the cycle in which the
+previous group in the same set reads its last row, so a group starts to drain
+no earlier than F - 1 cycles after that set is released, which is the set term
+of Load admission. With one set the set stays open until the group's last
+window, so the aligner cannot start a misaligned group in the cycle of the
+previous group's fragment window, and every misaligned group takes its carry
+cycle. The admission model counts that cycle, and it offers no group without
+its drain check while an earlier fragment is missing.
+
 One set lowers the rate of most shapes. The table gives the share of the full
 rate for joined streams of one shape with byte fields.
 
@@ -498,9 +517,9 @@ rate for joined streams of one shape with byte fields.
      - 40.0%
      - 36.4%
    * - Loads, m ≠ 0
-     - 50.4%
-     - 67.0%
-     - 44.5%
+     - 17.6%
+     - 62.5%
+     - 44.4%
      - 38.1%
    * - Stores, any m
      - 50.2%
@@ -581,6 +600,21 @@ used again four cycles later at the earliest, so one operation per cycle is
 sustained only when a tile frees a queue entry in the cycle after the
 broadcast reaches it.
 
+A tile frees the entry of a load when its load ingress takes the load as its
+next operation, and the ingress holds a next and a current load besides the
+queue, so a tile holds at most six loads. A load leaves the current context
+only when its last beat reaches the tile. Counting edges from the edge E that
+loads the broadcast register of a one-field load, ``ld_start`` is high in the
+cycle before E, the beat is accepted at the pins at edge E + L at the
+earliest, the tile takes it and frees an entry at E + L + 1, the dispatcher
+counts the credit at E + L + 2, and the issue decided in the next cycle uses
+it. Each load therefore holds one of the six places for L + 3 cycles. In
+general a stream of F-field loads keeps the full rate while L ≤ 5F - 2, that
+is L ≤ 3 for one field, and a cache that answers later moves a one-field
+stream at 6/(L + 3) of the full rate. A fifth credit or a third ingress
+context would keep the rate as well, but would let the other tiles run one
+operation further ahead of a silent tile (see Recovery after a silent port).
+
 After an operation whose direction differs from the one issued before it,
 nothing more is issued until every tile has returned every credit. A tile
 turns only when it is empty, and tile 7 turns later than the others, because
@@ -648,10 +682,13 @@ Aligned streams, chained or not, and joined streams move 256 B/cycle.
 Requesters should set ``chain`` on every operation that the next one
 continues, which gives that rate at any alignment.
 
-``ld_start`` is high for one cycle, in the same cycle as the broadcast, for
-every load that is issued. The cache must not read memory for a load's beats
-before its ``ld_start``. Loads are issued in order, so the cache can match each
-pulse to the next load it has seen on the descriptor bus.
+``ld_start`` is high for one cycle for every load that is issued, in the
+cycle in which the dispatcher decides the issue, one cycle ahead of the
+broadcast. The decision is made from registers alone (the head entry, its
+overlap bits, the credit, turn and store table state), so the pulse passes
+only a few gates before its path to the pin. The cache must not read memory
+for a load's beats before its ``ld_start``. Loads are issued in order, so the
+cache can match each pulse to the next load it has seen on the descriptor bus.
 
 Overlap hold
 ~~~~~~~~~~~~
@@ -1112,9 +1149,9 @@ transfer.
      - not bounded
 
 L is the number of cycles from ``ld_start`` to the cache's first beat of that
-load at the port. The figures assume L ≤ 3, which offers the beat in the
-cycle after ``ld_ready`` rises. Each cycle of L above 3 adds one cycle to every
-load bound, and each cycle by which the register file answers
+load at the port. The figures assume L ≤ 3, which offers the beat by the
+first cycle in which ``ld_ready`` is high for it. Each cycle of L above 3 adds
+one cycle to every load bound, and each cycle by which the register file answers
 ``vrf_rd_ready`` later than in the same cycle adds one cycle to every store
 bound. A silence of ``vrf_rd_valid`` acts like one of ``st_ready``, because
 the tile makes no windows and takes no head fragments while it waits, so its

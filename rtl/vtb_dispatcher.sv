@@ -421,17 +421,20 @@ module vtb_dispatcher
     end
   end
 
+  // Pulse ld_start in the cycle of the issue decision, a cycle ahead of the broadcast. A one-field
+  // load keeps one of a tile's six places until its beat arrives, and the early pulse lets six
+  // places cover a cache that answers 3 cycles after it. The decision reads registers alone.
+  assign ld_start = issue & !head_store;
+
   // Broadcast and chain check
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tile_op_valid <= 1'b0;
       tile_op_joined <= 1'b0;
-      ld_start <= 1'b0;
       last_chain <= 1'b0;
       chain_error <= 1'b0;
     end else begin
       tile_op_valid <= issue;
-      ld_start <= issue & !head_store;
       chain_error <= issue & last_chain
                    & ((head_desc.base != expected_base) | (head_store != expected_store));
       if (issue) begin

@@ -60,6 +60,7 @@ module vtb_load_ingress #(
   time_t      last_start;
   set_times_t set_end;
   logic [3:0] last_fields;
+  logic       last_aligned;
   logic       last_fragment;
 
   // Groups closed without their fragment, less fragments taken (negative when one arrives early)
@@ -76,9 +77,14 @@ module vtb_load_ingress #(
   // Start and set times are kept BIAS cycles late, so that one long past still counts as past
   localparam logic [5:0] BIAS = 6'd8;
 
-  // A misaligned group starts a cycle later unless it follows a group that took a fragment
-  function automatic logic extra_start(input logic aligned, input logic previous_fragment);
-    return !aligned && !previous_fragment;
+  // Count the aligner's extra cycle, the carry of a misaligned group or the clear of the rotation
+  // for an aligned group behind a misaligned one. Behind a fragment window a waiting group starts
+  // at once and a late one is timed by its own beat. A single set stays open until the fragment
+  // window, so with one set every misaligned group takes its carry.
+  function automatic logic extra_start(input logic aligned, input logic previous_aligned, input logic previous_fragment);
+    if (!aligned && BUFFER_SETS == 1)
+      return 1'b1;
+    return !previous_fragment && (!aligned || !previous_aligned);
   endfunction
 
   // Bounds on model registers, signed so that a bound below zero fails every comparison
@@ -115,13 +121,16 @@ module vtb_load_ingress #(
     logic       offer_group_aligned;
     logic       offer_group_fragment;
     logic       closing_fragment;
+    logic       closing_aligned;
     logic [3:0] closing_fields;
     logic       closing_extra;
     logic       flight;
     logic       flight_extra;
     logic       fragment_now;
+    logic       aligned_now;
     logic [3:0] fields_now;
     logic       fragment_before;
+    logic       aligned_before;
     logic [3:0] fields_before;
     logic       offer_extra;
     logic signed [4:0] debt_now;
@@ -141,15 +150,18 @@ module vtb_load_ingress #(
 
     // Fragment flags and field counts of the groups ahead of the offered one
     closing_fragment = current_shape.tail == TAIL_FRAGMENT;
+    closing_aligned = current_shape.offset == 5'd0;
     closing_fields = 4'(current_shape.fields_m1) + 4'd1;
-    closing_extra = extra_start(current_shape.offset == 5'd0, last_fragment);
+    closing_extra = extra_start(closing_aligned, last_aligned, last_fragment);
     flight = ld_ready && offer_last;
     fragment_now = current_done ? closing_fragment : last_fragment;
+    aligned_now = current_done ? closing_aligned : last_aligned;
     fields_now = current_done ? closing_fields : last_fields;
-    flight_extra = extra_start(offer_aligned, fragment_now);
+    flight_extra = extra_start(offer_aligned, aligned_now, fragment_now);
     fragment_before = flight ? offer_fragment : fragment_now;
+    aligned_before = flight ? offer_aligned : aligned_now;
     fields_before = flight ? offer_fields : fields_now;
-    offer_extra = extra_start(offer_group_aligned, fragment_before);
+    offer_extra = extra_start(offer_group_aligned, aligned_before, fragment_before);
     debt_now = 5'(fragment_debt) + 5'(current_done && closing_fragment) + 5'(flight && offer_fragment);
 
     // Bound each model register so that the offered group starts draining within the limit.
@@ -199,8 +211,9 @@ module vtb_load_ingress #(
 
     // A group of the same shape that also waits for a fragment is timed by the neighbour's next beat, which
     // comes at least F cycles after the beat that timed the group before, so it needs no drain check.
+    // With one set it also waits for the set, which that spacing does not cover.
     // Any other group waits until every earlier fragment is in, which makes the model exact again.
-    covered = offer_group_fragment && offer_group_fields == fields_before && debt_now > 5'sd0;
+    covered = BUFFER_SETS > 1 && offer_group_fragment && offer_group_fields == fields_before && debt_now > 5'sd0;
     if (covered)
       latency_ok = 1'b1;
     else if (debt_now > 5'sd0)
@@ -323,7 +336,7 @@ module vtb_load_ingress #(
   assign arrival_closed = ld_valid && arrival_last;
   assign arrival_fields = 4'(current_shape.fields_m1) + 4'd1;
   assign arrival_double = limit_t'({arrival_fields, 1'b0});
-  assign arrival_extra = extra_start(current_shape.offset == 5'd0, last_fragment);
+  assign arrival_extra = extra_start(current_shape.offset == 5'd0, last_aligned, last_fragment);
 
   // Write the closing group's drain start as the latest of its sums, each already moved by its own
   // offset, so that one comparison tree follows the adders
@@ -377,6 +390,7 @@ module vtb_load_ingress #(
       for (int set = 0; set < BUFFER_SETS; set++)
         set_end[set] <= '0;
       last_fields <= '0;
+      last_aligned <= 1'b0;
       last_fragment <= 1'b0;
       fragment_debt <= '0;
     end else begin
@@ -385,6 +399,7 @@ module vtb_load_ingress #(
       set_end <= set_next[load_stall][arrival_closed];
       if (arrival_closed) begin
         last_fields <= arrival_fields;
+        last_aligned <= current_shape.offset == 5'd0;
         last_fragment <= current_shape.tail == TAIL_FRAGMENT;
       end
       fragment_debt <= fragment_debt + 4'(arrival_closed && current_shape.tail == TAIL_FRAGMENT) - 4'(fragment_taken);
