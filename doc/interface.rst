@@ -192,7 +192,7 @@ If the next operation breaks it, the STATUS bit CHAIN_ERROR is set, the block fi
    * - The next operation
      - Runs as an operation that is not joined (see Port beats). It is held by the order rules as usual, also when it overlaps the chained store.
 
-A chained operation with m ≠ 0 completes only after the next descriptor has been accepted, whether or not that operation keeps the promise.
+A chained operation with m ≠ 0 completes only after the next descriptor has been accepted, whether or not that operation keeps the promise, or after a BIST request has ended its chain (see Order rules).
 
 Port beats
 ----------
@@ -263,7 +263,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Staging full
      - A tile whose staging bank is full is held by its ready (``ld_ready`` or ``vrf_rd_ready``). No data is lost.
    * - BIST during traffic
-     - ``op_ready`` falls once BIST is requested, except that an operation promised by ``chain`` is still accepted. BIST starts when no accepted operation waits to be issued, no store is in flight and every staging bank is empty. Loads already issued complete during the test. Operations resume when BIST is done.
+     - ``op_ready`` falls once BIST is requested, except that an operation promised by ``chain`` is still accepted. If it has not come within 1,024 cycles after every accepted operation has been issued, the block ends the chain as for a broken promise, sets CHAIN_ERROR and accepts nothing more until BIST is done. BIST starts when no accepted operation waits to be issued, no store is in flight and every staging bank is empty. Loads already issued complete during the test. Operations resume when BIST is done.
    * - Register access during ``rst_n``
      - The register port works normally. STATUS shows the core side's reset values. A BIST start written during ``rst_n`` waits and runs once ``rst_n`` is released.
    * - Register access during ``reg_rst_n``
@@ -341,7 +341,7 @@ Other addresses read as 0 and ignore writes.
      - read
      - Bits 7:0 set for each staging bank that failed
 
-CHAIN_ERROR is set when an operation with ``chain`` set is followed by one that breaks the promise (see Operation descriptor).
+CHAIN_ERROR is set when an operation with ``chain`` set is followed by one that breaks the promise (see Operation descriptor), or when a BIST request ends a chain that no operation has followed (see Order rules).
 IDLE is set when every accepted operation has completed at the ports: each load has made all of its register writes, each store has had all of its beats accepted, and no operation waits to be issued.
 
 IDLE therefore stays clear while a port still owes beats of an accepted load, and while a chained operation with m ≠ 0 waits for the next descriptor.

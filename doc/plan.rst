@@ -399,8 +399,10 @@ window. Tile 0 answers it like a joined operation: when the chained operation
 had m ≠ 0, it sends one fragment with an empty mask, after every fragment of
 earlier operations. A close has no beat queue entry to wait in, so tile 0
 keeps it at the head of its operation queue until that fragment has been
-loaded into ``frag_out``, which happens only once every marked beat queue
-entry has sent its fragment, and then pops it and returns its credit. Tile 7
+loaded into ``frag_out``, and then pops it and returns its credit. For a load
+the fragment is loaded once the ingress has taken every beat of the earlier
+loads and every marked beat queue entry has sent its fragment, and for a store
+once every window of the earlier stores has passed the de-aligner. Tile 7
 takes the fragment as usual, so a chained store's merged beat leaves with its
 own bytes alone, and a chained load writes its last m bytes with undefined
 data. The other tiles, and tile 0 after an aligned chained operation, retire
@@ -709,19 +711,18 @@ span less than 64 KiB together.
 Store table
 ~~~~~~~~~~~
 
-Stores in flight are kept in a table of eight slots. A store that is issued
+Stores in flight are kept in a table of 16 slots. A store that is issued
 joined to a store, at exactly the promised base, is added to the slot of the
 store before it instead of taking a new slot, up to 15 stores a slot. A slot
 is freed when every port has completed all of its stores, which happens in
 issue order because each port completes stores in order.
 
-The table is sized from the queues. A chained stream of one-field stores
-issues one store per cycle and keeps each store in flight for about 15 cycles
-(four queue entries, the tile's store pipeline, the two-entry port buffer and
-the completion count), which would need about 16 slots without merging. With
-merging, such a stream uses one or two slots, and eight slots serve
-independent stores, each in flight while its beats drain. When the table is
-full, further stores wait. Loads do not use the table.
+The table is sized from the queues. A stream of one-field stores issues one
+store per cycle and keeps each store in flight for about 15 cycles (four queue
+entries, the tile's store pipeline, the two-entry port buffer and the
+completion count), so a stream whose stores are not joined needs about 16
+slots to run at the full rate. A joined stream merges into one or two slots.
+When the table is full, further stores wait. Loads do not use the table.
 
 Chain check
 ~~~~~~~~~~~
@@ -729,11 +730,11 @@ Chain check
 An operation with ``chain`` set promises that the next one has the same
 direction and the base ``base + 256·F``, modulo 2\ :sup:`48`. The promise is
 checked in the decode stage, where the operation accepted before is the
-promised one. The decode register keeps the direction, the promised base and
-the ``chain`` bit of each operation that it takes, compares the next
-descriptor with them, and stores the result with that descriptor as its break
-bit. The check is therefore a register when the operation reaches the head of
-the issue queue.
+promised one. The decode register holds each operation until the next one
+replaces it, with the upper 40 bits of its promised base beside it, since the
+low byte is the operation's own. The next descriptor is compared with these,
+and the result is stored with that descriptor as its break bit. The check is
+therefore a register when the operation reaches the head of the issue queue.
 
 When the head carries its break bit and the previously issued operation had
 ``chain`` set, the dispatcher issues a close instead of the head, as soon as
@@ -769,7 +770,7 @@ requester never reaches the tiles as a close.
        bytes of its first beat on port 0, and a store sends its head bytes as
        its own first beat on port 0.
 
-The check takes 50 flops (promised base, direction and ``chain``) and a break
+The check takes 40 flops (the upper bits of the promised base) and a break
 bit in the decode register and in each queue entry.
 
 When a close sets CHAIN_ERROR in the cycle in which a CLEAR reaches the

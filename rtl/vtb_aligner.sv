@@ -39,6 +39,7 @@ module vtb_aligner (
   input  logic [4:0]                        oldest_offset,
   output logic                              oldest_sent,
   output logic                              fragment_free,
+  input  logic                              close_fragment,
   output logic                              load_stall,
   output logic                              fragment_taken,
   input  logic                              frag_in_valid,
@@ -647,6 +648,12 @@ module vtb_aligner (
       fragment_load = oldest_sent;
       fragment_data = oldest_data;
       fragment_mask = low_bytes({1'b0, oldest_offset});
+    end
+
+    // Send a close's fragment with no bytes
+    if (close_fragment) begin
+      fragment_load = 1'b1;
+      fragment_mask = '0;
     end
   end
 

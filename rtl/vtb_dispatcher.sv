@@ -3,7 +3,7 @@
 module vtb_dispatcher
   import vtb_pkg::*;
 #(
-  parameter int STORE_SLOTS = 8
+  parameter int STORE_SLOTS = 16
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -76,14 +76,17 @@ module vtb_dispatcher
   logic        decode_valid;
   desc_t       decode_desc;
   logic [11:0] decode_length;
+  logic        decode_break;
 
   // Issue queue, entry 0 is the head
   logic [1:0]                  queue_valid;
   logic [1:0][STORE_SLOTS-1:0] queue_blocked;
   desc_t                       head_desc;
+  logic                        head_break;
   logic [10:0]                 head_limit_low;
   logic [15:0]                 head_limit;
   desc_t                       second_desc;
+  logic                        second_break;
   logic [11:0]                 second_length;
 
   // Stores in flight, oldest at the read pointer
@@ -111,20 +114,27 @@ module vtb_dispatcher
   // Chain state
   logic        owed;
   logic        last_chain;
-  logic [47:0] expected_base;
-  logic        expected_store;
+  logic [47:8] promised_base;
+  logic [9:0]  test_wait;
+  logic        test_close;
 
   // Handshakes and moves
   logic accept;
   logic issue;
+  logic close;
   logic decode_move;
   logic incoming_move;
   logic head_store;
+  logic head_closes;
   logic retire;
 
+  // Close a broken promise ahead of the overlap hold and the store table, which could
+  // otherwise hold the follower behind a chained store that waits for its fragment
   assign accept = op_valid & op_ready;
   assign head_store = head_desc.store;
-  assign issue = queue_valid[0] & (queue_blocked[0] == '0) & credits_ok & !turn_hold
+  assign head_closes = queue_valid[0] & head_break & last_chain;
+  assign close = (head_closes | test_close) & credits_ok;
+  assign issue = queue_valid[0] & !head_closes & !test_close & (queue_blocked[0] == '0) & credits_ok & !turn_hold
                & (!head_store | (slot_count != COUNT_BITS'(STORE_SLOTS)));
   assign decode_move = decode_valid & (!queue_valid[1] | issue);
   assign incoming_move = incoming_valid & (!decode_valid | decode_move);
@@ -144,11 +154,12 @@ module vtb_dispatcher
 
   assign retire = slot_valid[slot_read] & all_ports_done;
 
-  // A joined store that keeps its promise extends the slot of the store before it
+  // A joined store extends the slot of the store before it. A head issued behind a
+  // chained operation has kept the promise, since a broken one is closed first.
   logic merge;
   logic allocate;
 
-  assign merge = issue & head_store & last_chain & expected_store & (head_desc.base == expected_base)
+  assign merge = issue & head_store & last_chain
                & slot_valid[last_slot] & (slot_stores[last_slot] != MERGE_LIMIT)
                & !(retire & (slot_read == last_slot));
   assign allocate = issue & head_store & !merge;
@@ -186,6 +197,29 @@ module vtb_dispatcher
   assign occupancy = 3'(incoming_valid) + 3'(decode_valid) + 3'(queue_valid[0]) + 3'(queue_valid[1]);
   assign occupancy_next = occupancy + 3'(accept) - 3'(issue);
 
+  // Count the wait of a memory test behind an open chain
+  logic test_waiting;
+  logic test_wait_end;
+
+  assign test_waiting = hold & last_chain & (occupancy == 3'd0) & !test_close & !accept;
+  assign test_wait_end = test_waiting & (test_wait == 10'd1023);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      test_wait <= '0;
+      test_close <= 1'b0;
+    end else begin
+      if (test_waiting)
+        test_wait <= test_wait + 10'd1;
+      else
+        test_wait <= '0;
+      if (test_wait_end)
+        test_close <= 1'b1;
+      else if (close)
+        test_close <= 1'b0;
+    end
+  end
+
   // Pin and decode registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -204,9 +238,12 @@ module vtb_dispatcher
         decode_valid <= 1'b0;
       if (accept)
         owed <= op_desc[DESC_CHAIN];
+      else if (test_wait_end)
+        owed <= 1'b0;
 
-      // During a memory test hold, still take the successor promised by a chained operation
-      op_ready <= (occupancy_next != 3'd4) & (!hold | (accept ? op_desc[DESC_CHAIN] : owed));
+      // During a memory test hold, still take the successor promised by a chained operation,
+      // until the wait for it ends
+      op_ready <= (occupancy_next != 3'd4) & (!hold | (accept ? op_desc[DESC_CHAIN] : owed & !test_wait_end));
     end
   end
 
@@ -231,9 +268,18 @@ module vtb_dispatcher
     incoming_desc <= op_desc;
   end
 
+  // Check the promise of the operation accepted before, which the decode register still holds
+  logic promise_broken;
+
+  assign promise_broken = decode_desc.chain
+                        & ((incoming_desc.base[47:8] != promised_base) | (incoming_desc.base[7:0] != decode_desc.base[7:0])
+                           | (incoming_desc.store != decode_desc.store));
+
   always_ff @(posedge decode_clock) begin
     decode_desc <= incoming_desc;
     decode_length <= byte_length(incoming_desc.count_m1, incoming_desc.width_code, incoming_desc.fields_m1);
+    decode_break <= promise_broken;
+    promised_base <= incoming_desc.base[47:8] + 40'(4'(incoming_desc.fields_m1) + 4'd1);
   end
 
   // Issue queue
@@ -297,9 +343,11 @@ module vtb_dispatcher
   always_ff @(posedge head_clock) begin
     if (head_from_second) begin
       head_desc <= second_desc;
+      head_break <= second_break;
       head_limit_low <= 11'd0 - second_length[10:0];
     end else begin
       head_desc <= decode_desc;
+      head_break <= decode_break;
       head_limit_low <= 11'd0 - decode_length[10:0];
     end
   end
@@ -308,6 +356,7 @@ module vtb_dispatcher
 
   always_ff @(posedge second_clock) begin
     second_desc <= decode_desc;
+    second_break <= decode_break;
     second_length <= decode_length;
   end
 
@@ -397,7 +446,7 @@ module vtb_dispatcher
       credits_full <= 1'b1;
       for (int tile = 0; tile < 8; tile++) begin
         logic [2:0] next_credit;
-        next_credit = credit[tile] - 3'(issue) + 3'(tile_op_credit[tile]);
+        next_credit = credit[tile] - 3'(issue | close) + 3'(tile_op_credit[tile]);
         credit[tile] <= next_credit;
         if (next_credit == 3'd0)
           credits_ok <= 1'b0;
@@ -426,32 +475,63 @@ module vtb_dispatcher
   // places cover a cache that answers 3 cycles after it. The decision reads registers alone.
   assign ld_start = issue & !head_store;
 
-  // Broadcast and chain check
+  // Broadcast and chain closes
+  logic broadcast_close;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tile_op_valid <= 1'b0;
       tile_op_joined <= 1'b0;
       last_chain <= 1'b0;
       chain_error <= 1'b0;
+      broadcast_close <= 1'b0;
     end else begin
-      tile_op_valid <= issue;
-      chain_error <= issue & last_chain
-                   & ((head_desc.base != expected_base) | (head_store != expected_store));
-      if (issue) begin
+      tile_op_valid <= issue | close;
+      chain_error <= close;
+      if (issue | close) begin
         tile_op_joined <= last_chain;
-        last_chain <= head_desc.chain;
+        broadcast_close <= close;
       end
+      if (issue)
+        last_chain <= head_desc.chain;
+      else if (close)
+        last_chain <= 1'b0;
     end
   end
 
-  always_ff @(posedge issue_clock) begin
-    tile_op_desc <= head_desc;
-    expected_base <= head_desc.base + {36'd0, 4'(head_desc.fields_m1) + 4'd1, 8'd0};
-    expected_store <= head_store;
+  // A close repeats the chained operation's descriptor with the promised base, whose low byte
+  // is the chained operation's own
+  logic [47:8] broadcast_upper;
+  logic [7:0]  broadcast_lower;
+  logic [7:0]  broadcast_count_m1;
+  logic [6:0]  broadcast_shape;
+  logic        broadcast_clock;
+
+  vtb_clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (issue | close),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_clock)
+  );
+
+  always_ff @(posedge broadcast_clock) begin
+    if (close)
+      broadcast_upper <= broadcast_upper + 40'(4'(broadcast_shape[3:1]) + 4'd1);
+    else
+      broadcast_upper <= head_desc.base[47:8];
   end
 
+  always_ff @(posedge issue_clock) begin
+    broadcast_lower <= head_desc.base[7:0];
+    broadcast_count_m1 <= head_desc.count_m1;
+    broadcast_shape <= {head_desc.chain, head_desc.width_code, head_desc.fields_m1, head_desc.store};
+  end
+
+  // Bit 7 is the close flag, whatever the requester set
+  assign tile_op_desc = {broadcast_upper, broadcast_lower, broadcast_count_m1, broadcast_close, broadcast_shape};
+
   // Quiet for the memory test, idle for status
-  assign stopped = hold & !owed & !op_ready & (occupancy == 3'd0) & (slot_count == '0);
-  assign empty = (occupancy == 3'd0) & (slot_count == '0) & credits_full;
+  assign stopped = hold & !owed & !op_ready & !test_close & (occupancy == 3'd0) & (slot_count == '0);
+  assign empty = (occupancy == 3'd0) & !test_close & (slot_count == '0) & credits_full;
 
 endmodule

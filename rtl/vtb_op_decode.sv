@@ -6,7 +6,8 @@ module vtb_op_decode (
   input  logic                         joined,
   input  logic                         follows_misaligned,
   output vtb_tile_pkg::shape_t         shape,
-  output logic                  [42:0] beat_base
+  output logic                  [42:0] beat_base,
+  output logic                         close
 );
 
   import vtb_tile_pkg::*;
@@ -35,7 +36,9 @@ module vtb_op_decode (
   assign shape.offset = desc.base[4:0];
 
   // Tile 0 passes its head only to a joined operation; tile 7 completes an unjoined one itself
-  assign shape.head_fragment = tile_index == 3'd0 ? joined && follows_misaligned : misaligned;
+  // A close is joined and ends the chain, so only tile 0 sends a fragment for it.
+  assign close = desc.reserved;
+  assign shape.head_fragment = tile_index == 3'd0 ? joined && follows_misaligned : misaligned && !close;
   assign shape.tail = !misaligned ? TAIL_NONE : tile_index == 3'd7 && !desc.chain ? TAIL_OWN : TAIL_FRAGMENT;
 
   // Address of the region's first beat in 32-byte units

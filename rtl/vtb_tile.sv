@@ -63,10 +63,16 @@ module vtb_tile #(
   logic           head_pop;
   logic           load_pop;
   logic           store_pop;
+  logic           close_pop;
   shape_t         head_shape;
   logic [42:0]    head_beat_base;
+  logic           close_entry;
+  logic           head_close;
+  logic           operation_valid;
 
-  assign head_pop = load_pop || store_pop;
+  assign head_pop = load_pop || store_pop || close_pop;
+  assign head_close = head_valid && close_entry;
+  assign operation_valid = head_valid && !close_entry;
 
   vtb_op_queue u_op_queue (
     .clk                     (clk),
@@ -95,7 +101,8 @@ module vtb_tile #(
     .joined             (head_joined),
     .follows_misaligned (head_follows_misaligned),
     .shape              (head_shape),
-    .beat_base          (head_beat_base)
+    .beat_base          (head_beat_base),
+    .close              (close_entry)
   );
 
   // Direction changes only while the tile is empty
@@ -111,7 +118,7 @@ module vtb_tile #(
 
   logic mode_load;
 
-  assign mode_load = empty && head_valid;
+  assign mode_load = empty && operation_valid;
 
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n)
@@ -176,7 +183,7 @@ module vtb_tile #(
     .clk           (clk),
     .rst_n         (rst_n),
     .load_mode     (!store_mode),
-    .head_valid    (head_valid),
+    .head_valid    (operation_valid),
     .head_store    (head_desc.store),
     .head_shape    (head_shape),
     .head_pop      (load_pop),
@@ -251,6 +258,14 @@ module vtb_tile #(
     .count          (queue_count)
   );
 
+  // Send the empty fragment of a close after the fragments of every earlier operation
+  logic close_fragment;
+  logic fragments_sent;
+
+  assign fragments_sent = store_mode ? !sets_busy : !ingress_busy && !any_waiting;
+  assign close_fragment = head_close && head_shape.head_fragment && fragments_sent && fragment_free;
+  assign close_pop = head_close && (!head_shape.head_fragment || close_fragment);
+
   // Aligner and de-aligner
   logic         window_consumed;
   logic [1:0]   allocate_set;
@@ -306,6 +321,7 @@ module vtb_tile #(
     .oldest_offset     (oldest_offset),
     .oldest_sent       (oldest_sent),
     .fragment_free     (fragment_free),
+    .close_fragment    (close_fragment),
     .load_stall        (load_stall),
     .fragment_taken    (fragment_taken),
     .frag_in_valid     (frag_in_valid),
@@ -368,7 +384,7 @@ module vtb_tile #(
     .drain_row           (drain_row),
     .drain_shape         (drain_shape),
     .drain_rotation      (drain_rotation),
-    .head_valid          (head_valid),
+    .head_valid          (operation_valid),
     .head_store          (head_desc.store),
     .head_shape          (head_shape),
     .head_beat_base      (head_beat_base),

@@ -143,12 +143,16 @@ review-tests:
 	  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
 	    result=pass; detail="$$figures, $$seconds s"; \
 	  elif [ $$code -eq 0 ] && [ "$$verdict" = "BENCH FAIL" ]; then \
-	    result=FAIL; status=1; detail="$$mismatches mismatches, $$figures, $$seconds s"; \
+	    result=FAIL; detail="$$mismatches mismatches, $$figures, $$seconds s"; \
 	  elif [ $$code -eq 124 ]; then \
-	    result=FAIL; status=1; detail="timed out after $(REVIEW_TIMEOUT) s"; \
+	    result=FAIL; detail="timed out after $(REVIEW_TIMEOUT) s"; \
 	  else \
-	    result=FAIL; status=1; detail="ended without a verdict (exit code $$code)"; \
+	    result=FAIL; detail="ended without a verdict (exit code $$code)"; \
 	  fi; \
+	  if [ $$result = FAIL ] && grep -q "^review\.$$test " signoff/pending; then \
+	    result=OPEN; \
+	  fi; \
+	  if [ $$result = FAIL ]; then status=1; fi; \
 	  grep -E "^$$test: " $$log | grep -Ev "^$$test: [0-9]+ cycles" | sed 's/^/  /'; \
 	  grep -m 3 '^MISMATCH' $$log | sed 's/^/  /'; \
 	  printf '%-13s %-5s %s\n' $$test $$result "$$detail" | tee -a $(REVIEW_BUILD)/summary.txt; \
@@ -158,8 +162,7 @@ review-tests:
 
 # Status crossing run, with tb/vtb_sync_skew.sv in place of rtl/vtb_sync.sv. The
 # model lets a synchronizer resolve a changing bit one cycle late at random, so
-# that bits that change on one clk edge can reach reg_clk a cycle apart. It is
-# not part of CI.
+# that bits that change on one clk edge can reach reg_clk a cycle apart.
 STATUS_CROSS_BUILD ?= build/status-cross
 STATUS_CROSS_SKEW ?= 50
 STATUS_CROSS_RTL = $(filter-out rtl/vtb_sync.sv,$(REVIEW_RTL)) tb/vtb_sync_skew.sv

@@ -6,12 +6,13 @@ CI_BUILD ?= build/ci
 CI_CORES ?= 4
 
 # Steps by group; the steps of one group run in turn
-CI_GROUPS = CI_TILE_BENCH CI_TOP_BENCH CI_TILE_FLOW CI_TOP_FLOW CI_UNIT
+CI_GROUPS = CI_TILE_BENCH CI_TOP_BENCH CI_TILE_FLOW CI_TOP_FLOW CI_UNIT CI_DIRECTED
 CI_TILE_BENCH = ci-signoff-tile
 CI_TOP_BENCH = ci-signoff-top
 CI_TILE_FLOW = ci-tile-place ci-early-tile ci-floorplan
 CI_TOP_FLOW = ci-early-top
 CI_UNIT = ci-unit ci-scan-cuts
+CI_DIRECTED = ci-review-tests ci-status-cross
 CI_STEPS = $(foreach group,$(CI_GROUPS),$($(group)))
 
 # RTL of the top, with the simulation models of kit cells and the staging macro
@@ -61,6 +62,13 @@ ci-signoff-tile:
 
 ci-signoff-top:
 	signoff run signoff/vtb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff/vtb_top
+
+# Directed bench runs beyond the sign-off bench's twelve
+ci-review-tests:
+	$(CI_MAKE) review-tests REVIEW_BUILD=$(CI_BUILD)/review-tests REVIEW_CORES=2
+
+ci-status-cross:
+	$(CI_MAKE) status-cross STATUS_CROSS_BUILD=$(CI_BUILD)/status-cross REVIEW_CORES=2
 
 # Unit benches, each ending on a line 'N passed, M failed'
 # Proof check of the scan cuts, on a case that it must fail

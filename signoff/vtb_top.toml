@@ -106,12 +106,10 @@ stage = "layout"
 reason = "the flow swaps the top's flops for scan flops, connects each scan enable to the scan enable register of its phase and inserts its chain segments after synthesis"
 
 # Registers that synthesis merges: each bank's head select and its byte
-# selects always hold the same value, and the low byte of the dispatcher's
-# expected base equals that of the broadcast descriptor. What they feed is
-# compared by random runs.
+# selects always hold the same value. What they feed is compared by random runs.
 [[retimed]]
-registers = ["g_bank*.u_staging_bank.g_lines.g_out_byte*.out_select*", "g_bank*.u_staging_bank.head_select*", "g_bank*.u_staging_bank.check_expect*", "u_dispatcher.expected_base*"]
-reason = "synthesis merges registers that always hold the same value (each bank's head select and byte selects, the BIST expect bit, and the low byte of the dispatcher's expected base, which equals that of the broadcast descriptor)"
+registers = ["g_bank*.u_staging_bank.g_lines.g_out_byte*.out_select*", "g_bank*.u_staging_bank.head_select*", "g_bank*.u_staging_bank.check_expect*"]
+reason = "synthesis merges registers that always hold the same value (each bank's head select and byte selects, and the BIST expect bit)"
 
 # Lockup latches at the joint inside each tile pair, and those that the scan
 # stage puts at the end of each top segment
@@ -127,6 +125,12 @@ names = ["reg_rdata[8]", "reg_rdata[10]", "reg_rdata[11]", "reg_rdata[12]", "reg
   "reg_rdata[15]", "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[19]", "reg_rdata[21]",
   "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[27]", "reg_rdata[29]", "reg_rdata[31]"]
 reason = "read data bits above bit 7 carry only the ID register, whose value has a 0 in each of these bits, and the other registers read as 0 there"
+
+# Reserved descriptor bit
+[[allow]]
+what = "unread_input"
+names = ["op_desc[7]"]
+reason = "bit 7 of a descriptor is reserved and ignored, and the dispatcher drives bit 7 of the broadcast to the tiles itself, 1 for a close of a chain and 0 for every operation"
 
 [[allow]]
 what = "unread_input"
