@@ -503,7 +503,9 @@ cycle. The admission model counts that cycle, and it offers no group without
 its drain check while an earlier fragment is missing.
 
 One set lowers the rate of most shapes. The table gives the share of the full
-rate for joined streams of one shape with byte fields.
+rate for joined streams of one shape with byte fields, as ``make one-set-rate``
+measures it with the cache at L = 1. Stores are given for the worst of the
+offsets 0, 5 and 31.
 
 .. list-table:: Rate with one set
    :header-rows: 1

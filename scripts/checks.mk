@@ -193,3 +193,23 @@ status-cross:
 	  echo "status-cross: FAIL (exit code $$code, $$log)"; \
 	  exit 1; \
 	fi
+
+# Rates with one buffer set, from a copy of the tile whose default is one set
+ONE_SET_BUILD ?= build/one-set-rate
+ONE_SET_RTL = $(subst rtl/vtb_tile.sv,$(ONE_SET_BUILD)/vtb_tile.sv,$(REVIEW_RTL))
+
+.PHONY: one-set-rate
+
+one-set-rate:
+	@rm -rf $(ONE_SET_BUILD)
+	@mkdir -p $(ONE_SET_BUILD)
+	sed 's/parameter int BUFFER_SETS = 2/parameter int BUFFER_SETS = 1/' rtl/vtb_tile.sv > $(ONE_SET_BUILD)/vtb_tile.sv
+	@grep -q 'parameter int BUFFER_SETS = 1' $(ONE_SET_BUILD)/vtb_tile.sv || { echo "one-set-rate: FAIL, no BUFFER_SETS default in rtl/vtb_tile.sv"; exit 1; }
+	@echo "one-set-rate: building vtb_tb with one buffer set into $(ONE_SET_BUILD)"
+	@$(VERILATOR) $(REVIEW_VERILATOR_FLAGS) --Mdir $(ONE_SET_BUILD)/obj --top-module vtb_tb -o bench -Itb -Irtl \
+	  $(REVIEW_MODELS) $(ONE_SET_RTL) tb/vtb_tb.sv > $(ONE_SET_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(ONE_SET_BUILD)/build.log; echo "one-set-rate: FAIL, the testbench does not build"; exit 1; }
+	@$(ONE_SET_BUILD)/obj/bench +verilator+seed+1 +test=one_set_rate +period_ns=0.8888 > $(ONE_SET_BUILD)/one_set_rate.log 2>&1; \
+	grep -E '^one_set_rate: ' $(ONE_SET_BUILD)/one_set_rate.log; \
+	test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(ONE_SET_BUILD)/one_set_rate.log | tail -1)" = "BENCH PASS" \
+	  || { echo "one-set-rate: FAIL ($(ONE_SET_BUILD)/one_set_rate.log)"; exit 1; }

@@ -3256,6 +3256,38 @@ module vtb_tb;
     m.check_memory("latency_mixed");
   endtask
 
+  // Joined streams of one shape, loads then stores, rate as a share of 256 B/cycle.
+  // make one-set-rate runs it with every tile built with one buffer set.
+  task automatic test_one_set_rate();
+    int  field_counts [4] = '{1, 2, 4, 8};
+    int  offsets [3] = '{0, 5, 31};
+    int  fields;
+    int  count;
+    int  first;
+    real rate;
+    int  late_before;
+    int  latency_before;
+    m.set_quiet_ports();
+    for (int store = 0; store < 2; store++)
+      foreach (offsets[o])
+        foreach (field_counts[i]) begin
+          fields = field_counts[i];
+          count = 8 + 128 / fields;
+          late_before = m.late_groups;
+          latency_before = m.max_latency;
+          m.max_latency = 0;
+          first = m.push_stream(store[0], count, fields, 1, offsets[o], m.allocate(count * 256 * fields));
+          wait_traffic("one_set_rate");
+          rate = m.stream_rate(first + 4, first + count - 2);
+          $display("one_set_rate: %s F=%0d W=1 offset %0d, %0d joined operations: %0.1f B/cycle, %0.1f%% of a beat a cycle, largest load latency %0d, %0d late groups",
+                   store ? "stores" : "loads", fields, offsets[o], count, rate, 100.0 * rate / 256.0,
+                   m.max_latency, m.late_groups - late_before);
+          if (latency_before > m.max_latency)
+            m.max_latency = latency_before;
+        end
+    m.check_memory("one_set_rate");
+  endtask
+
   // Main sequence
   initial begin
     int watchdog_ns;
@@ -3324,6 +3356,7 @@ module vtb_tb;
       "backpressure": m.max_cycles = 22000;
       "order":        m.max_cycles = 12000;
       "bist":         m.max_cycles = 16000;
+      "one_set_rate": m.max_cycles = 30000;
       "fill":         m.max_cycles = 20000;
       "status_cross": m.max_cycles = 40000;
       "close_sweep":  m.max_cycles = 60000;
@@ -3366,6 +3399,7 @@ module vtb_tb;
       "idle_status":  test_idle_status();
       "turns":        test_turns();
       "unchained":    test_unchained();
+      "one_set_rate": test_one_set_rate();
       "status_cross": test_status_cross();
       "close_store":  test_close_store();
       "close_load":   test_close_load();
