@@ -1164,6 +1164,18 @@ With two silent ports each bank that feeds a silent tile can spill, and when
 the two tiles are neighbours in the ring the drains can run in series, so the
 plan states no bound for them yet. The silence sweep measures these cases.
 
+The run ``test=recover_long`` measures the bounds for silences of 16 to 44
+cycles and 1 to 8 fields, and the design misses them in 8 of its 24 streams by
+1 to 6 port-cycles. Tiles west of a silent one stand at their full lead when it
+restarts, so the cycles that its drain costs pass west from tile to tile,
+about F + 1 cycles a tile, and loads of 3, 4, 6 and 7 fields lose their last
+cycle 33 to 49 cycles after the resume. The silent tile also stays up to five
+operations behind to the end of the stream, so with eight fields the ports
+finish up to 5F cycles apart, more than the 32 cycles that the bound leaves
+out. Stores of 6 and 7 fields lose one beat an operation, 52 to 77 cycles
+after the resume, while tile 7's tail waits for tile 0's head fragment. These
+misses stand until the bounds or the design change.
+
 Wrap path
 ~~~~~~~~~
 

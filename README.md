@@ -17,12 +17,15 @@ The design is not signed off. Both levels reach GDS, and the tile's DRC and LVS 
 | Load throughput | 256 B/cycle | 256.0 | bench `test=workload` on RTL (signoff-top-6 goals) |
 | Store throughput | 256 B/cycle | 256.0 | bench `test=workload` on RTL (signoff-top-6 goals) |
 | Every shape, both directions | ≥ 250 B/cycle (bench bar) | 252.4 | bench `test=shapes` on RTL |
-| Rate after a 4-cycle stall on one port, chained misaligned loads | 256 B/cycle | 102.7 (one field) and 206.5 (two fields) to the end of the stream after a stall on ports 0 to 6; fails | `make review-tests` (`sustain`) on RTL |
-| Unchained misaligned streams, offset 5 | 256 B/cycle | 128.0 to 227.6 for loads and 125.2 to 227.6 for stores of 1 to 8 fields; fails | `make review-tests` (`unchained`) on RTL |
-| Load latency | ≤ 8 cycles | 8 | bench `test=workload` on RTL (signoff-top-6 goals) |
+| Rate after one port of a joined stream is silent | every port-cycle from the plan's bound R on | met after a 4-cycle stall (24 of 24 streams) and in the two short cases; missed by 1 to 6 port-cycles in 8 of 24 streams after silences of 24 to 44 cycles | `make review-tests` (`sustain`, `recover_short`, `recover_long`) on RTL, directed-1 |
+| Joined loads with the cache 3 cycles after `ld_start` | 256 B/cycle | 256.0 (one and two fields) | `make review-tests` (`rate_latency3`) on RTL, directed-1 |
+| Aligned one-field stores without `chain` | 256 B/cycle | 256.0 | `make review-tests` (`store_unchained_aligned`) on RTL, directed-1 |
+| Broken chain promises, BIST behind an open chain, IDLE during loads, status read as one snapshot | as the Interface document states | pass (72 follower cases in `close_sweep`; 0 torn reads in 236 under a skewed synchronizer model) | `make review-tests`, `make status-cross` on RTL, directed-1 |
+| Unchained misaligned streams, offset 5 | 256 B/cycle | 128.0 to 227.6 for loads and stores of 1 to 8 fields; fails | `make review-tests` (`unchained`) on RTL |
+| Load latency | ≤ 8 cycles | 8, also with one buffer set and in `latency_mixed` | bench `test=workload` on RTL (signoff-top-6 goals), `make review-tests`, `make one-set-rate`, `tests/unit/vtb_tile_one_set_tb.sv` |
 | Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-5, signoff-top-6 |
-| Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 93.3% (90.0% in control) | signoff-tile-5, signoff-top-6 |
-| Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.20% of branches, top 99.92% and 99.47% | signoff-tile-5, signoff-top-6 |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 90.0% (90.0% in control), with four survivors at each level | `signoff run --only lock,design,bench,coverage,mutants` on 231cf42 |
+| Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.22% of branches, top 99.61% and 99.18% | `signoff run --only lock,design,bench,coverage,mutants` on 231cf42 |
 | Tile setup at SS, routed, `func` | ≥ 0 ps | −76.0 ps (`frag_in_data[75]` into `u_aligner.frag_out_data[179]`), 1,384 endpoints, 20 ns in all (signoff-tile-7 on tile-route-11: −69.6 ps, 1,088 endpoints) | signoff-tile-8 |
 | Tile hold, routed | ≥ 0 ps | −2.3 ps at FF in every mode (`tile_index[0]` into `tile_number[0]`, 3 endpoints), met at SS and TT; 4,494 hold buffers and 4 padding cells (4,628 in tile-route-11) | signoff-tile-8 |
 | Tile DRC and LVS | clean | DRC and LVS pass (signoff-tile-7: 38 markers, 112 shorts); 7 router violations after six passes (32,707 after the first), of which the routing check counts 5 on M3 under the north edge | signoff-tile-8, tile-route-12 |
@@ -52,7 +55,7 @@ The top's figures come from signoff-top-6, run by groups with each mode's timing
 
 Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-12, with the byte gates' trees taken off and their double-spacing rule cleared, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and a whole signoff run (signoff-tile-8), in which DRC and LVS now pass; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's last 7 router violations, 5 of which the routing check counts, and its slew at FF on one net; the ECO stage (`make tile-eco`) routes tile-route-12 again with no router violation but gives back the setup that its repair gained, and its database has not been signed off; the top was built through the flow on the changed RTL and tile-route-11's views (top-route-8, flow figures only), and not yet on tile-route-12's or in the plan's folded tile order; the top's clock skew at the ports and the slew of a shared clock gate's clones (gone in top-route-7); the top's DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and on one undecided register of the dispatcher in top-route-8 (`runs/top-rtl-1.rst`, `runs/top-route-8.rst`); the timing of `scan_en`'s boundary and phase registers and of the banks' copies of the BIST commands, which no layout has been built with yet; both levels are about twice their planned cell counts; the faults that the reviews of the folded tile order found and `make review-tests` confirms on the RTL (a port stall that the rate never recovers from, a broken chain promise that hangs the block, STATUS.IDLE during a load, the rate of unchained misaligned streams), whose fixes the plan now specifies and the RTL does not have yet.
+Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's last 7 router violations, 5 of which the routing check counts, and its slew at FF on one net; the ECO stage (`make tile-eco`) routes tile-route-12 again with no router violation but gives back the setup that its repair gained, and its database has not been signed off; the top was built through the flow on the changed RTL and tile-route-11's views (top-route-8, flow figures only), and not yet on tile-route-12's or in the plan's folded tile order; the top's clock skew at the ports and the slew of a shared clock gate's clones (gone in top-route-7); the top's DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and on one undecided register of the dispatcher in top-route-8 (`runs/top-rtl-1.rst`, `runs/top-route-8.rst`); the timing of `scan_en`'s boundary and phase registers and of the banks' copies of the BIST commands, which no layout has been built with yet; both levels are about twice their planned cell counts; the rate of unchained misaligned streams (a known miss of the design) and the recovery bound after silences of 24 to 44 cycles (`recover_long`, 8 of 24 streams); no layout has been built yet of the RTL with the mends of directed-1 (broken chain close, BIST behind an open chain, the tiles' idle flag, the status snapshot, the banks' spill and drain, 16 store slots, the load admission and the early `ld_start`), so every layout figure here is of the RTL before them; the new `scan_enable` mode, which times the scan-enable fan-out, and the test pins against `scan_clk_out` have not been run on a layout.
 
 ## RTL freeze
 
@@ -67,11 +70,19 @@ The later changes and their reasons:
 | The dispatcher keeps only the low 11 bits of the head's limit and makes the second entry's limit from its length | synthesis merged the limit's equal top bits, and the rtl check left two slot limits that read them undecided | signoff-top-6, top-rtl-1 |
 | A register of the BIST select and command word beside each staging bank, and a drain one cycle longer in the memory test | the select crossed the strip into bank 6's macro in one cycle, behind six hold buffers (−411.8 ps in `shift` and `capture`) | signoff-top-6, top-causes-1 |
 | `scan_en` registered on phase 0 beside the west pins and retimed into one register a phase, which drives the scan enables and clock gates of that phase | a change of `scan_en` between two phase edges shifted some groups once more than others (design review, case 14) | `tests/unit/vtb_scan_enable_tb.sv` |
+| A break bit with each descriptor, a close issued in place of a head that breaks its chain promise, and a tile 0 fragment that ends the chained operation | a broken promise hung the block or sent the next operation's bytes into the chained store's boundary beat | directed-1 (`broken_chain`, `close_*`) |
+| A close after 1,024 cycles of a BIST request behind an open chain | the memory test never started while a chain was open | directed-1 (`bist_open_chain`) |
+| A registered `idle` output on each tile, its column register and an issue hold in the status logic | STATUS.IDLE read 1 while loads waited in the tiles | directed-1 (`idle_status`, `idle_load`) |
+| The status read as one snapshot, loaded on one `clk` edge on request from the register port | bits that change together crossed through separate synchronizers | `make status-cross` |
+| The staging banks' spill after 16 stopped cycles, dropped write, drain and ready by state | the rate never recovered after one port of a joined stream was silent | directed-1 (`sustain`, `recover_short`) |
+| 16 store slots | aligned one-field stores without `chain` ran at 158 B/cycle | directed-1 (`store_unchained_aligned`) |
+| The load admission's drain model counts the aligner's cycle behind a misaligned group and, with one set, every carry cycle | tile 7 wrote 9 cycles after a group's last beat, and up to 13 with one set | directed-1 (`latency_mixed`), `tests/unit/vtb_tile_one_set_tb.sv` |
+| `ld_start` in the cycle of the issue decision, one cycle ahead of the broadcast | one-field loads moved 220 B/cycle with the cache 3 cycles after `ld_start` | directed-1 (`rate_latency3`) |
 
 Another change, a stage of entries beside tile 0 ahead of the wrap register for the path from tile 0's fragment pins (−356.4 ps in top-route-5), was dropped, because tile 7's loads then wrote 9 cycles after their group's last beat in every testbench run, against the load latency limit of 8.
 That path is left to the layout.
 
-On the frozen RTL the testbench passes at both levels (16 runs at the top, 15 at the tile), coverage reaches the bar (tile 99.87% of lines and 99.20% of branches, top 99.92% and 99.47%), mutants are caught at 86.7% (95.0% in control) in the tile and 93.3% (90.0% in control) at the top, and the four-state reset simulation of the RTL passes with the known outside-rule cases.
+On the RTL at 231cf42 the testbench passes at both levels (16 runs at the top, 15 at the tile), coverage reaches the bar (tile 99.87% of lines and 99.22% of branches, top 99.61% and 99.18%), mutants are caught at 86.7% (95.0% in control) in the tile and 90.0% (90.0% in control) at the top, and the four-state reset simulation of the RTL passes with the known outside-rule cases.
 These are `signoff run --only lock,design,bench,coverage,mutants` at each level and `scripts/reset_x.py` on the RTL, and CI runs the same checks on every commit.
 
 ## Use
@@ -79,7 +90,9 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: signoff of sources, bench, coverage and mutants at both levels, unit benches, tile flow through placement, early constraint checks, floorplan and scan check |
-| `make review-tests` | builds the top testbench with Verilator and runs the four runs outside the sign-off bench (`sustain`, `broken_chain`, `idle_status`, `turns`) into `build/review-tests/`, with a line a run in `summary.txt`; it fails while the three listed misses fail, and CI does not run it |
+| `make review-tests` | builds the top testbench with Verilator and runs the directed runs outside the sign-off bench's twelve (`REVIEW_TESTS` in `scripts/checks.mk`) into `build/review-tests/`, with a line a run in `summary.txt`; a failing run listed in `signoff/pending` counts as open, and CI runs it |
+| `make status-cross` | the status crossing run with a synchronizer model that resolves a changing bit a `reg_clk` cycle late at random |
+| `make one-set-rate` | the rates and load latency of joined streams with every tile built with one buffer set |
 | `make tile-resize` | tile synthesis, floorplan, power grid, scan insertion, placement and setup repair into `build/vtb_tile/` |
 | `make tile-all` | the tile through clock tree, routing, fill, GDS, views and reports (`TILE_ROUTE_PASSES` sets the detailed-route passes, default 6) |
 | `make tile-eco` | slew, setup and hold repair on the routed tile, then every net routed again from a fresh global route (`build/vtb_tile/eco.odb`; `ECO_START=placed` routes the saved repaired placement again, `ECO_ROUTE=incremental` routes only the nets around the changes; the final stage reads the routed database unless `TILE_FINAL_FROM=eco`) |
