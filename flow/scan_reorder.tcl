@@ -24,6 +24,30 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Find the input pin nearest to a net from which buffers lead to the port
+# alone. A buffer that also feeds functional logic stays on its flop, so the
+# pin below it is returned instead.
+proc port_sink {net port_net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} continue
+    if {$out eq $port_net} {
+      return $iterm
+    }
+    set below [port_sink $out $port_net]
+    if {$below eq ""} continue
+    set loads [lmap load [$out getITerms] {expr {[$load getIoType] eq "OUTPUT" ? [continue] : $load}}]
+    if {[llength $loads] == 1 && [llength [$out getBTerms]] == 0} {
+      return $iterm
+    }
+    return $below
+  }
+  return ""
+}
+
 # Trace one chain from its scan input port to its scan output port
 proc trace_chain {chain} {
   set block [ord::get_db_block]
@@ -50,20 +74,8 @@ proc trace_chain {chain} {
   if {[$port getNet] eq $net} {
     set sink $port
   }
-  foreach iterm [$net getITerms] {
-    if {$sink ne "" || [$iterm getIoType] eq "OUTPUT"} continue
-    set inst [$iterm getInst]
-    while {[string match BUF* [[$inst getMaster] getName]]} {
-      set out [[$inst findITerm Y] getNet]
-      if {$out eq "NULL"} break
-      if {[$port getNet] eq $out} {
-        set sink $iterm
-        break
-      }
-      set loads [lmap load [$out getITerms] {expr {[$load getIoType] eq "OUTPUT" ? [continue] : $load}}]
-      if {[llength $loads] != 1} break
-      set inst [[lindex $loads 0] getInst]
-    }
+  if {$sink eq ""} {
+    set sink [port_sink $net [$port getNet]]
   }
   if {$sink eq ""} {
     error "scan reorder: chain $chain does not end on scan_out\[$chain\]"

@@ -3288,6 +3288,55 @@ module vtb_tb;
     m.check_memory("one_set_rate");
   endtask
 
+  // Store table and load admission at their edges
+
+  // One round for each store table slot. A store of 256 bytes, whose base has
+  // bits 5 to 12 set, is held at port 7, and a load of its last byte, which
+  // lies in port 7's beat, must not start while the store is in the block.
+  task automatic test_store_table();
+    bit [47:0] start;
+    int        load;
+    m.set_quiet_ports();
+    for (int round = 0; round < 16; round++) begin
+      start = m.allocate(8192) + 48'h1FE0;
+      m.st_hold[7] = 1'b1;
+      void'(m.push_op(1'b1, 1, 1, 255, 1'b0, start));
+      wait_cycles(30);
+      load = m.push_op(1'b0, 1, 1, 0, 1'b0, start + 48'd255);
+      wait_cycles(60);
+      if (m.load_started.exists(load))
+        m.fail($sformatf("store_table: round %0d: %s started while port 7 held the store's last beat", round, m.describe(load)));
+      m.st_hold[7] = 1'b0;
+      wait_traffic("store_table");
+      $display("store_table: round %0d, store at 0x%012h, load started %0d cycles after the store's last beat left",
+               round, start, m.load_start_cycle[load] - m.beat_last[(load - 1) * 8 + 7]);
+    end
+    m.check_memory("store_table");
+  endtask
+
+  // A misaligned load and then an aligned one, while the east neighbour of
+  // port t withholds its beats for 40 cycles, so that port t's misaligned
+  // group waits for its fragment. The aligned group behind it must still
+  // write within 8 cycles of its own beat.
+  task automatic test_late_fragment();
+    int fields [2] = '{1, 2};
+    int latency_before;
+    m.set_quiet_ports();
+    for (int t = 0; t < 7; t++)
+      foreach (fields[i]) begin
+        latency_before = m.max_latency;
+        m.max_latency = 0;
+        m.ld_stall_left[t + 1] = 40;
+        void'(m.push_op(1'b0, 1, 1, 255, 1'b0, m.allocate(256) + 48'd5));
+        void'(m.push_op(1'b0, fields[i], 1, 255, 1'b0, m.allocate(256 * fields[i])));
+        wait_traffic("late_fragment");
+        $display("late_fragment: port %0d silent, follower F=%0d: largest load latency %0d cycles", t + 1, fields[i], m.max_latency);
+        if (latency_before > m.max_latency)
+          m.max_latency = latency_before;
+      end
+    m.check_memory("late_fragment");
+  endtask
+
   // Main sequence
   initial begin
     int watchdog_ns;
@@ -3413,6 +3462,8 @@ module vtb_tb;
       "rate_latency3": test_rate_latency3();
       "store_unchained_aligned": test_store_unchained_aligned();
       "latency_mixed": test_latency_mixed();
+      "store_table":  test_store_table();
+      "late_fragment": test_late_fragment();
       default:        m.fail($sformatf("unknown test %s", test_name));
     endcase
 
