@@ -70,11 +70,12 @@ ci-review-tests:
 ci-status-cross:
 	$(CI_MAKE) status-cross STATUS_CROSS_BUILD=$(CI_BUILD)/status-cross REVIEW_CORES=2
 
-# Unit benches, each ending on a line 'N passed, M failed'
 # Proof check of the scan cuts, on a case that it must fail
 ci-scan-cuts:
 	$(CI_MAKE) scan_cuts_selftest SCAN_CUTS_BUILD=$(CI_BUILD)/scan_cuts
 
+# Unit benches, each ending on a line 'N passed, M failed'. A power-up bench
+# starts with every flop at 1, so that a register without its reset shows.
 ci-unit:
 	@test -n "$(UNIT_BENCHES)" || { echo "ci: no unit bench under tests/unit"; exit 1; }
 	@status=0; \
@@ -82,13 +83,15 @@ ci-unit:
 	  name=$$(basename $$bench .sv); \
 	  echo "ci: building $$name"; \
 	  rm -rf $(CI_BUILD)/unit/$$name; mkdir -p $(CI_BUILD)/unit; \
-	  if ! verilator --binary --timing -j $(CI_CORES) -Wno-fatal -Irtl --top-module $$name \
+	  start=""; build_flags=""; \
+	  case $$name in *power_up*) build_flags="--x-initial unique"; start="+verilator+rand+reset+1";; esac; \
+	  if ! verilator --binary --timing -j $(CI_CORES) -Wno-fatal $$build_flags -Irtl --top-module $$name \
 	      --Mdir $(CI_BUILD)/unit/$$name -o $$name $(CI_RTL) $(CI_MODELS) $$bench \
 	      > $(CI_BUILD)/unit/$$name.build.log 2>&1; then \
 	    tail -20 $(CI_BUILD)/unit/$$name.build.log; echo "ci: $$name does not build"; status=1; continue; \
 	  fi; \
 	  echo "ci: running $$name"; \
-	  timeout 600 $(CI_BUILD)/unit/$$name/$$name > $(CI_BUILD)/unit/$$name.log 2>&1; \
+	  timeout 600 $(CI_BUILD)/unit/$$name/$$name $$start > $(CI_BUILD)/unit/$$name.log 2>&1; \
 	  if grep -Eq '^[0-9]+ passed, 0 failed$$' $(CI_BUILD)/unit/$$name.log; then \
 	    echo "ci: $$name $$(grep -E '^[0-9]+ passed' $(CI_BUILD)/unit/$$name.log)"; \
 	  elif grep -q "^unit\.$$name " signoff/pending; then \
