@@ -28,7 +28,7 @@ First review
      - One 8-byte field at base mod 32 = 4. Merging every fragment through the 64-bit macro ports limits the block to 51 B/cycle.
      - high
      - Two flop merge lines a bank carry the normal case. The macro holds fragments only when a neighbour falls behind.
-     - ``test=backpressure`` (misaligned one- to four-field stores), ``test=fill`` (each port's ``st_ready`` and load beats held in turn; no port traffic found so far fills a bank), ``test=shapes``
+     - ``test=backpressure`` (misaligned one- to four-field stores), ``test=fill`` (each port's ``st_ready`` and load beats held in turn, which fills both macro slots of every bank), ``test=shapes``
    * - 3
      - Store A (F = 1, W = 4) at 0x2000 and store B at 0x2040. Beat 0x2040 leaves on port 2 for A and on port 0 for B, so with ``st_ready[2]`` low B's data is overwritten by A's.
      - high
@@ -96,7 +96,7 @@ Second review
      - Masked stores at offset 5 with ``st_ready[0]`` held low. Bank 1 overflows into the macro, which had no room for the fragment's mask, so inactive bytes were written back with stale data.
      - high
      - A fragment takes five macro words, the fifth holding its 32-bit mask, so a bank's macro holds 25 fragments.
-     - ``test=fill`` (masked stores with each port held in turn), ``test=backpressure`` and ``test=merge`` (masked stores under random stalls on every port). The macro path itself is reached only when a bank's flop merge lines are full, which no run forces.
+     - ``test=fill`` (masked stores with each port held in turn), ``test=backpressure`` and ``test=merge`` (masked stores under random stalls on every port). ``test=fill``, ``test=backpressure`` and ``test=recover_long`` spill into the macro of every bank and read the fragments back, as a copy of the testbench that counts each bank's spills shows.
    * - 14
      - The tester sees no scan clock, so it cannot know the divider's state, and a change of ``scan_en`` between two phases shifts some groups once more than others. Sign-off never times the change because ``scan_en`` is constant in both test modes.
      - high
@@ -135,7 +135,8 @@ The plan was changed to place the tiles in the folded order 0, 7, 1, 6, 2, 5, 3,
 The changed plan was read against the requirements by a reader who had no part in it and was given only the requirements and the plan.
 The reader worked through the whole plan, so several findings concern parts that did not change.
 Where a row says open, the plan does not answer the case yet.
-The runs ``test=sustain``, ``test=broken_chain``, ``test=idle_status`` and ``test=turns`` are runs of the top-level testbench outside the twelve of the sign-off bench (see the verification plan), made on the RTL in index order with the wrap register, whose function is the same.
+The runs ``test=sustain``, ``test=broken_chain``, ``test=idle_status`` and ``test=turns`` are directed runs of the top-level testbench beside the twelve of the sign-off bench (see the verification plan).
+Their results come from ``make review-tests`` on the RTL in index order with the wrap register, whose function the folded order keeps.
 
 .. list-table::
    :header-rows: 1
@@ -149,18 +150,18 @@ The runs ``test=sustain``, ``test=broken_chain``, ``test=idle_status`` and ``tes
    * - 17
      - Chained one-field misaligned loads at one operation a cycle, with one port silent for four cycles. The fragments of its east neighbour fill the fragment input register and both merge lines, so the next one goes into the macro as five words, and every later fragment follows it through the macro, which takes and returns one fragment in five cycles. The credit rule spreads the loss to every port until the stream ends. The macro is also 128 words of 64 bits, where the requirement names 128 lines of 64 bytes.
      - high
-     - The merge lines carry every fragment of a running stream, and while both are full the bank holds the east tile by its ready. ``frag_in_direct`` falls only while the macro holds a fragment or is about to, because the admission rule acting on full lines holds each group's last beat until the previous group's window has used its fragment, about one group in 2.5 cycles. The macro takes at most two fragments, only after the west tile has taken none for 16 cycles, and the bank takes nothing new until they are back in a line, so a drain (12 cycles) never starts a spill in the next bank. A fragment cannot fit one 64-bit word, so the macro moves one fragment in five cycles, and the plan reads the requirement's 128 lines of 64 bytes as the name of the kit's macro. Staging banks gives the rules and the recovery bound (Recovery after a silent port). The RTL does not have them yet.
-     - ``test=sustain`` (F = 1, 2 and 4 at offset 12, each port silent for four cycles in turn, 250 B/cycle asked over every 32-cycle window from at most 64 cycles after the port resumes). It fails: after a stall on ports 0 to 6, F = 1 stays at 102.7 B/cycle and F = 2 at 206.5 B/cycle to the end of the stream. Port 7, behind the wrap register that the folded plan drops, recovers in 11 cycles, and every F = 4 stream at once.
+     - The merge lines carry every fragment of a running stream, and while both are full the bank holds the east tile by its ready. ``frag_in_direct`` falls only while the macro holds a fragment or is about to, because the admission rule acting on full lines holds each group's last beat until the previous group's window has used its fragment, about one group in 2.5 cycles. The macro takes at most two fragments, only after the west tile has taken none for 16 cycles, and the bank takes nothing new until they are back in a line, so a drain (12 cycles) never starts a spill in the next bank. A fragment cannot fit one 64-bit word, so the macro moves one fragment in five cycles, and the plan reads the requirement's 128 lines of 64 bytes as the name of the kit's macro. Staging banks gives the rules and the recovery bound (Recovery after a silent port). The RTL has the spill, drain and handshake rules.
+     - ``test=sustain`` (F = 1, 2 and 4 at offset 12, each port silent for four cycles in turn, 250 B/cycle asked over every 32-cycle window from at most 64 cycles after the port resumes) passes: 24 of 24 streams are back at 250 B/cycle, the slowest 6 cycles after the port resumes. ``test=recover_short`` (no lost port-cycle from R = 16 after a four-cycle silence of a two-field load stream) passes.
    * - 18
      - Store A (F = 1, W = 1, N = 256) at 0x1003 with ``chain`` set, then a load at 0x1003. The overlap rule holds the load, and tile 7's last beat of A waits for tile 0's head fragment of the next operation issued, which is that load, so nothing moves until ``rst_n``. If a store at 0x8003 follows instead, it is issued joined, and tile 7 writes its head bytes at 0x1103 to 0x111F, where neither store has a byte.
      - medium
-     - The promise is checked in the decode stage. A broken one is answered by a close, issued ahead of the overlap hold and the store table, for which tile 0 sends an empty fragment, so the chained operation ends with its own bytes and the follower runs as not joined (Chain check, Fragments). The Interface document gives the outcome of every case. The RTL does not have it yet.
-     - ``test=broken_chain``, with A's elements in its boundary beat inactive so that the Interface document defines every byte. It fails: with the load, no transfer for 2,000 cycles and CHAIN_ERROR clear; with the store, A's boundary beat leaves with the second store's 29 head bytes, and that store's own head beat never leaves.
+     - The promise is checked in the decode stage. A broken one is answered by a close, issued ahead of the overlap hold and the store table, for which tile 0 sends an empty fragment, so the chained operation ends with its own bytes and the follower runs as not joined (Chain check, Fragments). The Interface document gives the outcome of every case, and the RTL has the close.
+     - ``test=broken_chain``, with A's elements in its boundary beat inactive so that the Interface document defines every byte, passes: both cases complete with STATUS 0x18 (CHAIN_ERROR and IDLE). ``test=close_store``, ``test=close_load``, ``test=close_same_base``, ``test=close_slot`` and ``test=close_sweep`` (72 cases of both directions, m and m' of 0 and not 0, followers apart, overlapping, behind the joined pair or in its store table slot) pass, every case completing as the outcome table states.
    * - 19
      - Unchained misaligned one-field loads. Tile 7 takes two beats an operation, and an operation is issued only with a free entry on every tile, so every port runs at half rate (128 B/cycle). The requirement asks 256 B/cycle for any record shape at any alignment, and a stream of unchained operations reaches at most F/(F + 1) of it.
      - medium
      - Issuing to the tiles and the Interface document (Latency and throughput) state the limit, 256F/(F + 1) B/cycle, and that ``chain`` on every continuing operation gives the full rate. Open until the requirement is read against it.
-     - not yet run
+     - ``test=unchained`` fails (row 35).
    * - 20
      - A one-field store issued in cycle c after a load stream. The hold waits for every credit, this store's own included, which is back at c + 4 at the earliest, so each port idles at least three cycles and more while tile 7 turns, not the one or two that the plan gave. The stated reason, that tile 7's extra beat waits for tile 0's fragment, contradicts Fragments, since an operation that does not chain takes no fragment.
      - low
@@ -184,13 +185,13 @@ The runs ``test=sustain``, ``test=broken_chain``, ``test=idle_status`` and ``tes
    * - 24
      - BIST_RESULT is set one ``clk`` cycle before BIST_DONE, but its crossing is bounded only to 888.8 ps, so both can land in the same ``reg_clk`` sampling window and a read shows DONE with a stale result.
      - low
-     - Open. Either fix changes the memory test or the register port, and neither is designed yet.
-     - not yet run
+     - The status crosses as one snapshot. Every register access toggles a request to ``clk``, where BIST_BUSY, BIST_DONE, CHAIN_ERROR, IDLE and the result are loaded into held registers on one edge, and the register port reads them once the acknowledge is back, so ``reg_ack`` rises 3 or 4 ``reg_clk`` edges after ``reg_req`` (Register port). The RTL has it.
+     - ``make status-cross`` (``test=status_cross`` with a synchronizer model that resolves a changing bit one cycle late at random, 24 memory tests read back to back) passes with 0 torn reads in 236.
    * - 25
      - An eight-field load with a gap in one port's beats after the operation has left the dispatcher. No operation is in the dispatcher, the credits are back and the ports and banks are empty, so STATUS shows IDLE while register writes are still to come.
      - low
-     - IDLE waits for the tiles. Each tile drives an ``idle`` register, which its north port column takes into the column's idle flag (North port columns, Idle flag), and the Interface document defines IDLE as every accepted operation completed at the ports. The RTL does not have it yet.
-     - ``test=idle_status``. It fails: STATUS reads 0x10 (IDLE) in all six reads while port 3 still holds 8, and then 4, of its beats.
+     - IDLE waits for the tiles. Each tile drives an ``idle`` register, which its north port column takes into the column's idle flag (North port columns, Idle flag), and the Interface document defines IDLE as every accepted operation completed at the ports. The RTL has the flag.
+     - ``test=idle_status`` passes: STATUS reads 0x00 in all six reads while port 3 still holds 8, and then 4, of its beats. ``test=idle_load`` (the cache silent for 1,000 cycles, each port silent in turn, a chained load without its successor) passes, with no read showing IDLE while a load is owed.
    * - 26
      - Without the wrap register phase 2 has fewer top flops than phase 0, although it holds the same columns and banks and the register port. The counts include 691 flops with an asynchronous reset that cannot be scanned, against the plan's 40 flops without scan, and with ``BUFFER_SETS`` = 3 the tile needs a 17th chain that the top's 16 scan pins do not serve.
      - low
@@ -240,7 +241,7 @@ Review of the staging bank recovery, the chain close and the idle flag
 The plan was changed to answer rows 17, 18, 19 and 25: the staging banks' rules after a port falls silent, the close that the dispatcher issues for a broken promise, the IDLE flag with the tile's ``idle`` pin, and the stated rate of misaligned streams whose operations do not chain.
 The changed plan was read against the requirements by a reader who had no part in it and was given only the requirements and the plan.
 Where a row says open, the plan does not answer the case yet.
-``test=unchained`` is a run of the top-level testbench outside the sign-off bench, made on the RTL in index order with the wrap register, which has none of the changes above.
+The runs named below are directed runs of the top-level testbench beside the sign-off bench, and their results come from ``make review-tests`` on the RTL in index order with the wrap register.
 
 .. list-table::
    :header-rows: 1
@@ -254,33 +255,33 @@ Where a row says open, the plan does not answer the case yet.
    * - 34
      - Port 2 is silent and bank 3's lines hold tile 3's fragments of groups 10 and 11. After 16 cycles the spill writes word 0 of fragment 12 in cycle s, where no rule holds ``frag_out_ready`` low, so tile 3 counts 12 as sent and loads 13. Words 1 to 4 come from 13, which is taken again at s + 4, so the slot mixes two fragments and one is lost. A spill under way when a drain starts commits without a handshake, and its fragment is delivered twice. A line that frees in the fifth-word cycle both commits and drops the write.
      - high
-     - One handshake rule, given as a table of ``frag_out_ready`` by state of the bank (Staging banks, Handshake). During a spill the ready is high only in the fifth-word cycle or in the cycle in which the write is dropped into a freed line, and a spill under way during a drain still takes its fragment in its fifth cycle. In the fifth-word cycle the commit wins. The write word counter is part of the ready's next state.
-     - not yet run (bank unit testbench against a first-in, first-out reference, with stops of 16 to 40 cycles, the line freeing at each word and drains overlapping a spill)
+     - One handshake rule, given as a table of ``frag_out_ready`` by state of the bank (Staging banks, Handshake). During a spill the ready is high only in the fifth-word cycle or in the cycle in which the write is dropped into a freed line, and a spill under way during a drain still takes its fragment in its fifth cycle. In the fifth-word cycle the commit wins. The write word counter is part of the ready's next state. The RTL has it.
+     - ``test=fill``, ``test=backpressure`` and ``test=recover_long`` each start 2 to 24 spills in every bank, some of which are dropped into a line that frees in time, and memory stays right (spills counted in a copy of the testbench). A bank unit testbench against a first-in, first-out reference, with stops of 16 to 40 cycles, the line freeing at each word and drains overlapping a spill, is not yet run.
    * - 35
      - Misaligned one-field loads without ``chain``: port 7 takes two beats an operation and every tile waits for it, so the stream moves 128 B/cycle, and 227.6 B/cycle at F = 8. Such an operation needs 8F + 1 beats, which over eight ports would allow 227.6 B/cycle at F = 1. The plan also accepted its own reading of a requirement that is never relaxed.
      - high
      - Open. The plan states the shortfall as a known miss with its figures (128 to 227.6 B/cycle for F = 1 to 8, against 256 and against 256·8F/(8F + 1) without the stall of the other ports) and tells requesters to set ``chain`` (Issuing to the tiles). The design does not yet stop the extra beat from stalling the other seven ports.
-     - ``test=unchained`` fails. Loads at offset 5 run at 128.0, 170.7, 204.8 and 227.6 B/cycle for F = 1, 2, 4 and 8, equal to 256F/(F + 1). Stores run at 125.2, 170.7, 204.8 and 227.6 B/cycle, so one-field stores fall 2.8 B/cycle below the plan's limit.
+     - ``test=unchained`` fails. Loads and stores at offset 5 run at 128.0, 170.7, 204.8 and 227.6 B/cycle for F = 1, 2, 4 and 8, equal to 256F/(F + 1).
    * - 36
      - A load issued at edge E0 is written into the tile queues at E1 and its credit is counted at E3. The tile's ``idle`` register falls at E2, the column's at E3 and the status logic's copy at E4, so in the cycle after E3 every term of IDLE is high and IDLE reads 1 with a load pending.
      - medium
-     - The tile's ``idle`` next state takes the broadcast ``op_valid``, the plan gives the edge at which each term falls, and an issue hold keeps IDLE low for six cycles after every issue, three more than the tile flag needs (North port columns, Idle flag).
+     - The tile's ``idle`` next state takes the broadcast ``op_valid``, the plan gives the edge at which each term falls, and an issue hold keeps IDLE low for six cycles after every issue, three more than the tile flag needs (North port columns, Idle flag). The RTL has the hold.
      - not yet run (an assertion that the ``clk``-side IDLE register is 1 only while the reference model holds no operation, with isolated loads, stores and closes at random spacing)
    * - 37
      - Store A with ``chain`` set (F = 1, m = 8), then silence and BIST_START. Tile 7's last beat of A waits for good, so the test never starts, a second BIST_START is ignored and IDLE stays 0 until ``rst_n``. A chained load's last group on tile 7 is never written.
      - medium
-     - A pending BIST request closes an open chain once the dispatcher has been empty for 1,024 cycles, with CHAIN_ERROR set, and the dispatcher then takes no descriptor until the test ends (Chain check, Memory test). The Interface document does not state it yet.
-     - not yet run (a chained load and a chained store, then silence and BIST_START)
+     - A pending BIST request closes an open chain once the dispatcher has been empty for 1,024 cycles, with CHAIN_ERROR set, and the dispatcher then takes no descriptor until the test ends (Chain check, Memory test). The Interface document states it (Order rules), and the RTL has it.
+     - ``test=bist_open_chain`` (a chained load at m = 0 and m = 5 and a chained store at m = 9, each followed by silence and BIST_START) passes: BIST_DONE and CHAIN_ERROR are read 1,811, 1,811 and 1,890 cycles after the write, within the 2,024 that the run allows, and the follower held back until then runs unjoined.
    * - 38
      - The spill's words come straight from the sending tile's ``frag_out`` register, 128.2 µm along the strip and 40 µm up (133 ps), through a 64-bit five-way select and the memory test's input select into the macro's setup, a path with no row in the budgets. The merge-line path on the same wires keeps only 27 ps of its 250 ps.
      - medium
-     - A spill word register beside the macro takes the selected word and writes it a cycle later, so a spill takes six cycles. Its input leg has the merge line's budget and keeps the same 27 ps, and the register to the macro is a path within the bank (Staging banks, Distances). The macro's setup rests on a typical-only model and is an estimate.
+     - A spill word register beside the macro takes the selected word and writes it a cycle later, so a spill takes six cycles. Its input leg has the merge line's budget and keeps the same 27 ps, and the register to the macro is a path within the bank (Staging banks, Distances). The macro's setup rests on a typical-only model and is an estimate. The RTL has the register.
      - not yet run (top timing in ``func``, ``mbist`` and ``capture`` on the folded floorplan, reporting the paths into the macros by name)
    * - 39
      - The recovery bound asked for 250 B/cycle in each 32-cycle window, 8,000 of 8,192 bytes, so a stream that loses six beats in every 32 cycles for good would pass.
      - medium
      - From R cycles after the port's next transfer no port-cycle may be lost up to the stream's last 32 cycles, so every window moves 8,192 bytes (Recovery after a silent port).
-     - not yet run (silence sweep reporting lost beats and the cycle of the last loss). ``test=sustain`` still asks only 250 B/cycle a window.
+     - ``test=recover_short`` and ``test=recover_long`` count every port-cycle without a transfer from R to the last 32 cycles. ``test=recover_short`` passes and ``test=recover_long`` fails (row 41). ``test=sustain`` still asks only 250 B/cycle a window.
    * - 40
      - The plan said that a long silence leaves two fragments in the macro of every bank. Then the drains would run in series, about 112 cycles, against R = 32 for loads and 48 for stores, and the plan gave no reason why loads allow one drain and stores two.
      - medium
@@ -290,7 +291,7 @@ Where a row says open, the plan does not answer the case yet.
      - Stores of six to eight fields had no bound. ``vrf_rd_valid[3]`` low for 20 cycles in a store stream spills bank 4 like a silent ``st_ready``, outside the table. Silences of ``op_valid``, of two ports at once and repeated silences, and unchained and aligned streams, were not covered, and the restart assumed a cache latency that no document gives.
      - medium
      - The table covers every port kind, F = 1 to 8 in both directions, ``op_valid``, aligned and unchained streams, with R written for a cache latency L of at most 3 cycles from ``ld_start`` and one more cycle for each cycle beyond it. Two silent ports and repeated silences are open, with no bound.
-     - not yet run (silences of 1 to 200 cycles on every port kind, for each F and both directions, with a cache of configurable latency)
+     - ``test=recover_long`` (F = 1 to 8, one port silent for 16 + 4(F − 1) cycles on ``ld_valid`` of a load stream and on ``st_ready`` and ``vrf_rd_valid`` of a store stream, L = 2) fails: 8 of 24 streams lose 1 to 6 port-cycles after R, namely loads of F = 3, 4, 6, 7 and 8, stores of F = 6 and 7 after a silence of ``st_ready`` and of F = 8 after one of ``vrf_rd_valid``. Silences of ``op_valid``, of 1 to 200 cycles and with L = 3 are not yet run.
    * - 42
      - F = 8, the port resumes at r. Line A frees at r + 4 and the first read fills it by r + 8, but line B holds its fragment until r + 11. The second read was to start at r + 9 with no free line, so it either overwrites that fragment or holds the east tile 13 cycles, beyond the stated 12.
      - low
@@ -309,8 +310,8 @@ Where a row says open, the plan does not answer the case yet.
    * - 45
      - At a close: (a) tile 0 has no beat queue entry for the close's fragment, (b) tile 7's last write has no neighbour's beat to count from, (c) a CHAIN_ERROR set and a CLEAR in the same cycle have no order, and (d) the head waits for the close's slot, four operations are held and ``op_ready`` falls, against the claim that the dispatcher never stalls a source by itself.
      - low
-     - (a) Tile 0 keeps the close at the head of its queue until its fragment is in ``frag_out``. (b) Tile 7 writes 8 cycles after the close's broadcast when tile 0 and bank 0 are otherwise empty, and 6 cycles after the fragment is offered in general. (c) The set wins. (d) Accepting operations now says that a close costs ``op_ready`` one cycle (Fragments, Chain check).
-     - not yet run (a close with bank 0 full, a close in the same cycle as CLEAR, a descriptor every cycle across a close)
+     - (a) Tile 0 keeps the close at the head of its queue until its fragment is in ``frag_out``. (b) Tile 7 writes 8 cycles after the close's broadcast when tile 0 and bank 0 are otherwise empty, and 6 cycles after the fragment is offered in general. (c) The set wins. (d) Accepting operations now says that a close costs ``op_ready`` one cycle (Fragments, Chain check). The RTL has (a) and (c).
+     - ``test=close_sweep`` offers each follower right behind the chained operation and passes. A close with bank 0 full and a close in the same cycle as CLEAR are not yet run.
    * - 46
      - Issuing gave port 7's extra beat to a load that is not joined, but the load pipeline ties it to ``chain`` = 0. Loads alternating ``chain`` = 1 and 0 in pairs: the first of a pair is not joined and takes F beats on port 7, the second is joined and takes F + 1.
      - low

@@ -198,6 +198,15 @@ registers. ``scan_clk_out`` forwards phase 0, and the test pins are timed
 against it. The block's clock insertion delay is not known until its clock
 tree is built, and its Liberty view will carry it.
 
+The register port is a four-phase handshake on ``reg_clk``. ``reg_ack`` rises
+on the third or fourth ``reg_clk`` edge after the first edge that samples
+``reg_req`` high, and up to four edges later for the first transfer after
+``reg_rst_n``, because every transfer takes a snapshot of the status on
+``clk``. The ``clk`` side answers every access, an ID read included, so
+``clk`` must run for any register transfer to complete. Your bus bridge must
+wait for ``reg_ack`` rather than count cycles. The Register map section of
+the Interface document gives the handshake.
+
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer on their own clock (``clk`` for ``rst_n``, and
 ``reg_clk`` or scan phase 2 for ``reg_rst_n``). The effect of each reset alone
@@ -344,8 +353,9 @@ next edge. Every minimum delay is
      - 355.52
      - 355.52
 
-In ``shift`` and ``capture`` the memory, register and operation ports keep
-their budgets and count from scan phase 0, the phase on ``scan_clk_out``. The
+In ``shift``, ``capture`` and ``scan_enable`` the memory, register and
+operation ports keep their budgets and count from scan phase 0, the phase on
+``scan_clk_out``. The
 test pins count from the edge of ``scan_clk_out`` at its pin at 40% of the scan
 period (1,422.08 ps), and the register port at the same 1,422.08 ps from scan
 phase 2.
@@ -357,12 +367,12 @@ Tile ports
 
 The top connects to each ``vtb_tile`` through the ports below. Every port is
 timed on the tile's ``clk``, which carries ``clk`` in ``func`` and ``mbist``
-(888.8 ps) and the scan phase of the tile's pair in ``shift`` and ``capture``
-(3,555.2 ps). A budget is an input delay for an input and an output delay for
-an output, as at the top, and each comes from the tile's SDC. Every minimum
-delay is 0, every input is driven by ``BUFx4_ASAP7_75t_L`` and every output
-drives 10 fF. The Port budgets of the tile section of the plan derives each
-value from the floorplan.
+(888.8 ps) and the scan phase of the tile's pair in ``shift``, ``capture`` and
+``scan_enable`` (3,555.2 ps). A budget is an input delay for an input and an
+output delay for an output, as at the top, and each comes from the tile's SDC.
+Every minimum delay is 0, every input is driven by ``BUFx4_ASAP7_75t_L`` and
+every output drives 10 fF. The Port budgets of the tile section of the plan
+derives each value from the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +427,13 @@ value from the floorplan.
      - ``clk``
      - 550
      - One pulse for each operation queue entry freed
+   * - ``idle``
+     - out
+     - 1
+     - ``clk``
+     - 300
+     - The tile holds no operation, to the column's idle register. It falls on
+       the edge that queues an operation and is low during reset.
    * - ``ld_valid``
      - in
      - 1
@@ -601,11 +618,12 @@ value from the floorplan.
      - Chain outputs, to the next element of the chain (a lockup latch, a
        top segment, the tile to the west or the pin ``scan_out``)
 
-The percentages are of the tile clock period, so ``scan_en`` has 533.28 ps in
-``func`` and 2,133.12 ps in ``shift``, and the chain ends 355.52 ps and
-1,422.08 ps. The tile has 1,862 pins. The control pins (``rst_n``,
-``tile_index``, the operation broadcast, ``op_credit`` and the scan pins) sit
-at the west end of the north edge, the load and store slices along the rest of
-the north edge with ``clk`` in the middle, the register slices on the south
-edge, and ``frag_out`` and ``frag_in`` in the top 40 µm of the west and east
-sides.
+The percentages are of the tile clock period. ``scan_en`` is held constant in
+every sign-off mode but ``scan_enable``, where its 60% is 2,133.12 ps, and the
+chain ends have 355.52 ps in ``func`` and 1,422.08 ps in ``shift``.
+
+The tile has 1,864 pins. ``frag_out`` takes the west end of the north edge and
+``frag_in`` the east end, the control pins (``rst_n``, ``tile_index``, the
+operation broadcast, ``op_credit``, ``idle`` and the scan pins) follow
+``frag_out``, the load and store slices fill the middle of the north edge with
+``clk`` among them, and the register slices sit on the south edge.

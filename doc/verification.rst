@@ -7,7 +7,7 @@ It keeps two memories: the cache memory, which only store beats change, and a re
 Loads are expected from the reference memory, and at the end of each phase of a run the two memories are compared byte for byte.
 The same testbench also tests the tile where it stands (``dut.u_tile_0`` and its seven copies), so the tile's sign-off runs it too.
 
-A unit testbench checks the network and its settings unit against the reference model's vectors, two smoke benches exercise the tile and the top on their own, and two more unit testbenches check the scan enable retiming and the memory test with faulty macros inside the top.
+A unit testbench checks the network and its settings unit against the reference model's vectors, two smoke benches exercise the tile and the top on their own, two more unit testbenches check the scan enable retiming and the memory test with faulty macros inside the top, and one checks the load latency of a tile built with one buffer set.
 
 Running the testbench
 ---------------------
@@ -37,7 +37,7 @@ The testbench takes these plusargs:
      - prints every accepted descriptor and every ``ld_start``
 
 Every run has a watchdog of about three times the cycles it needs, and each wait for traffic fails after 4,000 cycles without a transfer.
-The twelve runs take about 17 s of simulation on RTL and about 30 s on the RTL as Yosys reads it for mutants, against the budget of 40 s.
+The twelve runs take about 19 s of simulation on RTL and about 30 s on the RTL as Yosys reads it for mutants, against the budget of 40 s.
 
 Checks in every run
 -------------------
@@ -52,7 +52,7 @@ A run stops after 20 mismatches, and each mismatch prints a line that begins wit
    * - Check
      - Rule
    * - Load beats
-     - The cache serves a load's beats only after its ``ld_start``, from memory as it was at that pulse, so a load that starts too early returns stale data.
+     - The cache offers a load's beats no earlier than L cycles after its ``ld_start`` (L = 1 unless the run sets it), from memory as it was at that pulse, so a load that starts too early returns stale data.
    * - Register writes
      - Each slice writes every field of each load once, field 0 first, with ``vrf_wr_mask`` set exactly for elements below N and the data of the reference memory under that mask.
    * - Load latency
@@ -154,11 +154,20 @@ Memory test unit testbench
 Between the two runs with good macros, one run holds bit 17 of word 37 of bank 6's macro model at 1 and must report bank 6 alone, and one sets bit 5 of bank 0's word 127 after the last descending element has written it, so that only the final read sees it, and must report bank 0 alone.
 It also checks that the result is steady on the edge before BIST_DONE rises, and ``ci-unit`` runs it too.
 
+One buffer set unit testbench
+-----------------------------
+
+``tests/unit/vtb_tile_one_set_tb.sv`` builds ``vtb_tile`` with ``BUFFER_SETS`` = 1 as tile 1 and plays its column, its register slice and its east neighbour.
+The column offers each beat 2 cycles after its broadcast, and each fragment reaches ``frag_in`` 3 cycles after the neighbour's beat.
+It runs eleven cases of joined loads (W = 4, N = 64): eight one-field loads at offset 5, streams of one shape for 2 to 8 fields, a mix of 1 to 8 fields, and every ordered pair of field counts at offsets 31 and 0.
+Each group's first register write must come at most 8 cycles after the later of its own last beat and, for a misaligned group, the neighbour's beat that holds its last bytes.
+It ends on ``N passed, M failed``, and ``ci-unit`` runs it.
+
 Results
 -------
 
-The figures below come from ``signoff run signoff/vtb_top.toml -j 2 --only design,bench,coverage,mutants --out build/mut-top``, on the RTL with the banks' command registers and the retimed scan enable.
-Every run passes, and ``signoff run signoff/vtb_tile.toml -j 2 --only design,bench`` passes all 15 items of the tile.
+The figures below come from ``signoff run signoff/vtb_top.toml -j 2 --only design,bench,coverage,mutants`` and ``signoff run signoff/vtb_tile.toml -j 2 --only design,bench`` on the RTL with the chain close, the staging banks' spill and drain rules, the tile's ``idle`` flag and the status snapshot.
+Every run passes, the bench check passes 16 of 16 items at the top and 15 of 15 at the tile, and the design check 14 of 14 at each level.
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +181,10 @@ Every run passes, and ``signoff run signoff/vtb_tile.toml -j 2 --only design,ben
      - 256.0 and 256.0 B/cycle, largest latency 8 cycles
    * - ``shapes``
      - pass
-     - lowest stream 252.4 B/cycle (misaligned three-field stores just after a change of direction)
+     - lowest stream 252.4 B/cycle (misaligned three-field stores at offset 25)
    * - ``random`` seeds 1 and 2
      - pass
-     - largest latency 8 cycles over 376 and 496 groups
+     - largest latency 8 cycles over 432 and 448 groups
    * - ``backpressure``, ``fill``, ``order``, ``merge``
      - pass
      - largest latency 8 cycles
@@ -183,44 +192,74 @@ Every run passes, and ``signoff run signoff/vtb_tile.toml -j 2 --only design,ben
      - pass
      - largest latency 8 cycles
 
-The same run catches 28 of 30 mutants in the general draw (bar 26) and 18 of 20 in the control draw (bar 14), and covers 99.92% of the lines and 99.47% of the branches.
-The survivors are the load fragment mask of tile 5 and the scan clock of pair 3, both described below, a load tail condition of tile 6 that only tile 7 can reach (its tile index is a constant at the top), and an inverted comparison in the drain start of tile 7's ingress (``start_next``), which has not been analysed yet.
-The network unit testbench passes all 320 checks (288 windows and 32 shapes of the rotation table).
+The same top-level run catches 27 of 30 mutants in the general draw (bar 26) and 18 of 20 in the control draw (bar 14), and covers 99.61% of the lines and 99.18% of the branches.
+The survivors are the load fragment mask of tile 5 and the scan clock of pair 3, both described below, a load tail condition of tile 6 that only tile 7 can reach (its tile index is a constant at the top), an inverted comparison in the drain start of tile 7's ingress (``start_next``) and bit 9 of slot 10's start in the store table's overlap decode (``decode_hits``).
+The directed run ``store_table`` catches the last of these, applied to the RTL by hand.
+Tile 7's ``start_next`` has no test yet: applied to every tile it makes groups write 9 cycles late in random runs, but applied to tile 7 alone no run found so far fails.
+Of the tile's survivors, ``late_fragment`` catches the owed fragment of a closing group (``arrival_plan``) and ``vtb_power_up_load_tb`` a buffer-set count without its reset (``last_read``), while the store-mode fragment wait (``fragment_wait_next``) cannot reach a port, because the flag is read only in load mode and a tile changes direction only when its beat queue is empty.
+The tile's ``set_ok_now`` survivor has no test yet.
 
-.. list-table:: Unit testbenches of the retimed scan enable and the memory test
+.. list-table:: Unit testbenches, built and run by ``make ci-unit CI_CORES=2``
    :header-rows: 1
    :widths: 26 14 60
 
    * - Testbench
      - Result
      - Figures
+   * - ``vtb_network_tb``
+     - 320 passed, 0 failed
+     - 288 windows and 32 shapes of the rotation table
    * - ``vtb_scan_enable_tb``
      - 5 passed, 0 failed
      - 0 wrong bits of 396 against the rule, with nine capture cycles; 15 and 7 wrong bits against latencies of 0 and 1 cycles. The model with the pin in every group gives 71, 73 and 80 wrong bits against latencies 0, 1 and 2, and from 3 to 21 in each of the six windows.
    * - ``vtb_bist_tb``
      - 15 passed, 0 failed
-     - BIST_RESULT 0x00, 0x40 (bank 6 stuck cell) and 0x01 (bank 0 flipped before the last read), with BIST_FAIL set exactly for the faulty runs; each run takes 780 ns of register port time
+     - BIST_RESULT 0x00, 0x40 (bank 6 stuck cell) and 0x01 (bank 0 flipped before the last read), with BIST_FAIL set exactly for the faulty runs; each run takes 800 ns of register port time
+   * - ``vtb_tile_one_set_tb``
+     - 11 passed, 0 failed
+     - largest latency 8 cycles in every case, 0 groups late
+   * - ``vtb_tile_smoke_tb``, ``vtb_top_smoke_tb``
+     - 41 and 11 passed, 0 failed
+     -
+   * - ``vtb_power_up_load_tb``
+     - 4 passed, 0 failed
+     - four aligned one-field loads right after both resets, with every flop at 1 at power-up, each written within 8 edges of its beat
 
-Two mutants of the RTL were each run once against these testbenches, outside CI, to see them fail.
+Two mutants of the RTL were each run once against the scan enable and memory test testbenches, outside CI, to see them fail.
 With phase 1's register taking the pin instead of the boundary register, ``vtb_scan_enable_tb`` finds 26 wrong bits against the rule and fails (4 passed, 1 failed).
-With the memory test's drain at four cycles, as it was before the banks' command registers, ``vtb_bist_tb`` still reads every fault, but the result changes on the edge on which BIST_DONE rises and the check of a steady result fails (14 passed, 1 failed).
+With the memory test's drain at four cycles, ``vtb_bist_tb`` still reads every fault, but the result changes on the edge on which BIST_DONE rises and the check of a steady result fails (14 passed, 1 failed).
+On the RTL of commit 162e34c ``vtb_tile_one_set_tb`` fails 4 of its 11 cases (the one- and two-field streams, the mix and the pairs at offset 31), with groups written 9 to 13 cycles after their last beat.
 
-Runs outside the sign-off bench
--------------------------------
+Directed runs
+-------------
 
-The sign-off bench takes at most twelve runs, so five runs written for the design review stand beside it in the same testbench: four for the review of the folded tile order (rows 17 to 33) and ``unchained`` for the review of the staging bank recovery (row 35).
+The sign-off bench takes at most twelve runs, so seventeen directed runs stand beside it in the same testbench.
+Five come from the design review (rows 17 to 35), and twelve check the broken promise outcomes, a memory test behind an open chain, IDLE while loads are owed, the recovery bounds, the rate at a cache latency of 3 cycles, unchained aligned stores and the load latency of mixed groups.
 They are written from the plan and the Interface document and reach nothing inside the block.
-You run all five with one target::
+You run all seventeen with one target::
 
     make review-tests
 
 It builds the testbench once with Verilator, with the flags of the sign-off bench, into ``build/review-tests/``, and starts each run by name with ``+test=NAME +period_ns=0.8888`` (and ``+verilator+seed+1``, as sign-off does).
 It prints each run's figures and result as it goes, writes one line a run to ``build/review-tests/summary.txt`` and keeps each log beside it.
-A run passes when it ends on ``BENCH PASS``. A build failure, a crash, a run without a verdict or a run past ``REVIEW_TIMEOUT`` (600 s) fails it, and the target fails when any run fails, so it fails while the four misses below stand.
-It is not part of CI.
+A run passes when it ends on ``BENCH PASS``. A build failure, a crash, a run without a verdict or a run past ``REVIEW_TIMEOUT`` (600 s) fails it.
+A failing run whose name is listed in ``signoff/pending`` as ``review.NAME`` is reported as ``OPEN``, and the target fails when any other run fails.
+CI runs the target as ``ci-review-tests``.
 To repeat one run, start the built testbench by name::
 
-    build/review-tests/obj/bench +verilator+seed+1 +test=sustain +period_ns=0.8888
+    build/review-tests/obj/bench +verilator+seed+1 +test=recover_long +period_ns=0.8888
+
+The status crossing run needs a synchronizer that can resolve late, so it has a target of its own, which CI runs as ``ci-status-cross``::
+
+    make status-cross
+
+It builds the testbench into ``build/status-cross/`` with ``tb/vtb_sync_skew.sv`` in place of ``rtl/vtb_sync.sv`` and runs ``+test=status_cross +sync_skew=50``.
+When its input changes, the model keeps a synchronizer's old value one more cycle with a chance of 50%, so that bits that change on one ``clk`` edge can reach ``reg_clk`` a cycle apart.
+The run fails without ``+sync_skew``.
+
+The recovery runs judge the plan's bound R (Staging banks, Recovery after a silent port).
+A port-cycle is lost when a port makes no transfer in it, and no port-cycle may be lost from R cycles after the silent port's next transfer up to the last 32 cycles of the stream.
+A store stream is judged on its store beats and on its register reads.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +271,7 @@ To repeat one run, start the built testbench by name::
      - Covers
    * - ``sustain``
      - Joined load streams of one, two and four 1-byte fields at offset 12, of 320, 160 and 80 operations, offered one a cycle. After 48 cycles at full rate one port withholds its beats for four cycles, each port in turn.
-     - At least 250 B/cycle over the 32 cycles before the stall, and over every 32-cycle window from at most 64 cycles after the port resumes up to the last 32 cycles' worth of beats. The run asks for 64 cycles and 250 B/cycle, looser than the plan's bound for this silence (Staging banks, Recovery after a silent port), which allows 16 cycles and then no lost port-cycle.
+     - At least 250 B/cycle over the 32 cycles before the stall, and over every 32-cycle window from at most 64 cycles after the port resumes up to the last 32 cycles' worth of beats. This is looser than the plan's bound for this silence, which ``recover_short`` checks.
      - Review 17.
    * - ``broken_chain``
      - Store A of one 1-byte field (N = 256) at offset 3 with ``chain`` set, whose elements in its boundary beat are inactive. It is followed (a) by a load of A's records and (b) by a store at another base.
@@ -250,9 +289,69 @@ To repeat one run, start the built testbench by name::
      - Contiguous one-byte records at offset 5 in operations without ``chain``, so that no operation is joined, one stream for each of F = 1, 2, 4 and 8 (72, 40, 24 and 16 operations), loads and then stores, offered one a cycle.
      - Each stream's rate in record bytes a cycle over its operations from the fifth to the second last, at the slowest port (from the first beat of each operation on every port). The run prints it against 256 and beside 256F/(F + 1), and fails a stream below 256 B/cycle. Memory, IDLE with no CHAIN_ERROR at the end.
      - Review 35. Throughput target for any record shape.
+   * - ``close_store``
+     - A chained store (F = 2, W = 2, offset 7) followed by a load elsewhere.
+     - The store's boundary beat carries its own seven bytes alone (mask ``0000007f``), every active byte of every store beat inside one of the operations, STATUS 0x18 (CHAIN_ERROR and IDLE) once both complete, CHAIN_ERROR clear after CLEAR.
+     - Interface, Operation descriptor (outcome of a broken promise). Review 18.
+   * - ``close_load``
+     - A chained load (F = 2, W = 2, offset 7) followed by a store at offset 30, then a chained load at offset 25 followed by a load at offset 26.
+     - The store's first beat on port 0 carries its first two bytes, memory, STATUS 0x18 after each pair.
+     - As ``close_store``.
+   * - ``close_same_base``
+     - A chained store at offset 12 followed by a store at the same base, then by a load at the same base.
+     - Each follower waits for the chained store to leave and runs unjoined, every active byte inside one of the operations, memory, STATUS 0x18.
+     - As ``close_store``, with the overlap hold.
+   * - ``close_slot``
+     - Three joined stores of which the last promises a fourth, followed by a one-field store that meets only the first. Then three chained stores with ``st_ready[6]`` low for 240 cycles and, 30 cycles later, a store that meets none of their bytes but lies inside their store table slot.
+     - Every operation completes, memory, STATUS 0x18.
+     - Store table and Chain check of the plan. Review 45.
+   * - ``close_sweep``
+     - 72 cases. A joined pair (F = 2, W = 2) at offset 0 or 13 whose second operation promises a third, followed by a one-field operation (W = 4, N = 16) at offset 0 or 22 in either direction. The follower lies apart or meets the chained operation, and after stores it also meets only the first operation of the pair or lies inside its full range beyond its records. Each follower that can meet a store is offered right behind the pair and again 30 cycles later.
+     - Every case completes with STATUS 0x18 and memory right. The run prints how many cases complete as the outcome table states.
+     - Every row of the outcome table. Review 18 and 45.
+   * - ``bist_open_chain``
+     - A chained load at offset 0 and at offset 5 and a chained store at offset 9 (F = 4, W = 1), each followed by silence and, 200 cycles after its acceptance, BIST_START. A follower that breaks the promise is held back until BIST_DONE.
+     - BIST_DONE with CHAIN_ERROR, no BIST_FAIL and BIST_RESULT 0 within 2,024 cycles of the write (1,024 to the close and about 800 for the test and the crossings), then the follower completes with STATUS 0x1A.
+     - Interface, Order rules (BIST during traffic). Review 37.
+   * - ``idle_load``
+     - A four-field load (W = 4) at offset 5 while every port withholds its beats for 1,000 cycles, the same load with one port silent, each port in turn, and a chained one-field load at offset 5 whose successor is held back.
+     - STATUS, read three times from 200 cycles after the acceptance (300 for the chained load), does not show IDLE. IDLE after each load.
+     - Interface, Register map (IDLE). Review 25 and 36.
+   * - ``recover_short``
+     - 160 joined loads (F = 2, W = 4, offset 29) with ``ld_valid[6]`` low for 4 cycles half way, then 320 joined stores (F = 1, W = 4, offset 28) with ``st_ready[4]`` low for 16 cycles half way. The cache answers at L = 2.
+     - No lost port-cycle from R = 16 for the loads and R = 48 for the stores.
+     - Review 17 and 39.
+   * - ``recover_long``
+     - Joined streams of 1-byte records (W = 1) of F = 1 to 8 fields, 320/F operations at offset 29 for loads and 28 for stores, L = 2. One port is silent for 16 + 4(F − 1) cycles half way, on ``ld_valid`` in a load stream and on ``st_ready`` or ``vrf_rd_valid`` in a store stream, 24 streams in all.
+     - No lost port-cycle from R = max(32, 5F + 8) for loads and max(48, 5F + 16) for stores.
+     - Review 39 to 41.
+   * - ``rate_latency3``
+     - 200 joined loads of one field and 100 of two (W = 4, N = 64, offset 5), offered one a cycle, with the cache offering each port's beat of a load exactly 3 cycles after its ``ld_start``.
+     - Every port transfers a beat in every cycle from the ninth operation to the ninth from last.
+     - Interface, Latency and throughput (L ≤ 3).
+   * - ``store_unchained_aligned``
+     - 200 aligned one-field stores (W = 4, N = 64) 256 bytes apart with ``chain`` clear, offered one a cycle.
+     - Every port transfers a beat in every cycle from the ninth operation to the ninth from last.
+     - Interface, Latency and throughput (aligned streams, chained or not). Plan, Store table.
+   * - ``latency_mixed``
+     - Four one-field loads (W = 1, N = 256) without ``chain`` at offsets 30, 0, 5 and 0, accepted on consecutive cycles, L = 2.
+     - The loads are accepted on consecutive edges, every slice writes each load once, and each first write comes at most 8 edges after its group's last beat. The run prints the edges of port 7 and slice 7.
+     - Load latency target. Plan, Load admission.
+   * - ``store_table``
+     - 16 rounds, one for each store table slot, each holding a 256-byte store at port 7 and sending a one-byte load of its last byte.
+     - No load starts while a store that it overlaps is held.
+     - Plan, Overlap hold and Store table.
+   * - ``late_fragment``
+     - Each of ports 1 to 7 in turn withholds its beats for 40 cycles, under a misaligned load followed by an aligned one- or two-field load.
+     - Every first write at most 8 edges after its group's last beat.
+     - Load latency target. Plan, Load admission.
+   * - ``status_cross``
+     - 24 memory tests back to back in an idle block, with STATUS read without pause. Only with ``make status-cross``.
+     - No read shows BIST_BUSY and BIST_DONE both set, or both clear after the first start. Every read shows IDLE without BIST_FAIL or CHAIN_ERROR, and BIST_RESULT reads 0 after each test.
+     - Interface, Register map (status snapshot). Review 24.
 
-The figures below come from ``make review-tests`` on the RTL in index order with the wrap register, whose function the folded order keeps, and with the retimed scan enable and the banks' command registers.
-Port 7 in ``sustain`` passes its fragments to tile 7 through the wrap register and bank 0's bypass, which the folded order drops, so its result does not carry over.
+The figures below come from ``make review-tests REVIEW_CORES=2`` and ``make status-cross`` on the RTL in index order with the wrap register, whose function the folded order keeps.
+Port 7 in ``sustain`` and in the recovery runs passes its fragments to tile 7 through the wrap register and bank 0's bypass, which the folded order drops, so its results do not carry over.
 
 .. list-table::
    :header-rows: 1
@@ -262,45 +361,124 @@ Port 7 in ``sustain`` passes its fragments to tile 7 through the wrap register a
      - Result
      - Figure
    * - ``sustain``
-     - fail
-     - 10 of 24 streams recover. After a stall on ports 0 to 6, one-field streams stay at 102.6 to 102.7 B/cycle and two-field streams at 206.1 to 206.5 B/cycle to the end of the stream. A stall on port 7 costs 11 cycles (F = 1) and none (F = 2), and every four-field stream recovers at once. 14 mismatches, 11,619 cycles, 6.6 s.
+     - pass
+     - 24 of 24 streams back at 250 B/cycle, the slowest 6 cycles after the port resumes. 8,373 cycles, 4 s.
    * - ``broken_chain``
-     - fail
-     - (a) No transfer for 2,000 cycles, with the load held and CHAIN_ERROR clear. (b) A's boundary beat leaves with mask ``fffffff8``, the second store's 29 head bytes written outside both operations, and the second store never sends its own head beat. CHAIN_ERROR is set. 12 mismatches, 4,507 cycles, 2.4 s.
+     - pass
+     - Both cases complete with STATUS ``00000018``. 671 cycles.
    * - ``idle_status``
-     - fail
-     - STATUS reads ``00000010`` (IDLE) in all six reads while port 3 still holds 8, and then 4, beats of the load. 6 mismatches, 1,065 cycles, 0.6 s.
+     - pass
+     - STATUS reads ``00000000`` in all six reads while port 3 still holds 8, and then 4, beats of the load. 1,368 cycles.
    * - ``turns``
      - pass
-     - Every stream at 256.0 B/cycle. After the first operation of the new direction every port idles 4 cycles in aligned streams. At offset 5 the ports idle 4 to 8 cycles from loads to stores, where tile 7 starts 4 cycles after tile 0, and 4 to 5 cycles from stores to loads. 502 cycles, 0.3 s.
+     - Every stream at 256.0 B/cycle. After the first operation of the new direction every port idles 4 cycles in aligned streams. At offset 5 the ports idle 4 to 8 cycles from loads to stores, where tile 7 starts 4 cycles after tile 0, and 4 to 5 cycles from stores to loads. 570 cycles.
    * - ``unchained``
      - fail
-     - Loads 128.0, 170.7, 204.8 and 227.6 B/cycle for F = 1, 2, 4 and 8, each equal to 256F/(F + 1). Stores 125.2, 170.7, 204.8 and 227.6 B/cycle, so one-field stores run 2.8 B/cycle below the plan's limit. Memory right, IDLE at the end. 8 mismatches, 1,335 cycles, 1 s.
+     - Loads and stores 128.0, 170.7, 204.8 and 227.6 B/cycle for F = 1, 2, 4 and 8, each equal to 256F/(F + 1). Memory right, IDLE at the end. 8 mismatches, 1,402 cycles.
+   * - ``close_store``
+     - pass
+     - Completes in 37 cycles, boundary beat with mask ``0000007f``. 570 cycles.
+   * - ``close_load``
+     - pass
+     - The pairs complete in 34 and 30 cycles, and the store's first beat on port 0 leaves with mask ``c0000000``. 1,008 cycles.
+   * - ``close_same_base``
+     - pass
+     - The pairs complete in 40 and 39 cycles. 1,020 cycles.
+   * - ``close_slot``
+     - pass
+     - The two cases complete in 44 and 235 cycles. 1,245 cycles.
+   * - ``close_sweep``
+     - pass
+     - 72 of 72 cases complete as the outcome table states, each in 18 to 43 cycles. 20,547 cycles, 9 s.
+   * - ``bist_open_chain``
+     - pass
+     - BIST_DONE with CHAIN_ERROR read 1,811, 1,811 and 1,890 cycles after the write, STATUS ``0000001a`` once the follower has run. 7,746 cycles, 4 s.
+   * - ``idle_load``
+     - pass
+     - STATUS reads ``00000000`` in all 30 reads while a load is owed. 6,936 cycles, 3 s.
+   * - ``recover_short``
+     - pass
+     - No port-cycle lost after R. From the resume to the end, 250.6 B/cycle of load beats and 239.4 B/cycle of store beats. 822 cycles.
+   * - ``recover_long``
+     - fail
+     - 16 of 24 streams keep every port-cycle after R. Loads of F = 3, 4, 6 and 7 lose one port-cycle each, 1 to 6 cycles after R, and F = 8 loses 4, the first 76 cycles after R. Stores of F = 6 and 7 after a silence of ``st_ready`` lose 3 and 5 beat cycles and 4 and 6 read cycles, and F = 8 after one of ``vrf_rd_valid`` loses one read cycle. Memory right (40,832 beats). 11 mismatches, 9,049 cycles, 5 s.
+   * - ``rate_latency3``
+     - pass
+     - 256.0 B/cycle, every port transferring in every cycle, for F = 1 and F = 2 at L = 3. 562 cycles.
+   * - ``store_unchained_aligned``
+     - pass
+     - 256.0 B/cycle, every port transferring in every cycle. 341 cycles.
+   * - ``latency_mixed``
+     - pass
+     - Slice 7 writes the four loads 7, 8, 8 and 8 edges after their groups' last beats, and no slice writes later than 8. 150 cycles.
+   * - ``status_cross``
+     - pass
+     - 0 torn reads in 236 over 24 memory tests. 24,124 cycles.
 
-The four failing runs are misses of the design, kept as written: ``sustain``, ``broken_chain``, ``idle_status`` and ``unchained`` stay in the testbench until the design answers rows 17, 18, 25 and 35 of the design review.
-Every check of the five runs was seen to fail once.
-The four misses fail on this RTL.
-The rate check of ``unchained`` fails on this RTL, and a copy of the testbench in which every operation of its streams but the last sets ``chain`` reads 256.0 B/cycle for all eight streams and passes, so the measure reaches the target on a stream at full rate.
-The CHAIN_ERROR check of case (b), which passes, failed on a copy of the RTL whose dispatcher never sets the bit.
-The rate checks of ``sustain`` (before the stall) and ``turns`` failed with their bar raised to 257 B/cycle in a copy of the testbench.
-These fault runs were made on a testbench built by hand with the same flags, and were not repeated with ``make review-tests``.
-The target itself was seen to fail with a Verilator that does not exist (every run ``testbench does not build``) and with ``REVIEW_TIMEOUT=2`` (``sustain`` and ``broken_chain`` timed out).
-With these runs in the file, the twelve runs of the sign-off bench still pass on this RTL: ``signoff run signoff/vtb_top.toml -j 2 --only design,bench`` passes 16 of 16 items and the tile's run 15 of 15.
+Every directed run was seen to fail once.
+The RTL of commit 162e34c lacks the chain close, the banks' spill and drain rules, the load admission of this RTL, the 16 store table slots, the tile's ``idle`` flag and the status snapshot, and each run below fails on it with the same testbench.
+
+.. list-table:: Directed runs on the RTL of commit 162e34c
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Figure
+   * - ``sustain``
+     - 10 of 24 streams recover. 14 mismatches.
+   * - ``broken_chain``
+     - (a) No transfer for 2,000 cycles with CHAIN_ERROR clear. (b) A's boundary beat leaves with mask ``fffffff8``. 12 mismatches.
+   * - ``idle_status``
+     - STATUS reads ``00000010`` (IDLE) in all six reads. 6 mismatches.
+   * - ``close_store``
+     - The boundary beat leaves with mask ``3fffffff`` and writes bytes outside both operations. 3 mismatches.
+   * - ``close_load``, ``close_same_base``, ``close_slot``
+     - The block stops with no transfer for 2,000 cycles (with CHAIN_ERROR clear in ``close_same_base`` and ``close_slot``). 5, 8 and 10 mismatches.
+   * - ``close_sweep``
+     - 7 cases stop before the run ends at 20 mismatches.
+   * - ``bist_open_chain``
+     - No BIST_DONE within 2,024 cycles in any case (STATUS ``00000011``, ``00000011`` and ``00000001``). 3 mismatches.
+   * - ``idle_load``
+     - STATUS reads ``00000010`` in all 30 reads while a load is owed. 10 mismatches.
+   * - ``recover_short``
+     - 0 of 2 streams recover, 240 load port-cycles lost after R, and 5,647 beat and 5,265 read port-cycles of the stores.
+   * - ``recover_long``
+     - 3 of 24 streams recover. 34 mismatches.
+   * - ``rate_latency3``
+     - F = 1 at 220.1 B/cycle, the slowest port transferring in 86.0% of the cycles. 1 mismatch.
+   * - ``store_unchained_aligned``
+     - 158.1 B/cycle, the slowest port transferring in 61.7% of the cycles. 1 mismatch.
+   * - ``latency_mixed``
+     - Slice 7 writes the fourth load 9 edges after its group's last beat. 3 mismatches.
+   * - ``status_cross``
+     - 10 torn reads in 372, each showing BIST_BUSY and BIST_DONE both set or both clear.
+
+``turns`` and ``unchained`` were not run on that RTL.
+The rate checks of ``sustain`` (before the stall) and ``turns`` failed with their bar raised to 257 B/cycle in a copy of the testbench, and the rate check of ``unchained`` passes on a copy in which every operation of its streams but the last sets ``chain`` (256.0 B/cycle for all eight streams), so the measure reaches the target on a stream at full rate.
+The CHAIN_ERROR check of ``broken_chain`` case (b) failed on a copy of the RTL whose dispatcher never sets the bit.
+These fault runs were made on a testbench built by hand with the same flags, and so were the runs on the RTL of commit 162e34c.
+The target itself was seen to fail with a Verilator that does not exist (every run ``testbench does not build``) and with ``REVIEW_TIMEOUT=2``.
 
 What is not verified
 --------------------
 
-The staging banks never fill in ``fill``.
-With one port held, the east neighbour takes 16 of 48 stores before the whole block stands, because the head bytes travel around the ring of tiles and every tile can run only a few stores ahead of its east neighbour.
-For loads it takes 6 of 48, and the next load is not issued (no ``ld_start``) while the silent tile holds its queued operations.
-A separate simulation that read the banks' occupancy under the same holds found at most 11 of the 25 macro fragments in use, and no traffic pattern at the ports has been found that fills a bank.
+No run reads the staging banks, so the testbench alone does not show which runs reach the macro.
+A copy of the testbench that counts each bank's spills, kept outside the repository, finds spills into every bank in ``fill`` (6 to 9 a bank), ``backpressure`` (9 to 24) and ``recover_long`` (2 to 6), with both macro slots in use, and none in ``sustain`` or ``recover_short``.
+
+``recover_long`` misses the plan's recovery bound on 8 of 24 streams, with memory right.
+Silences of ``op_valid``, two silent ports at once, a second silence within R of the first and the recovery runs at L = 3 have no run.
+No run reads STATUS in the cycles just after an issue, so the issue hold that keeps IDLE clear there is not checked at the ports.
+A close with bank 0 full and a close in the same cycle as CLEAR have no run.
 
 The scan chains are inserted by the flow, so the RTL testbench checks only the quiet outputs and the scan clock in test modes.
-The scan enable unit testbench stands in for the chains with a model on the RTL's clocks and scan enables, and no netlist run changes ``scan_en``: ``make scan_shift`` holds it high throughout, and no layout has been built with the scan enable registers yet.
-``make scan_shift`` flushes every chain of the placed netlists of both levels; it has not run on final netlists, since neither level is routed.
+The scan enable unit testbench stands in for the chains with a model on the RTL's clocks and scan enables, and no netlist run changes ``scan_en``: ``make scan_shift`` holds it high throughout.
+``make scan_shift`` flushes every chain of the placed netlists of both levels; it has not run on final netlists.
+Sign-off timing has a fifth mode, ``scan_enable``, in which ``scan_en`` and the four phase registers are free, so that each phase register is timed to the scan enables, clock gates and tile ``scan_en`` pins of its phase at every corner, and in ``shift`` and ``capture`` the test pins are timed against ``scan_clk_out`` at its pin.
+No layout has been built of this RTL, so neither has been timed.
 The gate-level runs of the testbench have not been run.
-A sweep of ``test=random`` over seeds 1 to 70, outside the twelve runs and not repeated in CI, passed on this RTL. Before the beat queue sent its oldest waiting fragment first, eight of seeds 1 to 40 failed (seeds 3, 10, 13, 16, 22, 25, 27 and 37).
-The ports between held neighbours in ``backpressure`` now cover that case for tiles 1 to 7: a beat queue that never picks entry 1 as the sender in every tile fails there in port 1's turn.
+
+A sweep of ``test=random`` over seeds 1 to 70, outside the twelve runs and not repeated in CI, passes on this RTL.
+The ports between held neighbours in ``backpressure`` cover a beat queue that sends its oldest waiting fragment first for tiles 1 to 7: a beat queue that never picks entry 1 as the sender in every tile fails there in port 1's turn.
 Tile 0 is not covered, because bank 0 takes its head fragments as they come, so none waits in its beat queue in that section, and a beat queue fault in tile 0 alone passes every run.
 
 The load head fragment's byte mask is not checked, because a tile reads a fragment's mask only for store beats, so no traffic at the ports shows it.

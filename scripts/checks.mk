@@ -94,9 +94,9 @@ flat_timing: $(TILE_NETLIST) $(TOP_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TOP_SPEF)
 # Runs of the top testbench outside the sign-off bench
 # ---------------------------------------------------------------------------
 
-# The design review's runs of the folded tile order and of its second review.
-# Four of them fail on the current RTL and are kept as listed misses, so this
-# target fails until the design answers them. It is not part of CI.
+# Directed runs beyond the sign-off bench's twelve. A run that fails counts as
+# open while signoff/pending lists it as review.NAME, and fails the target
+# otherwise.
 REVIEW_BUILD ?= build/review-tests
 REVIEW_CORES ?= 2
 REVIEW_TIMEOUT ?= 600
