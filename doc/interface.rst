@@ -351,7 +351,7 @@ The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, on the third 
 The requester then lowers ``reg_req`` and the block lowers ``reg_ack``.
 The next transfer starts after ``reg_ack`` is low.
 
-Every transfer takes a snapshot of the status from the core clock.
+Every transfer takes a snapshot of the status from the core clock, so ``clk`` must run for any transfer to complete, a read of ID included.
 A read of STATUS or BIST_RESULT shows the bits as the core held them together on one ``clk`` edge after ``reg_req`` rose.
 BIST_BUSY, BIST_DONE, BIST_FAIL, CHAIN_ERROR, IDLE and BIST_RESULT in one read therefore always belong to the same cycle, and an operation accepted before ``reg_req`` rises keeps IDLE clear in that read.
 
