@@ -272,7 +272,7 @@ proc edge_of {box die} {
 if {$level eq "vtb_tile"} {
   set sides {
     {vrf_*} south
-    {frag_* ld_* st_* op_* clk rst_n tile_index* scan_*} north
+    {frag_* ld_* st_* op_* idle clk rst_n tile_index* scan_*} north
   }
 } else {
   set sides {
