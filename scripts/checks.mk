@@ -103,7 +103,7 @@ REVIEW_TIMEOUT ?= 600
 REVIEW_TESTS = sustain broken_chain idle_status turns unchained \
   close_store close_load close_same_base close_slot close_sweep bist_open_chain idle_load \
   recover_short recover_long rate_latency3 store_unchained_aligned latency_mixed \
-  store_table late_fragment
+  store_table late_fragment short_after_long
 REVIEW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 REVIEW_MODELS = $(wildcard tb/cells/*.sv) tb/fakeregfile_128x64.sv
 

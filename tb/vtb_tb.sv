@@ -3337,6 +3337,36 @@ module vtb_tb;
     m.check_memory("late_fragment");
   endtask
 
+  // Chained misaligned loads with a short group behind a long one. Slice 7's groups wait for
+  // tile 0's fragment, and the stream's last group takes its own extra beat on port 7, so slice 7
+  // must count the long group's drain when it times the short one.
+  task automatic test_short_after_long();
+    int fields [3][3] = '{'{1, 8, 1}, '{4, 8, 1}, '{3, 7, 1}};
+    int offsets [2] = '{5, 31};
+    int latency_before;
+    bit [47:0] base;
+    m.set_quiet_ports();
+    m.ld_latency = 2;
+    foreach (offsets[o])
+      foreach (fields[k]) begin
+        latency_before = m.max_latency;
+        m.max_latency = 0;
+        base = m.allocate(256 * 16) + 48'(offsets[o]);
+        foreach (fields[k][i]) begin
+          void'(m.push_op(1'b0, fields[k][i], 1, 255, i < 2, base));
+          base = base + 48'(256 * fields[k][i]);
+        end
+        wait_traffic("short_after_long");
+        $display("short_after_long: fields %0d %0d %0d at offset %0d: largest load latency %0d cycles",
+                 fields[k][0], fields[k][1], fields[k][2], offsets[o], m.max_latency);
+        if (m.max_latency > 8)
+          m.fail($sformatf("short_after_long: load latency %0d cycles, above 8", m.max_latency));
+        if (latency_before > m.max_latency)
+          m.max_latency = latency_before;
+      end
+    m.check_memory("short_after_long");
+  endtask
+
   // Main sequence
   initial begin
     int watchdog_ns;
@@ -3464,6 +3494,7 @@ module vtb_tb;
       "latency_mixed": test_latency_mixed();
       "store_table":  test_store_table();
       "late_fragment": test_late_fragment();
+      "short_after_long": test_short_after_long();
       default:        m.fail($sformatf("unknown test %s", test_name));
     endcase
 
