@@ -833,11 +833,13 @@ in its ``frag_out`` or fragment input register. Its next state also takes
 the broadcast ``op_valid``, so it falls on the edge that writes an operation
 into the queue. It is low while the tile is in reset. The column registers it
 beside the port logic, a short wire above the tile's control pins, and the
-column's idle flag for the status logic is high while that register is high,
-the store buffer is empty and no load beat waits in the port register. The
-status logic at the west end registers the eight column flags once, as it does
-the bank flags, so the tile's flag adds no signal along the strip. It costs
-one pin and one flop in the tile and one flop in the column.
+column's idle flag for the status logic is a register that is set while that
+register is high, the store buffer is empty and no load beat waits in the port
+register. The status logic at the west end registers the eight column flags
+once, as it does the bank flags, so each flag crosses the strip from a
+register to a register. At global route of top-route-9 the column flag without
+its own register missed setup by 322.9 ps on its way to the west end. The
+flag costs one pin and one flop in the tile and two flops in the column.
 
 A load leaves the dispatcher's count when it is issued, and its credits come
 back when the tiles pop it, long before its register writes. Without the
@@ -862,20 +864,19 @@ operation (the broadcast register is loaded at E).
    * - Tile credits
      - from E until the last credit is counted, E + 3 at the earliest
    * - Tile ``idle`` through the column and the status register
-     - from E + 3 (tile at E + 1, column at E + 2) until the tile is empty
+     - from E + 4 (tile at E + 1, column at E + 2 and E + 3) until the tile is empty
    * - Store in flight
      - from E for a store until its last beat is accepted
    * - Column and bank flags
      - while a beat or fragment waits in them
 
-The credits and the tile flag meet at E + 3 with no cycle to spare, and one
-more register on either path would open a cycle in which IDLE reads 1 with an
+The credits are counted at E + 3 at the earliest and the tile flag arrives at
+E + 4, so without a further term IDLE could read 1 for a cycle with an
 operation in the tiles. The issue hold closes that gap. IDLE is low while the
 broadcast register holds an operation, and a three-bit counter that this
 register loads with 5 keeps it low for five more cycles, from E to E + 6 in
-all. Six cycles cover the tile flag's three edges with three to spare, so a
-register stage added to the column or the strip path for timing keeps IDLE
-correct. IDLE itself is a register on ``clk`` and reaches ``reg_clk`` in the
+all. Six cycles cover the tile flag's four edges with two to spare, so a
+further register stage on the strip path keeps IDLE correct. IDLE itself is a register on ``clk`` and reaches ``reg_clk`` in the
 status snapshot with the other status bits (see Register port).
 
 Staging banks

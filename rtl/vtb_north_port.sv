@@ -163,15 +163,18 @@ module vtb_north_port (
   assign pin_st_addr = head_beat[42:0];
 
   // Column idle flag
+  // The flag is a register, because its path to the status logic runs along
+  // the strip; the status logic's issue hold covers the extra cycle.
   logic tile_idle_seen;
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       tile_idle_seen <= 1'b0;
-    else
+      idle <= 1'b0;
+    end else begin
       tile_idle_seen <= tile_idle;
+      idle <= tile_idle_seen & (entry_valid == 2'b00) & !tile_ld_valid;
+    end
   end
-
-  assign idle = tile_idle_seen & (entry_valid == 2'b00) & !tile_ld_valid;
 
 endmodule
