@@ -109,8 +109,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches sixteen chains between the declared scan ports after synthesis"
 
-# Reserved descriptor bit
-[[allow]]
-what = "unread_input"
-names = ["op_desc[7]"]
-reason = "bit 7 of the operation descriptor is reserved; the tile's port carries the whole descriptor word as the dispatcher broadcasts it"

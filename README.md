@@ -6,9 +6,9 @@ The ports and registers are specified in the Interface document (`doc/interface.
 
 ![Routed top with its eight routed tiles (top-route-6)](doc/images/vtb_top.png)
 
-![Routed tile (tile-route-12)](doc/images/vtb_tile.png)
+![Routed tile (tile-route-13)](doc/images/vtb_tile.png)
 
-The design is not signed off. Both levels reach GDS, and the tile's DRC and LVS pass (signoff-tile-8); timing at both levels, the tile's last five routing violations and its slew at FF, the top's DRC and LVS and its static drop are open, and every open item stands in `signoff/pending`.
+The design is not signed off. The RTL with the mends of directed-1 reaches GDS as tile-route-13, and the top was built on its clock-tree views through the flow alone (top-route-9); the top's sign-off figures below come from signoff-top-6, on the RTL and layout before those mends. Timing at both levels, the top's routing, DRC, LVS and static drop, two directed runs and the items in `signoff/pending` are open.
 
 ## Targets
 
@@ -40,7 +40,8 @@ The design is not signed off. Both levels reach GDS, and the tile's DRC and LVS 
 | Top power | | 359.2 mW streaming (tiles 257.1 mW at signoff-tile-5's 32.14 mW each, staging macros an estimated 69.4 mW, own cells 32.6 mW), 322.3 mW shift (tiles the same 257.1 mW) | signoff-top-6 and its shift workload |
 | Static IR, top | ≤ 1.9% | 2.23% VDD, 1.87% VSS streaming; 1.36% VDD, 1.14% VSS shift (estimates: the staging macros' power is estimated) | signoff-top-6 and its shift workload |
 | Tile cells | about 28,000 (size check ≤ 84,000) | 56,994 synthesized, 78,385 placed | signoff-tile-5 |
-| Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 37,339 | top-route-6 synthesis |
+| Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 43,918 (37,339 before the 16 store slots) | top-route-9 synthesis (top-route-6) |
+| Top timing on the mended RTL, flow only | ≥ 0 ps | `func` setup −376.8 ps at global route (the store table's slot read pointer into the 16 slots' clock gates), TNS −245.0 ns; `shift` hold −396.3 ps at FF after the global route's repair (`scan_en` against `scan_clk_out` into the boundary register); overflow 240; 21,589 router violations after one pass | top-route-9 |
 | SLVT share | ≤ 32% | 14.67% of the block (tile 15.35%, top 7.66%) | `make checks-final` on tile-route-9 and top-route-6 |
 | Scan chains | ≤ 800 flops | 16 a tile, longest 762; top segments up to 259 | `make checks-final` on tile-route-9 and top-route-6 |
 | Shift-phase share | ≤ 30% | 25.45% | `make checks-final` on tile-route-9 and top-route-6 |
