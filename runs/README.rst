@@ -311,6 +311,15 @@ Runs
      - 0 first route, 9 second route
      - 7 router; DRC and LVS pass (signoff-tile-8)
      - 68%
+   * - tile-route-13
+     - ``vtb_tile``
+     - GDS and views from synthesis on the mended RTL of directed-1, scan reorder through shared output buffers, six route passes
+     - −66.2 (flow extraction)
+     - −27.4 (flow extraction)
+     - −12.4 FF (flow extraction)
+     - 0 (both routes)
+     - 1 router
+     - 68%
    * - top-route-6
      - ``vtb_top``
      - GDS on the views of tile-route-9, frozen RTL (signoff-top-6)
@@ -337,6 +346,15 @@ Runs
      - −130.2 SS ``func``; −215.2 FF ``shift`` at global route
      - 4
      - 18,881 router
+     - 77%
+   * - top-route-9
+     - ``vtb_top``
+     - final stage on the clock-tree views of tile-route-13, mended RTL with 16 store slots and the test pins against ``scan_clk_out``; no GDS, not signed off
+     - −376.8 (``func`` at global route)
+     - −245.0 (``func`` at global route)
+     - −49.7 SS, −38.5 FF ``func``; −126.4 SS, −396.3 FF ``shift``, after the global route's repair
+     - 240
+     - 21,589 router
      - 77%
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
