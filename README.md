@@ -26,10 +26,10 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-5, signoff-top-6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 90.0% (90.0% in control), with four survivors at each level | `signoff run --only lock,design,bench,coverage,mutants` on 231cf42 |
 | Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.22% of branches, top 99.61% and 99.18% | `signoff run --only lock,design,bench,coverage,mutants` on 231cf42 |
-| Tile setup at SS, routed, `func` | ≥ 0 ps | −76.0 ps (`frag_in_data[75]` into `u_aligner.frag_out_data[179]`), 1,384 endpoints, 20 ns in all (signoff-tile-7 on tile-route-11: −69.6 ps, 1,088 endpoints) | signoff-tile-8 |
-| Tile hold, routed | ≥ 0 ps | −2.3 ps at FF in every mode (`tile_index[0]` into `tile_number[0]`, 3 endpoints), met at SS and TT; 4,494 hold buffers and 4 padding cells (4,628 in tile-route-11) | signoff-tile-8 |
+| Tile setup at SS, routed, `func` | ≥ 0 ps | −74.0 ps (`frag_in_data[49]` into `u_aligner.st_data[33]`), 1,960 endpoints, 38.3 ns in all (signoff-tile-8 on tile-route-12: −76.0 ps, 1,384 endpoints) | signoff-tile-10 on tile-route-13 |
+| Tile hold, routed | ≥ 0 ps | −10.4 ps at FF in every mode (`frag_in_data[205]` into `u_aligner.fir_data[205]`, 115 endpoints), −2.1 ps at TT (6 scan hops), met at SS | signoff-tile-10 on tile-route-13 |
 | Tile DRC and LVS | clean | DRC and LVS pass (signoff-tile-7: 38 markers, 112 shorts); 7 router violations after six passes (32,707 after the first), of which the routing check counts 5 on M3 under the north edge | signoff-tile-8, tile-route-12 |
-| Tile slew | ≤ 0.32 ns | none over at SS and TT; 29 pins at FF up to 0.337 ns, all on one net of 112 loads (`net14366`) | signoff-tile-8 |
+| Tile slew | ≤ 0.32 ns | 4 pins at SS up to 0.331 ns in every mode | signoff-tile-10 on tile-route-13 |
 | Tile power | 25 mW planned | 32.1 mW streaming, 30.3 mW shift | signoff-tile-5 and its shift workload |
 | Static IR, tile | ≤ 0.5% | 0.335% streaming, 0.187% shift | signoff-tile-5 and its shift workload |
 | Top setup at SS, routed, `func` and `mbist` | ≥ 0 ps | −296.0 ps (the wrap register's ready across the strip), 2,142 endpoints, TNS −144 ns; output setup −49.1 ps on 26 `st_data` outputs | signoff-top-6 |
