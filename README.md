@@ -28,7 +28,7 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.22% of branches, top 99.61% and 99.18% | `signoff run --only lock,design,bench,coverage,mutants` on 231cf42 |
 | Tile setup at SS, routed, `func` | ≥ 0 ps | −74.0 ps (`frag_in_data[49]` into `u_aligner.st_data[33]`), 1,960 endpoints, 38.3 ns in all (signoff-tile-8 on tile-route-12: −76.0 ps, 1,384 endpoints) | signoff-tile-10 on tile-route-13 |
 | Tile hold, routed | ≥ 0 ps | −10.4 ps at FF in every mode (`frag_in_data[205]` into `u_aligner.fir_data[205]`, 115 endpoints), −2.1 ps at TT (6 scan hops), met at SS | signoff-tile-10 on tile-route-13 |
-| Tile DRC and LVS | clean | DRC and LVS pass (signoff-tile-7: 38 markers, 112 shorts); 7 router violations after six passes (32,707 after the first), of which the routing check counts 5 on M3 under the north edge | signoff-tile-8, tile-route-12 |
+| Tile DRC, LVS and routing | clean | DRC, LVS and the routing check pass; 1 router violation after six passes (35,990 after the first), which the routing check does not count | signoff-tile-10, tile-route-13 |
 | Tile slew | ≤ 0.32 ns | 4 pins at SS up to 0.331 ns in every mode | signoff-tile-10 on tile-route-13 |
 | Tile power | 25 mW planned | 32.1 mW streaming, 30.3 mW shift | signoff-tile-5 and its shift workload |
 | Static IR, tile | ≤ 0.5% | 0.335% streaming, 0.187% shift | signoff-tile-5 and its shift workload |
@@ -54,9 +54,9 @@ The top's figures come from signoff-top-6, run by groups with each mode's timing
 
 ## Closed and open
 
-Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists; constraints by level and mode, with the test modes cut to what each captures; the tile to GDS with per-corner views (tile-route-12, with the byte gates' trees taken off and their double-spacing rule cleared, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and a whole signoff run (signoff-tile-8), in which DRC and LVS now pass; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
+Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists of signoff-top-6; constraints by level and mode, with the test modes cut to what each captures; the mends of directed-1 in the RTL, each shown by a directed run that fails on 162e34c and passes now; the tile of the mended RTL to GDS with per-corner views (tile-route-13, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and a whole signoff run (signoff-tile-10), in which routing and LVS pass; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels (the causes at the top are traced in `runs/top-causes-1.rst`, and the tile's setup rests on port paths and on the derate of its 400 ps insertion delay); the tile's last 7 router violations, 5 of which the routing check counts, and its slew at FF on one net; the ECO stage (`make tile-eco`) routes tile-route-12 again with no router violation but gives back the setup that its repair gained, and its database has not been signed off; the top was built through the flow on the changed RTL and tile-route-11's views (top-route-8, flow figures only), and not yet on tile-route-12's or in the plan's folded tile order; the top's clock skew at the ports and the slew of a shared clock gate's clones (gone in top-route-7); the top's DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and on one undecided register of the dispatcher in top-route-8 (`runs/top-rtl-1.rst`, `runs/top-route-8.rst`); the timing of `scan_en`'s boundary and phase registers and of the banks' copies of the BIST commands, which no layout has been built with yet; both levels are about twice their planned cell counts; the rate of unchained misaligned streams (a known miss of the design) and the recovery bound after silences of 24 to 44 cycles (`recover_long`, 8 of 24 streams); no layout has been built yet of the RTL with the mends of directed-1 (broken chain close, BIST behind an open chain, the tiles' idle flag, the status snapshot, the banks' spill and drain, 16 store slots, the load admission and the early `ld_start`), so every layout figure here is of the RTL before them; the new `scan_enable` mode, which times the scan-enable fan-out, and the test pins against `scan_clk_out` have not been run on a layout.
+Open, each in `signoff/pending`: setup and hold at both levels (the tile's rest on the fragment input paths, signoff-tile-10; at the top, signoff-top-6 is of the RTL before the mends, the causes it showed are traced in `runs/top-causes-1.rst`, and top-route-9 shows the mended RTL's own: the store table's 16 slots and `scan_en` against `scan_clk_out`); the tile's slew on 4 pins at SS; the top built on tile-route-13's clock-tree views through the flow alone (top-route-9, overflow 240, no GDS, no sign-off run), and not yet in the plan's folded tile order; the top's clock skew at the ports; the top's routing, DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9% in signoff-top-6); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs (`runs/top-rtl-1.rst`, `runs/top-route-8.rst`); the timing of `scan_en`'s boundary and phase registers, which the new `scan_enable` mode times and no sign-off run has yet reached at the top; both levels are about twice their planned cell counts; the rate of unchained misaligned streams (a known miss of the design) and the recovery bound after silences of 24 to 44 cycles (`recover_long`, 8 of 24 streams).
 
 ## RTL freeze
 
