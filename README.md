@@ -39,7 +39,7 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Top DRC and LVS | clean | 11,430 router markers after one pass; 2,227 DRC markers in 18 rules on a fifth of the die, 1,317 traced shorts, no open net | signoff-top-6 |
 | Top power | | 359.2 mW streaming (tiles 257.1 mW at signoff-tile-5's 32.14 mW each, staging macros an estimated 69.4 mW, own cells 32.6 mW), 322.3 mW shift (tiles the same 257.1 mW) | signoff-top-6 and its shift workload |
 | Static IR, top | ≤ 1.9% | 2.23% VDD, 1.87% VSS streaming; 1.36% VDD, 1.14% VSS shift (estimates: the staging macros' power is estimated) | signoff-top-6 and its shift workload |
-| Tile cells | about 28,000 (size check ≤ 84,000) | 56,994 synthesized, 78,385 placed | signoff-tile-5 |
+| Tile cells | about 28,000 (size check ≤ 84,000) | 56,905 synthesized, 60,480 placed before the clock tree; the size check passes | tile-route-13, signoff-tile-10 |
 | Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 43,918 (37,339 before the 16 store slots) | top-route-9 synthesis (top-route-6) |
 | Top timing on the mended RTL, flow only | ≥ 0 ps | `func` setup −376.8 ps at global route (the store table's slot read pointer into the 16 slots' clock gates), TNS −245.0 ns; `shift` hold −396.3 ps at FF after the global route's repair (`scan_en` against `scan_clk_out` into the boundary register); overflow 240; 21,589 router violations after one pass | top-route-9 |
 | SLVT share | ≤ 32% | 14.67% of the block (tile 15.35%, top 7.66%) | `make checks-final` on tile-route-9 and top-route-6 |
