@@ -156,13 +156,19 @@ module vtb_dispatcher
 
   // A joined store extends the slot of the store before it. A head issued behind a
   // chained operation has kept the promise, since a broken one is closed first.
+  // The slot is not extended while it retires, which is the one term that needs the
+  // done counts. The slot registers and store counts are written without that term:
+  // a slot that retires in the same cycle is free, and the slot at the write pointer is
+  // free whenever a store issues, so writing either changes no slot in use.
+  logic merge_open;
+  logic store_issue;
   logic merge;
   logic allocate;
 
-  assign merge = issue & head_store & last_chain
-               & slot_valid[last_slot] & (slot_stores[last_slot] != MERGE_LIMIT)
-               & !(retire & (slot_read == last_slot));
-  assign allocate = issue & head_store & !merge;
+  assign merge_open = last_chain & slot_valid[last_slot] & (slot_stores[last_slot] != MERGE_LIMIT);
+  assign store_issue = issue & head_store;
+  assign merge = store_issue & merge_open & !(retire & (slot_read == last_slot));
+  assign allocate = store_issue & !merge;
 
   // Slots the decoded operation must wait for
   logic [STORE_SLOTS-1:0] decode_hits;
@@ -375,11 +381,11 @@ module vtb_dispatcher
 
   // Count the stores of each slot, read only while the slot is valid
   always_ff @(posedge clk) begin
-    if (allocate) begin
+    if (store_issue)
       slot_stores[slot_write] <= 4'd1;
+    if (allocate)
       last_slot <= slot_write;
-    end
-    if (merge)
+    if (store_issue & merge_open)
       slot_stores[last_slot] <= slot_stores[last_slot] + 4'd1;
   end
 
@@ -399,16 +405,22 @@ module vtb_dispatcher
         slot_read <= slot_read + 1'b1;
       slot_count <= slot_count + COUNT_BITS'(allocate) - COUNT_BITS'(retire);
       for (int port = 0; port < 8; port++)
-        done_count[port] <= done_count[port] + DONE_BITS'(store_done[port]) - (retire ? DONE_BITS'(oldest_stores) : '0);
+        done_count[port] <= retire ? done_count[port] + DONE_BITS'(store_done[port]) - DONE_BITS'(oldest_stores)
+                                   : done_count[port] + DONE_BITS'(store_done[port]);
     end
   end
 
   for (genvar slot = 0; slot < STORE_SLOTS; slot++) begin : g_slot
     logic slot_clock;
 
+    logic slot_enable;
+
+    assign slot_enable = store_issue & ((slot_write == SLOT_BITS'(slot))
+                                        | (merge_open & (last_slot == SLOT_BITS'(slot))));
+
     vtb_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (issue_bit[slot]),
+      .enable      (slot_enable),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
@@ -416,8 +428,9 @@ module vtb_dispatcher
     logic [15:0] start;
     logic [15:0] limit;
 
+    // The slot at the write pointer starts a new range, and the last slot extends its own
     always_ff @(posedge slot_clock) begin
-      if (allocate) begin
+      if (slot_write == SLOT_BITS'(slot)) begin
         start <= head_desc.base[15:0];
         limit <= head_limit;
       end else begin
