@@ -227,6 +227,94 @@ set means [phase_2_latencies]
 puts [format "Register port after balance: phase 2 latency %.1f ps at the register port, %.1f ps at the pair registers" \
   [dict get $means register] [dict get $means pair]]
 
+# Balance scan_clk_out with phase 0 at the registers that take scan_en
+# The output gate of scan_clk_out sits at the divider, ahead of the pair muxes
+# and the chains above, and synthesis shares it with pair 0's mux. The tester
+# times the test pins against the edge at the pin, so the hold of scan_en into
+# the boundary register and phase 0's register missed by about the whole tree
+# (top-route-9). A chain between the shared net and the pin brings the edge
+# there to the earlier of the two registers, at the slow corner. Only the path
+# to the pin is delayed: where the pin hangs on the shared net, a buffer of its
+# own is put in first.
+proc net_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc scan_clk_out_input {} {
+  global block db
+  set bterm [$block findBTerm scan_clk_out]
+  set net [$bterm getNet]
+  set input ""
+  while {[net_load_count $net] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [signal_inputs $driver]] != 1} break
+    set input [lindex [signal_inputs $driver] 0]
+    set net [$input getNet]
+  }
+  if {$input ne ""} {
+    return $input
+  }
+  set driver [driver_of $net]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_clk_out_buffer]
+  set pin_net [odb::dbNet_create $block scan_clk_out_pin]
+  $bterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pin_net
+  $bterm connect $pin_net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+proc scan_enable_latency {} {
+  set earliest ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match u_scan_enable_boundary.* $name] && ![string match {g_scan_enable\[0\].*} $name]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    set arrival [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "top_phases: no scan enable register on phase 0"
+  }
+  return $earliest
+}
+
+proc scan_clk_out_latency {} {
+  set driver [driver_of [[[ord::get_db_block] findBTerm scan_clk_out] getNet]]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  error "top_phases: scan_clk_out has no driver"
+}
+
+set clock_out_input [scan_clk_out_input]
+foreach {round coarse_delay fine_delay} {1 80.0 25.0 2 1e9 25.0} {
+  set target [scan_enable_latency]
+  set latency [scan_clk_out_latency]
+  set gap [expr {$target - $latency}]
+  puts [format "scan_clk_out round %d: %.1f ps at its driver, phase 0 at %.1f ps at the scan enable registers" $round $latency $target]
+  set coarse [expr {max(0, int(floor(($gap + $fine_delay / 2) / $coarse_delay)))}]
+  set fine [expr {max(0, int(round(($gap - $coarse * $coarse_delay) / $fine_delay)))}]
+  if {$coarse + $fine < 1} continue
+  delay_input $clock_out_input $coarse $fine
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "scan_clk_out after balance: %.1f ps at its driver, phase 0 at %.1f ps at the scan enable registers" \
+  [scan_clk_out_latency] [scan_enable_latency]]
+
 check_placement -verbose
 global_connect
 protect_clock_network
