@@ -15,8 +15,10 @@ BUFFER_SETS ?= 2
 # reports in func
 FLOW_MODE ?= flow
 REPORT_MODE ?= func
-# Detailed routing passes of each routing stage
-ROUTE_PASSES ?= 1
+# Detailed routing passes of the top's route stage, as many as the tile's, since
+# sign-off counts what the last pass leaves (one pass left 21,589 router
+# violations in top-route-9)
+ROUTE_PASSES ?= 6
 # The tile's route stage runs six passes, an hour in all on ten threads
 # (tile-route-12)
 TILE_ROUTE_PASSES ?= 6

@@ -97,7 +97,7 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | `make tile-resize` | tile synthesis, floorplan, power grid, scan insertion, placement and setup repair into `build/vtb_tile/` |
 | `make tile-all` | the tile through clock tree, routing, fill, GDS, views and reports (`TILE_ROUTE_PASSES` sets the detailed-route passes, default 6) |
 | `make tile-eco` | slew, setup and hold repair on the routed tile, then every net routed again from a fresh global route (`build/vtb_tile/eco.odb`; `ECO_START=placed` routes the saved repaired placement again, `ECO_ROUTE=incremental` routes only the nets around the changes; the final stage reads the routed database unless `TILE_FINAL_FROM=eco`) |
-| `make top-gds` | the top through placement, clock tree, scan phase balance, hold repair in `shift` and `func`, routing, fill and GDS on the tile's views (`TILE_VIEW_STAGE=cts` takes them from the tile's clock-tree stage; `ROUTE_PASSES` sets the detailed-route passes, default 1) |
+| `make top-gds` | the top through placement, clock tree, scan phase balance, hold repair in `shift` and `func`, routing, fill and GDS on the tile's views (`TILE_VIEW_STAGE=cts` takes them from the tile's clock-tree stage; `ROUTE_PASSES` sets the detailed-route passes, default 6) |
 | `make checks` | the project's own checks on the built databases |
 | `make scan_cuts` | proves the false paths to scan inputs (`func`, `mbist`, `capture`) and to functional inputs (`shift`) inside `clk` on the final netlists, from each cell's Liberty function under the mode's case analysis; `make scan_cuts_selftest` shows it failing on wrong cuts |
 | `make checks-final` | the same checks with the extracted parasitics of both levels; `flat_timing` takes about 22 GB a session, two at a time (`CHECKS_CORES=2`) |
