@@ -717,7 +717,12 @@ Stores in flight are kept in a table of 16 slots. A store that is issued
 joined to a store, at exactly the promised base, is added to the slot of the
 store before it instead of taking a new slot, up to 15 stores a slot. A slot
 is freed when every port has completed all of its stores, which happens in
-issue order because each port completes stores in order.
+issue order because each port completes stores in order. A store is not added
+to a slot that is freed in the same cycle, and takes a new slot instead. Only
+that rule needs the completion counts in the cycle of the issue, so the table
+writes the slot at the write pointer and the last slot whenever a store
+issues, and their clock gates do not wait for the counts: the slot at the
+write pointer is free then, and so is a last slot that is freed in that cycle.
 
 The table is sized from the queues. A stream of one-field stores issues one
 store per cycle and keeps each store in flight for about 15 cycles (four queue
@@ -1689,6 +1694,10 @@ would fall on the operation broadcast and the credit return, the tightest
 paths of the top.
 
 ``scan_clk_out`` forwards ``scan_clk_0`` in test modes and is low otherwise.
+Its gate stands at the divider and is shared with pair 0's multiplexer, so the
+layout puts a delay chain between the shared net and the pin. The chain brings
+the edge at the pin to the arrival of phase 0 at the scan enable registers,
+which take ``scan_en`` from it, at the slow corner.
 The divider flops, the reset synchronizers and the scan enable registers are
 not scan flops. The BIST select is the flop ``select`` of ``u_bist``, and each
 bank's copy of it is ``march_select``.
