@@ -4,7 +4,10 @@ source flow/common.tcl
 source flow/top_clocks.tcl
 set ::env(SIGNOFF_MODE) capture
 set ::clock_tree_built 1
-open_stage cts
+# The slow corner alone: in a session with both corners, the divided clocks take
+# the slow latency up to the divider at the fast corner too, and the slow data
+# arrivals behind them came out 450 ps early (scan_out in top-route-10)
+open_stage cts slow
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -227,15 +230,23 @@ set means [phase_2_latencies]
 puts [format "Register port after balance: phase 2 latency %.1f ps at the register port, %.1f ps at the pair registers" \
   [dict get $means register] [dict get $means pair]]
 
-# Balance scan_clk_out with phase 0 at the registers that take scan_en
+# Balance scan_clk_out with phase 0 at the test pins
 # The output gate of scan_clk_out sits at the divider, ahead of the pair muxes
 # and the chains above, and synthesis shares it with pair 0's mux. The tester
 # times the test pins against the edge at the pin, so the hold of scan_en into
 # the boundary register and phase 0's register missed by about the whole tree
-# (top-route-9). A chain between the shared net and the pin brings the edge
-# there to the earlier of the two registers, at the slow corner. Only the path
-# to the pin is delayed: where the pin hangs on the shared net, a buffer of its
-# own is put in first.
+# (top-route-9). A chain between the shared net and the pin delays the edge
+# there, at the slow corner, by the smaller of two amounts: what brings it to
+# phase 0 at those registers, and the hold slack of the scan_out pins less a
+# margin, since a scan_out bit must not change before the edge. tile 0
+# launches every scan_out bit from its own phase 0 registers, whose data
+# reaches the pins about 250 ps before phase 0 reaches the top's registers,
+# so the outputs bound the delay (top-route-10's first try, balanced to the
+# registers alone, missed scan_out hold) and the hold stages pad scan_en by
+# the rest. Only the path
+# to the pin is delayed: where the pin hangs on the shared net, a buffer of
+# its own is put in first.
+set scan_out_margin 30.0
 proc net_load_count {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -289,6 +300,24 @@ proc scan_enable_latency {} {
   return $earliest
 }
 
+# Worst hold slack of the scan_out pins at the slow corner
+proc scan_out_hold_slack {} {
+  # The capture constraints cut the chains at scan_out, so the cut is taken off here
+  unset_path_exceptions -to [get_ports {scan_out[*]}]
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -to [get_ports {scan_out[*]}] \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "top_phases: no hold path to the scan_out pins"
+  }
+  return $worst
+}
+
 proc scan_clk_out_latency {} {
   set driver [driver_of [[[ord::get_db_block] findBTerm scan_clk_out] getNet]]
   foreach iterm [$driver getITerms] {
@@ -299,21 +328,26 @@ proc scan_clk_out_latency {} {
   error "top_phases: scan_clk_out has no driver"
 }
 
+# The rounds round down, so that the edge stays ahead of the target
 set clock_out_input [scan_clk_out_input]
-foreach {round coarse_delay fine_delay} {1 80.0 25.0 2 1e9 25.0} {
-  set target [scan_enable_latency]
+detailed_placement
+estimate_parasitics -placement
+foreach {round coarse_delay fine_delay} {1 80.0 25.0 2 1e9 25.0 3 1e9 25.0} {
   set latency [scan_clk_out_latency]
-  set gap [expr {$target - $latency}]
-  puts [format "scan_clk_out round %d: %.1f ps at its driver, phase 0 at %.1f ps at the scan enable registers" $round $latency $target]
-  set coarse [expr {max(0, int(floor(($gap + $fine_delay / 2) / $coarse_delay)))}]
-  set fine [expr {max(0, int(round(($gap - $coarse * $coarse_delay) / $fine_delay)))}]
+  set registers [scan_enable_latency]
+  set outputs [scan_out_hold_slack]
+  set gap [expr {min($registers - $latency, $outputs - $scan_out_margin)}]
+  puts [format "scan_clk_out round %d: %.1f ps at its driver, phase 0 at %.1f ps at the scan enable registers, scan_out hold slack %.1f ps, delay %.1f ps" \
+    $round $latency $registers $outputs $gap]
+  set coarse [expr {max(0, int(floor($gap / $coarse_delay)))}]
+  set fine [expr {max(0, int(floor(($gap - $coarse * $coarse_delay) / $fine_delay)))}]
   if {$coarse + $fine < 1} continue
   delay_input $clock_out_input $coarse $fine
   detailed_placement
   estimate_parasitics -placement
 }
-puts [format "scan_clk_out after balance: %.1f ps at its driver, phase 0 at %.1f ps at the scan enable registers" \
-  [scan_clk_out_latency] [scan_enable_latency]]
+puts [format "scan_clk_out after balance: %.1f ps at its driver, phase 0 at %.1f ps at the scan enable registers, scan_out hold slack %.1f ps" \
+  [scan_clk_out_latency] [scan_enable_latency] [scan_out_hold_slack]]
 
 check_placement -verbose
 global_connect
