@@ -271,9 +271,14 @@ proc scan_clk_out_input {} {
   if {$input ne ""} {
     return $input
   }
+  # The pin keeps the net of its own name, since a Verilog netlist joins a net
+  # that has a port's name to the port: the shared net is renamed first.
   set driver [driver_of $net]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_clk_out_buffer]
-  set pin_net [odb::dbNet_create $block scan_clk_out_pin]
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename scan_clk_out_shared
+  }
+  set pin_net [odb::dbNet_create $block [$bterm getName]]
   $bterm disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $pin_net
