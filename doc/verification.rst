@@ -192,9 +192,9 @@ Every run passes, the bench check passes 16 of 16 items at the top and 15 of 15 
      - pass
      - largest latency 8 cycles
 
-The same top-level run catches 27 of 30 mutants in the general draw (bar 26) and 18 of 20 in the control draw (bar 14), and covers 99.61% of the lines and 99.18% of the branches.
-The survivors are the load fragment mask of tile 5 and the scan clock of pair 3, both described below, a load tail condition of tile 6 that only tile 7 can reach (its tile index is a constant at the top), an inverted comparison in the drain start of tile 7's ingress (``start_next``) and bit 9 of slot 10's start in the store table's overlap decode (``decode_hits``).
-The directed run ``store_table`` catches the last of these, applied to the RTL by hand.
+The same top-level run, on the RTL of 9739f28, catches 28 of 30 mutants in the general draw (bar 26) and 18 of 20 in the control draw (bar 14), and covers 99.61% of the lines and 99.18% of the branches.
+The survivors are the load fragment mask of tile 5 and the scan clock of pair 3, both described below, a load tail condition of tile 6 that only tile 7 can reach (its tile index is a constant at the top), and an inverted comparison in the drain start of tile 7's ingress (``start_next``).
+The draw on the RTL of 231cf42 also left bit 9 of slot 10's start in the store table's overlap decode (``decode_hits``); the directed run ``store_table`` catches it, applied to the RTL by hand.
 The directed run ``short_after_long`` catches tile 7's ``start_next``, which under-counts the drain start of a short group behind a long one in a chained misaligned stream and makes slice 7 write 9 cycles after the group's last beat.
 Of the tile's survivors, ``late_fragment`` catches the owed fragment of a closing group (``arrival_plan``) and ``vtb_power_up_load_tb`` a buffer-set count without its reset (``last_read``), while the store-mode fragment wait (``fragment_wait_next``) cannot reach a port, because the flag is read only in load mode and a tile changes direction only when its beat queue is empty.
 The tile's ``set_ok_now`` survivor cannot reach a port with two buffer sets, because the admission already holds an aligned group's last beat until the set's last read is at most 3 cycles ahead. With one set ``vtb_tile_one_set_tb`` catches the same change (10 passed, 1 failed, 139 wrong register-write bytes). The reset value of the mask network's ``middle_valid``, a survivor of one sign-off draw, only opens the clock gate of an output that every store window loads again, and no run has shown it at a port.

@@ -356,6 +356,15 @@ Runs
      - 240
      - 21,589 router
      - 77%
+   * - top-route-10
+     - ``vtb_top``
+     - GDS on the final views of tile-route-13, mended RTL, six route passes (signoff-top-7)
+     - −397.5 (``func`` SS, signoff-top-7)
+     - −301.4 (signoff-top-7)
+     - −141.8 SS, −158.7 TT, −167.4 FF ``func``; −83.5 SS, −95.6 FF ``shift`` (signoff-top-7)
+     - 171
+     - 9 router markers after six passes; decks not run
+     - 83,599 placed, 77%
 
 The sign-off runs (signoff-tile-1 and later) are summed up in the README and listed in ``signoff/pending``.
 The top's runs and the early IR estimate (ir-estimate-1) each have a record of their own under the run's name.

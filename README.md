@@ -4,11 +4,11 @@
 Eight identical `vtb_tile` partitions each route one 32-byte beat a cycle through a byte-wide Benes network into a ping-pong transpose buffer, and `vtb_top` holds the operation dispatcher, the register port, eight staging macros with March C- BIST, and the scan clock generator.
 The ports and registers are specified in the Interface document (`doc/interface.rst`), the design in the plan (`doc/plan.rst`), the chip-level hand-off in the integration notes (`doc/integration.rst`), the tests in the verification plan (`doc/verification.rst`) and the review findings in `doc/design_review.rst`.
 
-![Routed top with its eight routed tiles (top-route-6)](doc/images/vtb_top.png)
+![Routed top with its eight routed tiles (top-route-10)](doc/images/vtb_top.png)
 
 ![Routed tile (tile-route-13)](doc/images/vtb_tile.png)
 
-The design is not signed off. The RTL with the mends of directed-1 reaches GDS as tile-route-13, and the top was built on its clock-tree views through the flow alone (top-route-9); the top's sign-off figures below come from signoff-top-6, on the RTL and layout before those mends. Timing at both levels, the top's routing, DRC, LVS and static drop, two directed runs and the items in `signoff/pending` are open.
+The design is not signed off. The RTL with the mends of directed-1 reaches GDS at both levels: the tile as tile-route-13, whose whole sign-off run (signoff-tile-11) is OPEN on slack and slew, and the top as top-route-10 on its final views, signed off by groups in signoff-top-7 without the decks. Timing at both levels, the top's routing, DRC, LVS and static drop, two directed runs and the items in `signoff/pending` are open.
 
 ## Targets
 
@@ -23,25 +23,24 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Broken chain promises, BIST behind an open chain, IDLE during loads, status read as one snapshot | as the Interface document states | pass (72 follower cases in `close_sweep`; 0 torn reads in 236 under a skewed synchronizer model) | `make review-tests`, `make status-cross` on RTL, directed-1 |
 | Unchained misaligned streams, offset 5 | 256 B/cycle | 128.0 to 227.6 for loads and stores of 1 to 8 fields; fails | `make review-tests` (`unchained`) on RTL |
 | Load latency | ≤ 8 cycles | 8, also with one buffer set and in `latency_mixed` | bench `test=workload` on RTL (signoff-top-6 goals), `make review-tests`, `make one-set-rate`, `tests/unit/vtb_tile_one_set_tb.sv` |
-| Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-5, signoff-top-6 |
-| Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 90.0% (90.0% in control), with four survivors at each level | `signoff run --only lock,design,bench,coverage,mutants` on 231cf42 |
-| Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.22% of branches, top 99.61% and 99.18% | `signoff run --only lock,design,bench,coverage,mutants` on 231cf42 |
-| Tile setup at SS, routed, `func` | ≥ 0 ps | −74.0 ps (`frag_in_data[49]` into `u_aligner.st_data[33]`), 1,960 endpoints, 38.3 ns in all (signoff-tile-8 on tile-route-12: −76.0 ps, 1,384 endpoints) | signoff-tile-10 on tile-route-13 |
-| Tile hold, routed | ≥ 0 ps | −10.4 ps at FF in every mode (`frag_in_data[205]` into `u_aligner.fir_data[205]`, 115 endpoints), −2.1 ps at TT (6 scan hops), met at SS | signoff-tile-10 on tile-route-13 |
-| Tile DRC, LVS and routing | clean | DRC, LVS and the routing check pass; 1 router violation after six passes (35,990 after the first), which the routing check does not count | signoff-tile-10, tile-route-13 |
-| Tile slew | ≤ 0.32 ns | 4 pins at SS up to 0.331 ns in every mode | signoff-tile-10 on tile-route-13 |
-| Tile power | 25 mW planned | 32.1 mW streaming, 30.3 mW shift | signoff-tile-5 and its shift workload |
-| Static IR, tile | ≤ 0.5% | 0.335% streaming, 0.187% shift | signoff-tile-5 and its shift workload |
-| Top setup at SS, routed, `func` and `mbist` | ≥ 0 ps | −296.0 ps (the wrap register's ready across the strip), 2,142 endpoints, TNS −144 ns; output setup −49.1 ps on 26 `st_data` outputs | signoff-top-6 |
-| Top hold, routed, `func` and `mbist` | ≥ 0 ps | −67.9 ps SS, −68.3 ps TT, −65.7 ps FF (`op_desc` into the dispatcher, `ld_data` into the north ports) | signoff-top-6 |
-| Top timing in `shift` and `capture` at SS | ≥ 0 ps | setup −411.8 ps (BIST select into bank 6's staging macro); hold −267.5 ps `shift` (2,235 chain hops between the north ports), −70.4 ps `capture` | signoff-top-6 |
-| Top global-route overflow | 0 | 4 | top-route-6 |
-| Top DRC and LVS | clean | 11,430 router markers after one pass; 2,227 DRC markers in 18 rules on a fifth of the die, 1,317 traced shorts, no open net | signoff-top-6 |
-| Top power | | 359.2 mW streaming (tiles 257.1 mW at signoff-tile-5's 32.14 mW each, staging macros an estimated 69.4 mW, own cells 32.6 mW), 322.3 mW shift (tiles the same 257.1 mW) | signoff-top-6 and its shift workload |
-| Static IR, top | ≤ 1.9% | 2.23% VDD, 1.87% VSS streaming; 1.36% VDD, 1.14% VSS shift (estimates: the staging macros' power is estimated) | signoff-top-6 and its shift workload |
-| Tile cells | about 28,000 (size check ≤ 84,000) | 56,905 synthesized, 60,480 placed before the clock tree; the size check passes | tile-route-13, signoff-tile-10 |
-| Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 43,918 (37,339 before the 16 store slots) | top-route-9 synthesis (top-route-6) |
-| Top timing on the mended RTL, flow only | ≥ 0 ps | `func` setup −376.8 ps at global route (the store table's slot read pointer into the 16 slots' clock gates), TNS −245.0 ns; `shift` hold −396.3 ps at FF after the global route's repair (`scan_en` against `scan_clk_out` into the boundary register); overflow 240; 21,589 router violations after one pass | top-route-9 |
+| Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-11, signoff-top-7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 93.3% (90.0% in control), with four survivors at each level | signoff-tile-11; top: `signoff run --only lock,design,bench,coverage,mutants` on 9739f28 |
+| Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.22% of branches, top 99.61% and 99.18% | signoff-tile-11; top: `signoff run --only lock,design,bench,coverage,mutants` on 9739f28 |
+| Tile setup at SS, routed, `func` | ≥ 0 ps | −74.0 ps (`frag_in_data[49]` into `u_aligner.st_data[33]`), 1,960 endpoints, 38.3 ns in all (signoff-tile-8 on tile-route-12: −76.0 ps, 1,384 endpoints) | signoff-tile-11 on tile-route-13 |
+| Tile hold, routed | ≥ 0 ps | −10.4 ps at FF in every mode (`frag_in_data[205]` into `u_aligner.fir_data[205]`, 115 endpoints), −2.1 ps at TT (6 scan hops), met at SS | signoff-tile-11 on tile-route-13 |
+| Tile DRC, LVS and routing | clean | DRC, LVS and the routing check pass; 1 router violation after six passes (35,990 after the first), which the routing check does not count | signoff-tile-11, tile-route-13 |
+| Tile slew | ≤ 0.32 ns | 4 pins at SS up to 0.331 ns in every mode | signoff-tile-11 on tile-route-13 |
+| Tile power | 25 mW planned | 29.7 mW streaming (tile-route-13); 30.3 mW shift (tile-route-9) | signoff-tile-11; signoff-tile-5 and its shift workload |
+| Static IR, tile | ≤ 0.5% | 0.317% streaming (tile-route-13); 0.187% shift (tile-route-9) | signoff-tile-11; signoff-tile-5 and its shift workload |
+| Top setup at SS, routed, `func` | ≥ 0 ps | −397.5 ps (tile 0's `frag_out` into the wrap register across the strip), 3,580 of 23,437 endpoints, TNS −301.4 ns; the dispatcher's issue decision −313.6 ps; −132.6 ps at TT; output setup −181.6 ps (`ld_start`); `mbist` not timed | signoff-top-7 on top-route-10 |
+| Top hold, routed, `func` | ≥ 0 ps | −141.8 ps SS, −158.7 ps TT, −167.4 ps FF (`st_ready[6]` into column 6's port register; at FF 4,634 endpoints, most at the `vrf_rd_data` and `ld_data` inputs) | signoff-top-7 on top-route-10 |
+| Top timing in `shift`, `capture` and `scan_enable` | ≥ 0 ps | `shift` setup met, hold −83.5 ps SS, −95.6 ps FF (chain hops); `capture` setup −335.7 ps SS (`op_valid` into the dispatcher's incoming clock gate), hold −96.2 ps FF; `scan_enable` setup −335.7 ps SS on the same path, hold met; no miss at a test pin | signoff-top-7 on top-route-10 |
+| Top global-route overflow | 0 | 171 | top-route-10 |
+| Top routing, DRC and LVS | clean | 9 router markers after six passes, where tile 1 meets bank 1 (3 M4 shorts against bank 1's staging macro); the decks were not run on top-route-10 (on top-route-6, after one pass: 2,227 DRC markers, 1,317 traced shorts) | signoff-top-7 on top-route-10; signoff-top-6 |
+| Top power | | 342.7 mW streaming (tiles 237.9 mW at signoff-tile-11's 29.74 mW each, staging macros an estimated 69.4 mW, own cells 35.3 mW); 322.3 mW shift on top-route-6 | signoff-top-7; signoff-top-6 and its shift workload |
+| Static IR, top | ≤ 1.9% | 2.23% VDD streaming, VSS within the limit; 1.36% VDD, 1.14% VSS shift on top-route-6 (estimates: the staging macros' power is estimated) | signoff-top-7; signoff-top-6 and its shift workload |
+| Tile cells | about 28,000 (size check ≤ 84,000) | 56,905 synthesized, 60,480 placed before the clock tree; the size check passes | tile-route-13, signoff-tile-11 |
+| Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 45,399 (37,339 before the 16 store slots); the size check passes | signoff-top-7 on top-route-10 (top-route-6) |
 | SLVT share | ≤ 32% | 14.67% of the block (tile 15.35%, top 7.66%) | `make checks-final` on tile-route-9 and top-route-6 |
 | Scan chains | ≤ 800 flops | 16 a tile, longest 762; top segments up to 259 | `make checks-final` on tile-route-9 and top-route-6 |
 | Shift-phase share | ≤ 30% | 25.45% | `make checks-final` on tile-route-9 and top-route-6 |
@@ -50,13 +49,13 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Flat timing, final netlists and SPEF | ≥ 0 ps | setup −309.4 ps `func` SS (`st_ready[7]` into column 7's `store_done`), −411.8 ps `shift` and `capture` SS; hold −61.7 ps `func` SS, −60.6 ps FF, −267.5 ps `shift` SS (registers behind clock gates timed; run again alone, runs/signoff-top-6.rst); every driver with a load has parasitics | `make checks-final` on tile-route-9 and top-route-6 |
 
 Figures that touch the staging macros rest on their typical-only timing view and are estimates.
-The top's figures come from signoff-top-6, run by groups with each mode's timing in a configuration copy of its own (see `runs/signoff-top-6.rst`); the worst setup and hold path of each mode at both levels are in `runs/paths/`.
+The top's figures come from signoff-top-7, run by groups with the timing of `func` and of the test modes in configuration copies of their own, and without the decks (see `runs/signoff-top-7.rst`); figures on top-route-6 are marked. The worst setup and hold path of each mode in `runs/paths/` are those of signoff-tile-8 and signoff-top-6.
 
 ## Closed and open
 
-Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists of signoff-top-6; constraints by level and mode, with the test modes cut to what each captures; the mends of directed-1 in the RTL, each shown by a directed run that fails on 162e34c and passes now; the tile of the mended RTL to GDS with per-corner views (tile-route-13, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and a whole signoff run (signoff-tile-10), in which routing and LVS pass; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top to GDS on those views (top-route-6) and its signoff run by groups (signoff-top-6), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners, parasitics and exceptions pass in all four modes; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
+Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists of signoff-top-7; constraints by level and mode, with the test modes cut to what each captures; the mends of directed-1 in the RTL, each shown by a directed run that fails on 162e34c and passes now; the tile of the mended RTL to GDS with per-corner views (tile-route-13, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and a whole signoff run (signoff-tile-11, OPEN), in which every check but slack and slew passes; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top of the mended RTL to GDS on those views (top-route-10, with `scan_clk_out` delayed to phase 0 as far as the `scan_out` hold allows, and six route passes) and its signoff run by groups (signoff-top-7), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners and parasitics pass and no test pin misses its timing; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels (the tile's rest on the fragment input paths, signoff-tile-10; at the top, signoff-top-6 is of the RTL before the mends, the causes it showed are traced in `runs/top-causes-1.rst`, and top-route-9 shows the mended RTL's own: the store table's 16 slots and `scan_en` against `scan_clk_out`); the tile's slew on 4 pins at SS; the top built on tile-route-13's clock-tree views through the flow alone (top-route-9, overflow 240, no GDS, no sign-off run), and not yet in the plan's folded tile order; the top's clock skew at the ports; the top's routing, DRC and LVS after a single route pass; the top's static drop on VDD (2.23% against 1.9% in signoff-top-6); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs (`runs/top-rtl-1.rst`, `runs/top-route-8.rst`); the timing of `scan_en`'s boundary and phase registers, which the new `scan_enable` mode times and no sign-off run has yet reached at the top; both levels are about twice their planned cell counts; the rate of unchained misaligned streams (a known miss of the design) and the recovery bound after silences of 24 to 44 cycles (`recover_long`, 8 of 24 streams).
+Open, each in `signoff/pending`: setup and hold at both levels (the tile's rest on the fragment input paths, signoff-tile-11; the top's on the wrap register across the strip, the dispatcher's issue decision, the broadcast, the banks behind the tiles' `frag_out_valid` and the input ports' hold, signoff-top-7); the top not yet in the plan's folded tile order, which removes the wrap across the strip; `mbist` at the top, and the top's clocks, sdc, constrained and exceptions audits, not run on top-route-10; slew at both levels (4 pins at the tile, 259 at the top at SS); the top's clock skew at the ports (signoff-top-6); the top's routing (9 markers at bank 1) and its DRC and LVS, which were not run on top-route-10; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided overlap bits of the store queue (signoff-top-7; `runs/top-rtl-1.rst`); both levels are about twice their planned cell counts; the rate of unchained misaligned streams (a known miss of the design) and the recovery bound after silences of 24 to 44 cycles (`recover_long`, 8 of 24 streams).
 
 ## RTL freeze
 
@@ -108,7 +107,7 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | `python3 model/vtb_model.py --write-rtl --write tests/cases` | regenerates the network table and the test vectors |
 
 Make `build/` a link to a cache folder before a long run.
-The top's sign-off is heavy: its timing group takes about four hours, most of it in one audit a mode (91 to 141 minutes, three at a time), each timing session about 3.5 GB and two to three minutes, and the top's decks held about 90 GB of memory and swap for 71 minutes (signoff-top-6).
+The top's sign-off is heavy: its timing group takes about four hours, most of it in one audit a mode (91 to 141 minutes, three at a time), each timing session about 3.5 GB and two to three minutes, and the top's decks held about 90 GB of memory and swap for 71 minutes (signoff-top-6). In signoff-top-7 the slack and electrical checks of `func` took 229 s and those of the three test modes 544 s.
 
 ## Tools
 
