@@ -4,7 +4,7 @@ signoff-top-7
 This is the sign-off of top-route-10, the top of the mended RTL on the final views of tile-route-13, run by groups, each with ``signoff run`` into a folder of its own, beside one another on the machine.
 
 * Layout, logic and the project checks: ``signoff run signoff/vtb_top.toml --only lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,gatesim,rebuilt,levels,goals,faults,record -j 4``, on the committed configuration.
-* Timing: ``--only timing`` on two copies of ``signoff/vtb_top.toml`` that differ only in their modes, one with ``func`` alone (``-j 6``) and one with ``shift``, ``capture`` and ``scan_enable`` (``-j 3``). The copies are not part of the repository and signed off nothing. ``mbist``, whose paths were those of ``func`` in signoff-top-6, was not timed.
+* Timing: ``--only timing`` on two copies of ``signoff/vtb_top.toml`` that differ only in their modes, one with ``func`` alone (``-j 6``) and one with ``shift``, ``capture`` and ``scan_enable`` (``-j 3``). The copies are not part of the repository and signed off nothing. A third copy with ``mbist`` alone was run later with ``--only corners,parasitics,slack,electrical -j 3``.
 * Bench, coverage and mutants: ``signoff run signoff/vtb_top.toml --only lock,design,bench,coverage,mutants -j 2`` on the RTL of top-route-10 (9739f28), run while the layout was built.
 
 The decks (drc and lvs) were not run: alone they held about 44 GB and swap in signoff-top-6, and did not fit beside the timing runs.
@@ -20,6 +20,9 @@ The clocks, sdc, constrained and exceptions audits of the two timing copies had 
    * - timing, ``func``
      - fail
      - corners and parasitics pass; slack and electrical fail with the figures below (229 s)
+   * - timing, ``mbist``
+     - fail
+     - corners and parasitics pass; slack and electrical fail on the paths and figures of ``func`` (231 s)
    * - timing, ``shift``, ``capture`` and ``scan_enable``
      - fail
      - corners and parasitics pass; slack and electrical fail with the figures below (544 s)
@@ -47,6 +50,9 @@ Timing
    capture      FF        -16.9     -96.2        1 / 1,248
    scan_enable  SS       -335.7       met    1,194 of 54,556 / 0
    scan_enable  TT, FF     met        met
+   mbist        SS       -397.5    -141.8    3,577 / 1,721 of 23,477
+   mbist        TT       -132.6    -158.7      127 / 2,881
+   mbist        FF         met     -167.4        0 / 4,605
 
 Output setup misses by 181.6 ps at SS in ``func`` (``ld_start``, 34 outputs) and by 37.3 ps in ``capture`` and ``scan_enable`` (25 ``st_data`` outputs).
 

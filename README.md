@@ -32,8 +32,8 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Tile slew | ≤ 0.32 ns | 4 pins at SS up to 0.331 ns in every mode | signoff-tile-11 on tile-route-13 |
 | Tile power | 25 mW planned | 29.7 mW streaming (tile-route-13); 30.3 mW shift (tile-route-9) | signoff-tile-11; signoff-tile-5 and its shift workload |
 | Static IR, tile | ≤ 0.5% | 0.317% streaming (tile-route-13); 0.187% shift (tile-route-9) | signoff-tile-11; signoff-tile-5 and its shift workload |
-| Top setup at SS, routed, `func` | ≥ 0 ps | −397.5 ps (tile 0's `frag_out` into the wrap register across the strip), 3,580 of 23,437 endpoints, TNS −301.4 ns; the dispatcher's issue decision −313.6 ps; −132.6 ps at TT; output setup −181.6 ps (`ld_start`); `mbist` not timed | signoff-top-7 on top-route-10 |
-| Top hold, routed, `func` | ≥ 0 ps | −141.8 ps SS, −158.7 ps TT, −167.4 ps FF (`st_ready[6]` into column 6's port register; at FF 4,634 endpoints, most at the `vrf_rd_data` and `ld_data` inputs) | signoff-top-7 on top-route-10 |
+| Top setup at SS, routed, `func` and `mbist` | ≥ 0 ps | −397.5 ps (tile 0's `frag_out` into the wrap register across the strip), 3,580 of 23,437 endpoints, TNS −301.4 ns; the dispatcher's issue decision −313.6 ps; −132.6 ps at TT; output setup −181.6 ps (`ld_start`); `mbist` the same | signoff-top-7 on top-route-10 |
+| Top hold, routed, `func` and `mbist` | ≥ 0 ps | −141.8 ps SS, −158.7 ps TT, −167.4 ps FF (`st_ready[6]` into column 6's port register; at FF 4,634 endpoints, most at the `vrf_rd_data` and `ld_data` inputs) | signoff-top-7 on top-route-10 |
 | Top timing in `shift`, `capture` and `scan_enable` | ≥ 0 ps | `shift` setup met, hold −83.5 ps SS, −95.6 ps FF (chain hops); `capture` setup −335.7 ps SS (`op_valid` into the dispatcher's incoming clock gate), hold −96.2 ps FF; `scan_enable` setup −335.7 ps SS on the same path, hold met; no miss at a test pin | signoff-top-7 on top-route-10 |
 | Top global-route overflow | 0 | 171 | top-route-10 |
 | Top routing, DRC and LVS | clean | 9 router markers after six passes, where tile 1 meets bank 1 (3 M4 shorts against bank 1's staging macro); the decks were not run on top-route-10 (on top-route-6, after one pass: 2,227 DRC markers, 1,317 traced shorts) | signoff-top-7 on top-route-10; signoff-top-6 |
@@ -55,7 +55,7 @@ The top's figures come from signoff-top-7, run by groups with the timing of `fun
 
 Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists of signoff-top-7; constraints by level and mode, with the test modes cut to what each captures; the mends of directed-1 in the RTL, each shown by a directed run that fails on 162e34c and passes now; the tile of the mended RTL to GDS with per-corner views (tile-route-13, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and a whole signoff run (signoff-tile-11, OPEN), in which every check but slack and slew passes; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top of the mended RTL to GDS on those views (top-route-10, with `scan_clk_out` delayed to phase 0 as far as the `scan_out` hold allows, and six route passes) and its signoff run by groups (signoff-top-7), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners and parasitics pass and no test pin misses its timing; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels (the tile's rest on the fragment input paths, signoff-tile-11; the top's on the wrap register across the strip, the dispatcher's issue decision, the broadcast, the banks behind the tiles' `frag_out_valid` and the input ports' hold, signoff-top-7); the top not yet in the plan's folded tile order, which removes the wrap across the strip; `mbist` at the top, and the top's clocks, sdc, constrained and exceptions audits, not run on top-route-10; slew at both levels (4 pins at the tile, 259 at the top at SS); the top's clock skew at the ports (signoff-top-6); the top's routing (9 markers at bank 1) and its DRC and LVS, which were not run on top-route-10; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided overlap bits of the store queue (signoff-top-7; `runs/top-rtl-1.rst`); both levels are about twice their planned cell counts; the rate of unchained misaligned streams (a known miss of the design) and the recovery bound after silences of 24 to 44 cycles (`recover_long`, 8 of 24 streams).
+Open, each in `signoff/pending`: setup and hold at both levels (the tile's rest on the fragment input paths, signoff-tile-11; the top's on the wrap register across the strip, the dispatcher's issue decision, the broadcast, the banks behind the tiles' `frag_out_valid` and the input ports' hold, signoff-top-7); the top not yet in the plan's folded tile order, which removes the wrap across the strip; the top's clocks, sdc, constrained and exceptions audits, not finished on top-route-10; slew at both levels (4 pins at the tile, 259 at the top at SS); the top's clock skew at the ports (signoff-top-6); the top's routing (9 markers at bank 1) and its DRC and LVS, which were not run on top-route-10; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided overlap bits of the store queue (signoff-top-7; `runs/top-rtl-1.rst`); both levels are about twice their planned cell counts; the rate of unchained misaligned streams (a known miss of the design) and the recovery bound after silences of 24 to 44 cycles (`recover_long`, 8 of 24 streams).
 
 ## RTL freeze
 
