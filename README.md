@@ -44,7 +44,7 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | SLVT share | ≤ 32% | 14.67% of the block (tile 15.35%, top 7.66%) | `make checks-final` on tile-route-9 and top-route-6 |
 | Scan chains | ≤ 800 flops | 16 a tile, longest 762; top segments up to 259 | `make checks-final` on tile-route-9 and top-route-6 |
 | Shift-phase share | ≤ 30% | 25.45% | `make checks-final` on tile-route-9 and top-route-6 |
-| Scan flush, final netlists | every chain | 16 tile chains and 16 top chains (6,993 to 7,005 flops) pass | `make checks-final` on tile-route-9 and top-route-6 |
+| Scan flush, final netlists | every chain | 16 tile chains and 16 top chains (7,001 to 7,097 flops) pass | `make scan_shift` on tile-route-13 and top-route-10 |
 | Outputs known after each reset, final netlists | every control output | pass in both reset orders of the power-up rule; one reset alone leaves some unknown (listed) | `make checks-final` on tile-route-9 and top-route-6 |
 | Flat timing, final netlists and SPEF | ≥ 0 ps | setup −309.4 ps `func` SS (`st_ready[7]` into column 7's `store_done`), −411.8 ps `shift` and `capture` SS; hold −61.7 ps `func` SS, −60.6 ps FF, −267.5 ps `shift` SS (registers behind clock gates timed; run again alone, runs/signoff-top-6.rst); every driver with a load has parasitics | `make checks-final` on tile-route-9 and top-route-6 |
 
