@@ -195,8 +195,8 @@ The four scan clocks are made inside the block by a Johnson counter on
 ``clk``, so the chip supplies no scan clock. Phase p rises one core period
 after phase p − 1 and clocks tile pair p and a quarter of the top's
 registers. ``scan_clk_out`` forwards phase 0, and the test pins are timed
-against it. Its edge is delayed inside the block to the arrival of phase 0 at the
-registers that take ``scan_en``. The block's clock insertion delay is not known until its clock
+against it. Its edge is delayed inside the block towards the arrival of phase 0 at
+the registers that take ``scan_en``, as far as the hold of ``scan_out`` allows. The block's clock insertion delay is not known until its clock
 tree is built, and its Liberty view will carry it.
 
 The register port is a four-phase handshake on ``reg_clk``. ``reg_ack`` rises

@@ -1696,8 +1696,10 @@ paths of the top.
 ``scan_clk_out`` forwards ``scan_clk_0`` in test modes and is low otherwise.
 Its gate stands at the divider and is shared with pair 0's multiplexer, so the
 layout puts a delay chain between the shared net and the pin. The chain brings
-the edge at the pin to the arrival of phase 0 at the scan enable registers,
-which take ``scan_en`` from it, at the slow corner.
+the edge at the pin towards the arrival of phase 0 at the scan enable
+registers, which take ``scan_en`` from it, as far as the hold of the
+``scan_out`` bits allows, since tile 0 launches them from registers that phase 0
+reaches earlier; the hold repair pads ``scan_en`` by the rest.
 The divider flops, the reset synchronizers and the scan enable registers are
 not scan flops. The BIST select is the flop ``select`` of ``u_bist``, and each
 bank's copy of it is ``march_select``.
