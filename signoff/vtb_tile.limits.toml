@@ -23,10 +23,10 @@ modes = ["func", "mbist"]
 period_ns = 0.8888
 uncertainty_ns = [0.008, 0.030]
 
-# The tile pin receives its pair's 281.25 MHz phase clock in test modes
+# The tile pin receives its pair's 281.25 MHz phase clock in test modes, scan_enable among them
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "scan_enable"]
 period_ns = 3.5552
 uncertainty_ns = [0.008, 0.030]
 
@@ -38,7 +38,7 @@ uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "scan_enable"]
 period_ns = 3.5552
 uncertainty_ns = [0.008, 0.030]
 

@@ -32,19 +32,6 @@ sdc = ["flow/sdc/vtb_tile.sdc"]
 name = "scan_enable"
 sdc = ["flow/sdc/vtb_tile.sdc"]
 
-# Limits of scan_enable, the same as those of shift and capture
-[[timing.clock]]
-name = ["clk"]
-modes = ["scan_enable"]
-period_ns = 3.5552
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.clock]]
-name = "*"
-modes = ["scan_enable"]
-period_ns = 3.5552
-uncertainty_ns = [0.008, 0.030]
-
 # Port budgets, from the top floorplan
 # The ready to the load pins also passes the strip to the north edge.
 [[timing.port]]

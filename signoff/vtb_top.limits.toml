@@ -23,27 +23,27 @@ fakeregfile_128x64 = 2.5
 # Core clock, 1.125 GHz, in every mode
 [[timing.clock]]
 name = ["clk"]
-modes = ["func", "mbist", "shift", "capture"]
+modes = ["func", "mbist", "shift", "capture", "scan_enable"]
 period_ns = 0.8888
 uncertainty_ns = [0.008, 0.030]
 
 # Register port clock, 100 MHz, asynchronous to clk
 [[timing.clock]]
 name = ["reg_clk"]
-modes = ["func", "mbist", "shift", "capture"]
+modes = ["func", "mbist", "shift", "capture", "scan_enable"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Four shift and capture phases divided from clk, one core period apart
+# Four shift and capture phases divided from clk, one core period apart; scan_enable times the scan enables on them
 [[timing.clock]]
 name = ["scan_clk_*"]
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "scan_enable"]
 period_ns = 3.5552
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "scan_enable"]
 period_ns = 3.5552
 uncertainty_ns = [0.008, 0.030]
 
@@ -56,21 +56,21 @@ uncertainty_ns = [0.008, 0.030]
 # North edge: load and store ports, the cache sits nearby
 [[timing.port]]
 name = ["ld_*", "st_*"]
-modes = ["func", "mbist", "shift", "capture"]
+modes = ["func", "mbist", "shift", "capture", "scan_enable"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 # South edge: register write and read
 [[timing.port]]
 name = ["vrf_*"]
-modes = ["func", "mbist", "shift", "capture"]
+modes = ["func", "mbist", "shift", "capture", "scan_enable"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
 
 # West edge: decoded-operation descriptors
 [[timing.port]]
 name = ["op_*"]
-modes = ["func", "mbist", "shift", "capture"]
+modes = ["func", "mbist", "shift", "capture", "scan_enable"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 
@@ -84,7 +84,7 @@ output_ns = [0.0, 5.0]
 # West edge: register port and test pins in test modes, against the test clock
 [[timing.port]]
 name = ["reg_*", "scan_*", "test_*"]
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "scan_enable"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 

@@ -35,55 +35,6 @@ sdc = ["flow/sdc/vtb_top.sdc"]
 name = "scan_enable"
 sdc = ["flow/sdc/vtb_top.sdc"]
 
-# Limits of scan_enable, the same as those of shift and capture
-[[timing.clock]]
-name = ["clk"]
-modes = ["scan_enable"]
-period_ns = 0.8888
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.clock]]
-name = ["reg_clk"]
-modes = ["scan_enable"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.clock]]
-name = ["scan_clk_*"]
-modes = ["scan_enable"]
-period_ns = 3.5552
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.clock]]
-name = "*"
-modes = ["scan_enable"]
-period_ns = 3.5552
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.port]]
-name = ["ld_*", "st_*"]
-modes = ["scan_enable"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = ["vrf_*"]
-modes = ["scan_enable"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
-
-[[timing.port]]
-name = ["op_*"]
-modes = ["scan_enable"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
-
-[[timing.port]]
-name = ["reg_*", "scan_*", "test_*"]
-modes = ["scan_enable"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-
 # Staging macro, with the project's model (the kit's has other ports)
 [[macro]]
 name = "fakeregfile_128x64"
