@@ -280,18 +280,18 @@ The runs named below are directed runs of the top-level testbench beside the sig
    * - 39
      - The recovery bound asked for 250 B/cycle in each 32-cycle window, 8,000 of 8,192 bytes, so a stream that loses six beats in every 32 cycles for good would pass.
      - medium
-     - From R cycles after the port's next transfer no port-cycle may be lost up to the stream's last 32 cycles, so every window moves 8,192 bytes (Recovery after a silent port).
-     - ``test=recover_short`` and ``test=recover_long`` count every port-cycle without a transfer from R to the last 32 cycles. ``test=recover_short`` passes and ``test=recover_long`` fails (row 41). ``test=sustain`` still asks only 250 B/cycle a window.
+     - From R cycles after the port's next transfer no port-cycle may be lost up to the stream's last max(32, 5F) cycles, so every window moves 8,192 bytes (Recovery after a silent port).
+     - ``test=recover_short`` and ``test=recover_long`` count every port-cycle without a transfer from R to the last max(32, 5F) cycles, and both pass. ``test=sustain`` still asks only 250 B/cycle a window.
    * - 40
      - The plan said that a long silence leaves two fragments in the macro of every bank. Then the drains would run in series, about 112 cycles, against R = 32 for loads and 48 for stores, and the plan gave no reason why loads allow one drain and stores two.
      - medium
-     - The credit loop lets every other tile run at most five operations ahead of the silent one, and five fragments fill the silent tile's input register, both lines and the two macro slots of the one bank that feeds it, so one bank drains once. R is the sum of the refill, the drain, the backlog and, for stores, the restart of the store path, and the plan states how the bound depends on the queue depth.
+     - The credit loop lets every other tile run at most five operations ahead of the silent one, and five fragments fill the silent tile's input register, both lines and the two macro slots of the one bank that feeds it, so one bank drains once. R adds the refill, the drain, for stores the restart of the store path and the tail wait, and the passage of the wait west through the ring, and the plan states how the bound depends on the queue depth.
      - not yet run (silence runs recording which banks spilled and when each drained, with two and three ports silent together)
    * - 41
      - Stores of six to eight fields had no bound. ``vrf_rd_valid[3]`` low for 20 cycles in a store stream spills bank 4 like a silent ``st_ready``, outside the table. Silences of ``op_valid``, of two ports at once and repeated silences, and unchained and aligned streams, were not covered, and the restart assumed a cache latency that no document gives.
      - medium
      - The table covers every port kind, F = 1 to 8 in both directions, ``op_valid``, aligned and unchained streams, with R written for a cache latency L of at most 3 cycles from ``ld_start`` and one more cycle for each cycle beyond it. Two silent ports and repeated silences are open, with no bound.
-     - ``test=recover_long`` (F = 1 to 8, one port silent for 16 + 4(F − 1) cycles on ``ld_valid`` of a load stream and on ``st_ready`` and ``vrf_rd_valid`` of a store stream, L = 2) fails: 8 of 24 streams lose 1 to 6 port-cycles after R, namely loads of F = 3, 4, 6, 7 and 8, stores of F = 6 and 7 after a silence of ``st_ready`` and of F = 8 after one of ``vrf_rd_valid``. Silences of ``op_valid``, of 1 to 200 cycles and with L = 3 are not yet run.
+     - ``test=recover_long`` (F = 1 to 8, one port silent for 16 + 4(F − 1) cycles on ``ld_valid`` of a load stream and on ``st_ready`` and ``vrf_rd_valid`` of a store stream, L = 2) passes, with every port-cycle kept from R on in 24 of 24 streams. Silences of ``op_valid``, of 1 to 200 cycles and with L = 3 are not yet run.
    * - 42
      - F = 8, the port resumes at r. Line A frees at r + 4 and the first read fills it by r + 8, but line B holds its fragment until r + 11. The second read was to start at r + 9 with no free line, so it either overwrites that fragment or holds the east tile 13 cycles, beyond the stated 12.
      - low

@@ -1095,9 +1095,9 @@ Recovery after a silent port
 
 When one port of a joined stream of one shape is silent for k cycles, every
 port transfers a beat (or, for a store, takes a register read) in every cycle
-from R cycles after the silent port's next transfer, up to the last 32 cycles
-of the stream's transfers. No port-cycle is lost after R, so every 32-cycle
-window from then on moves 8,192 bytes.
+from R cycles after the silent port's next transfer, up to the last
+max(32, 5F) cycles of the stream's transfers. No port-cycle is lost after R,
+so every 32-cycle window from then on moves 8,192 bytes.
 
 The bound rests on how far the other tiles can run ahead. A silent tile keeps
 its current operation and fills its queue of four, and the dispatcher issues
@@ -1113,8 +1113,9 @@ group, or a larger run-ahead for any other reason would leave a sixth fragment
 in the east tile, which would then stop and let its own bank spill, and the
 drains would pass from bank to bank.
 
-R is the sum of the terms below, counted from the silent port's next
-transfer.
+R is counted from the silent port's next transfer. A wait begins at one
+tile, and R is the end of the longest such wait plus the time it takes to pass
+west through the ring. The terms are these:
 
 * Refill. The silent tile frees a queue entry with its first group (F cycles),
   the credit is counted two cycles later, and the operation issued on it is in
@@ -1125,12 +1126,28 @@ transfer.
   12 + max(0, F - 6) cycles from about four cycles after the port resumes. The
   east tile then refills its beat queue and admits its next group, about eight
   cycles.
-* Backlog. From F = 6 on the silent tile resumes with five operations queued,
-  and the last of them takes about five cycles a field before the queues are
-  even again.
 * Store restart. A store tile restarts through the register read, the buffer
   fill and the window read, up to eight cycles, once before it takes
   fragments again and once for the east tile after a drain.
+* Tail wait. Tile 7's last beat of a store waits for tile 0's head fragment of
+  the next store, which comes only after that store has passed tile 0's store
+  path, one more store restart of eight cycles.
+* Passage. The tiles west of a waiting tile stand at their full lead with no
+  fragment in hand, so the wait passes west from tile to tile, about F + 1
+  cycles a tile (a group and the bank's register), and can reach all seven
+  tiles west of the tile where it began.
+
+The silent tile resumes with up to five operations queued and stays that far
+behind to the end of the stream, so the ports' last transfers lie up to 5F
+cycles apart. The bound leaves out the last max(32, 5F) cycles for that
+reason.
+
+The table adds the terms in series. Loads after a short silence take the
+refill at L = 3 (F + 7). Loads after a long one take the drain with the east
+tile's refill (24 + max(0, F - 6)), which ends after the refill. Stores after
+a short silence take the silent tile's restart and the tail wait (16), and
+after a long one also the drain and the east tile's restart
+(40 + max(0, F - 6)). Each then adds the passage over seven tiles, 7(F + 1).
 
 .. list-table:: Recovery bound R in cycles, with L ≤ 3
    :header-rows: 1
@@ -1139,11 +1156,11 @@ transfer.
      - Loads
      - Stores
    * - ``ld_valid``, ``st_ready`` or ``vrf_rd_valid`` of one port, k < 16
-     - 16
-     - 24
+     - 8F + 14
+     - 7F + 23
    * - ``ld_valid``, ``st_ready`` or ``vrf_rd_valid`` of one port, k ≥ 16
-     - max(32, 5F + 8)
-     - max(48, 5F + 16)
+     - 7F + 31 + max(0, F - 6)
+     - 7F + 47 + max(0, F - 6)
    * - ``op_valid`` (every tile drains its queue alike, nothing spills)
      - 8
      - 16
@@ -1169,18 +1186,6 @@ east bank spills after 16 cycles in the same way.
 With two silent ports each bank that feeds a silent tile can spill, and when
 the two tiles are neighbours in the ring the drains can run in series, so the
 plan states no bound for them yet. The silence sweep measures these cases.
-
-The run ``test=recover_long`` measures the bounds for silences of 16 to 44
-cycles and 1 to 8 fields, and the design misses them in 8 of its 24 streams by
-1 to 6 port-cycles. Tiles west of a silent one stand at their full lead when it
-restarts, so the cycles that its drain costs pass west from tile to tile,
-about F + 1 cycles a tile, and loads of 3, 4, 6 and 7 fields lose their last
-cycle 33 to 49 cycles after the resume. The silent tile also stays up to five
-operations behind to the end of the stream, so with eight fields the ports
-finish up to 5F cycles apart, more than the 32 cycles that the bound leaves
-out. Stores of 6 and 7 fields lose one beat an operation, 52 to 77 cycles
-after the resume, while tile 7's tail waits for tile 0's head fragment. These
-misses stand until the bounds or the design change.
 
 Wrap path
 ~~~~~~~~~

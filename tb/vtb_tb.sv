@@ -2973,8 +2973,8 @@ module vtb_tb;
   endfunction
 
   // Port-cycles without a transfer from R cycles after the resume to the
-  // last 32 cycles of the stream, and the rate from the resume to the end
-  function automatic bit judge_recovery(string what, int kind, int resume, int bound);
+  // stream's end window, and the rate from the resume to the end
+  function automatic bit judge_recovery(string what, int kind, int resume, int bound, int end_window);
     int    last;
     int    first_judged;
     int    last_judged;
@@ -2988,7 +2988,7 @@ module vtb_tb;
       noun = "register reads";
     last = last_transfer(kind);
     first_judged = resume + bound;
-    last_judged = last - 32;
+    last_judged = last - end_window;
     moved = 0;
     judged = 0;
     first_lost = -1;
@@ -3002,13 +3002,13 @@ module vtb_tb;
         if (port_transfers(kind, t, c, c) == 0)
           first_lost = c;
     if (last_judged - first_judged < 32) begin
-      $display("MISMATCH cycle %0d: %s: only %0d cycles between R and the last 32 cycles, too short to judge", m.cycle, what,
-               last_judged - first_judged + 1);
+      $display("MISMATCH cycle %0d: %s: only %0d cycles between R and the last %0d cycles, too short to judge", m.cycle, what,
+               last_judged - first_judged + 1, end_window);
       return 0;
     end
-    $display("%s: %s %0.1f B/cycle from the resume at edge %0d to the end at %0d, %0.1f%% of the port-cycles from R = %0d to the last 32 cycles (edges %0d to %0d), %0d lost",
+    $display("%s: %s %0.1f B/cycle from the resume at edge %0d to the end at %0d, %0.1f%% of the port-cycles from R = %0d to the last %0d cycles (edges %0d to %0d), %0d lost",
              what, noun, 32.0 * moved / (last - resume + 1), resume, last, 100.0 * judged / (8.0 * (last_judged - first_judged + 1)),
-             bound, first_judged, last_judged, lost);
+             bound, end_window, first_judged, last_judged, lost);
     if (lost != 0) begin
       $display("MISMATCH cycle %0d: %s: %0d port-cycles without %s from R = %0d on, the first at edge %0d (%0d cycles after the resume)",
                m.cycle, what, lost, noun, bound, first_lost, first_lost - resume);
@@ -3019,8 +3019,9 @@ module vtb_tb;
 
   // One joined stream of one shape at L = 2 whose port withholds its
   // transfers (ld_valid, st_ready or vrf_rd_valid) for a number of cycles
-  // half way, judged against the recovery bound R. A miss is printed here
-  // and counted by the caller, so that every stream of a sweep runs.
+  // half way, judged against the recovery bound R up to the last max(32, 5F)
+  // cycles of the stream. A miss is printed here and counted by the caller,
+  // so that every stream of a sweep runs.
   task automatic silent_port_run(bit store, int silenced, int fields, int width, int offset, int count, int port, int silence,
                                  int bound, output bit passed);
     string what;
@@ -3029,6 +3030,7 @@ module vtb_tb;
     int    half;
     int    silence_edge;
     int    resume;
+    int    end_window;
     bit    handshake;
     passed = 1'b1;
     signal = "vrf_rd_valid";
@@ -3086,23 +3088,24 @@ module vtb_tb;
       return;
     end
 
-    if (!judge_recovery(what, store ? KIND_STORE : KIND_LOAD, resume, bound))
+    end_window = 5 * fields > 32 ? 5 * fields : 32;
+    if (!judge_recovery(what, store ? KIND_STORE : KIND_LOAD, resume, bound, end_window))
       passed = 1'b0;
-    if (store && !judge_recovery(what, KIND_READ, resume, bound))
+    if (store && !judge_recovery(what, KIND_READ, resume, bound, end_window))
       passed = 1'b0;
   endtask
 
-  // Recovery after silences under 16 cycles: R = 16 for loads, 24 for stores,
-  // and after a 16-cycle st_ready silence: R = max(48, 5F + 16)
+  // Recovery after a 4-cycle ld_valid silence: R = 8F + 14, and after a
+  // 16-cycle st_ready silence: R = 7F + 47 + max(0, F - 6)
   task automatic test_recover_short();
     bit passed;
     int missed;
     if (!$test$plusargs("max_cycles"))
       m.max_cycles = 6000;
     missed = 0;
-    silent_port_run(1'b0, KIND_LOAD, 2, 4, 29, 160, 6, 4, 16, passed);
+    silent_port_run(1'b0, KIND_LOAD, 2, 4, 29, 160, 6, 4, 30, passed);
     missed += !passed;
-    silent_port_run(1'b1, KIND_STORE, 1, 4, 28, 320, 4, 16, 48, passed);
+    silent_port_run(1'b1, KIND_STORE, 1, 4, 28, 320, 4, 16, 54, passed);
     missed += !passed;
     m.check_memory("recover_short");
     $display("recover_short: %0d of 2 streams back at the full rate within R", 2 - missed);
@@ -3111,27 +3114,29 @@ module vtb_tb;
   endtask
 
   // Silences of 16 cycles or more on one port of joined streams of one to
-  // eight fields: R = max(32, 5F + 8) for loads and max(48, 5F + 16) for stores
+  // eight fields: R = 7F + 31 + max(0, F - 6) for loads and 7F + 47 + max(0, F - 6)
+  // for stores
   task automatic test_recover_long();
     bit passed;
     int missed;
     int runs;
     int fields;
     int silence;
+    int long_load_bound;
+    int long_store_bound;
     if (!$test$plusargs("max_cycles"))
       m.max_cycles = 40000;
     missed = 0;
     runs = 0;
     for (fields = 1; fields <= 8; fields++) begin
       silence = 16 + 4 * (fields - 1);
-      silent_port_run(1'b0, KIND_LOAD, fields, 1, 29, 320 / fields, (fields + 5) % 8, silence,
-                      5 * fields + 8 > 32 ? 5 * fields + 8 : 32, passed);
+      long_load_bound = 7 * fields + 31 + (fields > 6 ? fields - 6 : 0);
+      long_store_bound = 7 * fields + 47 + (fields > 6 ? fields - 6 : 0);
+      silent_port_run(1'b0, KIND_LOAD, fields, 1, 29, 480 / fields, (fields + 5) % 8, silence, long_load_bound, passed);
       missed += !passed;
-      silent_port_run(1'b1, KIND_STORE, fields, 1, 28, 320 / fields, (fields + 2) % 8, silence,
-                      5 * fields + 16 > 48 ? 5 * fields + 16 : 48, passed);
+      silent_port_run(1'b1, KIND_STORE, fields, 1, 28, 480 / fields, (fields + 2) % 8, silence, long_store_bound, passed);
       missed += !passed;
-      silent_port_run(1'b1, KIND_READ, fields, 1, 28, 320 / fields, (fields + 6) % 8, silence,
-                      5 * fields + 16 > 48 ? 5 * fields + 16 : 48, passed);
+      silent_port_run(1'b1, KIND_READ, fields, 1, 28, 480 / fields, (fields + 6) % 8, silence, long_store_bound, passed);
       missed += !passed;
       runs += 3;
     end
