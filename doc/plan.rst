@@ -312,9 +312,22 @@ next group is offered without the drain check when it has the same F and also
 takes a fragment while an earlier fragment is still missing, because the
 neighbour's beat for it comes at least F cycles after the beat that timed the
 group before. Any other group's last beat waits until every earlier fragment is
-in. With one buffer set no group is offered this way, because the group also
-waits for the set, 2F - 1 cycles after the previous group's drain start, and
-the neighbour's beats are not that far apart.
+in.
+
+With one buffer set a group also takes its carry cycle and waits for the set,
+so it starts draining at least two cycles after the group before, and 2F - 1
+cycles for F of two or more. A spacing of F between the neighbour's beats does
+not cover that. Such a group is therefore offered while an earlier fragment is
+missing only when it has one field, only after the drain check, and only when
+the neighbour's beat for it is the neighbour's single beat of its own group.
+The neighbour's admission keeps that beat at least two cycles behind its beat
+before, which covers the carry cycle. The beat is a single one for tiles 0 to
+5, for tile 6 when the operation has ``chain`` (otherwise tile 7 adds its extra
+beat), and for tile 7 when the following operation, whose beat on port 0
+completes the group, is already in the tile and has one field. Every other
+group's last beat waits until every earlier fragment is in. The rule holds
+because every tile of the block has the same number of sets, so no neighbour
+takes one-field beats closer together.
 
 That argument holds only while fragments pass the staging bank through its
 merge lines. A fragment that the bank has put into its macro comes back five
@@ -521,7 +534,7 @@ offsets 0, 5 and 31.
      - 40.0%
      - 36.4%
    * - Loads, m ≠ 0
-     - 17.6%
+     - 48.1%
      - 62.5%
      - 44.4%
      - 38.1%

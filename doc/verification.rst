@@ -154,14 +154,44 @@ Memory test unit testbench
 Between the two runs with good macros, one run holds bit 17 of word 37 of bank 6's macro model at 1 and must report bank 6 alone, and one sets bit 5 of bank 0's word 127 after the last descending element has written it, so that only the final read sees it, and must report bank 0 alone.
 It also checks that the result is steady on the edge before BIST_DONE rises, and ``ci-unit`` runs it too.
 
-One buffer set unit testbench
------------------------------
+One buffer set
+--------------
 
 ``tests/unit/vtb_tile_one_set_tb.sv`` builds ``vtb_tile`` with ``BUFFER_SETS`` = 1 as tile 1 and plays its column, its register slice and its east neighbour.
-The column offers each beat 2 cycles after its broadcast, and each fragment reaches ``frag_in`` 3 cycles after the neighbour's beat.
-It runs eleven cases of joined loads (W = 4, N = 64): eight one-field loads at offset 5, streams of one shape for 2 to 8 fields, a mix of 1 to 8 fields, and every ordered pair of field counts at offsets 31 and 0.
+The column offers each beat 2 cycles after its broadcast, the east neighbour takes its beats at the full rate, and each fragment reaches ``frag_in`` 3 cycles after the neighbour's beat.
+It runs twelve cases of joined loads (W = 4, N = 64): eight one-field loads at offset 5, 240 one-field loads at offset 5 for the rate, streams of one shape for 2 to 8 fields, a mix of 1 to 8 fields, and every ordered pair of field counts at offsets 31 and 0.
 Each group's first register write must come at most 8 cycles after the later of its own last beat and, for a misaligned group, the neighbour's beat that holds its last bytes.
+The rate case must also take a beat in at least 48% of the cycles over the middle half of its stream.
+With one set a misaligned one-field group takes its carry cycle and its fragment window, so the plan gives one group every two cycles, and the bar leaves 2 points of that for the edges of the window.
 It ends on ``N passed, M failed``, and ``ci-unit`` runs it.
+
+At the top, one target builds the testbench with every tile at one set::
+
+    make one-set-rate
+
+It builds into ``build/one-set-rate/`` and runs ``one_set_rate`` once and ``one_set_jitter`` once for each seed of ``ONE_SET_SEEDS`` (1 and 2), and it fails when any run fails.
+``one_set_rate`` measures the joined streams of the plan's table "Rate with one set" (Buffer sets) with quiet ports.
+Misaligned one-field loads must move at least 45% of the full rate, nine tenths of the plan's one group every two cycles, because the plan does not model the phase between neighbouring tiles.
+``one_set_jitter`` streams joined misaligned loads of 1 to 8 fields at offsets 5 and 31, then four streams of mixed field counts (seven in ten of one field) at random offsets with a few chains left open.
+Every load port leaves a cycle empty with a chance of 20% and stalls for 1 to 8 cycles with a chance of 3%, so that many groups wait for their fragment.
+Like every run of the testbench, both fail when a group writes later than 8 cycles after its last beat.
+
+.. list-table:: ``make one-set-rate`` on this RTL
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Run
+     - Result
+     - Figures
+   * - ``one_set_rate``
+     - pass
+     - misaligned one-field loads at 48.1% of the full rate (bar 45%), largest latency 8 cycles, 0 groups late
+   * - ``one_set_jitter`` seeds 1 and 2
+     - pass
+     - 664 operations each, largest latency 8 cycles, 0 groups late
+
+Seeds 3 to 10 of ``one_set_jitter``, run outside the target, pass as well.
+On the RTL of commit f0e4ce8 ``one_set_rate`` fails, with misaligned one-field loads at 17.6% of the full rate, and ``vtb_tile_one_set_tb`` fails its rate case alone (a beat in 40.0% of the cycles).
 
 Results
 -------
@@ -197,7 +227,7 @@ The survivors are the load fragment mask of tile 5 and the scan clock of pair 3,
 The draw on the RTL of 231cf42 also left bit 9 of slot 10's start in the store table's overlap decode (``decode_hits``); the directed run ``store_table`` catches it, applied to the RTL by hand.
 The directed run ``short_after_long`` catches tile 7's ``start_next``, which under-counts the drain start of a short group behind a long one in a chained misaligned stream and makes slice 7 write 9 cycles after the group's last beat.
 Of the tile's survivors, ``late_fragment`` catches the owed fragment of a closing group (``arrival_plan``) and ``vtb_power_up_load_tb`` a buffer-set count without its reset (``last_read``), while the store-mode fragment wait (``fragment_wait_next``) cannot reach a port, because the flag is read only in load mode and a tile changes direction only when its beat queue is empty.
-The tile's ``set_ok_now`` survivor cannot reach a port with two buffer sets, because the admission already holds an aligned group's last beat until the set's last read is at most 3 cycles ahead. With one set ``vtb_tile_one_set_tb`` catches the same change (10 passed, 1 failed, 139 wrong register-write bytes). The reset value of the mask network's ``middle_valid``, a survivor of one sign-off draw, only opens the clock gate of an output that every store window loads again, and no run has shown it at a port.
+The tile's ``set_ok_now`` survivor cannot reach a port with two buffer sets, because the admission already holds an aligned group's last beat until the set's last read is at most 3 cycles ahead. With one set ``vtb_tile_one_set_tb`` catches the same change (11 passed, 1 failed, with 139 register writes of wrong bytes). The reset value of the mask network's ``middle_valid``, a survivor of one sign-off draw, only opens the clock gate of an output that every store window loads again, and no run has shown it at a port.
 
 .. list-table:: Unit testbenches, built and run by ``make ci-unit CI_CORES=2``
    :header-rows: 1
@@ -216,8 +246,8 @@ The tile's ``set_ok_now`` survivor cannot reach a port with two buffer sets, bec
      - 15 passed, 0 failed
      - BIST_RESULT 0x00, 0x40 (bank 6 stuck cell) and 0x01 (bank 0 flipped before the last read), with BIST_FAIL set exactly for the faulty runs; each run takes 800 ns of register port time
    * - ``vtb_tile_one_set_tb``
-     - 11 passed, 0 failed
-     - largest latency 8 cycles in every case, 0 groups late
+     - 12 passed, 0 failed
+     - largest latency 8 cycles in every case, 0 groups late; the 240 one-field loads take a beat in 50.0% of the cycles (bar 48%)
    * - ``vtb_tile_smoke_tb``, ``vtb_top_smoke_tb``
      - 41 and 11 passed, 0 failed
      -
@@ -228,7 +258,7 @@ The tile's ``set_ok_now`` survivor cannot reach a port with two buffer sets, bec
 Two mutants of the RTL were each run once against the scan enable and memory test testbenches, outside CI, to see them fail.
 With phase 1's register taking the pin instead of the boundary register, ``vtb_scan_enable_tb`` finds 26 wrong bits against the rule and fails (4 passed, 1 failed).
 With the memory test's drain at four cycles, ``vtb_bist_tb`` still reads every fault, but the result changes on the edge on which BIST_DONE rises and the check of a steady result fails (14 passed, 1 failed).
-On the RTL of commit 162e34c ``vtb_tile_one_set_tb`` fails 4 of its 11 cases (the one- and two-field streams, the mix and the pairs at offset 31), with groups written 9 to 13 cycles after their last beat.
+On the RTL of commit 162e34c ``vtb_tile_one_set_tb`` fails 4 of its eleven latency cases (the one- and two-field streams, the mix and the pairs at offset 31), with groups written 9 to 13 cycles after their last beat.
 
 Directed runs
 -------------
@@ -486,6 +516,11 @@ The gate-level runs of the testbench have not been run.
 A sweep of ``test=random`` over seeds 1 to 70, outside the twelve runs and not repeated in CI, passes on this RTL.
 The ports between held neighbours in ``backpressure`` cover a beat queue that sends its oldest waiting fragment first for tiles 1 to 7: a beat queue that never picks entry 1 as the sender in every tile fails there in port 1's turn.
 Tile 0 is not covered, because bank 0 takes its head fragments as they come, so none waits in its beat queue in that section, and a beat queue fault in tile 0 alone passes every run.
+
+With one set, a misaligned group of two or more fields, a one-field group of tile 6 in an operation without ``chain`` and a one-field group of tile 7 whose following operation is not yet in the tile or has more fields wait for every earlier fragment, so joined two-field loads move 62.5% of the full rate.
+The one-set rule relies on each neighbour being a one-set tile of the same block, whose own admission keeps its one-field beats two cycles apart.
+A neighbour that takes one-field beats closer together, after a late fragment, could make a group write later than 8 cycles after the neighbour's beat.
+The unit testbench's east neighbour takes its beats at the full rate, but at fixed times after each broadcast, so no run shows that case.
 
 The load head fragment's byte mask is not checked, because a tile reads a fragment's mask only for store beats, so no traffic at the ports shows it.
 Neither is the scan clock of one pair in test modes, since the RTL has no scan chains.

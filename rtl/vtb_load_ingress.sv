@@ -9,6 +9,7 @@ module vtb_load_ingress #(
   input  logic                    head_valid,
   input  logic                    head_store,
   input  vtb_tile_pkg::shape_t    head_shape,
+  input  logic                    head_chain,
   output logic                    head_pop,
   input  logic                    ld_valid,
   output logic                    ld_ready,
@@ -24,6 +25,7 @@ module vtb_load_ingress #(
   input  logic                    load_stall,
   input  logic                    fragment_taken,
   input  logic                    fragment_direct,
+  input  logic [2:0]              tile_index,
   output logic                    busy
 );
 
@@ -43,11 +45,13 @@ module vtb_load_ingress #(
   logic       current_valid;
   shape_t     current_shape;
   logic [3:0] current_total;
+  logic       current_chain;
   logic [3:0] current_arrived;
   logic       current_last;
   logic       next_valid;
   shape_t     next_shape;
   logic [3:0] next_total;
+  logic       next_chain;
 
   // Offer of the current cycle
   logic       offer_last;
@@ -116,7 +120,8 @@ module vtb_load_ingress #(
   assign queue_waiting = arrival_first && current_shape.head_fragment && !fast_fragment;
 
   // Whether a group's last beat offered next cycle is admitted, for one shape of the group
-  function automatic logic drain_ok(input shape_t offer_shape, input logic current_done);
+  function automatic logic drain_ok(input shape_t offer_shape, input logic current_done, input logic offer_chain,
+                                    input logic following_one_field);
     logic [3:0] offer_group_fields;
     logic       offer_group_aligned;
     logic       offer_group_fragment;
@@ -142,6 +147,7 @@ module vtb_load_ingress #(
     limit_t     set_limit [BUFFER_SETS];
     logic       limit_ok;
     logic       covered;
+    logic       neighbour_single;
     logic       latency_ok;
 
     offer_group_fields = 4'(offer_shape.fields_m1) + 4'd1;
@@ -211,12 +217,21 @@ module vtb_load_ingress #(
 
     // A group of the same shape that also waits for a fragment is timed by the neighbour's next beat, which
     // comes at least F cycles after the beat that timed the group before, so it needs no drain check.
-    // With one set it also waits for the set, which that spacing does not cover.
     // Any other group waits until every earlier fragment is in, which makes the model exact again.
-    covered = BUFFER_SETS > 1 && offer_group_fragment && offer_group_fields == fields_before && debt_now > 5'sd0;
-    if (covered)
+    covered = offer_group_fragment && offer_group_fields == fields_before && debt_now > 5'sd0;
+
+    // With one set the group also takes its carry cycle and waits for the set, so it starts at least two
+    // cycles after the group before. Offer it only for one field and after its drain check, and only when
+    // the neighbour's beat for it is that neighbour's only beat of the group, which the neighbour's own
+    // admission keeps two cycles behind the one before. Tile 7 adds an extra beat without chain, and
+    // tile 7's neighbour for a group is tile 0 of the following operation.
+    neighbour_single = tile_index < 3'd6 || tile_index == 3'd6 && offer_chain || tile_index == 3'd7 && following_one_field;
+    if (BUFFER_SETS == 1)
+      covered = covered && offer_group_fields == 4'd1 && neighbour_single;
+
+    if (covered && BUFFER_SETS > 1)
       latency_ok = 1'b1;
-    else if (debt_now > 5'sd0)
+    else if (debt_now > 5'sd0 && !covered)
       latency_ok = 1'b0;
 
     // Fragments that wait in the staging macro come out slowly, so hold the group until its fragment is in
@@ -240,6 +255,13 @@ module vtb_load_ingress #(
     logic       offer_aligned;
     logic       offer_fragment;
   } plan_t;
+
+  // One-field operations behind each candidate, unknown behind the queue head
+  logic next_one_field;
+  logic head_one_field;
+
+  assign next_one_field = next_valid && next_shape.fields_m1 == 3'd0;
+  assign head_one_field = head_valid && !head_store && head_shape.fields_m1 == 3'd0;
 
   function automatic plan_t plan(input logic arrival);
     plan_t      result;
@@ -303,9 +325,9 @@ module vtb_load_ingress #(
     room = 4'(occupancy) + 4'(ld_ready) + 4'd1 <= 4'(QUEUE_DEPTH);
 
     // Check the three shapes that the slot can carry, then pick one
-    ok_current = drain_ok(current_shape, current_done);
-    ok_next = drain_ok(next_shape, current_done);
-    ok_head = drain_ok(head_shape, current_done);
+    ok_current = drain_ok(current_shape, current_done, current_chain, next_valid ? next_one_field : head_one_field);
+    ok_next = drain_ok(next_shape, current_done, next_chain, head_one_field);
+    ok_head = drain_ok(head_shape, current_done, head_chain, 1'b0);
     if (slot_from_current)
       latency_ok = result.current_move ? ok_next : ok_current;
     else
@@ -435,9 +457,11 @@ module vtb_load_ingress #(
     if (chosen.current_move) begin
       current_shape <= next_shape;
       current_total <= next_total;
+      current_chain <= next_chain;
     end
     if (chosen.head_pop) begin
       next_shape <= head_shape;
+      next_chain <= head_chain;
       next_total <= beat_total(head_shape.fields_m1, head_shape.tail);
     end
   end

@@ -186,6 +186,7 @@ module vtb_tile #(
     .head_valid    (operation_valid),
     .head_store    (head_desc.store),
     .head_shape    (head_shape),
+    .head_chain    (head_desc.chain),
     .head_pop      (load_pop),
     .ld_valid      (ld_valid),
     .ld_ready      (ld_ready),
@@ -201,6 +202,7 @@ module vtb_tile #(
     .load_stall     (load_stall),
     .fragment_taken (fragment_taken),
     .fragment_direct (frag_in_direct),
+    .tile_index     (tile_number),
     .busy           (ingress_busy)
   );
 

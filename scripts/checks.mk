@@ -195,9 +195,11 @@ status-cross:
 	  exit 1; \
 	fi
 
-# Rates with one buffer set, from a copy of the tile whose default is one set
+# Rates and load latency with one buffer set, from a copy of the tile whose default
+# is one set: one_set_rate once, and one_set_jitter with each seed of ONE_SET_SEEDS
 ONE_SET_BUILD ?= build/one-set-rate
 ONE_SET_RTL = $(subst rtl/vtb_tile.sv,$(ONE_SET_BUILD)/vtb_tile.sv,$(REVIEW_RTL))
+ONE_SET_SEEDS ?= 1 2
 
 .PHONY: one-set-rate
 
@@ -210,7 +212,18 @@ one-set-rate:
 	@$(VERILATOR) $(REVIEW_VERILATOR_FLAGS) --Mdir $(ONE_SET_BUILD)/obj --top-module vtb_tb -o bench -Itb -Irtl \
 	  $(REVIEW_MODELS) $(ONE_SET_RTL) tb/vtb_tb.sv > $(ONE_SET_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(ONE_SET_BUILD)/build.log; echo "one-set-rate: FAIL, the testbench does not build"; exit 1; }
-	@$(ONE_SET_BUILD)/obj/bench +verilator+seed+1 +test=one_set_rate +period_ns=0.8888 > $(ONE_SET_BUILD)/one_set_rate.log 2>&1; \
-	grep -E '^one_set_rate: ' $(ONE_SET_BUILD)/one_set_rate.log; \
-	test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(ONE_SET_BUILD)/one_set_rate.log | tail -1)" = "BENCH PASS" \
-	  || { echo "one-set-rate: FAIL ($(ONE_SET_BUILD)/one_set_rate.log)"; exit 1; }
+	@status=0; \
+	for run in one_set_rate:1 $(foreach seed,$(ONE_SET_SEEDS),one_set_jitter:$(seed)); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  log=$(ONE_SET_BUILD)/$$test.$$seed.log; \
+	  echo "one-set-rate: running $$test seed $$seed"; \
+	  timeout $(REVIEW_TIMEOUT) $(ONE_SET_BUILD)/obj/bench +verilator+seed+1 +test=$$test +seed=$$seed +period_ns=0.8888 > $$log 2>&1; \
+	  grep -E "^$$test: " $$log; \
+	  grep -m 3 '^MISMATCH' $$log; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "one-set-rate: $$test seed $$seed pass"; \
+	  else \
+	    echo "one-set-rate: $$test seed $$seed FAIL ($$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -3263,6 +3263,8 @@ module vtb_tb;
 
   // Joined streams of one shape, loads then stores, rate as a share of 256 B/cycle.
   // make one-set-rate runs it with every tile built with one buffer set.
+  // Misaligned one-field loads must reach 45%, nine tenths of the plan's one group
+  // every two cycles, because the plan does not model the phase between neighbours.
   task automatic test_one_set_rate();
     int  field_counts [4] = '{1, 2, 4, 8};
     int  offsets [3] = '{0, 5, 31};
@@ -3287,10 +3289,67 @@ module vtb_tb;
           $display("one_set_rate: %s F=%0d W=1 offset %0d, %0d joined operations: %0.1f B/cycle, %0.1f%% of a beat a cycle, largest load latency %0d, %0d late groups",
                    store ? "stores" : "loads", fields, offsets[o], count, rate, 100.0 * rate / 256.0,
                    m.max_latency, m.late_groups - late_before);
+          if (!store && fields == 1 && offsets[o] != 0 && rate < 0.45 * 256.0)
+            m.fail($sformatf("one_set_rate: loads F=1 offset %0d run at %0.1f%% of the full rate, below 45%%", offsets[o], 100.0 * rate / 256.0));
           if (latency_before > m.max_latency)
             m.max_latency = latency_before;
         end
     m.check_memory("one_set_rate");
+  endtask
+
+  // Joined misaligned loads of every field count, with gaps and stalls on the load ports.
+  // make one-set-rate runs it with one buffer set, where each group must still write within 8 cycles.
+  task automatic test_one_set_jitter();
+    int offsets [2] = '{5, 31};
+    int count;
+    int width;
+    int late_before;
+    int latency_before;
+    m.set_quiet_ports();
+    for (int t = 0; t < 8; t++) begin
+      m.ld_gap_pct[t] = 20;
+      m.ld_stall_pct[t] = 3;
+      m.ld_stall_len[t] = 8;
+    end
+    for (int fields = 1; fields <= 8; fields++)
+      foreach (offsets[o]) begin
+        count = 8 + 64 / fields;
+        width = 1 << m.rand_below(4);
+        late_before = m.late_groups;
+        latency_before = m.max_latency;
+        m.max_latency = 0;
+        void'(m.push_stream(1'b0, count, fields, width, offsets[o], m.allocate(count * 256 * fields)));
+        wait_traffic("one_set_jitter");
+        $display("one_set_jitter: loads F=%0d W=%0d offset %0d, %0d joined operations: largest load latency %0d, %0d late groups",
+                 fields, width, offsets[o], count, m.max_latency, m.late_groups - late_before);
+        if (latency_before > m.max_latency)
+          m.max_latency = latency_before;
+      end
+
+    // Mixed field counts, mostly one field, with a few chains left open
+    for (int stream = 0; stream < 4; stream++) begin
+      bit [47:0] base;
+      int        fields;
+      int        offset;
+      count = 48;
+      offset = 1 + m.rand_below(31);
+      width = 1 << m.rand_below(4);
+      base = m.allocate(count * 256 * 8) + 48'(offset);
+      late_before = m.late_groups;
+      latency_before = m.max_latency;
+      m.max_latency = 0;
+      for (int i = 0; i < count; i++) begin
+        fields = m.chance(70) ? 1 : 1 + m.rand_below(8);
+        void'(m.push_op(1'b0, fields, width, 255, i < count - 1 && !m.chance(8), base));
+        base = base + 48'(256 * fields);
+      end
+      wait_traffic("one_set_jitter");
+      $display("one_set_jitter: loads of mixed F, W=%0d offset %0d, %0d operations: largest load latency %0d, %0d late groups",
+               width, offset, count, m.max_latency, m.late_groups - late_before);
+      if (latency_before > m.max_latency)
+        m.max_latency = latency_before;
+    end
+    m.check_memory("one_set_jitter");
   endtask
 
   // Store table and load admission at their edges
@@ -3441,6 +3500,7 @@ module vtb_tb;
       "order":        m.max_cycles = 12000;
       "bist":         m.max_cycles = 16000;
       "one_set_rate": m.max_cycles = 30000;
+      "one_set_jitter": m.max_cycles = 20000;
       "fill":         m.max_cycles = 20000;
       "status_cross": m.max_cycles = 40000;
       "close_sweep":  m.max_cycles = 60000;
@@ -3484,6 +3544,7 @@ module vtb_tb;
       "turns":        test_turns();
       "unchained":    test_unchained();
       "one_set_rate": test_one_set_rate();
+      "one_set_jitter": test_one_set_jitter();
       "status_cross": test_status_cross();
       "close_store":  test_close_store();
       "close_load":   test_close_load();

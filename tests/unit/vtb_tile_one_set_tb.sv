@@ -314,22 +314,41 @@ module vtb_tile_one_set_tb;
 
   // Run the loads, then judge every group's first write against the later of
   // its own last beat and the neighbour's beat
-  task automatic run_case(input string name, input bit show_edges);
-    int worst;
-    int late;
-    int latency;
-    int reference;
-    int waited;
+  task automatic run_case(input string name, input bit show_edges, input real share_limit = 0.0);
+    int  worst;
+    int  late;
+    int  latency;
+    int  reference;
+    int  waited;
+    int  low;
+    int  high;
+    int  beats;
+    real share;
     $display("%s: running", name);
     start_case();
     waited = 0;
-    while (write_load < loads.size() && waited < 2000) begin
+    while (write_load < loads.size() && waited < 4000) begin
       @(posedge clk);
       waited++;
     end
     repeat (4) @(posedge clk);
     if (write_load < loads.size())
-      mismatch($sformatf("%0d of %0d loads written after 2000 cycles", write_load, loads.size()));
+      mismatch($sformatf("%0d of %0d loads written after 4000 cycles", write_load, loads.size()));
+
+    // Measure the share of cycles with a beat over the middle half of the stream
+    low = loads.size() / 4;
+    high = 3 * loads.size() / 4 - 1;
+    if (low > 0 && last_beat_edge[high] > last_beat_edge[low - 1]) begin
+      beats = 0;
+      for (int n = low; n <= high; n++)
+        beats += loads[n].fields;
+      share = real'(beats) / real'(last_beat_edge[high] - last_beat_edge[low - 1]);
+      $display("  loads %0d to %0d: %0d beats in %0d cycles, a beat in %0.1f%% of the cycles", low, high, beats,
+               last_beat_edge[high] - last_beat_edge[low - 1], 100.0 * share);
+      if (share < share_limit)
+        mismatch($sformatf("a beat in %0.1f%% of the cycles, below %0.1f%%", 100.0 * share, 100.0 * share_limit));
+    end else if (share_limit > 0.0)
+      mismatch("too few loads to measure the rate");
 
     worst = 0;
     late = 0;
@@ -369,6 +388,15 @@ module vtb_tile_one_set_tb;
     field_counts = '{1, 1, 1, 1, 1, 1, 1, 1};
     push_loads(field_counts, 48'h0000_0031_0005);
     run_case("one-field loads F=1 W=4 N=64 from 0x310005", 1'b1);
+
+    // Rate of 240 joined one-field loads from 0x3a0005. A misaligned one-field group
+    // takes a carry cycle and its fragment window, so one set moves a group every two
+    // cycles, and the bar leaves 2 points of that half rate for the edges of the window.
+    field_counts = '{};
+    repeat (240)
+      field_counts.push_back(1);
+    push_loads(field_counts, 48'h0000_003a_0005);
+    run_case("rate of 240 one-field loads F=1 W=4 N=64 from 0x3a0005", 1'b0, 0.48);
 
     // Streams of one shape, 2 to 8 fields
     for (int fields = 2; fields <= 8; fields++) begin

@@ -22,7 +22,8 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Aligned one-field stores without `chain` | 256 B/cycle | 256.0 | `make review-tests` (`store_unchained_aligned`) on RTL, directed-1 |
 | Broken chain promises, BIST behind an open chain, IDLE during loads, status read as one snapshot | as the Interface document states | pass (72 follower cases in `close_sweep`; 0 torn reads in 236 under a skewed synchronizer model) | `make review-tests`, `make status-cross` on RTL, directed-1 |
 | Unchained misaligned streams, offset 5 | 256 B/cycle | 128.0 to 227.6 for loads and stores of 1 to 8 fields; fails | `make review-tests` (`unchained`) on RTL |
-| Load latency | ≤ 8 cycles | 8, also with one buffer set and in `latency_mixed` | bench `test=workload` on RTL (signoff-top-6 goals), `make review-tests`, `make one-set-rate`, `tests/unit/vtb_tile_one_set_tb.sv` |
+| Load latency | ≤ 8 cycles | 8, also with one buffer set (with jittered load beats in `one_set_jitter`) and in `latency_mixed` | bench `test=workload` on RTL (signoff-top-6 goals), `make review-tests`, `make one-set-rate`, `tests/unit/vtb_tile_one_set_tb.sv` |
+| Rate with one buffer set, misaligned one-field loads | about half the full rate (plan, Buffer sets) | 48.1% (two fields 62.5%) | `make one-set-rate` on RTL |
 | Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-11, signoff-top-7 |
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 93.3% (90.0% in control), with four survivors at each level | signoff-tile-11; top: `signoff run --only lock,design,bench,coverage,mutants` on 9739f28 |
 | Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.22% of branches, top 99.61% and 99.18% | signoff-tile-11; top: `signoff run --only lock,design,bench,coverage,mutants` on 9739f28 |
@@ -78,6 +79,7 @@ The later changes and their reasons:
 | 16 store slots | aligned one-field stores without `chain` ran at 158 B/cycle | directed-1 (`store_unchained_aligned`) |
 | The load admission's drain model counts the aligner's cycle behind a misaligned group and, with one set, every carry cycle | tile 7 wrote 9 cycles after a group's last beat, and up to 13 with one set | directed-1 (`latency_mixed`), `tests/unit/vtb_tile_one_set_tb.sv` |
 | `ld_start` in the cycle of the issue decision, one cycle ahead of the broadcast | one-field loads moved 220 B/cycle with the cache 3 cycles after `ld_start` | directed-1 (`rate_latency3`) |
+| With one set, a one-field group offered while an earlier fragment is missing, after its drain check, when the neighbour's beat for it is that neighbour's only beat of the group | misaligned one-field loads moved 17.6% of the full rate with one set; two sets and three are unchanged (equivalent ingress) | `make one-set-rate` (`one_set_rate`, `one_set_jitter`), `tests/unit/vtb_tile_one_set_tb.sv` |
 
 Another change, a stage of entries beside tile 0 ahead of the wrap register for the path from tile 0's fragment pins (−356.4 ps in top-route-5), was dropped, because tile 7's loads then wrote 9 cycles after their group's last beat in every testbench run, against the load latency limit of 8.
 That path is left to the layout.
@@ -92,7 +94,7 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | `make ci` | the test command: signoff of sources, bench, coverage and mutants at both levels, unit benches, tile flow through placement, early constraint checks, floorplan and scan check |
 | `make review-tests` | builds the top testbench with Verilator and runs the directed runs outside the sign-off bench's twelve (`REVIEW_TESTS` in `scripts/checks.mk`) into `build/review-tests/`, with a line a run in `summary.txt`; a failing run listed in `signoff/pending` counts as open, and CI runs it |
 | `make status-cross` | the status crossing run with a synchronizer model that resolves a changing bit a `reg_clk` cycle late at random |
-| `make one-set-rate` | the rates and load latency of joined streams with every tile built with one buffer set |
+| `make one-set-rate` | the rates and load latency of joined streams with every tile built with one buffer set, and the load latency under jittered load beats (`ONE_SET_SEEDS`, default 1 and 2) |
 | `make tile-resize` | tile synthesis, floorplan, power grid, scan insertion, placement and setup repair into `build/vtb_tile/` |
 | `make tile-all` | the tile through clock tree, routing, fill, GDS, views and reports (`TILE_ROUTE_PASSES` sets the detailed-route passes, default 6) |
 | `make tile-eco` | slew, setup and hold repair on the routed tile, then every net routed again from a fresh global route (`build/vtb_tile/eco.odb`; `ECO_START=placed` routes the saved repaired placement again, `ECO_ROUTE=incremental` routes only the nets around the changes; the final stage reads the routed database unless `TILE_FINAL_FROM=eco`) |
