@@ -1,6 +1,8 @@
 Runs
 ====
 
+``signoff.csv`` holds the main figures of the last sign-off run of each level made with ``signoff run --record``, and is written by that command.
+
 .. list-table::
    :header-rows: 1
 
