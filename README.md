@@ -42,11 +42,11 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Static IR, top | ≤ 1.9% | 2.23% VDD streaming, VSS within the limit; 1.36% VDD, 1.14% VSS shift on top-route-6 (estimates: the staging macros' power is estimated) | signoff-top-7; signoff-top-6 and its shift workload |
 | Tile cells | about 28,000 (size check ≤ 84,000) | 56,905 synthesized, 60,480 placed before the clock tree; the size check passes | tile-route-13, signoff-tile-11 |
 | Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 45,399 (37,339 before the 16 store slots); the size check passes | signoff-top-7 on top-route-10 (top-route-6) |
-| SLVT share | ≤ 32% | 14.67% of the block (tile 15.35%, top 7.66%) | `make checks-final` on tile-route-9 and top-route-6 |
-| Scan chains | ≤ 800 flops | 16 a tile, longest 762; top segments up to 259 | `make checks-final` on tile-route-9 and top-route-6 |
-| Shift-phase share | ≤ 30% | 25.45% | `make checks-final` on tile-route-9 and top-route-6 |
+| SLVT share | ≤ 32% | 15.43% of the block (tile 17.13%, top 4.43%) | `make vt_share` on tile-route-13 and top-route-10 |
+| Scan chains | ≤ 800 flops | 16 a tile, longest 767; top segments up to 288 | `make floorplan_figures` on tile-route-13 and top-route-10 |
+| Shift-phase share | ≤ 30% | 25.68% | `make scan_share` on tile-route-13 and top-route-10 |
 | Scan flush, final netlists | every chain | 16 tile chains and 16 top chains (7,001 to 7,097 flops) pass | `make scan_shift` on tile-route-13 and top-route-10 |
-| Outputs known after each reset, final netlists | every control output | pass in both reset orders of the power-up rule; one reset alone leaves some unknown (listed) | `make checks-final` on tile-route-9 and top-route-6 |
+| Outputs known after each reset, final netlists | every control output | pass in both reset orders of the power-up rule; one reset alone leaves some unknown (listed) | `make reset_x` on tile-route-13 and top-route-10 |
 | Flat timing, final netlists and SPEF | ≥ 0 ps | setup −309.4 ps `func` SS (`st_ready[7]` into column 7's `store_done`), −411.8 ps `shift` and `capture` SS; hold −61.7 ps `func` SS, −60.6 ps FF, −267.5 ps `shift` SS (registers behind clock gates timed; run again alone, runs/signoff-top-6.rst); every driver with a load has parasitics | `make checks-final` on tile-route-9 and top-route-6 |
 
 Figures that touch the staging macros rest on their typical-only timing view and are estimates.
