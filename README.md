@@ -8,7 +8,7 @@ The ports and registers are specified in the Interface document (`doc/interface.
 
 ![Routed tile (tile-route-13)](doc/images/vtb_tile.png)
 
-The design is not signed off. The RTL with the mends of directed-1 reaches GDS at both levels: the tile as tile-route-13, whose whole sign-off run (signoff-tile-11) is OPEN on slack and slew, and the top as top-route-10 on its final views, signed off by groups in signoff-top-7 without the decks. Timing at both levels, the top's routing, DRC, LVS and static drop, two directed runs and the items in `signoff/pending` are open.
+The design is not signed off. The RTL with the mends of directed-1 reaches GDS at both levels: the tile as tile-route-13, whose whole sign-off run (signoff-tile-12) is open on slack and slew, and the top as top-route-10 on the tile's final views, whose whole sign-off run (signoff-top-8) is open on timing, clock skew and slew, routing, LVS (one short), static drop and the items below. DRC passes at both levels. The layouts were built from the RTL before the one-set admission change, which leaves a tile with two buffer sets unchanged: the rtl check of the present RTL against tile-route-13's final netlist passes.
 
 ## Targets
 
@@ -24,24 +24,24 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Unchained misaligned streams, offset 5 | 256 B/cycle | 128.0 to 227.6 for loads and stores of 1 to 8 fields; fails | `make review-tests` (`unchained`) on RTL |
 | Load latency | ≤ 8 cycles | 8, also with one buffer set (with jittered load beats in `one_set_jitter`) and in `latency_mixed` | bench `test=workload` on RTL (signoff-top-6 goals), `make review-tests`, `make one-set-rate`, `tests/unit/vtb_tile_one_set_tb.sv` |
 | Rate with one buffer set, misaligned one-field loads | about half the full rate (plan, Buffer sets) | 48.1% (two fields 62.5%) | `make one-set-rate` on RTL |
-| Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-11, signoff-top-7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 93.3% (90.0% in control), with four survivors at each level | signoff-tile-11; top: `signoff run --only lock,design,bench,coverage,mutants` on 9739f28 |
-| Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.22% of branches, top 99.61% and 99.18% | signoff-tile-11; top: `signoff run --only lock,design,bench,coverage,mutants` on 9739f28 |
-| Tile setup at SS, routed, `func` | ≥ 0 ps | −74.0 ps (`frag_in_data[49]` into `u_aligner.st_data[33]`), 1,960 endpoints, 38.3 ns in all (signoff-tile-8 on tile-route-12: −76.0 ps, 1,384 endpoints) | signoff-tile-11 on tile-route-13 |
-| Tile hold, routed | ≥ 0 ps | −10.4 ps at FF in every mode (`frag_in_data[205]` into `u_aligner.fir_data[205]`, 115 endpoints), −2.1 ps at TT (6 scan hops), met at SS | signoff-tile-11 on tile-route-13 |
-| Tile DRC, LVS and routing | clean | DRC, LVS and the routing check pass; 1 router violation after six passes (35,990 after the first), which the routing check does not count | signoff-tile-11, tile-route-13 |
-| Tile slew | ≤ 0.32 ns | 4 pins at SS up to 0.331 ns in every mode | signoff-tile-11 on tile-route-13 |
-| Tile power | 25 mW planned | 29.7 mW streaming (tile-route-13); 30.3 mW shift (tile-route-9) | signoff-tile-11; signoff-tile-5 and its shift workload |
-| Static IR, tile | ≤ 0.5% | 0.317% streaming (tile-route-13); 0.187% shift (tile-route-9) | signoff-tile-11; signoff-tile-5 and its shift workload |
-| Top setup at SS, routed, `func` and `mbist` | ≥ 0 ps | −397.5 ps (tile 0's `frag_out` into the wrap register across the strip), 3,580 of 23,437 endpoints, TNS −301.4 ns; the dispatcher's issue decision −313.6 ps; −132.6 ps at TT; output setup −181.6 ps (`ld_start`); `mbist` the same | signoff-top-7 on top-route-10 |
-| Top hold, routed, `func` and `mbist` | ≥ 0 ps | −141.8 ps SS, −158.7 ps TT, −167.4 ps FF (`st_ready[6]` into column 6's port register; at FF 4,634 endpoints, most at the `vrf_rd_data` and `ld_data` inputs) | signoff-top-7 on top-route-10 |
-| Top timing in `shift`, `capture` and `scan_enable` | ≥ 0 ps | `shift` setup met, hold −83.5 ps SS, −95.6 ps FF (chain hops); `capture` setup −335.7 ps SS (`op_valid` into the dispatcher's incoming clock gate), hold −96.2 ps FF; `scan_enable` setup −335.7 ps SS on the same path, hold met; no miss at a test pin | signoff-top-7 on top-route-10 |
+| Bench runs on the final netlists | every run passes | tile 24 of 24, top 24 of 24 (gatesim) | signoff-tile-12, signoff-top-8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 86.7% (95.0% in control), top 93.3% (90.0% in control), with four survivors at each level | signoff-tile-12, signoff-top-8; on 6ad023c also `signoff run --only lock,design,bench,coverage,mutants` at both levels (tile-12-rtl, top-8-rtl) |
+| Coverage, RTL | signoff's bar | reached at both levels: tile 99.87% of lines and 99.22% of branches, top 99.61% and 99.18% | signoff-tile-12, signoff-top-8; on 6ad023c also `signoff run --only lock,design,bench,coverage,mutants` at both levels (tile-12-rtl, top-8-rtl) |
+| Tile setup at SS, routed, `func` | ≥ 0 ps | −74.0 ps (`frag_in_data[49]` into `u_aligner.st_data[33]`), 1,960 endpoints, 38.3 ns in all (signoff-tile-8 on tile-route-12: −76.0 ps, 1,384 endpoints) | signoff-tile-12 on tile-route-13 |
+| Tile hold, routed | ≥ 0 ps | −10.4 ps at FF in every mode (`frag_in_data[205]` into `u_aligner.fir_data[205]`, 115 endpoints), −2.1 ps at TT (6 scan hops), met at SS | signoff-tile-12 on tile-route-13 |
+| Tile DRC, LVS and routing | clean | DRC, LVS and the routing check pass; 1 router violation after six passes (35,990 after the first), which the routing check does not count | signoff-tile-12, tile-route-13 |
+| Tile slew | ≤ 0.32 ns | 4 pins at SS up to 0.331 ns in every mode | signoff-tile-12 on tile-route-13 |
+| Tile power | 25 mW planned | 29.7 mW streaming (tile-route-13); 30.3 mW shift (tile-route-9) | signoff-tile-12; signoff-tile-5 and its shift workload |
+| Static IR, tile | ≤ 0.5% | 0.317% streaming (tile-route-13); 0.187% shift (tile-route-9) | signoff-tile-12; signoff-tile-5 and its shift workload |
+| Top setup at SS, routed, `func` and `mbist` | ≥ 0 ps | −397.5 ps (tile 0's `frag_out` into the wrap register across the strip), 3,580 of 23,437 endpoints, TNS −301.4 ns; the dispatcher's issue decision −313.6 ps; −132.6 ps at TT; output setup −181.6 ps (`ld_start`); `mbist` the same | signoff-top-8 on top-route-10 |
+| Top hold, routed, `func` and `mbist` | ≥ 0 ps | −141.8 ps SS, −158.7 ps TT, −167.4 ps FF (`st_ready[6]` into column 6's port register; at FF 4,634 endpoints, most at the `vrf_rd_data` and `ld_data` inputs) | signoff-top-8 on top-route-10 |
+| Top timing in `shift`, `capture` and `scan_enable` | ≥ 0 ps | `shift` setup met, hold −83.5 ps SS, −95.6 ps FF (chain hops); `capture` setup −335.6 ps SS (`op_valid` into the dispatcher's incoming clock gate), hold −96.2 ps FF; `scan_enable` setup −335.6 ps SS on the same path, hold −96.2 ps FF on the paths of `shift` and `capture`; no miss at a test pin | signoff-top-8 on top-route-10 |
 | Top global-route overflow | 0 | 171 | top-route-10 |
-| Top routing, DRC and LVS | clean | 9 router markers after six passes, where tile 1 meets bank 1 (3 M4 shorts against bank 1's staging macro); the decks were not run on top-route-10 (on top-route-6, after one pass: 2,227 DRC markers, 1,317 traced shorts) | signoff-top-7 on top-route-10; signoff-top-6 |
-| Top power | | 342.7 mW streaming (tiles 237.9 mW at signoff-tile-11's 29.74 mW each, staging macros an estimated 69.4 mW, own cells 35.3 mW); 322.3 mW shift on top-route-6 | signoff-top-7; signoff-top-6 and its shift workload |
-| Static IR, top | ≤ 1.9% | 2.23% VDD streaming, VSS within the limit; 1.36% VDD, 1.14% VSS shift on top-route-6 (estimates: the staging macros' power is estimated) | signoff-top-7; signoff-top-6 and its shift workload |
-| Tile cells | about 28,000 (size check ≤ 84,000) | 56,905 synthesized, 60,480 placed before the clock tree; the size check passes | tile-route-13, signoff-tile-11 |
-| Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 45,399 (37,339 before the 16 store slots); the size check passes | signoff-top-7 on top-route-10 (top-route-6) |
+| Top routing, DRC and LVS | clean | DRC passes on 370 of 1,846 windows; LVS finds one short (`frag_in_mask[254]` to `net20408` on M6, where tile 1 meets bank 1); the routing check lists 9 router markers after six passes, 8 of them there (3 M4 shorts against bank 1's staging macro) and an M3 spacing marker at a VDD strap | signoff-top-8 on top-route-10 |
+| Top power | | 342.7 mW streaming (tiles 237.9 mW at their own run's 29.74 mW each, staging macros an estimated 69.4 mW, own cells 35.3 mW); 322.3 mW shift on top-route-6 | signoff-top-8; signoff-top-6 and its shift workload |
+| Static IR, top | ≤ 1.9% | 2.23% VDD streaming, VSS within the limit; 1.36% VDD, 1.14% VSS shift on top-route-6 (estimates: the staging macros' power is estimated) | signoff-top-8; signoff-top-6 and its shift workload |
+| Tile cells | about 28,000 (size check ≤ 84,000) | 56,905 synthesized, 60,480 placed before the clock tree; the size check passes | tile-route-13, signoff-tile-12 |
+| Top cells of its own, synthesized | about 16,000 (size check ≤ 48,000) | 45,399 (37,339 before the 16 store slots); the size check passes | signoff-top-8 on top-route-10 (top-route-6) |
 | SLVT share | ≤ 32% | 15.43% of the block (tile 17.13%, top 4.43%) | `make vt_share` on tile-route-13 and top-route-10 |
 | Scan chains | ≤ 800 flops | 16 a tile, longest 767; top segments up to 288 | `make floorplan_figures` on tile-route-13 and top-route-10 |
 | Shift-phase share | ≤ 30% | 25.68% | `make scan_share` on tile-route-13 and top-route-10 |
@@ -50,13 +50,13 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Flat timing, final netlists and SPEF | ≥ 0 ps | setup −309.4 ps `func` SS (`st_ready[7]` into column 7's `store_done`), −411.8 ps `shift` and `capture` SS; hold −61.7 ps `func` SS, −60.6 ps FF, −267.5 ps `shift` SS (registers behind clock gates timed; run again alone, runs/signoff-top-6.rst); every driver with a load has parasitics | `make checks-final` on tile-route-9 and top-route-6 |
 
 Figures that touch the staging macros rest on their typical-only timing view and are estimates.
-The top's figures come from signoff-top-7, run by groups with the timing of `func` and of the test modes in configuration copies of their own, and without the decks (see `runs/signoff-top-7.rst`); figures on top-route-6 are marked. The worst setup and hold path of each mode in `runs/paths/` are those of signoff-tile-8 and signoff-top-6.
+The top's figures come from signoff-top-8, a whole run on the committed configuration (see `runs/signoff-top-8.rst`); figures on top-route-6 are marked. The worst setup and hold path of each mode in `runs/paths/` are those of signoff-tile-8 and signoff-top-6.
 
 ## Closed and open
 
-Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists of signoff-top-7; constraints by level and mode, with the test modes cut to what each captures; the mends of directed-1 in the RTL, each shown by a directed run that fails on 162e34c and passes now; the tile of the mended RTL to GDS with per-corner views (tile-route-13, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and a whole signoff run (signoff-tile-11, OPEN), in which every check but slack and slew passes; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top of the mended RTL to GDS on those views (top-route-10, with `scan_clk_out` delayed to phase 0 as far as the `scan_out` hold allows, and six route passes) and its signoff run by groups (signoff-top-7), in which size, structure, crossings, placement, macros, grid, power, gatesim, corners and parasitics pass and no test pin misses its timing; the scan flush, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
+Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists (gatesim of signoff-top-8); constraints by level and mode, with the test modes cut to what each captures; the mends of directed-1 in the RTL, each shown by a directed run that fails on 162e34c and passes now; the recovery bound after a silent port, derived in the plan and met by `recover_short` and `recover_long`; the one-set admission, at 48.1% of the full rate for misaligned one-field loads with no late write under jittered load beats; the tile of the mended RTL to GDS with per-corner views (tile-route-13, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and its whole sign-off run (signoff-tile-12), in which every check but slack and slew passes; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top of the mended RTL to GDS on those views (top-route-10, with `scan_clk_out` delayed to phase 0 as far as the `scan_out` hold allows, and six route passes) and its whole sign-off run (signoff-top-8), in which size, structure, crossings, placement, macros, grid, power, gatesim, DRC, corners, parasitics and the sdc, constrained and exceptions audits pass and no test pin misses its timing; the scan flush, scan cuts, shift-phase share, SLVT share, floorplan and four-state reset checks on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels (the tile's rest on the fragment input paths, signoff-tile-11; the top's on the wrap register across the strip, the dispatcher's issue decision, the broadcast, the banks behind the tiles' `frag_out_valid` and the input ports' hold, signoff-top-7); the top not yet in the plan's folded tile order, which removes the wrap across the strip; the top's clocks, sdc, constrained and exceptions audits, not finished on top-route-10; slew at both levels (4 pins at the tile, 259 at the top at SS); the top's clock skew at the ports (signoff-top-6); the top's routing (9 markers at bank 1) and its DRC and LVS, which were not run on top-route-10; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided overlap bits of the store queue (signoff-top-7; `runs/top-rtl-1.rst`); both levels are about twice their planned cell counts; and the rate of unchained misaligned streams (a known miss of the design).
+Open, each in `signoff/pending`: setup and hold at both levels (the tile's rest on the fragment input paths, signoff-tile-12; the top's on the wrap register across the strip, the dispatcher's issue decision, the broadcast, the banks behind the tiles' `frag_out_valid` and the input ports' hold, signoff-top-8); the top not yet in the plan's folded tile order, which removes the wrap across the strip; slew at both levels (4 pins at the tile, 259 at the top at SS); the top's clock skew at the port registers (159.5 ps against 44.4) and clock slew at the phase 2 scan enable register (231.4 ps at TT against 60); the top's routing (9 router markers, 8 at tile 1 and bank 1) and the LVS short among them; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided overlap bits of the store queue (signoff-top-8; `runs/top-rtl-1.rst`); both levels are about twice their planned cell counts; the rate of misaligned two-field loads with one buffer set (62.5%, 67.0% before the admission change of directed-1); and the rate of unchained misaligned streams (a known miss of the design).
 
 ## RTL freeze
 
@@ -84,8 +84,8 @@ The later changes and their reasons:
 Another change, a stage of entries beside tile 0 ahead of the wrap register for the path from tile 0's fragment pins (−356.4 ps in top-route-5), was dropped, because tile 7's loads then wrote 9 cycles after their group's last beat in every testbench run, against the load latency limit of 8.
 That path is left to the layout.
 
-On the RTL at 231cf42 the testbench passes at both levels (16 runs at the top, 15 at the tile), coverage reaches the bar (tile 99.87% of lines and 99.22% of branches, top 99.61% and 99.18%), mutants are caught at 86.7% (95.0% in control) in the tile and 90.0% (90.0% in control) at the top, and the four-state reset simulation of the RTL passes with the known outside-rule cases.
-These are `signoff run --only lock,design,bench,coverage,mutants` at each level and `scripts/reset_x.py` on the RTL, and CI runs the same checks on every commit.
+On the RTL at 6ad023c the testbench passes at both levels (16 runs at the top, 15 at the tile), coverage reaches the bar (tile 99.87% of lines and 99.22% of branches, top 99.62% and 99.19%), and mutants are caught at 86.7% (95.0% in control) in the tile and 93.3% (90.0% in control) at the top.
+These are `signoff run --only lock,design,bench,coverage,mutants` at each level (with `rtl` at the tile), and CI runs the same checks on every commit. The four-state reset simulation passes on the RTL of 6170a28 with the known outside-rule cases (`make reset_x`).
 
 ## Use
 
@@ -109,7 +109,7 @@ These are `signoff run --only lock,design,bench,coverage,mutants` at each level 
 | `python3 model/vtb_model.py --write-rtl --write tests/cases` | regenerates the network table and the test vectors |
 
 Make `build/` a link to a cache folder before a long run.
-The top's sign-off is heavy: its timing group takes about four hours, most of it in one audit a mode (91 to 141 minutes, three at a time), each timing session about 3.5 GB and two to three minutes, and the top's decks held about 90 GB of memory and swap for 71 minutes (signoff-top-6). In signoff-top-7 the slack and electrical checks of `func` took 229 s and those of the three test modes 544 s.
+The top's sign-off is heavy: signoff-top-8 took 15,493 s with `-j 12`, most of it in the five single-threaded audits (91 to about 150 minutes a mode, three at a time), with each timing session about 2.5 GB. Its decks ran inside the run in 3,475 s. The tile's whole run (signoff-tile-12) took 7,811 s with `-j 4`.
 
 ## Tools
 
