@@ -50,7 +50,7 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Flat timing, final netlists and SPEF | ≥ 0 ps | setup −309.4 ps `func` SS (`st_ready[7]` into column 7's `store_done`), −411.8 ps `shift` and `capture` SS; hold −61.7 ps `func` SS, −60.6 ps FF, −267.5 ps `shift` SS (registers behind clock gates timed; run again alone, runs/signoff-top-6.rst); every driver with a load has parasitics | `make checks-final` on tile-route-9 and top-route-6 |
 
 Figures that touch the staging macros rest on their typical-only timing view and are estimates.
-The top's figures come from signoff-top-8, a whole run on the committed configuration (see `runs/signoff-top-8.rst`); figures on top-route-6 are marked. The worst setup and hold path of each mode in `runs/paths/` are those of signoff-tile-8 and signoff-top-6.
+The top's figures come from signoff-top-8, a whole run on the committed configuration (see `runs/signoff-top-8.rst`); figures on top-route-6 are marked. The worst setup and hold path of each mode in `runs/paths/` are those of signoff-tile-12 and signoff-top-8 (`make worst-paths`).
 
 ## Closed and open
 
