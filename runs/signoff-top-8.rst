@@ -110,6 +110,29 @@ Drop and power
 Static drop is 2.2301% on VDD against 1.9%, 15.6 mV at bank 0's staging macro, and VSS passes.
 The run counts each tile at the 29.74 mW of its own run and the staging macros at their estimate, so the drop is an estimate.
 
+Flat timing
+-----------
+
+``make flat_timing CHECKS_CORES=1`` on the final netlists and SPEF of tile-route-13 and top-route-10 (each tile's SPEF read by instance), one session at a time after the run, 11 to 25 minutes a session:
+
+.. code-block:: text
+
+   mode         corner  setup WNS    setup TNS   hold WNS     hold TNS  verdict
+   func         slow       -381.0   -1800097.5     -127.4     -42495.6  FAIL
+   mbist        slow       -381.0   -1799893.1     -127.4     -42495.6  FAIL
+   shift        slow       -391.5   -1039308.4      -83.5      -7343.5  FAIL
+   capture      slow       -391.5   -1116278.3      -77.6      -1817.9  FAIL
+   scan_enable  slow       -391.5   -1116278.3      -83.5      -7822.7  FAIL
+   func         fast        -13.3        -13.3     -156.8    -133846.9  FAIL
+   mbist        fast        -13.3        -13.3     -156.8    -133649.3  FAIL
+   shift        fast        126.6          0.0      -95.6     -42466.2  FAIL
+   capture      fast        -50.8        -50.8      -96.2     -27976.5  FAIL
+   scan_enable  fast        -50.8        -50.8      -96.2     -44570.4  FAIL
+
+Slack and TNS in ps. Every driver with a load has parasitics in every session.
+The worst ``func`` setup path runs from the dispatcher's ``broadcast_shape`` into tile 7's operation queue, and the worst in the test modes from the wrap register into tile 7's aligner, both paths that the tile views time only to the tile's pins.
+The worst hold paths are those of sign-off: ``st_ready[6]`` into column 6's port register, the chain hops of ``shift`` and the input paths of ``capture``.
+
 Later RTL
 ---------
 

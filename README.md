@@ -47,16 +47,16 @@ The design is not signed off. The RTL with the mends of directed-1 reaches GDS a
 | Shift-phase share | ≤ 30% | 25.68% | `make scan_share` on tile-route-13 and top-route-10 |
 | Scan flush, final netlists | every chain | 16 tile chains and 16 top chains (7,001 to 7,097 flops) pass | `make scan_shift` on tile-route-13 and top-route-10 |
 | Outputs known after each reset, final netlists | every control output | pass in both reset orders of the power-up rule; one reset alone leaves some unknown (listed) | `make reset_x` on tile-route-13 and top-route-10 |
-| Flat timing, final netlists and SPEF | ≥ 0 ps | setup −309.4 ps `func` SS (`st_ready[7]` into column 7's `store_done`), −411.8 ps `shift` and `capture` SS; hold −61.7 ps `func` SS, −60.6 ps FF, −267.5 ps `shift` SS (registers behind clock gates timed; run again alone, runs/signoff-top-6.rst); every driver with a load has parasitics | `make checks-final` on tile-route-9 and top-route-6 |
+| Flat timing, final netlists and SPEF | ≥ 0 ps | setup −381.0 ps `func` SS (the dispatcher's broadcast into tile 7's operation queue), −391.5 ps `shift`, `capture` and `scan_enable` SS (the wrap register into tile 7's aligner); hold −127.4 ps `func` SS and −156.8 ps FF (`st_ready[6]` into column 6's port register), −83.5 ps `shift` SS, −96.2 ps `capture` FF; every driver with a load has parasitics | `make flat_timing` on tile-route-13 and top-route-10 (`runs/signoff-top-8.rst`) |
 
 Figures that touch the staging macros rest on their typical-only timing view and are estimates.
 The top's figures come from signoff-top-8, a whole run on the committed configuration (see `runs/signoff-top-8.rst`); figures on top-route-6 are marked. The worst setup and hold path of each mode in `runs/paths/` are those of signoff-tile-12 and signoff-top-8 (`make worst-paths`).
 
 ## Closed and open
 
-Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists (gatesim of signoff-top-8); constraints by level and mode, with the test modes cut to what each captures; the mends of directed-1 in the RTL, each shown by a directed run that fails on 162e34c and passes now; the recovery bound after a silent port, derived in the plan and met by `recover_short` and `recover_long`; the one-set admission, at 48.1% of the full rate for misaligned one-field loads with no late write under jittered load beats; the tile of the mended RTL to GDS with per-corner views (tile-route-13, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and its whole sign-off run (signoff-tile-12), in which every check but slack and slew passes; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top of the mended RTL to GDS on those views (top-route-10, with `scan_clk_out` delayed to phase 0 as far as the `scan_out` hold allows, and six route passes) and its whole sign-off run (signoff-top-8), in which size, structure, crossings, placement, macros, grid, power, gatesim, DRC, corners, parasitics and the sdc, constrained and exceptions audits pass and no test pin misses its timing; the scan flush, scan cuts, shift-phase share, SLVT share, floorplan and four-state reset checks on the final databases of both levels.
+Done: the reference model (`model/`), which proves the buffer layout collision free and routes all 144 windows of the 32 shapes in both directions; RTL of both levels at full size, frozen; the top-level testbench, which passes on the RTL and on the final netlists (gatesim of signoff-top-8); constraints by level and mode, with the test modes cut to what each captures; the mends of directed-1 in the RTL, each shown by a directed run that fails on 162e34c and passes now; the recovery bound after a silent port, derived in the plan and met by `recover_short` and `recover_long`; the one-set admission, at 48.1% of the full rate for misaligned one-field loads with no late write under jittered load beats; the tile of the mended RTL to GDS with per-corner views (tile-route-13, with the byte gates' trees taken off, the chains ordered by clock leaf, hold repaired once on routed wires and six route passes) and its whole sign-off run (signoff-tile-12), in which every check but slack and slew passes; the proof of the scan cuts inside `clk` (`make scan_cuts`); the top of the mended RTL to GDS on those views (top-route-10, with `scan_clk_out` delayed to phase 0 as far as the `scan_out` hold allows, and six route passes) and its whole sign-off run (signoff-top-8), in which size, structure, crossings, placement, macros, grid, power, gatesim, DRC, corners, parasitics and the sdc, constrained and exceptions audits pass and no test pin misses its timing; the scan flush, scan cuts, shift-phase share, SLVT share, floorplan and four-state reset checks, and flat timing, on the final databases of both levels.
 
-Open, each in `signoff/pending`: setup and hold at both levels (the tile's rest on the fragment input paths, signoff-tile-12; the top's on the wrap register across the strip, the dispatcher's issue decision, the broadcast, the banks behind the tiles' `frag_out_valid` and the input ports' hold, signoff-top-8); the top not yet in the plan's folded tile order, which removes the wrap across the strip; slew at both levels (4 pins at the tile, 259 at the top at SS); the top's clock skew at the port registers (159.5 ps against 44.4) and clock slew at the phase 2 scan enable register (231.4 ps at TT against 60); the top's routing (9 router markers, 8 at tile 1 and bank 1) and the LVS short among them; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided overlap bits of the store queue (signoff-top-8; `runs/top-rtl-1.rst`); both levels are about twice their planned cell counts; the rate of misaligned two-field loads with one buffer set (62.5%, 67.0% before the admission change of directed-1); and the rate of unchained misaligned streams (a known miss of the design).
+Open, each in `signoff/pending`: setup and hold at both levels (the tile's rest on the fragment input paths, signoff-tile-12; the top's on the wrap register across the strip, the dispatcher's issue decision, the broadcast, the banks behind the tiles' `frag_out_valid` and the input ports' hold, signoff-top-8); the top not yet in the plan's folded tile order, which removes the wrap across the strip; slew at both levels (4 pins at the tile, 259 at the top at SS); the top's clock skew at the port registers (159.5 ps against 44.4) and clock slew at the phase 2 scan enable register (231.4 ps at TT against 60); the top's routing (9 router markers, 8 at tile 1 and bank 1) and the LVS short among them; the top's static drop on VDD (2.23% against 1.9%); equiv at the top, where the tool takes no instance pins for the tiles' rewired scan inputs; rtl at the top, on the same scan inputs and two undecided overlap bits of the store queue (signoff-top-8; `runs/top-rtl-1.rst`); flat timing across both levels (setup −391.5 ps, hold −156.8 ps); both levels are about twice their planned cell counts; the rate of misaligned two-field loads with one buffer set (62.5%, 67.0% before the admission change of directed-1); and the rate of unchained misaligned streams (a known miss of the design).
 
 ## RTL freeze
 
