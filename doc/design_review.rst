@@ -280,7 +280,7 @@ The runs named below are directed runs of the top-level testbench beside the sig
    * - 39
      - The recovery bound asked for 250 B/cycle in each 32-cycle window, 8,000 of 8,192 bytes, so a stream that loses six beats in every 32 cycles for good would pass.
      - medium
-     - From R cycles after the port's next transfer no port-cycle may be lost up to the stream's last max(32, 5F) cycles, so every window moves 8,192 bytes (Recovery after a silent port).
+     - From R cycles after the port's next transfer no port-cycle may be lost up to the last max(32, 5F) cycles of the stream's beats, or for register reads of its reads, so every window moves 8,192 bytes (Recovery after a silent port).
      - ``test=recover_short`` and ``test=recover_long`` count every port-cycle without a transfer from R to the last max(32, 5F) cycles, and both pass. ``test=sustain`` still asks only 250 B/cycle a window.
    * - 40
      - The plan said that a long silence leaves two fragments in the macro of every bank. Then the drains would run in series, about 112 cycles, against R = 32 for loads and 48 for stores, and the plan gave no reason why loads allow one drain and stores two.

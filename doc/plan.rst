@@ -1109,8 +1109,9 @@ Recovery after a silent port
 When one port of a joined stream of one shape is silent for k cycles, every
 port transfers a beat (or, for a store, takes a register read) in every cycle
 from R cycles after the silent port's next transfer, up to the last
-max(32, 5F) cycles of the stream's transfers. No port-cycle is lost after R,
-so every 32-cycle window from then on moves 8,192 bytes.
+max(32, 5F) cycles of the stream's beats, or for register reads of its
+reads. No port-cycle is lost after R, so every 32-cycle window from then on
+moves 8,192 bytes.
 
 The bound rests on how far the other tiles can run ahead. A silent tile keeps
 its current operation and fills its queue of four, and the dispatcher issues

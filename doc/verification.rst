@@ -288,7 +288,7 @@ When its input changes, the model keeps a synchronizer's old value one more cycl
 The run fails without ``+sync_skew``.
 
 The recovery runs judge the plan's bound R (Staging banks, Recovery after a silent port).
-A port-cycle is lost when a port makes no transfer in it, and no port-cycle may be lost from R cycles after the silent port's next transfer up to the last max(32, 5F) cycles of the stream.
+A port-cycle is lost when a port makes no transfer in it, and no port-cycle may be lost from R cycles after the silent port's next transfer up to the last max(32, 5F) cycles of the stream's beats, or for register reads of its reads.
 A store stream is judged on its store beats and on its register reads.
 
 .. list-table::

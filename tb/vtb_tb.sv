@@ -3020,7 +3020,7 @@ module vtb_tb;
   // One joined stream of one shape at L = 2 whose port withholds its
   // transfers (ld_valid, st_ready or vrf_rd_valid) for a number of cycles
   // half way, judged against the recovery bound R up to the last max(32, 5F)
-  // cycles of the stream. A miss is printed here and counted by the caller,
+  // cycles of each kind's own transfers. A miss is printed here and counted by the caller,
   // so that every stream of a sweep runs.
   task automatic silent_port_run(bit store, int silenced, int fields, int width, int offset, int count, int port, int silence,
                                  int bound, output bit passed);
